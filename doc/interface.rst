@@ -1,0 +1,242 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, registers and their ordering rules
+.. ===========================================================================
+
+==============================================
+Mactra-FDXEC receive port: interface specification
+==============================================
+
+1 Ports
+=======
+
+Every data interface is valid/ready. A transfer takes place on a rising edge
+of its clock at which both valid and ready are high. Once valid is high, the
+sender keeps it and the data steady until the transfer. Every ready output
+and every valid output comes straight from a register.
+
+The ports are listed in the following table. Bit 0 is the least significant
+bit of every field.
+
+.. table:: Ports
+
+   ====================  ===  =====  ====  ============================================
+   Port                  Dir  Width  Edge  Use
+   ====================  ===  =====  ====  ============================================
+   core_clk              in   1      S     core clock, 1.125 GHz
+   core_rst_n            in   1      S     core reset, active low, asynchronous
+   rx_valid              in   1      W     receive tone offered
+   rx_ready              out  1      W     receive tone taken
+   rx_data               in   46     W     [21:0] Y I, [43:22] Y Q, [44] first, [45] last
+   ref_valid             in   1      W     reference tone offered
+   ref_ready             out  1      W     reference tone taken
+   ref_data              in   32     W     [8:0] X I, [17:9] X Q, [29:18] tone index,
+                                           [30] first, [31] last
+   eq_valid              out  1      E     equalized tone offered
+   eq_ready              in   1      E     equalized tone taken
+   eq_data               out  58     E     [19:0] Z I, [39:20] Z Q, [46:40] D I,
+                                           [53:47] D Q, [56:54] type, [57] first
+   dsb_s_valid           in   1      S     through-bus word offered
+   dsb_s_ready           out  1      S     through-bus word taken
+   dsb_s_data            in   130    S     through-bus word
+   dsb_n_valid           out  1      N     through-bus word offered
+   dsb_n_ready           in   1      N     through-bus word taken
+   dsb_n_data            out  130    N     through-bus word
+   sb_cmd_valid          in   1      S     sideband command offered
+   sb_cmd_ready          out  1      S     sideband command taken
+   sb_cmd_data           in   20     S     [15:0] common phase, [19:16] slip (signed)
+   sb_pe_valid           out  1      S     pilot phase-error sum offered
+   sb_pe_ready           in   1      S     pilot phase-error sum taken
+   sb_pe_data            out  24     S     pilot phase-error sum (signed)
+   apb_pclk              in   1      N     APB clock, 100 MHz
+   apb_presetn           in   1      N     APB reset, active low, asynchronous
+   apb_psel              in   1      N     APB select
+   apb_penable           in   1      N     APB enable
+   apb_pwrite            in   1      N     APB write
+   apb_paddr             in   12     N     APB byte address
+   apb_pwdata            in   32     N     APB write data
+   apb_prdata            out  32     N     APB read data
+   apb_pready            out  1      N     APB ready
+   apb_pslverr           out  1      N     APB error
+   scan_en               in   1      --    scan shift enable
+   scan_in               in   8      --    scan chain inputs
+   scan_out              out  8      --    scan chain outputs
+   ====================  ===  =====  ====  ============================================
+
+The receive and reference tone values are signed. The tone index of the
+reference gives the SRAM address. The decisions ``D`` are signed odd
+integers, and ``Z`` is the signed soft value. ``eq_data[57]`` marks the
+first tone of a symbol.
+
+The scan ports exist in the RTL with ``scan_out`` tied low. Chains 0 to 6
+are stitched on ``core_clk`` and chain 7 on ``apb_pclk`` after placement.
+
+2 Tone streams
+==============
+
+2.1 Join
+--------
+
+The receive and reference streams are joined one to one. A joined tone is
+formed when both heads are present and their first flags are equal. When
+they differ, the head that lacks the first flag is taken and dropped, so the
+two streams realign at the next symbol start. Tones of one symbol carry
+increasing tone indices, from 0 to 3,839 in normal operation, with the first
+flag on the first and the last flag on the last. Symbols hold at least 32
+tones.
+
+2.2 Sideband commands
+---------------------
+
+Each symbol takes exactly one sideband command, its own. Commands are
+queued in order (two entries). A first tone waits in the receive skid
+buffer, with bubbles advancing behind it and ``rx_ready`` low once the
+buffer is full, until a command is queued. The command is taken from the
+queue when the first tone enters the pipeline. A command must arrive after
+the previous symbol's first tone has been taken at ``rx_``. A missing command
+therefore holds the port until it arrives.
+
+A command with a nonzero slip raises the slip stall, and the symbol's first
+tone is held until the rotator has loaded the new phase step (two cycles).
+
+2.3 Pilot phase-error sum
+-------------------------
+
+The sum of a symbol is offered on ``sb_pe_`` once its last tone has been
+sliced, and held until taken. The register holds one sum. While it is full,
+the last tone of the next symbol is held in the receive skid buffer, so no
+sum is ever overwritten or dropped, and the port stalls its input once the
+buffer fills. Data on ``sb_pe_data`` never changes while ``sb_pe_valid`` is
+high.
+
+2.4 Equalized tones
+-------------------
+
+Equalized tones leave in the order in which their tones were joined. With
+``eq_ready`` low, the output skid buffer takes the tones still in the
+pipeline and the port stalls. No tone is lost or repeated for any pattern of
+``eq_ready``.
+
+2.5 Through-bus
+---------------
+
+Words on ``dsb_s_`` leave on ``dsb_n_`` unchanged and in order, after two
+register stages. A skid register keeps ``dsb_s_ready`` a register output,
+so the bus holds up to three words. With ``dsb_n_ready`` low, the bus fills
+and then drops ``dsb_s_ready``. No word is lost or repeated. The through-bus
+is independent of the tone pipeline and is not stalled by it.
+
+3 Resets
+========
+
+Each reset is asserted and released synchronously inside its own domain,
+through a two-stage synchronizer. A port's ready and valid outputs are
+cleared on the same clock edge as the logic behind them, and stay low while
+that logic is in reset. Outputs therefore never change asynchronously, and
+no transfer is accepted or offered while the logic behind the port is in
+reset. A transfer that completed before the synchronized reset took effect
+is lost with the rest of the domain's state.
+
+3.1 Core reset alone
+--------------------
+
+The tone pipeline, the skid buffers, the command queue, the pilot sum, the
+through-bus stages and the core's copy of the configuration are cleared.
+The SRAM contents are kept. A tone that was between its read and its
+write-back may have written back some fields and not others, so software
+should load the memories again after a core reset in mid-traffic.
+
+After a core reset the port resynchronizes with the FFT and the sample-clock
+loop as follows. Receive tones are taken and dropped until a tone with the
+first flag is taken at ``rx_``. Every command accepted up to and including
+that cycle is dropped. At the join, the symbol that this first tone starts
+is dropped in full, and the next symbol is processed normally with the next
+command accepted. At most two symbols are lost. The pairing of symbols and
+commands is restored because each command arrives after the previous
+symbol's first tone has been taken (section 2.2). The symbol counter of the
+update block starts again at 0.
+
+The pairing of receive and reference symbols relies on the two streams
+standing within two tones of each other, which the join keeps. If a reset
+lands while one stream has passed a symbol start and the other has not,
+their tones after the reset can be paired one symbol apart. The port cannot
+see this, because the receive tones carry no index.
+
+A pending APB access that the core had not completed ends with
+``apb_pslverr`` high. ``STATUS.cfg_lost`` is set by a core reset and cleared
+by the next write of ``CONFIG`` or ``SLIP_STEP``, which software must write
+again.
+
+3.2 APB reset alone
+-------------------
+
+The APB registers return to their reset values. The core's copy of the
+configuration is kept, so ``CONFIG`` and ``SLIP_STEP`` read their reset
+values until written while the core still uses the older ones. An access
+whose request had reached the core is completed there, and no access is
+started by the reset.
+
+4 Registers
+===========
+
+Registers are 32 bits wide at word addresses. Unmapped addresses read as
+zero and end with ``apb_pslverr`` high. Writes to read-only registers end
+with ``apb_pslverr`` high and change nothing. The register map is given in
+the following table.
+
+.. table:: Register map
+
+   ======  ============  ====  ====================================================
+   Offset  Name          Type  Fields
+   ======  ============  ====  ====================================================
+   0x000   ID            RO    0x46445843
+   0x004   CONFIG        RW    [3:0] mu_e, [7:4] mu_w, [9:8] ref_delay; reset 0
+   0x008   SLIP_STEP     RW    [15:0] phase step per sample of slip; reset 0
+   0x00C   STATUS        RO    [0] core_in_reset, [1] last access aborted,
+                               [2] cfg_lost
+   0x010   MEM_ADDR      RW    [11:0] tone, [18:16] field (0 XH, 1 EC, 2 EQ,
+                               3 EG, 4 QG); reset 0
+   0x014   MEM_WDATA0    RW    word bits [31:0]; reset 0
+   0x018   MEM_WDATA1    RW    [6:0] word bits [38:32]; reset 0
+   0x01C   MEM_CMD       WO    [2:0] 1 read, 2 write, 3 fill, 4 type write
+   0x020   MEM_RDATA0    RO    word bits [31:0] of the last read
+   0x024   MEM_RDATA1    RO    [6:0] word bits [38:32] of the last read
+   ======  ============  ====  ====================================================
+
+Writes of ``CONFIG``, ``SLIP_STEP`` and ``MEM_CMD`` are carried to the core
+and wait (``apb_pready`` low) until the core has done them. The core takes a
+new ``CONFIG`` or ``SLIP_STEP`` at the next first tone that enters the
+pipeline. A ``MEM_CMD`` with an unknown command, a field above 4, or a tone
+above 3,839 for a read, write or type write, ends with ``apb_pslverr`` high
+and does nothing.
+
+5 Memory access
+===============
+
+A read or write of one word takes one core cycle in which the whole pipeline
+is stalled, so both banks of every field are free. The word is at bank
+``tone[0]``, address ``tone[11:1]``. A fill writes ``MEM_WDATA`` into every
+address of both banks of the field and stalls the port for 2,048 cycles. It
+is meant for initialization.
+
+A type write sets the type bits of one tone's XH word and keeps its history.
+It is held as pending and merged into the tone's next XH write-back. When no
+tone is between its read and its write-back, it is done at once as a read
+and a merged write under a two-cycle stall. A second type write waits until
+the first is done.
+
+Accesses and the pipeline can meet on one word. The outcomes are listed in
+the following table.
+
+.. table:: Accesses that meet the pipeline
+
+   ============================================  ===============================================
+   Case                                          Outcome
+   ============================================  ===============================================
+   Read of a word whose tone is in flight        the stored word, before the tone's write-back
+   Write of a word whose tone is in flight       the tone's write-back replaces it (XH, EG, QG
+                                                 always; EC, EQ on slip and update symbols)
+   Type write to a tone in flight                merged into that tone's write-back, kept
+   Fill during traffic                           the fill's words, then every later write-back
+   Two accesses at once                          not possible: one APB access is pending at a time
+   ============================================  ===============================================
