@@ -31,6 +31,24 @@ def table():
     return cosines, sines
 
 
+def quarter(cosines, sines):
+    """Return the first quarter of the sine, checked against the whole turn.
+
+    The RTL looks up sin(i) and cos(i) from this quarter by symmetry, which
+    holds exactly because rounding half away from zero is odd.
+    """
+    span = POINTS // 4
+    sine = sines[:span] + [cosines[0]]
+    for index in range(POINTS):
+        quadrant, offset = divmod(index, span)
+        rising, falling = sine[offset], sine[span - offset]
+        sin_value = (rising, falling, -rising, -falling)[quadrant]
+        cos_value = (falling, -rising, -falling, rising)[quadrant]
+        if (cos_value, sin_value) != (cosines[index], sines[index]):
+            raise SystemExit(f"quarter table does not rebuild index {index}")
+    return sine
+
+
 def write_sv(path, cosines, sines):
     lines = [
         "// " + "-" * 77,
@@ -53,6 +71,26 @@ def write_sv(path, cosines, sines):
         "    return entry;",
         "  endfunction",
         "",
+    ]
+    sine = quarter(cosines, sines)
+    span = POINTS // 4
+    for name, values in (("rising", sine[:span]), ("falling", sine[span:0:-1])):
+        lines += [
+            f"  // sin(2*pi*j/{POINTS}) for the {name} edge of the first quarter",
+            f"  function automatic logic [14:0] quarter_{name}(input logic [7:0] offset);",
+            "    logic [14:0] magnitude;",
+            "    case (offset)",
+        ]
+        for offset, value in enumerate(values):
+            lines.append(f"      8'd{offset}: magnitude = 15'd{value};")
+        lines += [
+            "      default: magnitude = 15'd0;",
+            "    endcase",
+            "    return magnitude;",
+            "  endfunction",
+            "",
+        ]
+    lines += [
         "endpackage",
         "",
     ]

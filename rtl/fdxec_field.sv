@@ -1,0 +1,197 @@
+// -----------------------------------------------------------------------------
+// fdxec_field.sv
+// One field: two SRAM banks, their registers and captures
+// -----------------------------------------------------------------------------
+
+// Bank 0 holds the even tones and bank 1 the odd tones. The pipeline reads
+// and writes a bank only at an edge on which it advances, and the access
+// engine takes the pins while the pipeline is stalled.
+module fdxec_field
+  import fdxec_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              stall,
+
+  // Pipeline read, offered by the stage before the read stage
+  input  logic              rd_valid,
+  input  logic [TONE_W-1:0] rd_tone,
+  output logic [WORD_W-1:0] rd_word,
+
+  // Pipeline write, offered by the stage before the write stage
+  input  logic              wr_valid,
+  input  logic [TONE_W-1:0] wr_tone,
+  input  logic [WORD_W-1:0] wr_data,
+
+  // Memory access engine
+  input  logic              acc_own,
+  input  logic [1:0]        acc_ce,
+  input  logic              acc_we,
+  input  logic [ADDR_W-1:0] acc_addr,
+  input  logic [WORD_W-1:0] acc_wdata,
+  output logic [WORD_W-1:0] acc_rdata
+);
+
+  logic              advance;
+  logic [1:0]        rd_bank;
+  logic [1:0]        wr_bank;
+  logic [1:0]        access;
+  logic [1:0]        access_q;
+  logic [1:0]        write_q;
+  logic [1:0]        read_done;
+  logic [1:0]        acc_read_done;
+  logic [2:0]        parity;
+  logic              wr_gclk;
+  logic [WORD_W-1:0] wdata_q;
+  logic              acc_gclk;
+
+  assign advance = ~stall;
+
+  // ===========================================================================
+  // Requests into the banks
+  // ===========================================================================
+
+  assign rd_bank = {rd_valid & rd_tone[0], rd_valid & ~rd_tone[0]};
+  assign wr_bank = {wr_valid & wr_tone[0], wr_valid & ~wr_tone[0]};
+  assign access  = rd_bank | wr_bank;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= '0;
+      write_q <= '0;
+    end
+    else if (advance) begin
+      access_q <= access;
+      write_q <= wr_bank;
+    end
+  end
+
+  // Write data, shared by both banks
+  fdxec_clock_gate u_wr_gate (
+    .clk         (clk),
+    .enable      (advance & wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (wr_gclk)
+  );
+
+  always_ff @(posedge wr_gclk) begin
+    wdata_q <= wr_data;
+  end
+
+  // Parity of the tones in the read stage and the two stages behind it. The
+  // last one picks the capture.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity <= '0;
+    end
+    else if (advance) begin
+      parity <= {parity[1:0], rd_tone[0]};
+    end
+  end
+
+  // ===========================================================================
+  // Banks
+  // ===========================================================================
+
+  logic [1:0][WORD_W-1:0] capture;
+  logic [1:0][WORD_W-1:0] rdata;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic              addr_gclk;
+    logic              capture_gclk;
+    logic [ADDR_W-1:0] addr_q;
+    logic              ce;
+    logic              we;
+    logic [ADDR_W-1:0] addr;
+    logic [WORD_W-1:0] wdata;
+
+    // Address, from the read or the write of this bank
+    fdxec_clock_gate u_addr_gate (
+      .clk         (clk),
+      .enable      (advance & access[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (addr_gclk)
+    );
+
+    always_ff @(posedge addr_gclk) begin
+      addr_q <= rd_bank[bank] ? rd_tone[TONE_W-1:1] : wr_tone[TONE_W-1:1];
+    end
+
+    // Pins
+    assign ce    = acc_own ? acc_ce[bank] : access_q[bank] & advance;
+    assign we    = acc_own ? acc_we : write_q[bank];
+    assign addr  = acc_own ? acc_addr : addr_q;
+    assign wdata = acc_own ? acc_wdata : wdata_q;
+
+    fdxec_sram u_sram (
+      .clk   (clk),
+      .ce    (ce),
+      .we    (we),
+      .addr  (addr),
+      .wdata (wdata),
+      .rdata (rdata[bank])
+    );
+
+    // Read capture
+    // Only a pipeline read of this bank loads its capture, whatever the
+    // stall, so a word waiting for its tone is never overwritten.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_done[bank] <= 1'b0;
+        acc_read_done[bank] <= 1'b0;
+      end
+      else begin
+        read_done[bank] <= ~acc_own & access_q[bank] & ~write_q[bank] & advance;
+        acc_read_done[bank] <= acc_own & acc_ce[bank] & ~acc_we;
+      end
+    end
+
+    fdxec_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (read_done[bank]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_gclk)
+    );
+
+    always_ff @(posedge capture_gclk) begin
+      capture[bank] <= rdata[bank];
+    end
+  end
+
+  assign rd_word = parity[2] ? capture[1] : capture[0];
+
+  // ===========================================================================
+  // Access engine read
+  // ===========================================================================
+
+  fdxec_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (|acc_read_done),
+    .test_enable (scan_en),
+    .gated_clk   (acc_gclk)
+  );
+
+  always_ff @(posedge acc_gclk) begin
+    acc_rdata <= acc_read_done[1] ? rdata[1] : rdata[0];
+  end
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+
+`ifndef SYNTHESIS
+  // A read and a write never meet in one bank, by the slot parity rule
+  always_ff @(posedge clk) begin
+    if (rst_n && advance) begin
+      assert ((rd_bank & wr_bank) == '0)
+        else $error("read and write of one bank in one slot");
+    end
+    if (rst_n && acc_own && !stall) begin
+      assert (access_q == '0)
+        else $error("memory access took the pins from a pipeline access");
+    end
+  end
+`endif
+
+endmodule
