@@ -156,6 +156,9 @@ commands is restored because each command arrives after the previous
 symbol's first tone has been taken (section 2.2). The symbol counter of the
 update block starts again at 0.
 
+Power-up is a core reset like any other, so the first symbol after it is
+dropped, and its command must arrive before its first tone.
+
 The pairing of receive and reference symbols relies on the two streams
 standing within two tones of each other, which the join keeps. If a reset
 lands while one stream has passed a symbol start and the other has not,
@@ -220,10 +223,15 @@ address of both banks of the field and stalls the port for 2,048 cycles. It
 is meant for initialization.
 
 A type write sets the type bits of one tone's XH word and keeps its history.
-It is held as pending and merged into the tone's next XH write-back. When no
-tone is between its read and its write-back, it is done at once as a read
-and a merged write under a two-cycle stall. A second type write waits until
-the first is done.
+The choice is made when the request reaches the core. When no tone is
+between its read and its write-back, the type write is done at once as a
+read and a merged write under a two-cycle stall. Otherwise it is held
+pending and merged into the tone's next XH write-back, even if the pipeline
+drains in the meantime, and the access completes then. A type write issued
+during traffic therefore waits until its tone passes, and software must not
+stop the tone streams while one is pending. The new type is taken from word
+bits [38:36] (``MEM_WDATA1[6:4]``) and acts on XH whatever field
+``MEM_ADDR`` names.
 
 Accesses and the pipeline can meet on one word. The outcomes are listed in
 the following table.

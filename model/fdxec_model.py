@@ -340,9 +340,11 @@ NORMAL, SEEK_FIRST, DROP_SYMBOL = "normal", "seek_first", "drop_symbol"
 class FdxecModel:
     """Timing-free model of one receive port.
 
-    The initial state is the one after a power-up reset of both domains: the
-    memories hold zero, cfg_lost is set, and the first symbol is processed.
-    core_reset() models a core reset alone, with its resynchronization.
+    The initial state is the one after a power-up reset of both domains, but
+    with the resynchronization off, so that unit tests can send a symbol at
+    once. The port itself treats power-up as a core reset (set resync to
+    SEEK_FIRST to model that). core_reset() models a core reset alone, with
+    its resynchronization.
     """
 
     def __init__(self, width=None, root=None):

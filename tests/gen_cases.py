@@ -22,6 +22,7 @@ from fdxec_model import (COS, EC, EG, EQ, QG, SIN, TONES, XH, ToneArithmetic,  #
 
 NO_ANCHOR = 0xFFFFFFFF
 MARGIN = 600
+LEAD_IN = 32
 FILE_WIDTHS = {"meta": 32, "rx": 46, "ref": 32, "cmd": 20, "eq": 58, "pe": 24, "apb": 80}
 
 # saturation points that no legal input reaches (see the report of the saturation case)
@@ -124,6 +125,9 @@ class Case:
         self.width = width
         self.rng = Random(seed)
         self.model = fm.FdxecModel(width)
+        # Power-up is a core reset: the port drops the first symbol it sees.
+        self.model.resync = fm.SEEK_FIRST
+        self.lead = 0
         self.rx, self.ref, self.commands, self.eq, self.pe, self.apb = [], [], [], [], [], []
         self.symbol = 0
         self.taken = 0
@@ -148,13 +152,13 @@ class Case:
     # -------------------------------------------------------------------------
 
     def _record(self, address, data, write, compare, idle, error):
-        self.apb.append((self.symbol << 64) | (self.taken << 52) | (int(error) << 51)
+        self.apb.append(((self.symbol + self.lead) << 64) | (self.taken << 52) | (int(error) << 51)
                         | (int(idle) << 50) | (int(compare) << 49) | (int(write) << 48)
                         | (address << 32) | (data & 0xFFFFFFFF))
 
     def in_traffic(self):
         # the streams are held while the operations anchored at a core reset run
-        if self.core_reset_at and (self.symbol, self.taken) == self.core_reset_at[:2]:
+        if self.core_reset_at and (self.symbol + self.lead, self.taken) == self.core_reset_at[:2]:
             return False
         return self.taken > 0
 
@@ -229,12 +233,29 @@ class Case:
 
     def core_reset(self):
         self.model.core_reset()
-        self.core_reset_at = (self.symbol, self.taken, len(self.eq), len(self.pe))
+        self.core_reset_at = (self.symbol + self.lead, self.taken, len(self.eq), len(self.pe))
 
     def apb_reset(self):
         self.model.apb_reset()
         self.rdata_known = False
-        self.apb_reset_at = (self.symbol, self.taken)
+        self.apb_reset_at = (self.symbol + self.lead, self.taken)
+
+    def send_lead_in(self):
+        """The symbol that the port drops after power-up, with its command."""
+        command = command_word(self.rng.randrange(1 << 16))
+        self.commands.append(command)
+        self.model.start_symbol(command)
+        for position in range(LEAD_IN):
+            first, last = position == 0, position == LEAD_IN - 1
+            received = [self.rng.randint(-(1 << 21), (1 << 21) - 1) for axis in range(2)]
+            rx = ((received[0] & 0x3FFFFF) | (received[1] & 0x3FFFFF) << 22
+                  | int(first) << 44 | int(last) << 45)
+            ref = (self.rng.randrange(1 << 18) | position << 18 | int(first) << 30 | int(last) << 31)
+            self.rx.append(rx)
+            self.ref.append(ref)
+            assert self.model.tone(rx, ref) is None
+        assert self.model.end_symbol() is None
+        self.lead = 1
 
     # -------------------------------------------------------------------------
     # Tone streams
@@ -242,6 +263,8 @@ class Case:
 
     def send_symbol(self, plant, phase, slip=0, actions=None, overrides=None):
         """Send one planned symbol; actions[p] runs once p tones are taken."""
+        if not self.lead:
+            self.send_lead_in()
         length = self.lengths[self.symbol]
         actions = actions or {}
         overrides = overrides or {}
@@ -293,7 +316,7 @@ class Case:
         core = self.core_reset_at or (NO_ANCHOR, 0, 0, 0)
         apb = self.apb_reset_at or (NO_ANCHOR, 0)
         return [len(self.rx), len(self.commands), len(self.eq), len(self.pe), len(self.apb),
-                self.symbol, self.width, core[0], core[1], core[2], core[3], apb[0], apb[1]]
+                self.symbol + self.lead, self.width, core[0], core[1], core[2], core[3], apb[0], apb[1]]
 
     def write_files(self, folder):
         assert self.symbol == len(self.lengths)
