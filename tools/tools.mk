@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Tool commands and the synthesis rule
+# ------------------------------------------------------------------------------
+
+TOOLS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+
+# Place and route: the flow runs laypnr in place of openroad
+PNR_EXE  := $(shell command -v $(LAYPNR))
+# Pictures: laypnr draws none
+VIEW_EXE := $(shell command -v openroad)
+
+SYNTH_THREADS ?= 6
+SYNTH_DIR     := $(TOOLS_ROOT)/build/flow/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/fdxec.v
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(wildcard $(TOOLS_ROOT)/rtl/*.sv) $(TOOLS_ROOT)/constraints/fdxec_func.sdc \
+                  $(TOOLS_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	cd $(TOOLS_ROOT) && $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_THREADS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
