@@ -1,0 +1,59 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# count_cells.py
+# Cell counts of the synthesized netlist by unit
+# ------------------------------------------------------------------------------
+"""Count the cells of a flat netlist, in total and by top-level instance.
+
+Usage: count_cells.py NETLIST.v
+"""
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+
+
+def main():
+    if len(sys.argv) != 2 or not Path(sys.argv[1]).is_file():
+        print(__doc__.strip(), file=sys.stderr)
+        return 2
+    text = Path(sys.argv[1]).read_text()
+    units = Counter()
+    kinds = Counter()
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", text, re.M):
+        cell, name = match.groups()
+        if cell in KEYWORDS:
+            continue
+        name = name.lstrip("\\")
+        unit = name.split(".")[0] if "." in name else "(top)"
+        if cell.startswith("fakeram"):
+            kinds["sram"] += 1
+            continue
+        units[unit] += 1
+        if re.match(r"(BUF|HB|TIE)", cell):
+            kinds["buffers and ties"] += 1
+        elif re.match(r"(DFF|SDF)", cell):
+            kinds["flops"] += 1
+        elif cell.startswith("ICG"):
+            kinds["clock gates"] += 1
+        if re.search(r"_ASAP7_75t_SL$", cell):
+            kinds["SLVT"] += 1
+    total = sum(units.values())
+    if not total:
+        print("no cells found", file=sys.stderr)
+        return 1
+    print(f"cells {total}")
+    print(f"cells_without_buffers_and_ties {total - kinds['buffers and ties']}")
+    print(f"flops {kinds['flops']}")
+    print(f"clock_gates {kinds['clock gates']}")
+    print(f"srams {kinds['sram']}")
+    print(f"slvt_share_pct {100.0 * kinds['SLVT'] / total:.1f}")
+    for unit, count in sorted(units.items(), key=lambda item: -item[1]):
+        print(f"unit {unit} {count}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

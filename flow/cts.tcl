@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# cts.tcl
+# Port budgets on the built tree, then timing repair
+# ------------------------------------------------------------------------------
+
+# The SDC measures port budgets from the mean clock arrival, which exists only
+# once the tree is built, so it is read again here.
+set ::clock_tree_built 1
+read_sdc $::env(FDXEC_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement

@@ -1,0 +1,244 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl
+# Band, channel and SRAM geometry from the core box
+# ------------------------------------------------------------------------------
+
+# Sourced by the macro, pin and grid hooks and by the floorplan check. Every
+# size follows from the core box that initialize_floorplan made from the
+# utilization, so the plan moves with the netlist.
+
+namespace eval ::fdxec {
+    variable sram_master fakeram7_2048x39
+    variable fields      {xh ec eq eg qg}
+}
+
+proc ::fdxec::env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+proc ::fdxec::snap {value grid} {
+    expr {round($value / $grid) * $grid}
+}
+
+# SRAM instances by field and bank, found from the master and the hierarchy
+proc ::fdxec::srams {} {
+    variable sram_master
+    variable fields
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        set name [string tolower [string map {\\ {}} [$inst getName]]]
+        set field ""
+        foreach candidate $fields {
+            if {[regexp "(^|\[^a-z\])${candidate}(\[^a-z\]|$)" $name]} { set field $candidate }
+        }
+        if {$field eq "" && [regexp {field[_\[]?([0-4])\]?} $name -> index]} {
+            set field [lindex $fields $index]
+        }
+        if {![regexp {(?:bank|b)[_\[]?([01])\]?} $name -> bank]} { set bank "" }
+        if {$field eq "" || $bank eq ""} {
+            error "SRAM [$inst getName] names no field or bank"
+        }
+        if {[dict exists $found $field $bank]} {
+            error "two SRAMs for field $field bank $bank"
+        }
+        dict set found $field $bank $inst
+    }
+    foreach field $fields {
+        foreach bank {0 1} {
+            if {![dict exists $found $field $bank]} { error "no SRAM for field $field bank $bank" }
+        }
+    }
+    return $found
+}
+
+# Geometry in microns, as a dict
+proc ::fdxec::geometry {} {
+    variable sram_master
+    variable fields
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set die   [$block getDieArea]
+    set master [[ord::get_db] findMaster $sram_master]
+
+    set g [dict create]
+    dict set g dbu      $dbu
+    dict set g core_lx  [expr {[$core xMin] / double($dbu)}]
+    dict set g core_ly  [expr {[$core yMin] / double($dbu)}]
+    dict set g core_ux  [expr {[$core xMax] / double($dbu)}]
+    dict set g core_uy  [expr {[$core yMax] / double($dbu)}]
+    dict set g die_lx   [expr {[$die xMin] / double($dbu)}]
+    dict set g die_ly   [expr {[$die yMin] / double($dbu)}]
+    dict set g die_ux   [expr {[$die xMax] / double($dbu)}]
+    dict set g die_uy   [expr {[$die yMax] / double($dbu)}]
+    dict set g sram_w   [expr {[$master getWidth] / double($dbu)}]
+    dict set g sram_h   [expr {[$master getHeight] / double($dbu)}]
+    dict set g halo_x   [env MACRO_ROWS_HALO_X 2]
+    dict set g halo_y   [env MACRO_ROWS_HALO_Y 2]
+    dict set g north    [env FDXEC_NORTH_BAND 24]
+
+    set width  [expr {[dict get $g core_ux] - [dict get $g core_lx]}]
+    set height [expr {[dict get $g core_uy] - [dict get $g core_ly]}]
+    dict set g width  $width
+    dict set g height $height
+
+    # One row of five pairs; backs abut, so each pair takes a fifth of the width
+    set pitch [expr {$width / 5.0}]
+    dict set g pair_pitch $pitch
+    set sram_w [dict get $g sram_w]
+    set lx [dict get $g core_lx]
+    set places {}
+    set channels {}
+    for {set pair 0} {$pair < 5} {incr pair} {
+        set west [expr {$lx + [snap [expr {$pair * $pitch}] 0.001]}]
+        set east [expr {$lx + [snap [expr {($pair + 1) * $pitch}] 0.001] - $sram_w}]
+        set field [lindex $fields $pair]
+        lappend places [list $field 0 $west MY]
+        lappend places [list $field 1 $east R0]
+        lappend channels [list [expr {$west + $sram_w}] $east]
+    }
+    dict set g places   $places
+    dict set g channels $channels
+
+    # SRAM row under the north band; its pins stay on the M4 tracks (0.048 um)
+    set top    [expr {[dict get $g core_uy] - [dict get $g north]}]
+    set ly     [dict get $g die_ly]
+    set sram_y [expr {$ly + floor(($top - [dict get $g sram_h] - $ly) / 0.048) * 0.048}]
+    dict set g sram_y $sram_y
+    dict set g sram_top [expr {$sram_y + [dict get $g sram_h]}]
+    dict set g south  [expr {$sram_y - [dict get $g core_ly]}]
+    dict set g north  [expr {[dict get $g core_uy] - $sram_y - [dict get $g sram_h]}]
+    return $g
+}
+
+# Supply straps on M9 as {net centre} pairs: one of each net near the two
+# edges of every SRAM, which leaves the middle of each SRAM free for M7, and
+# one of each net in every channel
+proc ::fdxec::straps {g} {
+    set edge  [env FDXEC_STRAP_EDGE 2.0]
+    set straps {}
+    foreach place [dict get $g places] {
+        lassign $place field bank x orient
+        lappend straps [list VSS [expr {$x + $edge}]]
+        lappend straps [list VDD [expr {$x + [dict get $g sram_w] - $edge}]]
+    }
+    foreach channel [dict get $g channels] {
+        lassign $channel west east
+        set third [expr {($east - $west) / 3.0}]
+        lappend straps [list VDD [expr {$west + $third}]]
+        lappend straps [list VSS [expr {$west + 2 * $third}]]
+    }
+    lsort -real -index 1 $straps
+}
+
+# M7 tracks over the EQ pair for the through-bus: each of its two SRAMs
+# carries half of the 130 bits between its edge straps
+proc ::fdxec::bus_tracks {g} {
+    set clear [env FDXEC_BUS_CLEAR 3.2]
+    set step  0.192
+    set tracks {}
+    foreach place [dict get $g places] {
+        lassign $place field bank x orient
+        if {$field ne "eq"} continue
+        set first [expr {$x + $clear}]
+        set last  [expr {$x + [dict get $g sram_w] - $clear}]
+        set lx    [dict get $g die_lx]
+        set k [expr {int(ceil(($first - $lx - 0.016) / 0.064))}]
+        for {set pos [expr {$lx + 0.016 + $k * 0.064}]} {$pos <= $last && [llength $tracks] < 130} \
+            {set pos [expr {$pos + $step}]} {
+            if {[llength $tracks] == 65 && $bank == 0} break
+            lappend tracks $pos
+        }
+    }
+    if {[llength $tracks] != 130} { error "only [llength $tracks] M7 tracks for the through-bus" }
+    return $tracks
+}
+
+# Regions that hold a few groups of flops in their bands. The placer keeps
+# every other cell out of a region, so each is kept small and the datapath,
+# in none, is free; fencing whole units cost far more slack than it saved.
+#  - the through-bus south stage under the bus tracks, its skid and north
+#    stage over them, so the bus crosses the SRAMs straight on M7
+#  - the APB flops and the APB reset synchronizer under the APB pins
+proc ::fdxec::regions {g} {
+    set bus [lmap place [dict get $g places] {
+        lassign $place field bank x
+        if {$field ne "eq"} continue
+        set x
+    }]
+    set clear [env FDXEC_BUS_CLEAR 3.2]
+    set bus_west [expr {[lindex $bus 0] + $clear}]
+    set bus_east [expr {[lindex $bus 1] + [dict get $g sram_w] - $clear}]
+    set south_top    [expr {[dict get $g sram_y] - [dict get $g halo_y]}]
+    set north_bottom [expr {[dict get $g sram_top] + [dict get $g halo_y]}]
+    set lx    [dict get $g core_lx]
+    set width [dict get $g width]
+    list \
+        [list thru_south [list $bus_west [expr {$south_top - 6.0}] $bus_east $south_top] \
+            {u_thru.first_* u_thru.s_ready* u_thru.u_first_gate.*}] \
+        [list thru_north [list $bus_west $north_bottom $bus_east [dict get $g core_uy]] \
+            {u_thru.skid_* u_thru.second_* u_thru.n_data* u_thru.u_second_gate.* u_thru.u_skid_gate.*}] \
+        [list apb_north [list [expr {$lx + 0.12 * $width}] $north_bottom [expr {$lx + 0.38 * $width}] \
+                             [dict get $g core_uy]] \
+            {u_apb_reset_sync.* @apb_pclk}]
+}
+
+# Flops and clock gates that apb_pclk reaches, through gates and buffers
+proc ::fdxec::clocked_by {port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                dict set found $inst 1
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[regexp {^(DFF|SDF)} $master]} {
+                dict set found $inst 1
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc ::fdxec::make_regions {g} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set names {}
+    foreach inst [$block getInsts] { lappend names [string map {\\ {}} [$inst getName]] $inst }
+    foreach entry [regions $g] {
+        lassign $entry name box patterns
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set count 0
+        foreach pattern $patterns {
+            if {[string index $pattern 0] ne "@"} continue
+            foreach inst [clocked_by [string range $pattern 1 end]] {
+                if {[string match u_apb.* [string map {\\ {}} [$inst getName]]]} {
+                    $region addInst $inst
+                    incr count
+                }
+            }
+        }
+        foreach {plain inst} $names {
+            foreach pattern $patterns {
+                if {[string match $pattern $plain]} {
+                    $region addInst $inst
+                    incr count
+                    break
+                }
+            }
+        }
+        puts [format "Region %-14s %5d cells in %.2f %.2f %.2f %.2f" $name $count {*}$box]
+    }
+}

@@ -1,0 +1,53 @@
+# ------------------------------------------------------------------------------
+# pdn.tcl
+# Power grid: M1 and M2 rails, straps on M9
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+global fdxec_geometry
+
+set fdxec_geometry [::fdxec::geometry]
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# No straps on M3 to M7: they belong to the signals. Each M9 strap drops a via
+# stack to the rails wherever it crosses a rail of its own net.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+set fdxec_m9_width [::fdxec::env FDXEC_M9_WIDTH 1.6]
+set fdxec_lx [dict get $fdxec_geometry core_lx]
+foreach strap [::fdxec::straps $fdxec_geometry] {
+    lassign $strap net centre
+    # pdngen takes the offset to the centre of the strap
+    set offset [expr {$centre - $fdxec_lx}]
+    add_pdn_stripe -grid core -layer M9 -width $fdxec_m9_width -pitch 1000 \
+        -offset $offset -number_of_straps 1 -nets $net
+}
+
+# No straps on M8: over the rows they would stand in the way of the stacks
+# from M9 to the rails. The M9 straps are the block's supply pins, so each is
+# fed along its whole length.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9}
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+
+# The M9 straps over each SRAM land on its M4 supply pins. The grid keeps to
+# the SRAM's outline: a halo would reach over the abutting neighbour and cut
+# the strap that stands near its back.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo 0.1
+add_pdn_connect -grid sram -layers {M4 M9}

@@ -1,0 +1,233 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl
+# Stitches the scan flops into eight chains by place
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 6 take the core_clk flops, each a seventh of them by x, and
+# chain 7 the apb_pclk flops. SDFH has only QN, so every stage inverts.
+
+# Hooks are sourced inside a procedure, so the shared names are global.
+global block dbu flops clock_of first_stage scan_clock_memo chains
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc scan_driver {net} {
+    if {$net eq "NULL" || $net eq ""} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc scan_port_of {net} {
+    if {$net eq "NULL" || $net eq ""} { return "" }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    return ""
+}
+
+# Clock port that reaches a clock net, through buffers, inverters and gates
+proc scan_clock_of {net} {
+    global scan_clock_memo
+    set start $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[info exists scan_clock_memo($net)]} { break }
+        set port [scan_port_of $net]
+        if {$port ne ""} { set scan_clock_memo($start) $port; return $port }
+        set driver [scan_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend inputs $iterm }
+            }
+            if {[llength $inputs] != 1} { return "" }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    if {[info exists scan_clock_memo($net)]} {
+        set scan_clock_memo($start) $scan_clock_memo($net)
+        return $scan_clock_memo($net)
+    }
+    return ""
+}
+
+# Source of a data net through buffers and inverters: a flop or a port
+proc scan_source_of {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set port [scan_port_of $net]
+        if {$port ne ""} { return [list port $port] }
+        set driver [scan_driver $net]
+        if {$driver eq ""} { return {} }
+        set inst [$driver getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} { return [list flop $inst] }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { lappend inputs $iterm }
+        }
+        if {[llength $inputs] != 1} { return {} }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return {}
+}
+
+# ------------------------------------------------------------------------------
+# Flops by clock
+# ------------------------------------------------------------------------------
+
+set flops(core_clk) {}
+set flops(apb_pclk) {}
+set clock_of [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [scan_clock_of [[$inst findITerm CLK] getNet]]
+    if {$clock ni {core_clk apb_pclk}} {
+        error "scan flop [$inst getName] is clocked by '$clock'"
+    }
+    lassign [$inst getLocation] x y
+    lappend flops($clock) [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict set clock_of $inst $clock
+}
+
+# First stages of synchronizers: data from the other clock or a raw reset
+set first_stage [dict create]
+dict for {inst clock} $clock_of {
+    set source [scan_source_of [[$inst findITerm D] getNet]]
+    lassign $source kind what
+    if {($kind eq "port" && $what in {core_rst_n apb_presetn}) ||
+        ($kind eq "flop" && [dict get $clock_of $what] ne $clock)} {
+        dict set first_stage $inst 1
+    }
+}
+puts "Scan stitch: [llength $flops(core_clk)] core_clk flops, [llength $flops(apb_pclk)] apb_pclk flops,\
+    [dict size $first_stage] synchronizer first stages"
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+
+# Up the west half of the strip, down the east half, so the chain ends near its pins
+proc scan_order {members} {
+    set members [lsort -real -index 1 $members]
+    set half [expr {[llength $members] / 2}]
+    set up   [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set down [lsort -real -decreasing -index 2 [lrange $members $half end]]
+    return [concat $up $down]
+}
+
+# A chain may not end on a synchronizer's first stage
+proc scan_fix_end {chain} {
+    global first_stage
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+        if {![dict exists $first_stage [lindex [lindex $chain $i] 0]]} break
+    }
+    if {$i < 0} { error "a chain of synchronizer first stages alone" }
+    set last [lindex $chain $i]
+    return [concat [lreplace $chain $i $i] [list $last]]
+}
+
+set chains {}
+set core [lsort -real -index 1 $flops(core_clk)]
+set count [llength $core]
+for {set chain 0} {$chain < 7} {incr chain} {
+    set first [expr {($chain * $count) / 7}]
+    set last  [expr {(($chain + 1) * $count) / 7 - 1}]
+    lappend chains [scan_fix_end [scan_order [lrange $core $first $last]]]
+}
+lappend chains [scan_fix_end [scan_order $flops(apb_pclk)]]
+
+# ------------------------------------------------------------------------------
+# Wiring
+# ------------------------------------------------------------------------------
+
+proc scan_output_net {inst} {
+    global block
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $qn connect $net
+    }
+    return $net
+}
+
+# Net that a chain starts from: the port's net, or the output of its port buffer
+proc scan_head_net {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+        set net [odb::dbNet_create $block $port]
+        $bterm connect $net
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set out [scan_driver_out $inst]
+            if {$out ne ""} { return $out }
+        }
+    }
+    return $net
+}
+
+proc scan_driver_out {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne ""} { return $net }
+        }
+    }
+    return ""
+}
+
+# Pin that drives a chain's output port: the port itself, or its port buffer's
+# input. Whatever drove it before (the RTL's tie-off) is removed.
+proc scan_tail_pin {port} {
+    global block
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set pin $bterm
+    set driver [scan_driver $net]
+    if {$driver ne "" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm A]
+        set net [$pin getNet]
+        set driver [scan_driver $net]
+    }
+    if {$net ne "NULL" && $net ne ""} {
+        $pin disconnect
+        if {$driver ne "" && [regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+            set loads 0
+            foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+            if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbInst_destroy [$driver getInst]
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    return $pin
+}
+
+set index 0
+foreach chain $chains {
+    set head [scan_head_net "scan_in\[$index\]"]
+    set net $head
+    foreach member $chain {
+        set inst [lindex $member 0]
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL" && [$si getNet] ne ""} { $si disconnect }
+        $si connect $net
+        set net [scan_output_net $inst]
+    }
+    set tail [scan_tail_pin "scan_out\[$index\]"]
+    $tail connect $net
+    puts "Scan chain $index: [llength $chain] flops"
+    incr index
+}
+
+source [file join [file dirname [info script]] scan_tree.tcl]
