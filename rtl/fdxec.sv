@@ -160,9 +160,9 @@ module fdxec
   logic [SLIP_W-1:0]                 head_slip;
   logic                              first_enter;
   logic [LAST_STAGE:1]               valid;
-  logic [LAST_STAGE-1:1][TONE_W-1:0] tone;
-  logic [LAST_STAGE-2:1]             first;
-  logic [OUTPUT_STAGE+1:1]           last;
+  logic [TONE_STAGES:1][TONE_W-1:0]  tone;
+  logic [FIRST_STAGES:1]             first;
+  logic [LAST_STAGES:1]              last;
   logic [2*Y_W-1:0]                  received;
   logic [2*X_W-1:0]                  reference;
   logic [2*TRIG_W-1:0]               op_phasor;

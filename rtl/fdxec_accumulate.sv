@@ -6,7 +6,6 @@
 module fdxec_accumulate
   import fdxec_pkg::*;
 (
-  input  logic               restart,
   input  logic [2*SUM_W-1:0] base,
   input  logic [2*SUM_W-1:0] gradient,
   output logic [2*SUM_W-1:0] sum
@@ -15,8 +14,14 @@ module fdxec_accumulate
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic signed [SUM_W:0] total;
 
-    assign total = (restart ? '0 : (SUM_W + 1)'($signed(base[part*SUM_W +: SUM_W])))
-                 + (SUM_W + 1)'($signed(gradient[part*SUM_W +: SUM_W]));
+    fdxec_add #(
+      .WIDTH (SUM_W + 1)
+    ) u_total (
+      .a        ((SUM_W + 1)'($signed(base[part*SUM_W +: SUM_W]))),
+      .b        ((SUM_W + 1)'($signed(gradient[part*SUM_W +: SUM_W]))),
+      .carry_in (1'b0),
+      .sum      (total)
+    );
 
     fdxec_round #(
       .IN_W  (SUM_W + 1),

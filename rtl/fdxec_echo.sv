@@ -12,7 +12,7 @@ module fdxec_echo
   // Tags of every stage, of which each unit reads its own
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LAST_STAGE:1]   valid,
-  input  logic [LAST_STAGE-2:1] first,
+  input  logic [FIRST_STAGES:1]  first,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Stage 1 data and operand
@@ -145,61 +145,54 @@ module fdxec_echo
   // Echo estimate, stages 8 and 9
   // ===========================================================================
 
-  logic signed [Y_W-1:0] echo_re;
-  logic signed [Y_W-1:0] echo_im;
-  logic signed [Y_W-1:0] echo_re_s9;
-  logic signed [Y_W-1:0] echo_im_s9;
+  // The estimate E = rnd(h * Xd, W - 12) lies within +-2^20, so its
+  // saturation to 22 bits never acts and is left out.
+  localparam int SHIFT = W - 12;
+  localparam int ECHO_SUM_W = W + X_W + 3 - SHIFT;
+
+  logic [ECHO_SUM_W-1:0] echo_sum_re;
+  logic [ECHO_SUM_W-1:0] echo_sum_im;
 
   // h * Xd
   fdxec_cmul #(
     .A_W   (W),
     .B_W   (X_W),
-    .SHIFT (W - 12),
-    .OUT_W (Y_W),
+    .SHIFT (SHIFT),
     .CONJ  (1'b0)
   ) u_echo (
-    .clk  (stage_gclk[8]),
-    .a_re (echo_coef[W-1:0]),
-    .a_im (echo_coef[2*W-1:W]),
-    .b_re (xd_stage[7][X_W-1:0]),
-    .b_im (xd_stage[7][2*X_W-1:X_W]),
-    .y_re (echo_re),
-    .y_im (echo_im)
+    .clk_product (stage_gclk[8]),
+    .clk_sum     (stage_gclk[9]),
+    .a_re        (echo_coef[W-1:0]),
+    .a_im        (echo_coef[2*W-1:W]),
+    .b_re        (xd_stage[7][X_W-1:0]),
+    .b_im        (xd_stage[7][2*X_W-1:X_W]),
+    .sum_re      (echo_sum_re),
+    .sum_im      (echo_sum_im)
   );
-
-  always_ff @(posedge stage_gclk[9]) begin
-    echo_re_s9 <= echo_re;
-    echo_im_s9 <= echo_im;
-  end
 
   // ===========================================================================
   // Residual, stage 10
   // ===========================================================================
 
-  logic signed [Y_W:0]   difference_re;
-  logic signed [Y_W:0]   difference_im;
+  // R = Y - E with E = q + carry, the quotient and rounding carry of the
+  // sum, so R = Y + ~q + ~carry in one adder.
   logic signed [Y_W-1:0] residual_re;
   logic signed [Y_W-1:0] residual_im;
 
-  assign difference_re = (Y_W + 1)'($signed(y_stage[9][Y_W-1:0])) - (Y_W + 1)'(echo_re_s9);
-  assign difference_im = (Y_W + 1)'($signed(y_stage[9][2*Y_W-1:Y_W])) - (Y_W + 1)'(echo_im_s9);
-
-  fdxec_round #(
-    .IN_W  (Y_W + 1),
-    .SHIFT (0),
-    .OUT_W (Y_W)
+  fdxec_residual #(
+    .ESTIMATE_W (ECHO_SUM_W)
   ) u_residual_re (
-    .value  (difference_re),
-    .result (residual_re)
+    .received (y_stage[9][Y_W-1:0]),
+    .sum      (echo_sum_re),
+    .residual (residual_re)
   );
 
-  fdxec_round #(
-    .IN_W  (Y_W + 1),
-    .SHIFT (0),
-    .OUT_W (Y_W)
+  fdxec_residual #(
+    .ESTIMATE_W (ECHO_SUM_W)
   ) u_residual_im (
-    .value  (difference_im),
-    .result (residual_im)
+    .received (y_stage[9][2*Y_W-1:Y_W]),
+    .sum      (echo_sum_im),
+    .residual (residual_im)
   );
 
   always_ff @(posedge stage_gclk[10]) begin

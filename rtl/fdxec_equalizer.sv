@@ -13,8 +13,8 @@ module fdxec_equalizer
   // Tags of every stage, of which each unit reads its own
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LAST_STAGE:1]       valid,
-  input  logic [LAST_STAGE-2:1]     first,
-  input  logic [OUTPUT_STAGE+1:1]   last,
+  input  logic [FIRST_STAGES:1]     first,
+  input  logic [LAST_STAGES:1]      last,
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Operand, rotated tap at stage 7, residual and type at stage 10
@@ -61,12 +61,15 @@ module fdxec_equalizer
   // Phase-corrected tap, stages 8 to 10
   // ===========================================================================
 
-  logic                phasor_gclk;
-  logic [2*TRIG_W-1:0] phasor;
-  logic signed [W-1:0] tap_re;
-  logic signed [W-1:0] tap_im;
-  logic [2*W-1:0]      tap_s9;
-  logic [2*W-1:0]      tap_s10;
+  localparam int TAP_SUM_W = W + TRIG_W + 3 - 15;
+
+  logic                    phasor_gclk;
+  logic [2*TRIG_W-1:0]     phasor;
+  logic [TAP_SUM_W-1:0]    tap_sum_re;
+  logic [TAP_SUM_W-1:0]    tap_sum_im;
+  logic signed [W-1:0]     tap_re;
+  logic signed [W-1:0]     tap_im;
+  logic [2*W-1:0]          tap_s10;
 
   // Stage 7 copy of the common-phase phasor (cos, sin)
   fdxec_clock_gate u_phasor_gate (
@@ -85,33 +88,36 @@ module fdxec_equalizer
     .A_W   (W),
     .B_W   (TRIG_W),
     .SHIFT (15),
-    .OUT_W (W),
     .CONJ  (1'b1)
   ) u_phase_tap (
-    .clk  (stage_gclk[8]),
-    .a_re (tap[W-1:0]),
-    .a_im (tap[2*W-1:W]),
-    .b_re (phasor[TRIG_W-1:0]),
-    .b_im (phasor[2*TRIG_W-1:TRIG_W]),
-    .y_re (tap_re),
-    .y_im (tap_im)
+    .clk_product (stage_gclk[8]),
+    .clk_sum     (stage_gclk[9]),
+    .a_re        (tap[W-1:0]),
+    .a_im        (tap[2*W-1:W]),
+    .b_re        (phasor[TRIG_W-1:0]),
+    .b_im        (phasor[2*TRIG_W-1:TRIG_W]),
+    .sum_re      (tap_sum_re),
+    .sum_im      (tap_sum_im)
   );
 
-  always_ff @(posedge stage_gclk[9]) begin
-    tap_s9 <= {tap_im, tap_re};
-  end
+  fdxec_round #(.IN_W(TAP_SUM_W), .SHIFT(2), .OUT_W(W)) u_tap_re (.value(tap_sum_re), .result(tap_re));
+  fdxec_round #(.IN_W(TAP_SUM_W), .SHIFT(2), .OUT_W(W)) u_tap_im (.value(tap_sum_im), .result(tap_im));
 
   always_ff @(posedge stage_gclk[10]) begin
-    tap_s10 <= tap_s9;
+    tap_s10 <= {tap_im, tap_re};
   end
 
   // ===========================================================================
   // Equalization, stages 11 and 12
   // ===========================================================================
 
+  localparam int Z_SUM_W = Y_W + 3;
+
+  logic [Z_SUM_W-1:0]    z_sum_re;
+  logic [Z_SUM_W-1:0]    z_sum_im;
   logic signed [Z_W-1:0] z_re;
   logic signed [Z_W-1:0] z_im;
-  logic [2*Z_W-1:0]      z_s12;
+  logic [2*Z_W-1:0]      equalized;
   logic [TYPE_W-1:0]     type_s11;
   logic [TYPE_W-1:0]     type_s12;
 
@@ -120,16 +126,16 @@ module fdxec_equalizer
     .A_W   (Y_W),
     .B_W   (W),
     .SHIFT (W),
-    .OUT_W (Z_W),
     .CONJ  (1'b0)
   ) u_equalize (
-    .clk  (stage_gclk[11]),
-    .a_re (residual[Y_W-1:0]),
-    .a_im (residual[2*Y_W-1:Y_W]),
-    .b_re (tap_s10[W-1:0]),
-    .b_im (tap_s10[2*W-1:W]),
-    .y_re (z_re),
-    .y_im (z_im)
+    .clk_product (stage_gclk[11]),
+    .clk_sum     (stage_gclk[12]),
+    .a_re        (residual[Y_W-1:0]),
+    .a_im        (residual[2*Y_W-1:Y_W]),
+    .b_re        (tap_s10[W-1:0]),
+    .b_im        (tap_s10[2*W-1:W]),
+    .sum_re      (z_sum_re),
+    .sum_im      (z_sum_im)
   );
 
   always_ff @(posedge stage_gclk[11]) begin
@@ -137,9 +143,14 @@ module fdxec_equalizer
   end
 
   always_ff @(posedge stage_gclk[12]) begin
-    z_s12 <= {z_im, z_re};
     type_s12 <= type_s11;
   end
+
+  // Rounding and saturation ahead of the slicer
+  fdxec_round #(.IN_W(Z_SUM_W), .SHIFT(2), .OUT_W(Z_W)) u_z_re (.value(z_sum_re), .result(z_re));
+  fdxec_round #(.IN_W(Z_SUM_W), .SHIFT(2), .OUT_W(Z_W)) u_z_im (.value(z_sum_im), .result(z_im));
+
+  assign equalized = {z_im, z_re};
 
   // ===========================================================================
   // Slicing, stage 13
@@ -201,9 +212,9 @@ module fdxec_equalizer
   logic [D_W-1:0]   decision_im;
   logic [OUT_W-1:0] out_word;
 
-  assign decision_re = decide(z_s12[Z_W-1:0], type_s12);
-  assign decision_im = decide(z_s12[2*Z_W-1:Z_W], type_s12);
-  assign out_word = {first[12], type_s12, decision_im, decision_re, z_s12};
+  assign decision_re = decide(equalized[Z_W-1:0], type_s12);
+  assign decision_im = decide(equalized[2*Z_W-1:Z_W], type_s12);
+  assign out_word = {first[12], type_s12, decision_im, decision_re, equalized};
 
   // ===========================================================================
   // Output skid buffer
@@ -238,17 +249,19 @@ module fdxec_equalizer
 
   assign output_full = (count_next >= 2'd2);
 
+  // An entry that holds a tone behind it can only be loaded by a shift, so
+  // the data select does not wait for eq_ready.
   for (genvar index = 0; index < 3; index++) begin : g_entry
-    logic shift_in;
+    logic behind;
 
     if (index < 2) begin : g_shift
-      assign shift_in = pop & (count > 2'(index + 1));
+      assign behind = (count > 2'(index + 1));
     end
     else begin : g_last
-      assign shift_in = 1'b0;
+      assign behind = 1'b0;
     end
 
-    assign entry_load[index] = shift_in | (push & (count_left == 2'(index)));
+    assign entry_load[index] = (pop & behind) | (push & (count_left == 2'(index)));
 
     fdxec_clock_gate u_gate (
       .clk         (clk),
@@ -259,7 +272,7 @@ module fdxec_equalizer
 
     if (index < 2) begin : g_shift_data
       always_ff @(posedge entry_gclk[index]) begin
-        entry[index] <= shift_in ? entry[index+1] : out_word;
+        entry[index] <= behind ? entry[index+1] : out_word;
       end
     end
     else begin : g_tail_data
@@ -281,7 +294,7 @@ module fdxec_equalizer
 
   always_ff @(posedge stage_gclk[13]) begin
     decision_s13 <= {decision_im, decision_re};
-    z_s13 <= z_s12;
+    z_s13 <= equalized;
     type_s13 <= type_s12;
   end
 
@@ -308,7 +321,6 @@ module fdxec_equalizer
   logic signed [Z_W+1:0] pilot_cross;
   logic signed [Q_W-1:0] pilot_error;
   logic signed [Q_W-1:0] pilot_error_s14;
-  logic                  pilot_s14;
 
   // Z_Q * D_I - Z_I * D_Q, with both decisions of a pilot at +1 or -1
   assign pilot_cross = (decision_s13[D_W-1] ? -(Z_W + 2)'($signed(z_s13[2*Z_W-1:Z_W]))
@@ -325,38 +337,71 @@ module fdxec_equalizer
     .result (pilot_error)
   );
 
+  // Only pilots add to the sum
   always_ff @(posedge stage_gclk[14]) begin
     error <= {level_error(decision_s13[2*D_W-1:D_W], z_s13[2*Z_W-1:Z_W], type_s13),
               level_error(decision_s13[D_W-1:0], z_s13[Z_W-1:0], type_s13)};
-    pilot_error_s14 <= pilot_error;
-    pilot_s14 <= (type_s13 == 3'd1);
+    pilot_error_s14 <= (type_s13 == 3'd1) ? pilot_error : '0;
   end
 
   // ===========================================================================
   // Pilot sum, stage 15
   // ===========================================================================
 
-  logic signed [PE_W-1:0] pilot_sum;
-  logic signed [PE_W:0]   pilot_total;
-  logic signed [PE_W-1:0] pilot_next;
-  logic                   sum_gclk;
-  logic                   finish;
+  // The error moves the upper part of the sum by one at most, so the upper
+  // part is chosen from its neighbours, which are formed from the register
+  // alone, by the carry out of the lower part.
+  localparam int LOW_W  = Q_W - 1;
+  localparam int HIGH_W = PE_W - LOW_W;
 
-  assign pilot_total = (first[14] ? '0 : (PE_W + 1)'(pilot_sum))
-                     + (pilot_s14 ? (PE_W + 1)'(pilot_error_s14) : '0);
+  logic signed [PE_W-1:0]   pilot_sum;
+  logic [LOW_W:0]           low_total;
+  logic signed [1:0]        high_step;
+  logic [HIGH_W-1:0]        high;
+  logic [HIGH_W-1:0]        high_up;
+  logic [HIGH_W-1:0]        high_down;
+  logic                     at_top;
+  logic                     at_bottom;
+  logic signed [PE_W-1:0]   pilot_saturated;
+  logic signed [PE_W-1:0]   pilot_next;
+  logic                     sum_gclk;
+  logic                     finish;
 
-  fdxec_round #(
-    .IN_W  (PE_W + 1),
-    .SHIFT (0),
-    .OUT_W (PE_W)
-  ) u_pilot_sum (
-    .value  (pilot_total),
-    .result (pilot_next)
+  assign high      = pilot_sum[PE_W-1:LOW_W];
+  assign high_up   = high + 1'b1;
+  assign high_down = high - 1'b1;
+  assign at_top    = (high == {1'b0, {(HIGH_W - 1){1'b1}}});
+  assign at_bottom = (high == {1'b1, {(HIGH_W - 1){1'b0}}});
+
+  // Lower part plus the error, whose sign bit weighs -2^(LOW_W)
+  fdxec_add #(
+    .WIDTH (LOW_W + 1)
+  ) u_low_total (
+    .a        ({1'b0, pilot_sum[LOW_W-1:0]}),
+    .b        ({1'b0, pilot_error_s14[LOW_W-1:0]}),
+    .carry_in (1'b0),
+    .sum      (low_total)
   );
+  assign high_step = $signed({1'b0, low_total[LOW_W]}) - $signed({1'b0, pilot_error_s14[Q_W-1]});
+
+  always_comb begin
+    if (high_step == 2'sd1) begin
+      pilot_saturated = at_top ? {1'b0, {(PE_W - 1){1'b1}}} : {high_up, low_total[LOW_W-1:0]};
+    end
+    else if (high_step == -2'sd1) begin
+      pilot_saturated = at_bottom ? {1'b1, {(PE_W - 1){1'b0}}} : {high_down, low_total[LOW_W-1:0]};
+    end
+    else begin
+      pilot_saturated = {high, low_total[LOW_W-1:0]};
+    end
+  end
 
   always_ff @(posedge stage_gclk[15]) begin
     pilot_sum <= pilot_next;
   end
+
+  // The first tone starts the sum from zero
+  assign pilot_next = first[14] ? PE_W'(pilot_error_s14) : pilot_saturated;
 
   // The symbol's sum is held until taken. The last tone of the next symbol
   // waits at the head while it is held, so it is never overwritten.

@@ -49,7 +49,7 @@ package fdxec_pkg;
 
   // Stage n holds a tone n edges after it was taken at rx_, without stalls
   // or parity bubbles. The last stage holds the last write-back.
-  localparam int LAST_STAGE   = 21;
+  localparam int LAST_STAGE   = 25;
   localparam int OUTPUT_STAGE = 13;
 
   // Read and write stage of each field. Each write stage lies an odd number
@@ -57,13 +57,18 @@ package fdxec_pkg;
   localparam int XH_READ  = 2;
   localparam int XH_WRITE = 5;
   localparam int EC_READ  = 2;
-  localparam int EC_WRITE = 15;
+  localparam int EC_WRITE = 17;
   localparam int EQ_READ  = 2;
-  localparam int EQ_WRITE = 21;
-  localparam int EG_READ  = 9;
-  localparam int EG_WRITE = 14;
-  localparam int QG_READ  = 15;
-  localparam int QG_WRITE = 20;
+  localparam int EQ_WRITE = 25;
+  localparam int EG_READ  = 10;
+  localparam int EG_WRITE = 15;
+  localparam int QG_READ  = 17;
+  localparam int QG_WRITE = 22;
+
+  // Stages that keep the tags of their tones
+  localparam int TONE_STAGES  = LAST_STAGE - 1;
+  localparam int FIRST_STAGES = LAST_STAGE - 2;
+  localparam int LAST_STAGES  = OUTPUT_STAGE + 1;
 
   // Registered stall copies, one for each group of users. The five fields
   // take STALL_FIELD to STALL_FIELD + 4, in field code order.

@@ -13,7 +13,7 @@ module fdxec_rotator
   // Tags of every stage, of which each unit reads its own
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LAST_STAGE:1]      valid,
-  input  logic [LAST_STAGE-2:1]    first,
+  input  logic [FIRST_STAGES:1]    first,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [TONE_W-1:0]        tone,
 
@@ -116,27 +116,22 @@ module fdxec_rotator
   end
 
   // ===========================================================================
-  // Slip phasor, stages 2 to 5
+  // Slip phasor, stages 2 to 4
   // ===========================================================================
 
-  logic [5:2]            stage_gclk;
+  logic [4:2]               stage_gclk;
   // The low bits of the phase only carry into the table index
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [PHASE_W-1:0]    theta;
+  logic [PHASE_W-1:0]       theta;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [9:0]            index_s2;
-  logic [9:0]            index_s3;
-  logic [9:0]            index_s4;
+  logic [9:0]               index_s2;
+  logic [9:0]               index_s3;
+  logic signed [TRIG_W-1:0] cos_s3;
+  logic signed [TRIG_W-1:0] sin_s3;
   logic signed [TRIG_W-1:0] cos_s4;
   logic signed [TRIG_W-1:0] sin_s4;
-  logic signed [TRIG_W-1:0] cos_s5;
-  logic signed [TRIG_W-1:0] sin_s5;
-  logic signed [W-1:0]   h_re_s5;
-  logic signed [W-1:0]   h_im_s5;
-  logic signed [W-1:0]   w_re_s5;
-  logic signed [W-1:0]   w_im_s5;
 
-  for (genvar stage = 2; stage <= 5; stage++) begin : g_stage
+  for (genvar stage = 2; stage <= 4; stage++) begin : g_stage
     fdxec_clock_gate u_gate (
       .clk         (clk),
       .enable      (advance & valid[stage-1]),
@@ -156,40 +151,50 @@ module fdxec_rotator
     index_s3 <= index_s2;
   end
 
-  always_ff @(posedge stage_gclk[4]) begin
-    index_s4 <= index_s3;
-  end
-
   fdxec_sincos u_slip_phase (
-    .index  (index_s4),
-    .cosine (cos_s4),
-    .sine   (sin_s4)
+    .index  (index_s3),
+    .cosine (cos_s3),
+    .sine   (sin_s3)
   );
 
-  // Bank-selected words and the phasor
-  always_ff @(posedge stage_gclk[5]) begin
-    cos_s5 <= cos_s4;
-    sin_s5 <= sin_s4;
-    h_re_s5 <= ec_word[W-1:0];
-    h_im_s5 <= ec_word[2*W-1:W];
-    w_re_s5 <= eq_word[W-1:0];
-    w_im_s5 <= eq_word[2*W-1:W];
+  always_ff @(posedge stage_gclk[4]) begin
+    cos_s4 <= cos_s3;
+    sin_s4 <= sin_s3;
   end
 
   // ===========================================================================
-  // Rotation, stages 6 and 7
+  // Rotation, stages 5 to 7
   // ===========================================================================
 
-  logic                s6_gclk;
-  logic                s7_gclk;
-  logic                rotate_gclk;
-  logic                rotate;
-  logic [2*W-1:0]      h_s6;
-  logic [2*W-1:0]      w_s6;
-  logic signed [W-1:0] h_rot_re;
-  logic signed [W-1:0] h_rot_im;
-  logic signed [W-1:0] w_rot_re;
-  logic signed [W-1:0] w_rot_im;
+  // The products take the bank-selected words straight from the captures,
+  // because their select settles while the Booth digits of the phasor are
+  // formed.
+  localparam int ROT_SUM_W = W + TRIG_W + 3 - 15;
+
+  logic                  s5_gclk;
+  logic                  s6_gclk;
+  logic                  s7_gclk;
+  logic                  rotate_gclk;
+  logic                  rotate;
+  logic [2*W-1:0]        h_s5;
+  logic [2*W-1:0]        w_s5;
+  logic [2*W-1:0]        h_s6;
+  logic [2*W-1:0]        w_s6;
+  logic [ROT_SUM_W-1:0]      h_sum_re;
+  logic [ROT_SUM_W-1:0]      h_sum_im;
+  logic [ROT_SUM_W-1:0]      w_sum_re;
+  logic [ROT_SUM_W-1:0]      w_sum_im;
+  logic signed [W-1:0]   h_rot_re;
+  logic signed [W-1:0]   h_rot_im;
+  logic signed [W-1:0]   w_rot_re;
+  logic signed [W-1:0]   w_rot_im;
+
+  fdxec_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (advance & valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (s5_gclk)
+  );
 
   fdxec_clock_gate u_s6_gate (
     .clk         (clk),
@@ -222,16 +227,16 @@ module fdxec_rotator
     .A_W   (W),
     .B_W   (TRIG_W),
     .SHIFT (15),
-    .OUT_W (W),
     .CONJ  (1'b0)
   ) u_echo_rotation (
-    .clk  (s6_gclk),
-    .a_re (h_re_s5),
-    .a_im (h_im_s5),
-    .b_re (cos_s5),
-    .b_im (sin_s5),
-    .y_re (h_rot_re),
-    .y_im (h_rot_im)
+    .clk_product (s5_gclk),
+    .clk_sum     (s6_gclk),
+    .a_re        (ec_word[W-1:0]),
+    .a_im        (ec_word[2*W-1:W]),
+    .b_re        (cos_s4),
+    .b_im        (sin_s4),
+    .sum_re      (h_sum_re),
+    .sum_im      (h_sum_im)
   );
 
   // w * conj(p)
@@ -239,24 +244,35 @@ module fdxec_rotator
     .A_W   (W),
     .B_W   (TRIG_W),
     .SHIFT (15),
-    .OUT_W (W),
     .CONJ  (1'b1)
   ) u_tap_rotation (
-    .clk  (s6_gclk),
-    .a_re (w_re_s5),
-    .a_im (w_im_s5),
-    .b_re (cos_s5),
-    .b_im (sin_s5),
-    .y_re (w_rot_re),
-    .y_im (w_rot_im)
+    .clk_product (s5_gclk),
+    .clk_sum     (s6_gclk),
+    .a_re        (eq_word[W-1:0]),
+    .a_im        (eq_word[2*W-1:W]),
+    .b_re        (cos_s4),
+    .b_im        (sin_s4),
+    .sum_re      (w_sum_re),
+    .sum_im      (w_sum_im)
   );
 
-  always_ff @(posedge s6_gclk) begin
-    h_s6 <= {h_im_s5, h_re_s5};
-    w_s6 <= {w_im_s5, w_re_s5};
+  // Stored words, kept for a symbol without a slip
+  always_ff @(posedge s5_gclk) begin
+    h_s5 <= ec_word[2*W-1:0];
+    w_s5 <= eq_word[2*W-1:0];
   end
 
-  // A symbol without a slip keeps its stored words
+  always_ff @(posedge s6_gclk) begin
+    h_s6 <= h_s5;
+    w_s6 <= w_s5;
+  end
+
+  // Rounding and saturation
+  fdxec_round #(.IN_W(ROT_SUM_W), .SHIFT(2), .OUT_W(W)) u_h_re (.value(h_sum_re), .result(h_rot_re));
+  fdxec_round #(.IN_W(ROT_SUM_W), .SHIFT(2), .OUT_W(W)) u_h_im (.value(h_sum_im), .result(h_rot_im));
+  fdxec_round #(.IN_W(ROT_SUM_W), .SHIFT(2), .OUT_W(W)) u_w_re (.value(w_sum_re), .result(w_rot_re));
+  fdxec_round #(.IN_W(ROT_SUM_W), .SHIFT(2), .OUT_W(W)) u_w_im (.value(w_sum_im), .result(w_rot_im));
+
   always_ff @(posedge s7_gclk) begin
     echo_coef <= rotate ? {h_rot_im, h_rot_re} : h_s6;
     tap <= rotate ? {w_rot_im, w_rot_re} : w_s6;

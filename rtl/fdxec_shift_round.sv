@@ -1,21 +1,22 @@
 // -----------------------------------------------------------------------------
 // fdxec_shift_round.sv
-// Rounding by a variable shift, ties away from zero
+// Quotient and rounding carry of a variable shift
 // -----------------------------------------------------------------------------
 
+// rnd(value, shift) is quotient + carry. The carry is left to the adder
+// that follows, as its carry in.
 module fdxec_shift_round #(
   parameter int WIDTH   = 19,
   parameter int SHIFT_W = 4
 ) (
   input  logic signed [WIDTH-1:0] value,
   input  logic [SHIFT_W-1:0]      shift,
-  output logic signed [WIDTH-1:0] result
+  output logic signed [WIDTH-1:0] quotient,
+  output logic                    carry
 );
 
-  logic signed [WIDTH-1:0] quotient;
-  logic [WIDTH-1:0]        below_half;
-  logic                    half;
-  logic                    carry;
+  logic [WIDTH-1:0] below_half;
+  logic             half;
 
   assign quotient = value >>> shift;
 
@@ -33,10 +34,7 @@ module fdxec_shift_round #(
     end
   end
 
+  // A tie rounds up for a positive value and down for a negative one
   assign carry = half & (~value[WIDTH-1] | (|below_half));
-
-  // A rounded value never leaves the input range, because it is divided by
-  // two or more whenever it is rounded.
-  assign result = quotient + WIDTH'(carry);
 
 endmodule

@@ -41,9 +41,9 @@ module fdxec_staging
 
   // Tone tags of every stage
   output logic [LAST_STAGE:1]                 valid,
-  output logic [LAST_STAGE-1:1][TONE_W-1:0]   tone,
-  output logic [LAST_STAGE-2:1]               first,
-  output logic [OUTPUT_STAGE+1:1]             last,
+  output logic [TONE_STAGES:1][TONE_W-1:0]    tone,
+  output logic [FIRST_STAGES:1]               first,
+  output logic [LAST_STAGES:1]                last,
 
   // Stage 1 data
   output logic [2*Y_W-1:0]                    received,
@@ -354,9 +354,9 @@ module fdxec_staging
     end
   end
 
-  logic [LAST_STAGE-1:1] tag_gclk;
+  logic [TONE_STAGES:1] tag_gclk;
 
-  for (genvar stage = 1; stage < LAST_STAGE; stage++) begin : g_tag
+  for (genvar stage = 1; stage <= TONE_STAGES; stage++) begin : g_tag
     logic [TONE_W-1:0] tone_q;
 
     fdxec_clock_gate u_gate (
@@ -382,7 +382,7 @@ module fdxec_staging
     assign tone[stage] = tone_q;
 
     // Each flag is kept as far as the last stage that reads it
-    if (stage <= LAST_STAGE - 2) begin : g_first
+    if (stage <= FIRST_STAGES) begin : g_first
       logic first_q;
 
       always_ff @(posedge tag_gclk[stage]) begin
@@ -392,7 +392,7 @@ module fdxec_staging
       assign first[stage] = first_q;
     end
 
-    if (stage <= OUTPUT_STAGE + 1) begin : g_last
+    if (stage <= LAST_STAGES) begin : g_last
       logic last_q;
 
       always_ff @(posedge tag_gclk[stage]) begin
