@@ -59,6 +59,9 @@ set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff constraints/fdxec_func.sdc
 
+# Every instantiated clock gate stays, also one whose enable is constant.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
 # ------------------------------------------------------------------------------
 # Build and write
 # ------------------------------------------------------------------------------
