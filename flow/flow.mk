@@ -5,6 +5,7 @@
 
 # make -f flow/flow.mk place         synthesis, floorplan and placement, with checks
 # make -f flow/flow.mk check-floorplan
+# make -f flow/flow.mk check-floorplan-fault   the same check, seen to fail on bad inputs
 # make -f flow/flow.mk early         early sign-off of the placed layout
 # make -f flow/flow.mk image         picture of the placed layout
 
@@ -27,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FDXEC_NETLIST=$(SYNTH_NETLIST) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-place check-floorplan early image clean-flow
+.PHONY: synth floorplan place check-place check-floorplan check-floorplan-fault early image clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -72,6 +73,19 @@ check-place: $(FLOW_RESULTS)/3_place.odb
 check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) \
 	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk
+
+# The check must fail on a copy of the placed DEF with the EQ bank 0 SRAM
+# turned half round, and on a missing DEF.
+check-floorplan-fault: $(PLACED_DEF)
+	sed -E '/g_field\\\[2\\\]\.u_field\.g_bank\\\[0\\\]\.u_sram\.u_macro /s/\) FN ;/) S ;/' \
+	    $(PLACED_DEF) > $(FLOW_BUILD)/fdxec_turned.def
+	! cmp -s $(PLACED_DEF) $(FLOW_BUILD)/fdxec_turned.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/fdxec_turned.def \
+	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk > $(FLOW_BUILD)/check_turned.log; \
+	    test $$? -eq 1
+	grep "^FAIL  SRAM eq bank 0 orientation S" $(FLOW_BUILD)/check_turned.log
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/no_such.def \
+	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk; test $$? -eq 2
 
 $(PLACED_DEF):
 	@echo "$(PLACED_DEF) is missing: run make -f flow/flow.mk place"; exit 1

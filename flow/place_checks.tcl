@@ -24,13 +24,24 @@ read_liberty $platform/lib/NLDM/fakeram7_2048x39.lib
 # Constraints that match nothing
 # ------------------------------------------------------------------------------
 
-# Each object query of the SDC is watched; an empty answer is a fault.
+# Each object query of the SDC is watched: every pattern that it names must
+# match something on its own.
 set unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query ::watched_$query
     proc $query {args} [string map [list QUERY $query] {
         set found [::watched_QUERY {*}$args]
-        if {![llength $found]} { lappend ::unmatched "QUERY $args" }
+        if {![llength $found]} {
+            lappend ::unmatched "QUERY $args"
+        } elseif {[llength $args] && [string index [lindex $args end] 0] ne "-" &&
+                  "-of_objects" ni $args && "-filter" ni $args} {
+            set options [lrange $args 0 end-1]
+            foreach pattern [lindex $args end] {
+                if {![llength [::watched_QUERY -quiet {*}$options $pattern]]} {
+                    lappend ::unmatched "QUERY $pattern"
+                }
+            }
+        }
         return $found
     }]
 }
