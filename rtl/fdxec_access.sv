@@ -80,8 +80,9 @@ module fdxec_access
   // Sequence
   // ===========================================================================
 
+  // Unused state codes fall back to IDLE
   always_comb begin
-    state_next = state;
+    state_next = IDLE;
     busy = 1'b0;
     own_next = '0;
     ce_next = '0;
@@ -89,6 +90,7 @@ module fdxec_access
     addr_next = mem_tone[TONE_W-1:1];
     done_next = 1'b0;
 
+    /* verilator lint_off CASEINCOMPLETE */
     case (state)
       IDLE: begin
         if (mem_req) begin
@@ -146,6 +148,7 @@ module fdxec_access
           ce_next = 2'b11;
           we_next = 1'b1;
           addr_next = acc_addr + 1'b1;
+          state_next = FILL;
         end
       end
 
@@ -159,6 +162,9 @@ module fdxec_access
           own_next = 5'(1) << FIELD_XH;
           ce_next = {mem_tone[0], ~mem_tone[0]};
           state_next = MERGE_READ;
+        end
+        else begin
+          state_next = TYPE_WAIT;
         end
       end
 
@@ -180,10 +186,8 @@ module fdxec_access
         state_next = IDLE;
       end
 
-      default: begin
-        state_next = IDLE;
-      end
     endcase
+    /* verilator lint_on CASEINCOMPLETE */
   end
 
   always_ff @(posedge clk) begin

@@ -5,15 +5,15 @@
 
 // The partial products of each part are reduced to two rows, registered on
 // clk_product. Their carry-propagate sum is registered on clk_sum, reduced
-// to the bits that rounding by SHIFT needs: those from the rounding
-// position up, and one bit that is set when any bit below it is set. The
-// caller rounds and saturates in the stage after.
+// to the bits that rounding by SHIFT (2 or more) needs: those from the
+// rounding position up, and one bit that is set when any bit below it is
+// set. The caller rounds and saturates in the stage after.
 module fdxec_cmul #(
   parameter int A_W   = 18,
   parameter int B_W   = 16,
   parameter int SHIFT = 15,
   parameter bit CONJ  = 1'b0,
-  parameter int SUM_W = (SHIFT >= 2) ? A_W + B_W + 3 - SHIFT : A_W + B_W + 1
+  parameter int SUM_W = A_W + B_W + 3 - SHIFT
 ) (
   input  logic                  clk_product,
   input  logic                  clk_sum,
@@ -81,14 +81,8 @@ module fdxec_cmul #(
   fdxec_add #(.WIDTH(N)) u_total_im (.a(im_sum_q), .b(im_carry_q), .carry_in(1'b0), .sum(total_im));
 
   always_ff @(posedge clk_sum) begin
-    if (SHIFT >= 2) begin
-      sum_re <= SUM_W'({total_re[N-1:SHIFT-1], |total_re[SHIFT-2:0]});
-      sum_im <= SUM_W'({total_im[N-1:SHIFT-1], |total_im[SHIFT-2:0]});
-    end
-    else begin
-      sum_re <= SUM_W'(total_re);
-      sum_im <= SUM_W'(total_im);
-    end
+    sum_re <= {total_re[N-1:SHIFT-1], |total_re[SHIFT-2:0]};
+    sum_im <= {total_im[N-1:SHIFT-1], |total_im[SHIFT-2:0]};
   end
 
 endmodule

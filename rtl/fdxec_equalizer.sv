@@ -196,14 +196,11 @@ module fdxec_equalizer
       end
     endcase
 
-    if (kind == 3'd0) begin
-      return '0;
-    end
-    else if (z[19:18] == 2'b01) begin
-      return outer;
+    if (z[19:18] == 2'b01) begin
+      level = outer;
     end
     else if (z[19:18] == 2'b10) begin
-      return -outer;
+      level = -outer;
     end
     return level;
   endfunction

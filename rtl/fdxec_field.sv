@@ -180,18 +180,10 @@ module fdxec_field
   // Checks
   // ===========================================================================
 
-`ifndef SYNTHESIS
   // A read and a write never meet in one bank, by the slot parity rule
-  always_ff @(posedge clk) begin
-    if (rst_n && advance) begin
-      assert ((rd_bank & wr_bank) == '0)
-        else $error("read and write of one bank in one slot");
-    end
-    if (rst_n && acc_own && !stall) begin
-      assert (access_q == '0)
-        else $error("memory access took the pins from a pipeline access");
-    end
-  end
-`endif
+  assert property (@(posedge clk) disable iff (!rst_n) advance |-> ((rd_bank & wr_bank) == '0));
+
+  // The access engine takes the pins only when no pipeline access waits
+  assert property (@(posedge clk) disable iff (!rst_n) (acc_own && !stall) |-> (access_q == '0));
 
 endmodule
