@@ -34,8 +34,9 @@ def table():
 def quarter(cosines, sines):
     """Return the first quarter of the sine, checked against the whole turn.
 
-    The RTL looks up sin(i) and cos(i) from this quarter by symmetry, which
-    holds exactly because rounding half away from zero is odd.
+    The RTL package holds only this quarter, from which the RTL looks up
+    sin(i) and cos(i) by symmetry. That holds exactly because rounding half
+    away from zero is odd.
     """
     span = POINTS // 4
     sine = sines[:span] + [cosines[0]]
@@ -58,19 +59,6 @@ def write_sv(path, cosines, sines):
         "",
         "package fdxec_sincos_pkg;",
         "",
-        "  function automatic logic [31:0] phase_entry(input logic [9:0] index);",
-        "    logic [31:0] entry;",
-        "    case (index)",
-    ]
-    for index in range(POINTS):
-        word = ((sines[index] & 0xFFFF) << 16) | (cosines[index] & 0xFFFF)
-        lines.append(f"      10'd{index}: entry = 32'h{word:08x};")
-    lines += [
-        "      default: entry = 32'h00000000;",
-        "    endcase",
-        "    return entry;",
-        "  endfunction",
-        "",
     ]
     sine = quarter(cosines, sines)
     span = POINTS // 4
@@ -84,7 +72,6 @@ def write_sv(path, cosines, sines):
         for offset, value in enumerate(values):
             lines.append(f"      8'd{offset}: magnitude = 15'd{value};")
         lines += [
-            "      default: magnitude = 15'd0;",
             "    endcase",
             "    return magnitude;",
             "  endfunction",
