@@ -329,7 +329,7 @@ module fdxec
     .stall         (stall[STALL_ROTATOR]),
     .valid         (valid),
     .first         (first),
-    .tone          (tone[1]),
+    .tone          (tone[2]),
     .step_request  (step_request),
     .head_slip     (head_slip),
     .cfg_slip_step (cfg_slip_step),

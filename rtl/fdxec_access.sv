@@ -1,14 +1,14 @@
 // -----------------------------------------------------------------------------
 // fdxec_access.sv
-// Memory access engine for APB reads, writes and fills
+// Memory access engine for the APB memory commands
 // -----------------------------------------------------------------------------
 
 // A read or write owns the pins of one field for one stalled cycle, and a
 // fill owns both banks of a field for 2,048 stalled cycles. A type write
 // waits to be merged into its tone's next XH write-back. When no tone is
-// between the head and the XH write stage, it is done at once instead: the
+// between the head and the XH write stage, it is done at once instead. Its
 // read takes a cycle in which the XH pins are known to be free, and the
-// capture and merged write follow under a two-cycle stall.
+// capture and the merged write follow under a two-cycle stall.
 module fdxec_access
   import fdxec_pkg::*;
 (

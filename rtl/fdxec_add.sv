@@ -3,8 +3,9 @@
 // Parallel-prefix adder with carry in
 // -----------------------------------------------------------------------------
 
-// Han-Carlson carries: the odd positions form a Kogge-Stone prefix, and the
-// even positions take theirs from the odd position below in a last level.
+// The carries follow Han-Carlson. The odd positions form a Kogge-Stone
+// prefix, and the even positions take theirs from the odd position below in
+// a last level.
 // Synthesis builds a written-out carry network as plain logic, so it keeps
 // this depth where it would otherwise chain the carries bit by bit.
 module fdxec_add #(

@@ -217,8 +217,8 @@ module fdxec_equalizer
   // Output skid buffer
   // ===========================================================================
 
-  // Three entries, because the pipeline advances on two more edges after
-  // the source rises once two are held.
+  // Three entries. The source rises with the edge that leaves two tones
+  // held, and the stall copies one edge later, so one more tone can arrive.
   logic                  push;
   logic                  pop;
   logic [1:0]            count;

@@ -1,11 +1,11 @@
 // -----------------------------------------------------------------------------
 // fdxec_field.sv
-// One field: two SRAM banks, their registers and captures
+// Two SRAM banks of one field and their registers
 // -----------------------------------------------------------------------------
 
 // Bank 0 holds the even tones and bank 1 the odd tones. The pipeline reads
-// and writes a bank only at an edge on which it advances, and the access
-// engine takes the pins while the pipeline is stalled.
+// and writes a bank only at an edge on which it advances. The access engine
+// takes the pins in cycles in which no pipeline access of the field waits.
 module fdxec_field
   import fdxec_pkg::*;
 (

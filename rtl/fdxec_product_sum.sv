@@ -46,16 +46,24 @@ module fdxec_product_sum #(
     return constant + constant;
   endfunction
 
+  logic [1:0][A_W-1:0] a_in;
+  logic [1:0][B_W-1:0] b_in;
+  logic [1:0]          negate_in;
+
+  assign a_in      = {a2, a1};
+  assign b_in      = {b2, b1};
+  assign negate_in = {NEGATE_2, NEGATE_1};
+
   for (genvar product = 0; product < 2; product++) begin : g_product
     logic signed [A_W-1:0] a;
     logic [2*DIGITS:0]     b;
     logic                  negate;
     logic [N-1:0]          minus_bits;
 
-    assign a = (product == 0) ? a1 : a2;
-    assign b = {{(2 * DIGITS - B_W){(product == 0) ? b1[B_W-1] : b2[B_W-1]}},
-                (product == 0) ? b1 : b2, 1'b0};
-    assign negate = (product == 0) ? NEGATE_1 : NEGATE_2;
+    // b extended by its sign, with b[-1] = 0 below it
+    assign a      = a_in[product];
+    assign b      = {{(2 * DIGITS - B_W){b_in[product][B_W-1]}}, b_in[product], 1'b0};
+    assign negate = negate_in[product];
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
       logic [2:0]   triple;

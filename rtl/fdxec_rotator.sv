@@ -15,6 +15,8 @@ module fdxec_rotator
   input  logic [LAST_STAGE:1]      valid,
   input  logic [FIRST_STAGES:1]    first,
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Tone index at stage 2
   input  logic [TONE_W-1:0]        tone,
 
   // Phase step of the queued command
@@ -50,14 +52,12 @@ module fdxec_rotator
   // ===========================================================================
 
   // The step of a slip symbol is (slip * SLIP_STEP) mod 2^16. It is formed
-  // in two cycles while the symbol's first tone waits at the head, and the
-  // slip stall holds the port until it is loaded.
+  // while the symbol's first tone waits at the head, and counts as loaded
+  // on the second edge, while the slip stall holds the port.
   logic               loading;
   logic               start;
   logic [PHASE_W-1:0] product;
-  logic [PHASE_W-1:0] step_next;
   logic               product_gclk;
-  logic               step_next_gclk;
 
   assign start     = step_request & ~step_loaded & ~loading;
   assign slip_wait = step_request & ~step_loaded;
@@ -89,49 +89,36 @@ module fdxec_rotator
     product <= PHASE_W'(PHASE_W'($signed(head_slip)) * cfg_slip_step);
   end
 
-  fdxec_clock_gate u_step_next_gate (
-    .clk         (clk),
-    .enable      (loading),
-    .test_enable (scan_en),
-    .gated_clk   (step_next_gclk)
-  );
-
-  always_ff @(posedge step_next_gclk) begin
-    step_next <= product;
-  end
-
-  // Stage 1 copy
-  logic               step_gclk;
-  logic [PHASE_W-1:0] step;
-
-  fdxec_clock_gate u_step_gate (
-    .clk         (clk),
-    .enable      (first_enter),
-    .test_enable (scan_en),
-    .gated_clk   (step_gclk)
-  );
-
-  always_ff @(posedge step_gclk) begin
-    step <= step_next;
-  end
-
   // ===========================================================================
-  // Slip phasor, stages 2 to 4
+  // Slip phasor, stages 3 and 4
   // ===========================================================================
 
-  logic [4:2]               stage_gclk;
+  logic                     step_gclk;
+  logic [PHASE_W-1:0]       step;
+  logic [4:3]               stage_gclk;
   // The low bits of the phase only carry into the table index
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PHASE_W-1:0]       theta;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [9:0]               index_s2;
   logic [9:0]               index_s3;
   logic signed [TRIG_W-1:0] cos_s3;
   logic signed [TRIG_W-1:0] sin_s3;
   logic signed [TRIG_W-1:0] cos_s4;
   logic signed [TRIG_W-1:0] sin_s4;
 
-  for (genvar stage = 2; stage <= 4; stage++) begin : g_stage
+  // Stage 2 copy of the phase step
+  fdxec_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance & valid[1] & first[1]),
+    .test_enable (scan_en),
+    .gated_clk   (step_gclk)
+  );
+
+  always_ff @(posedge step_gclk) begin
+    step <= product;
+  end
+
+  for (genvar stage = 3; stage <= 4; stage++) begin : g_stage
     fdxec_clock_gate u_gate (
       .clk         (clk),
       .enable      (advance & valid[stage-1]),
@@ -143,12 +130,8 @@ module fdxec_rotator
   // Phase of the tone, mod 2^16
   assign theta = PHASE_W'(PHASE_W'(tone) * step);
 
-  always_ff @(posedge stage_gclk[2]) begin
-    index_s2 <= theta[PHASE_W-1 -: 10];
-  end
-
   always_ff @(posedge stage_gclk[3]) begin
-    index_s3 <= index_s2;
+    index_s3 <= theta[PHASE_W-1 -: 10];
   end
 
   fdxec_sincos u_slip_phase (
@@ -180,10 +163,10 @@ module fdxec_rotator
   logic [2*W-1:0]        w_s5;
   logic [2*W-1:0]        h_s6;
   logic [2*W-1:0]        w_s6;
-  logic [ROT_SUM_W-1:0]      h_sum_re;
-  logic [ROT_SUM_W-1:0]      h_sum_im;
-  logic [ROT_SUM_W-1:0]      w_sum_re;
-  logic [ROT_SUM_W-1:0]      w_sum_im;
+  logic [ROT_SUM_W-1:0]  h_sum_re;
+  logic [ROT_SUM_W-1:0]  h_sum_im;
+  logic [ROT_SUM_W-1:0]  w_sum_re;
+  logic [ROT_SUM_W-1:0]  w_sum_im;
   logic signed [W-1:0]   h_rot_re;
   logic signed [W-1:0]   h_rot_im;
   logic signed [W-1:0]   w_rot_re;

@@ -108,7 +108,7 @@ module fdxec_staging
 
   assign rx_head_load = (rx_push & (rx_count == 2'd0 || (rx_count == 2'd1 && rx_pop)))
                       | (rx_pop & rx_count == 2'd2);
-  assign rx_tail_load = rx_push & ((rx_count == 2'd1 && !rx_pop) || rx_count == 2'd2);
+  assign rx_tail_load = rx_push & (rx_count == 2'd1) & ~rx_pop;
 
   fdxec_clock_gate u_rx_head_gate (
     .clk         (clk),
@@ -163,7 +163,7 @@ module fdxec_staging
 
   assign ref_head_load = (ref_push & (ref_count == 2'd0 || (ref_count == 2'd1 && ref_pop)))
                        | (ref_pop & ref_count == 2'd2);
-  assign ref_tail_load = ref_push & ((ref_count == 2'd1 && !ref_pop) || ref_count == 2'd2);
+  assign ref_tail_load = ref_push & (ref_count == 2'd1) & ~ref_pop;
 
   fdxec_clock_gate u_ref_head_gate (
     .clk         (clk),
@@ -227,7 +227,7 @@ module fdxec_staging
 
   assign cmd_head_load = (cmd_push & (cmd_count == 2'd0 || (cmd_count == 2'd1 && cmd_pop)))
                        | (cmd_pop & cmd_count == 2'd2);
-  assign cmd_tail_load = cmd_push & ((cmd_count == 2'd1 && !cmd_pop) || cmd_count == 2'd2);
+  assign cmd_tail_load = cmd_push & (cmd_count == 2'd1) & ~cmd_pop;
 
   fdxec_clock_gate u_cmd_head_gate (
     .clk         (clk),
@@ -354,39 +354,40 @@ module fdxec_staging
     end
   end
 
-  logic [TONE_STAGES:1] tag_gclk;
+  // Stage 1 takes the joined tone, every later stage the one before it
+  logic [TONE_STAGES:1]              tag_gclk;
+  logic [TONE_STAGES:1]              tag_load;
+  logic [TONE_STAGES:1][TONE_W-1:0]  tone_in;
+  logic [FIRST_STAGES:1]             first_in;
+  logic [LAST_STAGES:1]              last_in;
 
+  assign tag_load = {valid[TONE_STAGES-1:1] & {(TONE_STAGES - 1){advance}}, enter};
+  assign tone_in  = {tone[TONE_STAGES-1:1], join_tone};
+  assign first_in = {first[FIRST_STAGES-1:1], join_first};
+  assign last_in  = {last[LAST_STAGES-1:1], join_last};
+
+  // Each flag is kept as far as the last stage that reads it
   for (genvar stage = 1; stage <= TONE_STAGES; stage++) begin : g_tag
     logic [TONE_W-1:0] tone_q;
 
     fdxec_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance & ((stage == 1) ? enter : valid[(stage > 1) ? stage - 1 : 1])),
+      .enable      (tag_load[stage]),
       .test_enable (scan_en),
       .gated_clk   (tag_gclk[stage])
     );
 
-    if (stage == 1) begin : g_head
-      always_ff @(posedge tag_gclk[stage]) begin
-        tone_q <= join_tone;
-        received <= rx_head[2*Y_W-1:0];
-        reference <= ref_head[2*X_W-1:0];
-      end
-    end
-    else begin : g_carry
-      always_ff @(posedge tag_gclk[stage]) begin
-        tone_q <= tone[stage-1];
-      end
+    always_ff @(posedge tag_gclk[stage]) begin
+      tone_q <= tone_in[stage];
     end
 
     assign tone[stage] = tone_q;
 
-    // Each flag is kept as far as the last stage that reads it
     if (stage <= FIRST_STAGES) begin : g_first
       logic first_q;
 
       always_ff @(posedge tag_gclk[stage]) begin
-        first_q <= (stage == 1) ? join_first : first[(stage > 1) ? stage - 1 : 1];
+        first_q <= first_in[stage];
       end
 
       assign first[stage] = first_q;
@@ -396,11 +397,17 @@ module fdxec_staging
       logic last_q;
 
       always_ff @(posedge tag_gclk[stage]) begin
-        last_q <= (stage == 1) ? join_last : last[(stage > 1) ? stage - 1 : 1];
+        last_q <= last_in[stage];
       end
 
       assign last[stage] = last_q;
     end
+  end
+
+  // Stage 1 data
+  always_ff @(posedge tag_gclk[1]) begin
+    received <= rx_head[2*Y_W-1:0];
+    reference <= ref_head[2*X_W-1:0];
   end
 
   // ===========================================================================
