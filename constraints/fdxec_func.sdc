@@ -103,14 +103,15 @@ set_output_delay {*}$apb -min 0         [get_ports {scan_out[7]}]
 # ------------------------------------------------------------------------------
 
 # Requests, acknowledges and flags cross through two-stage synchronizers, and
-# the words beside them are held until the synchronized request is seen. A
-# bound of 800 ps, under the 889 ps core period, lets each word settle before
-# the first core edge that can take it, with room for skew and uncertainty.
-set_max_delay -ignore_clock_latency 800 -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# the words beside them are held until the synchronized request is seen, at
+# least one full core period after the request reaches the first stage. A
+# bound of 850 ps, the 889 ps core period less the setup uncertainty and a
+# margin, lets each word settle before the first core edge that can take it.
+set_max_delay -ignore_clock_latency 850 -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Same bound from the APB side to the core.
-set_max_delay -ignore_clock_latency 800 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
@@ -126,10 +127,10 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 
 # Raw core reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 800 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 850 -from [get_ports core_rst_n]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports core_rst_n]
 # Raw APB reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 800 -from [get_ports apb_presetn]
+set_max_delay -ignore_clock_latency 850 -from [get_ports apb_presetn]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports apb_presetn]
