@@ -7,6 +7,7 @@
 # once the tree is built, so it is read again here.
 set ::clock_tree_built 1
 read_sdc $::env(FDXEC_SDC)
+set_opt_config -close_reachable 1
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FDXEC_NETLIST=$(SYNTH_NETLIST) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place check-place check-floorplan check-floorplan-fault early image clean-flow
+.PHONY: synth floorplan place cts check-place check-floorplan check-floorplan-fault early image clean-flow
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -60,6 +60,10 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 	$(ORFS) place
 
 place: $(FLOW_BUILD)/cells.txt check-place
+
+# Clock tree on the placed block, a trial of the next stage
+cts: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) cts
 
 # Placed DEF and timing, failing on unconstrained ends, unmatched constraints,
 # illegal macros and open supplies

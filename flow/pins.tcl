@@ -80,8 +80,7 @@ fdxec_place north M5 [list [list dsb_n_valid [expr {$eq_west + 1.0}]] [list dsb_
 # South edge: clock, reset, sideband and scan chains 0 to 6
 # ------------------------------------------------------------------------------
 
-fdxec_place south M5 [list [list core_clk $middle] [list core_rst_n [expr {$middle + 2.0}]] \
-    [list scan_en [expr {$middle + 4.0}]]]
+fdxec_place south M5 [list [list core_clk $middle] [list core_rst_n [expr {$middle + 2.0}]]]
 
 set sb_cmd [concat sb_cmd_valid sb_cmd_ready [fdxec_bits sb_cmd_data 20]]
 fdxec_place south M5 [fdxec_spread $sb_cmd [expr {$lx + 0.03 * $width}] [expr {$lx + 0.12 * $width}]]
@@ -97,8 +96,13 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 
 # ------------------------------------------------------------------------------
-# North edge: APB and scan chain 7
+# North edge: APB, scan_en and scan chain 7
 # ------------------------------------------------------------------------------
+
+# scan_en enters beside the APB pins: its APB-clocked loads count as a
+# crossing, bounded from the port's core_clk budget, so they need the
+# shortest branch of its tree.
+fdxec_place north M5 [list [list scan_en [expr {$lx + 0.37 * $width}]]]
 
 set apb_pins [concat apb_pclk apb_presetn apb_psel apb_penable apb_pwrite [fdxec_bits apb_paddr 12] \
     [fdxec_bits apb_pwdata 32] [fdxec_bits apb_prdata 32] apb_pready apb_pslverr]

@@ -8,7 +8,7 @@
 # so the tree is built here: the sinks are split by place into groups of at
 # most 24 under one buffer, four groups to a buffer above, up to the root.
 
-global block dbu scan_tree_count scan_tree_masters sinks
+global block dbu scan_tree_count scan_tree_masters sinks apb_insts apb_sinks core_sinks
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -72,13 +72,13 @@ proc scan_tree_collect {net {inverted 0}} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set out [[$inst findITerm Y] getNet]
             lappend scan_tree_old $inst
-            set flip [expr {$inverted ^ [string match INV* $master]}]
+            set flip [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]
             if {$out ne "NULL" && $out ne ""} { lappend pins {*}[scan_tree_collect $out $flip] }
         } elseif {$inverted} {
-            error "[[$iterm getInst] getName] sees scan_en inverted"
+            error "[[$iterm getInst] getName] ($master) sees scan_en inverted"
         } else {
             lappend pins $iterm
         }
@@ -117,16 +117,50 @@ foreach inst $scan_tree_old {
 # Tree
 # ------------------------------------------------------------------------------
 
-set level [lmap group [scan_tree_split $sinks 24] { scan_tree_buffer leaf $group }]
+# The APB-clocked pins get one level of buffers straight from the port, and
+# the core_clk pins a balanced tree.
+source [file join [file dirname [info script]] floorplan.tcl]
+set apb_insts [dict create]
+foreach inst [::fdxec::clocked_by apb_pclk] { dict set apb_insts $inst 1 }
+set apb_sinks {}
+set core_sinks {}
+foreach sink $sinks {
+    if {[dict exists $apb_insts [[lindex $sink 0] getInst]]} {
+        lappend apb_sinks $sink
+    } else {
+        lappend core_sinks $sink
+    }
+}
+
+foreach member [lmap group [scan_tree_split $apb_sinks 24] { scan_tree_buffer leaf $group }] {
+    [lindex $member 0] connect $source_net
+}
+set apb_buffers $scan_tree_count
+
+set level [lmap group [scan_tree_split $core_sinks 24] { scan_tree_buffer leaf $group }]
 set levels 1
-while {[llength $level] > 4} {
+while {[llength $level] > 1} {
     set level [lmap group [scan_tree_split $level 4] { scan_tree_buffer inner $group }]
     incr levels
 }
-foreach member $level {
-    [lindex $member 0] connect $source_net
+
+# The root lies near the middle of the core pins and the port on the north
+# edge, so a trunk of strong buffers, one every 80 um, carries scan_en down.
+if {$port_buffer eq ""} { error "scan_en has no port buffer" }
+$port_buffer swapMaster [[ord::get_db] findMaster [dict get $scan_tree_masters inner]]
+lassign [$port_buffer getLocation] from_x from_y
+lassign [lindex $level 0] root_pin to_x to_y
+set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / (80.0 * $dbu)))}]
+set pin $root_pin
+for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / double($steps)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / double($steps)}]
+    set pin [lindex [scan_tree_buffer inner [list [list $pin $x $y]]] 0]
+    incr levels
 }
-puts "Scan enable tree: [llength $sinks] pins under $scan_tree_count buffers in $levels levels"
+$pin connect $source_net
+puts "Scan enable tree: [llength $apb_sinks] APB pins under $apb_buffers buffers,\
+    [llength $core_sinks] core pins under [expr {$scan_tree_count - $apb_buffers}] buffers in $levels levels"
 
 # The new buffers join the supply nets.
 global_connect
