@@ -69,3 +69,9 @@ export HOLD_SLACK_MARGIN    = 10
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FDXEC_ROOT)/flow/final_rc.tcl

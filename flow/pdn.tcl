@@ -39,8 +39,10 @@ foreach strap [::fdxec::straps $fdxec_geometry] {
 # No straps on M8: over the rows they would stand in the way of the stacks
 # from M9 to the rails. The M9 straps are the block's supply pins, so each is
 # fed along its whole length.
+# The stacks keep their cuts 114 nm apart on every layer: pdngen's own
+# arrays stand too close for the kit's rules on V6 and V8.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 # SRAMs
@@ -50,4 +52,4 @@ add_pdn_connect -grid core -layers {M2 M9}
 # the SRAM's outline: a halo would reach over the abutting neighbour and cut
 # the strap that stands near its back.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo 0.1
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
