@@ -66,7 +66,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # Build and write
 # ------------------------------------------------------------------------------
 
-synthesize
+synthesize -effort high
 
 report_results               > $out/results.txt
 report_cell_usage            > $out/cell_usage.txt
