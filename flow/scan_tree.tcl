@@ -6,14 +6,14 @@
 # scan_en reaches every scan flop and clock gate within 60% of a core period.
 # The repair steps grow long chains of small buffers on a net of this size,
 # so the tree is built here: the sinks are split by place into groups of at
-# most 24 under one buffer, four groups to a buffer above, up to the root.
+# most 32 under one buffer, six groups to a buffer above, up to the root.
 
 global block dbu scan_tree_count scan_tree_masters sinks apb_insts apb_sinks core_sinks
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set scan_tree_count 0
-set scan_tree_masters [dict create leaf BUFx6f_ASAP7_75t_L inner BUFx12f_ASAP7_75t_L]
+set scan_tree_masters [dict create leaf BUFx12f_ASAP7_75t_L inner BUFx16f_ASAP7_75t_L]
 
 proc scan_tree_centre {members} {
     set x 0.0
@@ -132,25 +132,25 @@ foreach sink $sinks {
     }
 }
 
-foreach member [lmap group [scan_tree_split $apb_sinks 24] { scan_tree_buffer leaf $group }] {
+foreach member [lmap group [scan_tree_split $apb_sinks 32] { scan_tree_buffer leaf $group }] {
     [lindex $member 0] connect $source_net
 }
 set apb_buffers $scan_tree_count
 
-set level [lmap group [scan_tree_split $core_sinks 24] { scan_tree_buffer leaf $group }]
+set level [lmap group [scan_tree_split $core_sinks 32] { scan_tree_buffer leaf $group }]
 set levels 1
 while {[llength $level] > 1} {
-    set level [lmap group [scan_tree_split $level 4] { scan_tree_buffer inner $group }]
+    set level [lmap group [scan_tree_split $level 6] { scan_tree_buffer inner $group }]
     incr levels
 }
 
 # The root lies near the middle of the core pins and the port on the north
-# edge, so a trunk of strong buffers, one every 80 um, carries scan_en down.
+# edge, so a trunk of strong buffers, one every 100 um, carries scan_en down.
 if {$port_buffer eq ""} { error "scan_en has no port buffer" }
 $port_buffer swapMaster [[ord::get_db] findMaster [dict get $scan_tree_masters inner]]
 lassign [$port_buffer getLocation] from_x from_y
 lassign [lindex $level 0] root_pin to_x to_y
-set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / (80.0 * $dbu)))}]
+set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / (100.0 * $dbu)))}]
 set pin $root_pin
 for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
     set x [expr {$from_x + ($to_x - $from_x) * $step / double($steps)}]
