@@ -72,6 +72,7 @@ check-place: $(FLOW_RESULTS)/3_place.odb
 	    FDXEC_DEF=$(PLACED_DEF) FDXEC_REPORTS=$(FLOW_BUILD) FDXEC_FLOW=$(FLOW_ROOT)/flow \
 	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit $(FLOW_ROOT)/flow/place_checks.tcl \
 	    2>&1 | tee $(FLOW_BUILD)/place_checks.log
+	python3 $(FLOW_ROOT)/flow/paths_summary.py $(FLOW_BUILD)/timing_placed.txt 40 > $(FLOW_BUILD)/paths_placed.txt
 	grep -q "^Place checks: pass" $(FLOW_BUILD)/place_checks.log
 
 check-floorplan: $(PLACED_DEF)

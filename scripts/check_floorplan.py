@@ -25,6 +25,7 @@ ASPECT_RANGE = (1.30, 1.37)
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_PAD_LAYERS = {"M3", "M4", "M5", "M6", "M7", "M8"}
 PAD_UM = 2.0
+SLVT_SHARE = 0.35
 GRID = 0.002
 
 
@@ -468,6 +469,14 @@ def check_scan(design, lefs, report):
                      f"chain {chain} ends on no synchronizer first stage")
         seen.update(order)
     report.check(seen == scan, f"every scan flop on a chain ({len(scan - seen)} not)")
+
+    cells = [c["master"] for c in comps.values() if c["master"].endswith(("_ASAP7_75t_R", "_ASAP7_75t_L",
+                                                                          "_ASAP7_75t_SL"))]
+    slvt = [m for m in cells if m.endswith("_SL")]
+    report.check(len(slvt) <= SLVT_SHARE * len(cells),
+                 f"SLVT cells {100.0 * len(slvt) / max(len(cells), 1):.1f}% of {len(cells)}")
+    sequential = [m for m in slvt if re.match(r"(SDF|DFF|ICG|DHL|DLL)", m)]
+    report.check(not sequential, f"no SLVT flop or clock gate ({len(sequential)})")
 
     se_net = pins.get("scan_en", {}).get("net")
     direct = [i for i, p in nets.get(se_net, []) if i in scan]
