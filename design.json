@@ -5,6 +5,7 @@
     "rtl/fdxec_sincos_pkg.sv",
     "rtl/fdxec_access.sv",
     "rtl/fdxec_accumulate.sv",
+    "rtl/fdxec_add.sv",
     "rtl/fdxec_apb.sv",
     "rtl/fdxec_clock_gate.sv",
     "rtl/fdxec_cmul.sv",
@@ -14,6 +15,7 @@
     "rtl/fdxec_gradient.sv",
     "rtl/fdxec_product_sum.sv",
     "rtl/fdxec_reset_sync.sv",
+    "rtl/fdxec_residual.sv",
     "rtl/fdxec_rotator.sv",
     "rtl/fdxec_round.sv",
     "rtl/fdxec_shift_round.sv",
