@@ -6,7 +6,7 @@
 package fdxec_pkg;
 
   // Coefficient width, the sizing parameter (16 to 19)
-  localparam int COEF_W = 18;
+  localparam int COEF_W = 19;
 
   // ===========================================================================
   // Word widths
