@@ -1,0 +1,116 @@
+.. ===========================================================================
+.. verification.rst
+.. Testbench runs, figures and known gaps
+.. ===========================================================================
+
+==============================================
+Mactra-FDXEC receive port: verification
+==============================================
+
+1 Method
+========
+
+The reference model (``model/fdxec_model.py``) is written from the design
+specification and the interface specification, one function for each
+arithmetic step. Its own unit tests (``model/test_fdxec_model.py``) check
+the rounding and saturation helpers, each step on hand-computed cases, the
+slicer levels, the gradient restarts, the update, the type write, the
+resynchronization and the register map. A generator (``tests/gen_cases.py``)
+drives the model with fixed seeds and writes the stimulus and the expected
+outputs of each case into ``tests/cases/``. The vectors carry no timing.
+
+The top-level testbench (``tb/fdxec_tb.sv``) is written from the two
+specifications without reference to the RTL. It offers and takes the words
+of a case with a timing pattern of its own for each run, runs the case's APB
+operations at their anchors, and compares every equalized tone and pilot
+sum bit for bit, in order. Through-bus words are checked against the
+testbench's own random data. Protocol assertions hold every interface to
+the handshake rules and to the reset rules of the interface specification.
+
+The sign-off command runs the testbench in Verilator on the RTL, measures
+its coverage and draws its mutants. The project's own scripts add a
+four-state reset simulation, a scan shift simulation, the SLVT share, the
+layer check and the idle-power ratio.
+
+2 Runs
+======
+
+The testbench has twelve runs, listed in the following table. Every run but
+the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
+3,840 where a case needs the distance).
+
+.. table:: Testbench runs
+
+   ====================  ===================================================================
+   Run                   Purpose
+   ====================  ===================================================================
+   workload              27 symbols of 3,840 tones at full rate, update and slip symbols,
+                         APB register and memory traffic, odd gaps; figures and power
+                         windows
+   eq_backpressure       ``eq_ready`` low for 1, 2, 3 and random cycles in mid-burst
+   stall_read            stalls starting in every cycle of a read, APB reads of both banks
+   reset_core            core reset alone in mid-traffic with every input valid, an access
+                         on each interface in the first cycle after it, a CONFIG write
+                         issued during the reset, and 48 short core resets against CONFIG
+                         writes in flight
+   reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle
+   sideband              late and missing sideband commands
+   slips                 slips on back-to-back symbols, after a burst with no gap, on an
+                         update symbol and between updates
+   pe_hold               ``sb_pe_ready`` held low across a whole symbol
+   saturation            values at and beyond every reachable saturation point, tones
+                         where the tap-first order changes the decision
+   memory                two values written to one word and the second read back, a type
+                         write during traffic, ``apb_pslverr`` cases
+   random                random gaps and backpressure on every interface (two seeds)
+   ====================  ===================================================================
+
+3 Figures
+=========
+
+The workload prints the figures that the limits hold. ``symbol_cycles`` is
+the most core cycles from the edge at which a symbol's first tone is taken
+at ``rx_`` to the edge at which its last tone is delivered at ``eq_``, over
+the symbols that the source offered without a gap while ``eq_ready`` stayed
+high. The dropped lead-in symbol and the symbol held for the idle window
+are not counted. ``latency_cycles`` is the most cycles from a tone taken at
+``rx_`` to the same tone delivered at ``eq_``. A tone is left out if, during
+its flight, ``eq_ready`` was low or an APB memory command was in progress,
+or if it waited in the receive buffer for a command, a slip load or a pilot
+sum hand-off. The parity bubble counts.
+
+The workload also marks two windows of 1,200 cycles for power, one inside a
+burst at full load (``full_start_ns`` to ``full_end_ns``) and one between
+bursts with ``eq_ready`` held low, so that the stall is held
+(``idle_start_ns`` to ``idle_end_ns``). The through-bus carries the same
+traffic in both.
+
+4 Known gaps
+============
+
+The following weaknesses are known and not covered by any test.
+
+- Two mutants survive the sign-off draw. One keeps the core side of the APB
+  crossing armed after a core reset. It changes the outcome only for a
+  request that reaches the core in the first cycle after its reset ends,
+  which the reset_core run's 48 short resets reach in one try but cannot
+  tell apart from a legal completion. The other holds a rotator stage's
+  clock-gate enable high on bubbles, which changes only the power.
+- The join's first-flag realignment is exercised only after resets. No case
+  starts the receive and reference symbols out of step otherwise.
+- The receive and reference streams can be paired one symbol apart after a
+  core reset that lands within two tones of a symbol start
+  (the interface specification, section 3.1).
+- ``scan_out`` is not checked by the testbench. The scan shift simulation
+  covers the chains on the netlist.
+- If an APB reset starts within about two APB cycles after a core reset
+  ends, a request that the core has just taken can be dropped, and the next
+  request can be answered by the old acknowledge. Both resets must overlap
+  for this. An APB master that drops ``apb_psel`` before ``apb_pready`` is
+  not handled.
+- Several saturation points cannot be reached by any legal input: the echo
+  estimate, the error and the pilot sum. The model's unit tests check them
+  by direct calls. The RTL omits the saturation of the echo estimate and of
+  the error, since neither can act.
+- The model is the only reference. A second check recomputes every decision
+  and pilot sum from the equalized words, but not the rest of the arithmetic.
