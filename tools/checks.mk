@@ -1,0 +1,322 @@
+# ------------------------------------------------------------------------------
+# checks.mk
+# Make rules of the project's own checks
+# ------------------------------------------------------------------------------
+
+# make -f tools/checks.mk checks          every check on the current build
+# make -f tools/checks.mk checks-fault    every check, each seen to fail on a bad input
+
+CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
+
+POPPY        ?= poppy
+OPENROAD     ?= openroad
+STA          ?= sta
+PYTHON       ?= python3
+FLOW_HOME    ?= /opt/orfs/flow
+CHECKS_THREADS ?= 4
+
+CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS   := $(sort $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)) $(CELL_MODELS)/empty.v
+ICG_MODEL    := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_MODEL   := $(CHECKS_ROOT)/tb/fakeram7_2048x39_model.sv
+
+# Inputs; give the final netlist and the routed DEF here once they exist
+RESET_X_NETLIST ?= $(CHECKS_ROOT)/build/flow/synth/fdxec.v
+SCAN_DEF        ?= $(CHECKS_ROOT)/build/flow/fdxec_placed.def
+SLVT_NETLIST    ?= $(CHECKS_ROOT)/build/flow/synth/fdxec.v
+LAYERS_DEF      ?= $(CHECKS_ROOT)/build/flow/fdxec_final.def
+PLACED_DEF      ?= $(CHECKS_ROOT)/build/flow/fdxec_placed.def
+POWER_NETLIST   ?= $(CHECKS_ROOT)/build/flow/synth/fdxec.v
+POWER_SPEF      ?=
+
+# Four-state runs: RTL with the ICG cell's model, netlists with every kit model
+SIM          = cd $(CHECKS_ROOT) && $(POPPY) sim --timescale 1ns/1ps --threads $(CHECKS_THREADS)
+SIM_RTL      = -v $(ICG_MODEL) $(SRAM_MODEL)
+SIM_NETLIST  = -nospecify $(addprefix -v ,$(KIT_MODELS)) $(SRAM_MODEL)
+
+define need
+test -r $(1) || { echo "$(2): input $(1) is missing or unreadable"; exit 2; }
+endef
+
+.PHONY: checks checks-fault \
+        check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-fault \
+        check-scan check-scan-fault check-slvt check-slvt-fault \
+        check-layers check-layers-placed check-layers-fault check-idle-power check-idle-power-fault
+
+checks: check-reset-x check-scan check-slvt check-layers check-idle-power
+
+checks-fault: check-reset-x-fault check-scan-fault check-slvt-fault check-layers-fault check-idle-power-fault
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+RESET_X_TB := $(CHECKS_ROOT)/tb/fdxec_reset_x_tb.sv
+
+# $(1) folder, $(2) design sources
+define reset_x_run
+	$(SIM) --top fdxec_reset_x_tb $(2) $(RESET_X_TB) > $(1)/sim.log 2>&1; \
+	    $(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py judge --log $(1)/sim.log --status $$?
+endef
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	mkdir -p $(CHECKS_BUILD)/reset_x_rtl
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json \
+	    --out $(CHECKS_BUILD)/reset_x_rtl/files.f
+	$(call reset_x_run,$(CHECKS_BUILD)/reset_x_rtl,-f $(CHECKS_BUILD)/reset_x_rtl/files.f $(SIM_RTL))
+
+check-reset-x-netlist:
+	@$(call need,$(RESET_X_NETLIST),check-reset-x-netlist)
+	mkdir -p $(CHECKS_BUILD)/reset_x_netlist
+	cp $(RESET_X_NETLIST) $(CHECKS_BUILD)/reset_x_netlist/fdxec.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py cells --netlist $(CHECKS_BUILD)/reset_x_netlist/fdxec.v \
+	    --models $(CELL_MODELS) --out $(CHECKS_BUILD)/reset_x_netlist/cells.v
+	$(call reset_x_run,$(CHECKS_BUILD)/reset_x_netlist,$(CHECKS_BUILD)/reset_x_netlist/fdxec.v \
+	    $(CHECKS_BUILD)/reset_x_netlist/cells.v $(SIM_NETLIST))
+
+# A copy of the RTL with the through-bus output valid left unreset must fail,
+# and so must a missing netlist.
+RESET_X_FAULT := $(CHECKS_BUILD)/reset_x_fault
+
+check-reset-x-fault:
+	rm -rf $(RESET_X_FAULT) && mkdir -p $(RESET_X_FAULT)/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(RESET_X_FAULT)/rtl/
+	sed -i '/second_valid <= 1.b0;/d' $(RESET_X_FAULT)/rtl/fdxec_thru.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/fdxec_thru.sv $(RESET_X_FAULT)/rtl/fdxec_thru.sv
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --root $(RESET_X_FAULT) \
+	    --out $(RESET_X_FAULT)/files.f
+	($(call reset_x_run,$(RESET_X_FAULT),-f $(RESET_X_FAULT)/files.f $(SIM_RTL))) > $(RESET_X_FAULT)/verdict.txt; \
+	    status=$$?; cat $(RESET_X_FAULT)/verdict.txt; test $$status -eq 1
+	grep -q "^FAIL  unknown dsb_n_valid" $(RESET_X_FAULT)/verdict.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py cells --netlist $(RESET_X_FAULT)/no_such.v \
+	    --models $(CELL_MODELS) --out $(RESET_X_FAULT)/cells.v; test $$? -eq 2
+	@echo "check-reset-x-fault: the check failed on both bad inputs, as it must"
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+SCAN_DIR := $(CHECKS_BUILD)/scan
+SCAN_TB  := $(CHECKS_ROOT)/tb/fdxec_scan_tb.sv
+
+# $(1) folder with scan_chains.svh and cells.v, $(2) netlist
+define scan_run
+	$(SIM) --top fdxec_scan_tb +incdir+$(1) $(2) $(1)/cells.v $(SIM_NETLIST) $(SCAN_TB) > $(1)/sim.log 2>&1; \
+	    $(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py judge --log $(1)/sim.log --status $$? \
+	    --chains $(1)/scan_chains.svh
+endef
+
+# The stitched netlist is written from the placed DEF, the only form in which
+# the layout leaves it.
+check-scan:
+	@$(call need,$(SCAN_DEF),check-scan)
+	mkdir -p $(SCAN_DIR)
+	cp $(SCAN_DEF) $(SCAN_DIR)/fdxec.def
+	FDXEC_DEF=$(SCAN_DIR)/fdxec.def FDXEC_NETLIST_OUT=$(SCAN_DIR)/fdxec_scan.v FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/scan_shift_check.tcl > $(SCAN_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py trace --netlist $(SCAN_DIR)/fdxec_scan.v \
+	    --out $(SCAN_DIR)/scan_chains.svh
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py cells --netlist $(SCAN_DIR)/fdxec_scan.v \
+	    --models $(CELL_MODELS) --out $(SCAN_DIR)/cells.v
+	$(call scan_run,$(SCAN_DIR),$(SCAN_DIR)/fdxec_scan.v)
+
+# One flop's SI moved to the flop two places ahead must fail the trace, and
+# the same netlist must fail the shift against the good chain table. A
+# missing DEF must fail too.
+SCAN_FAULT := $(CHECKS_BUILD)/scan_fault
+
+check-scan-fault: check-scan
+	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py fault --netlist $(SCAN_DIR)/fdxec_scan.v \
+	    --chain 3 --position 500 --out $(SCAN_FAULT)/fdxec_scan.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/scan_shift_check.py trace --netlist $(SCAN_FAULT)/fdxec_scan.v \
+	    --out $(SCAN_FAULT)/traced.svh > $(SCAN_FAULT)/trace.txt; status=$$?; cat $(SCAN_FAULT)/trace.txt; \
+	    test $$status -eq 1
+	grep -q "^FAIL  chain 3: .* reaches 2 scan inputs" $(SCAN_FAULT)/trace.txt
+	cp $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/cells.v $(SCAN_FAULT)/
+	($(call scan_run,$(SCAN_FAULT),$(SCAN_FAULT)/fdxec_scan.v)) > $(SCAN_FAULT)/verdict.txt; \
+	    status=$$?; tail -8 $(SCAN_FAULT)/verdict.txt; test $$status -eq 1
+	grep -q "^FAIL  chain 3 FAIL" $(SCAN_FAULT)/verdict.txt
+	FDXEC_DEF=$(SCAN_FAULT)/no_such.def FDXEC_NETLIST_OUT=$(SCAN_FAULT)/none.v FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -exit -no_init $(CHECKS_ROOT)/scripts/scan_shift_check.tcl > $(SCAN_FAULT)/missing.log 2>&1; \
+	    status=$$?; tail -1 $(SCAN_FAULT)/missing.log; test $$status -eq 2
+	@echo "check-scan-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+check-slvt:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(SLVT_NETLIST)
+
+# Every RVT and LVT cell turned SLVT must go over the limit, a cut netlist must fail
+# as unparsed, and a missing one as missing.
+SLVT_FAULT := $(CHECKS_BUILD)/slvt_fault
+
+check-slvt-fault:
+	@$(call need,$(SLVT_NETLIST),check-slvt-fault)
+	rm -rf $(SLVT_FAULT) && mkdir -p $(SLVT_FAULT)
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(SLVT_NETLIST) > $(SLVT_FAULT)/all_slvt.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(SLVT_FAULT)/all_slvt.v > $(SLVT_FAULT)/over.txt; \
+	    status=$$?; cat $(SLVT_FAULT)/over.txt; test $$status -eq 1
+	grep -q "^slvt_share: FAIL SLVT share .* over the limit" $(SLVT_FAULT)/over.txt
+	head -c 200000 $(SLVT_NETLIST) > $(SLVT_FAULT)/cut.v
+	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(SLVT_FAULT)/cut.v; test $$? -eq 1
+	$(PYTHON) $(CHECKS_ROOT)/scripts/slvt_share.py $(SLVT_FAULT)/no_such.v; test $$? -eq 2
+	@echo "check-slvt-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+check-layers:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(LAYERS_DEF)
+
+# Until the block is routed: supply layers of the placed DEF
+check-layers-placed:
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(PLACED_DEF) --power-only
+
+LAYERS_FAULT := $(CHECKS_BUILD)/layers_fault
+
+# A small routed block: VDD and VSS on M9 pins, straps and rails, one signal
+# net from M2 to M3. The bad copies add a signal wire on M8, a signal via to
+# M8, a VDD strap on M5 and a VDD pin on M7.
+define LAYERS_SNIPPET
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN snippet ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 20000 20000 ) ;
+PINS 3 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER M9 ( -800 -9000 ) ( 800 9000 ) + FIXED ( 5000 10000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT + LAYER M9 ( -800 -9000 ) ( 800 9000 ) + FIXED ( 15000 10000 ) N ;
+    - data_in + NET data_in + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -12 ) ( 12 12 ) + PLACED ( 0 4000 ) N ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M9 1600 + SHAPE STRIPE ( 5000 1000 ) ( 5000 19000 )
+      NEW M1 18 + SHAPE FOLLOWPIN ( 1000 2160 ) ( 19000 2160 )
+      NEW M8 40 + SHAPE DRCFILL ( 4232 2160 ) ( 5768 2160 )
+      NEW M8 0 + SHAPE STRIPE ( 5000 2160 ) VIA89
+      NEW M7 0 + SHAPE STRIPE ( 5000 2160 ) VIA78 ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M9 1600 + SHAPE STRIPE ( 15000 1000 ) ( 15000 19000 )
+      NEW M2 18 + SHAPE FOLLOWPIN ( 1000 2430 ) ( 19000 2430 ) ;
+END SPECIALNETS
+NETS 1 ;
+    - data_in ( PIN data_in ) + USE SIGNAL
+      + ROUTED M2 ( 0 4000 ) ( 3000 * ) VIA23 ( * 6000 )
+      NEW M3 ( 3000 6000 ) ( * 7000 ) ;
+END NETS
+END DESIGN
+endef
+export LAYERS_SNIPPET
+
+check-layers-fault:
+	@$(call need,$(PLACED_DEF),check-layers-fault)
+	rm -rf $(LAYERS_FAULT) && mkdir -p $(LAYERS_FAULT)
+	printf '%s\n' "$$LAYERS_SNIPPET" > $(LAYERS_FAULT)/good.def
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(LAYERS_FAULT)/good.def
+	sed 's/NEW M3 ( 3000 6000 ) ( \* 7000 ) ;/NEW M3 ( 3000 6000 ) ( * 7000 ) NEW M8 ( 3000 7000 ) ( 9000 * ) ;/' \
+	    $(LAYERS_FAULT)/good.def > $(LAYERS_FAULT)/signal_m8.def
+	sed 's/NEW M3 ( 3000 6000 ) ( \* 7000 ) ;/NEW M7 ( 3000 6000 ) VIA78 ;/' \
+	    $(LAYERS_FAULT)/good.def > $(LAYERS_FAULT)/signal_via78.def
+	sed 's/+ ROUTED M9 1600 + SHAPE STRIPE ( 5000 1000 )/+ ROUTED M5 1600 + SHAPE STRIPE ( 5000 1000 )/' \
+	    $(LAYERS_FAULT)/good.def > $(LAYERS_FAULT)/strap_m5.def
+	sed '0,/+ PORT + LAYER M9/s//+ PORT + LAYER M7/' $(LAYERS_FAULT)/good.def > $(LAYERS_FAULT)/pin_m7.def
+	sed '0,/NEW M9 1600 + SHAPE STRIPE/s//NEW M6 1600 + SHAPE STRIPE/' $(PLACED_DEF) \
+	    > $(LAYERS_FAULT)/placed_strap_m6.def
+	for bad in signal_m8 signal_via78 strap_m5 pin_m7; do \
+	    $(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(LAYERS_FAULT)/$$bad.def > $(LAYERS_FAULT)/$$bad.txt; \
+	    status=$$?; grep "^FAIL" $(LAYERS_FAULT)/$$bad.txt; test $$status -eq 1 || exit 1; \
+	done
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(LAYERS_FAULT)/placed_strap_m6.def --power-only \
+	    > $(LAYERS_FAULT)/placed_strap_m6.txt; status=$$?; grep "^FAIL" $(LAYERS_FAULT)/placed_strap_m6.txt; \
+	    test $$status -eq 1
+	grep -q "^FAIL  signal net data_in: wire on M8" $(LAYERS_FAULT)/signal_m8.txt
+	grep -q "^FAIL  signal net data_in: via VIA78 reaches M8" $(LAYERS_FAULT)/signal_via78.txt
+	grep -q "^FAIL  supply net VDD: stripe on M5" $(LAYERS_FAULT)/strap_m5.txt
+	grep -q "^FAIL  supply pin VDD: shape on M7" $(LAYERS_FAULT)/pin_m7.txt
+	grep -q "^FAIL  supply net VDD: stripe on M6" $(LAYERS_FAULT)/placed_strap_m6.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/check_layers.py $(LAYERS_FAULT)/no_such.def; test $$? -eq 2
+	@echo "check-layers-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# Idle power
+# ------------------------------------------------------------------------------
+
+POWER_DIR := $(CHECKS_BUILD)/power
+POWER_TOP := $(CHECKS_ROOT)/tests/power/fdxec_power_top.sv
+BENCH_TB  := $(CHECKS_ROOT)/tb/fdxec_tb.sv
+POWER_ARGS = +test=workload +period_ns=0.889
+
+# $(1) window. A warning of the activity reader (a clock period that differs
+# from the SDC's, a clock without transitions, a zero span) fails the run.
+define power_window
+	rm -f $(POWER_DIR)/$(1).rpt
+	FDXEC_NETLIST=$(POWER_DIR)/fdxec.v FDXEC_VCD=$(POWER_DIR)/$(1).vcd FDXEC_SCOPE=fdxec_power_top/bench/dut \
+	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_SPEF=$(POWER_SPEF) \
+	    FDXEC_REPORT=$(POWER_DIR)/$(1).rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -exit $(CHECKS_ROOT)/scripts/idle_power.tcl > $(POWER_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
+	! grep -E "^(Error|Warning 14[5-9][0-9])" $(POWER_DIR)/$(1).log
+endef
+
+# The netlist runs the whole workload from random register values, as in
+# gate-level sign-off, and dumps only the span of the two windows, which the
+# RTL run of the same bench places.
+check-idle-power:
+	@$(call need,$(POWER_NETLIST),check-idle-power)
+	mkdir -p $(POWER_DIR)
+	cp $(POWER_NETLIST) $(POWER_DIR)/fdxec.v
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --out $(POWER_DIR)/files.f
+	$(SIM) --top fdxec_tb -f $(POWER_DIR)/files.f $(SIM_RTL) $(BENCH_TB) $(POWER_ARGS) > $(POWER_DIR)/rtl.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/rtl.log; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py span --log $(POWER_DIR)/rtl.log > $(POWER_DIR)/span.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/reset_x_check.py cells --netlist $(POWER_DIR)/fdxec.v --models $(CELL_MODELS) \
+	    --out $(POWER_DIR)/cells.v
+	rm -f $(POWER_DIR)/window.vcd
+	read from to < $(POWER_DIR)/span.txt && \
+	    $(SIM) --top fdxec_power_top -initreg random:1 $(CHECKS_ROOT)/rtl/fdxec_pkg.sv $(POWER_DIR)/fdxec.v \
+	    $(POWER_DIR)/cells.v $(SIM_NETLIST) $(BENCH_TB) $(POWER_TOP) $(POWER_ARGS) \
+	    +dump_file=$(POWER_DIR)/window.vcd +dump_from_ns=$$from +dump_to_ns=$$to > $(POWER_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/netlist.log; exit 1; }
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py split --vcd $(POWER_DIR)/window.vcd --netlist $(POWER_DIR)/fdxec.v \
+	    --log $(POWER_DIR)/netlist.log --reference $(POWER_DIR)/rtl.log --out-dir $(POWER_DIR)
+	$(call power_window,full)
+	$(call power_window,idle)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt
+
+# The windows' reports swapped must go over the limit, a cut report must fail
+# as unparsed, a missing one as missing, and a dump that stops short of the
+# windows must fail the split.
+POWER_FAULT := $(CHECKS_BUILD)/power_fault
+
+check-idle-power-fault:
+	@$(call need,$(POWER_DIR)/full.rpt,check-idle-power-fault (run check-idle-power first))
+	@$(call need,$(POWER_DIR)/idle.rpt,check-idle-power-fault (run check-idle-power first))
+	@$(call need,$(POWER_DIR)/window.vcd,check-idle-power-fault (run check-idle-power first))
+	rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)
+	head -n 2000000 $(POWER_DIR)/window.vcd > $(POWER_FAULT)/short.vcd
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py split --vcd $(POWER_FAULT)/short.vcd \
+	    --netlist $(POWER_DIR)/fdxec.v --log $(POWER_DIR)/netlist.log --reference $(POWER_DIR)/rtl.log \
+	    --out-dir $(POWER_FAULT) > $(POWER_FAULT)/short.txt; status=$$?; cat $(POWER_FAULT)/short.txt; \
+	    test $$status -eq 1
+	grep -q "^idle_power: FAIL the dump ends at .* before the end of the full window" $(POWER_FAULT)/short.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/idle.rpt --idle $(POWER_DIR)/full.rpt \
+	    > $(POWER_FAULT)/swapped.txt; status=$$?; cat $(POWER_FAULT)/swapped.txt; test $$status -eq 1
+	grep -q "^idle_power: FAIL idle power is .* over the limit" $(POWER_FAULT)/swapped.txt
+	grep -v "^Total" $(POWER_DIR)/idle.rpt > $(POWER_FAULT)/cut.rpt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_FAULT)/cut.rpt; \
+	    test $$? -eq 1
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt \
+	    --idle $(POWER_FAULT)/no_such.rpt; test $$? -eq 2
+	@echo "check-idle-power-fault: the check failed on every bad input, as it must"
