@@ -1,0 +1,69 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build, test and sign-off targets of the receive port
+# ------------------------------------------------------------------------------
+
+ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/fdxec.toml
+
+.DEFAULT_GOAL := help
+
+include $(ROOT)/flow/flow.mk
+include $(ROOT)/tools/eqcheck.mk
+include $(ROOT)/tools/checks.mk
+
+.PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff
+
+help:
+	@echo "make cases          write the test vectors from the reference model"
+	@echo "make model-test     unit tests of the reference model"
+	@echo "make bench-signoff  sign-off's lock, design and bench checks"
+	@echo "make place          synthesis, floorplan and placement, with checks"
+	@echo "make ci             everything that continuous integration runs"
+	@echo "make signoff        every level to GDS, then the whole sign-off"
+
+# ------------------------------------------------------------------------------
+# Model and vectors
+# ------------------------------------------------------------------------------
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# The committed vectors must be what the generator writes now
+cases-check:
+	rm -rf build/cases
+	$(PYTHON) tests/gen_cases.py --out build/cases > /dev/null
+	for case in tests/cases/*/; do \
+	    name=$$(basename $$case); \
+	    diff -rq $$case build/cases/$$name || exit 1; \
+	done
+	@echo "cases-check: the committed vectors match the generator"
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Each step's log is in build/ci/; the last line counts passes and failures
+CI_STEPS = model-test cases-check signoff-function place check-floorplan \
+           check-floorplan-fault eq-place early check-reset-x check-slvt \
+           check-scan check-layers-placed check-reset-x-fault check-scan-fault \
+           check-slvt-fault check-layers-fault
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+bench-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Lock, design, bench, coverage and mutants: the function group that needs no layout
+signoff-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
