@@ -112,6 +112,17 @@ set_max_delay -ignore_clock_latency 850 -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Same bound from the APB side to the core.
 set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+
+# scan_en arrives at its port the mean core_clk latency after the edge, and
+# the bound above ignores the latency of the register-launched crossings
+# alone. The latency is added back for scan_en into the APB flops, so that
+# these also get 850 ps from the core_clk edge. With several corners loaded
+# the largest mean counts.
+set scan_latency 0.0
+foreach corner {{} slow fast} {
+    catch { set scan_latency [expr {max($scan_latency, [mean_clock_arrival core_clk {*}$corner])}] }
+}
+set_max_delay -ignore_clock_latency [expr {850 + $scan_latency}] -from [get_ports scan_en] -to [get_clocks apb_pclk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 

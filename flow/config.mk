@@ -26,6 +26,18 @@ export ASAP7_USE_VT         = RVT LVT SLVT
 export ADDITIONAL_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS      = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 
+# The platform bars every xp size. The HB delay cells among them stay free:
+# a hold fix of 20 ps at FF then takes one cell instead of four buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1*xp*_ASAP7* AOI*xp*_ASAP7* HAxp*_ASAP7* \
+    INVxp*_ASAP7* MAJIxp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1*xp*_ASAP7* \
+    OAI*xp*_ASAP7* XNOR2xp*_ASAP7* XOR2xp*_ASAP7* SDF* ICG*
+
+# Setup at SS and hold at FF are repaired together. The SRAM has one view,
+# which serves both.
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
@@ -48,6 +60,9 @@ export PDN_TCL              = $(FDXEC_ROOT)/flow/pdn.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.40
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FDXEC_ROOT)/flow/scan_stitch.tcl
@@ -59,9 +74,15 @@ export TNS_END_PERCENT      = 100
 # ------------------------------------------------------------------------------
 
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# The skew bound leaves the tree its own balance (about 25 ps, routing
+# reserve on top); tighter bounds made the tree deeper and later, and the
+# scan_en crossing into the APB flops pays for every picosecond of latency.
+export FDXEC_CLOCK_SKEW     = 60
+export CTS_ARGS             = -buf_list {$(CTS_BUF_LIST)} -max_skew $(FDXEC_CLOCK_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FDXEC_ROOT)/flow/cts.tcl
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 5
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -69,6 +90,7 @@ export HOLD_SLACK_MARGIN    = 10
 
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FDXEC_ROOT)/flow/route_pre.tcl
 
 # ------------------------------------------------------------------------------
 # Final report

@@ -159,8 +159,9 @@ proc ::fdxec::bus_tracks {g} {
 # Regions that hold a few groups of flops in their bands. The placer keeps
 # every other cell out of a region, so each is kept small and the datapath,
 # in none, is free; fencing whole units cost far more slack than it saved.
-#  - the through-bus south stage under the bus tracks, its skid and north
-#    stage over them, so the bus crosses the SRAMs straight on M7
+#  - the through-bus first stage and skid register under the bus tracks,
+#    with the inverters that drive the bus, and its second stage over them,
+#    so that only the 130 bus nets cross the SRAMs, straight on M7
 #  - the APB flops and the APB reset synchronizer under the APB pins
 proc ::fdxec::regions {g} {
     set bus [lmap place [dict get $g places] {
@@ -177,9 +178,9 @@ proc ::fdxec::regions {g} {
     set width [dict get $g width]
     list \
         [list thru_south [list $bus_west [expr {$south_top - 6.0}] $bus_east $south_top] \
-            {u_thru.first_* u_thru.s_ready* u_thru.u_first_gate.*}] \
+            {u_thru.first_* u_thru.s_ready* u_thru.skid_* u_thru.u_first_gate.* u_thru.u_skid_gate.* %bus}] \
         [list thru_north [list $bus_west $north_bottom $bus_east [dict get $g core_uy]] \
-            {u_thru.skid_* u_thru.second_* u_thru.n_data* u_thru.u_second_gate.* u_thru.u_skid_gate.*}] \
+            {u_thru.second_* u_thru.n_data* u_thru.u_second_gate.*}] \
         [list apb_north [list [expr {$lx + 0.12 * $width}] $north_bottom [expr {$lx + 0.38 * $width}] \
                              [dict get $g core_uy]] \
             {u_apb_reset_sync.* @apb_pclk}]
@@ -209,6 +210,34 @@ proc ::fdxec::clocked_by {port} {
     dict keys $found
 }
 
+# Bus nets: the data inputs of the second stage, which come from the first
+# stage across the SRAMs
+proc ::fdxec::bus_nets {} {
+    lmap inst [bus_registers] { [$inst findITerm D] getNet }
+}
+
+# Second-stage registers of the bus by bit
+proc ::fdxec::bus_registers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^u_thru\.n_data\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit]} continue
+        if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+        lappend found [list $bit $inst]
+    }
+    if {[llength $found] != 130} { error "[llength $found] through-bus registers, not 130" }
+    lmap item [lsort -integer -index 0 $found] { lindex $item 1 }
+}
+
+proc ::fdxec::bus_drivers {} {
+    set drivers {}
+    foreach net [bus_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+    }
+    return $drivers
+}
+
 proc ::fdxec::make_regions {g} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -221,6 +250,14 @@ proc ::fdxec::make_regions {g} {
         lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
         odb::dbBox_create $region $x0 $y0 $x1 $y1
         set count 0
+        set taken [dict create]
+        if {"%bus" in $patterns} {
+            foreach inst [bus_drivers] {
+                $region addInst $inst
+                dict set taken $inst 1
+                incr count
+            }
+        }
         foreach pattern $patterns {
             if {[string index $pattern 0] ne "@"} continue
             foreach inst [clocked_by [string range $pattern 1 end]] {
@@ -231,6 +268,7 @@ proc ::fdxec::make_regions {g} {
             }
         }
         foreach {plain inst} $names {
+            if {[dict exists $taken $inst]} continue
             foreach pattern $patterns {
                 if {[string match $pattern $plain]} {
                     $region addInst $inst

@@ -1,13 +1,17 @@
 # ------------------------------------------------------------------------------
 # flow.mk
-# Make rules from RTL to the placed block
+# Make rules from RTL to the routed block, views and sign-off
 # ------------------------------------------------------------------------------
 
-# make -f flow/flow.mk place         synthesis, floorplan and placement, with checks
-# make -f flow/flow.mk check-floorplan
-# make -f flow/flow.mk check-floorplan-fault   the same check, seen to fail on bad inputs
-# make -f flow/flow.mk early         early sign-off of the placed layout
-# make -f flow/flow.mk image         picture of the placed layout
+# make -f flow/flow.mk place           synthesis, floorplan and placement, with checks
+# make -f flow/flow.mk cts             clock tree and repair at SS and FF
+# make -f flow/flow.mk route           global and detailed routing, fill cells and the GDS
+# make -f flow/flow.mk eco             last timing fixes on the routed block, final DEF and GDS
+# make -f flow/flow.mk views           hand-off views of the final block
+# make -f flow/flow.mk signoff-run     the whole sign-off of the final block
+# make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
+# make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
+# make -f flow/flow.mk image           pictures of the placed and the routed layout
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_ROOT)/tools/tools.mk
@@ -16,10 +20,20 @@ FLOW_BUILD   := $(FLOW_ROOT)/build/flow
 FLOW_WORK    := $(FLOW_BUILD)/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fdxec/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/fdxec/base
-FLOW_CORES   ?= 6
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fdxec/base
+FLOW_CORES   ?= 8
+STAMPS       := $(FLOW_BUILD)/stamps
+
+STAMP   = python3 $(FLOW_ROOT)/scripts/stamp.py
+SECTION = python3 $(FLOW_ROOT)/flow/config_section.py
+TIMED   = /usr/bin/time -f "%C: %e s, %M KB" -a -o $(FLOW_BUILD)/stage_times.txt
+
+FUNC_SDC  := $(FLOW_ROOT)/constraints/fdxec_func.sdc
+SHIFT_SDC := $(FLOW_ROOT)/constraints/fdxec_shift.sdc
 
 PLACED_DEF   := $(FLOW_BUILD)/fdxec_placed.def
 PLACED_IMAGE := $(FLOW_BUILD)/fdxec_placed.png
+ROUTED_IMAGE := $(FLOW_BUILD)/fdxec_routed.png
 
 # Stages from the floorplan on; the netlist and SDC are copied in by hand so
 # that the stock synthesis step is never run.
@@ -28,7 +42,36 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     FDXEC_NETLIST=$(SYNTH_NETLIST) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts check-place check-floorplan check-floorplan-fault early image clean-flow
+# One session of the router on a script of the project, pinned to the cores
+PNR_RUN = FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
+
+.PHONY: synth floorplan place cts grt route eco views signoff-run signoff-quick timing \
+        clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
+        check-bus early image clean-flow FORCE
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, never for a date
+# alone: each depends on a stamp that is rewritten only on a new digest.
+place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
+                  scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
+                $(FUNC_SDC) $(PNR_HOOKS)
+cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
+route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl final_rc.tcl floorplan.tcl)
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+                $(FLOW_ROOT)/flow/stream.py
+views_INPUTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/pin_order.py $(FLOW_ROOT)/flow/corners.tcl
+
+$(STAMPS)/%.stamp: FORCE
+	@mkdir -p $(STAMPS)
+	@if [ -n "$(filter $*,place cts route)" ]; then \
+	    $(SECTION) $* $(FLOW_ROOT)/flow/config.mk > $(STAMPS)/$*.config; \
+	else : > $(STAMPS)/$*.config; fi
+	@$(STAMP) $@ $(STAMPS)/$*.config $($*_INPUTS)
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -40,11 +83,14 @@ $(FLOW_BUILD)/cells.txt: $(SYNTH_NETLIST) $(FLOW_ROOT)/flow/count_cells.py
 	python3 $(FLOW_ROOT)/flow/count_cells.py $(SYNTH_NETLIST) > $@
 	cat $@
 
+# The stock rules take the copy as old (make -o), so a new netlist must also
+# remove the stock synthesis result, or placement would keep the old one.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_ROOT)/constraints/fdxec_func.sdc
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
@@ -55,20 +101,18 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_ROOT)/constraints/fdxec_func.sdc
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-                             $(wildcard $(FLOW_ROOT)/flow/*.tcl) $(FLOW_ROOT)/flow/config.mk
-	$(ORFS) place
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(STAMPS)/place.stamp
+	$(ORFS) clean_floorplan clean_place > /dev/null
+	$(TIMED) $(ORFS) place > $(FLOW_BUILD)/place_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/place_make.log; exit 1)
 
 place: $(FLOW_BUILD)/cells.txt check-place
 
-# Clock tree on the placed block, a trial of the next stage
-cts: $(FLOW_RESULTS)/3_place.odb
-	$(ORFS) cts
-
 # Placed DEF and timing, failing on unconstrained ends, unmatched constraints,
 # illegal macros and open supplies
-check-place: $(FLOW_RESULTS)/3_place.odb
-	cd $(FLOW_BUILD) && FDXEC_DB=$(FLOW_RESULTS)/3_place.odb FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_func.sdc \
+check-place: $(PLACED_DEF)
+
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
+	cd $(FLOW_BUILD) && FDXEC_DB=$(FLOW_RESULTS)/3_place.odb FDXEC_SDC=$(FUNC_SDC) \
 	    FDXEC_DEF=$(PLACED_DEF) FDXEC_REPORTS=$(FLOW_BUILD) FDXEC_FLOW=$(FLOW_ROOT)/flow \
 	    FLOW_HOME=$(FLOW_HOME) $(PNR_EXE) -exit $(FLOW_ROOT)/flow/place_checks.tcl \
 	    2>&1 | tee $(FLOW_BUILD)/place_checks.log
@@ -92,19 +136,193 @@ check-floorplan-fault: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/no_such.def \
 	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk; test $$? -eq 2
 
-$(PLACED_DEF):
-	@echo "$(PLACED_DEF) is missing: run make -f flow/flow.mk place"; exit 1
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.stamp
+	$(ORFS) clean_cts > /dev/null
+	$(TIMED) $(ORFS) cts > $(FLOW_BUILD)/cts_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/cts_make.log; exit 1)
 
 # ------------------------------------------------------------------------------
-# Sign-off, early, and a picture
+# Routing, fill cells and the GDS
 # ------------------------------------------------------------------------------
+
+# Detailed routing starts only from a global route without overflow.
+GRT_CHECKED := $(FLOW_BUILD)/grt_overflow.txt
+
+grt: $(GRT_CHECKED)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.stamp
+	$(ORFS) clean_route > /dev/null
+	$(TIMED) $(ORFS) grt > $(FLOW_BUILD)/grt_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/grt_make.log; exit 1)
+
+$(GRT_CHECKED): $(FLOW_RESULTS)/5_1_grt.odb
+	awk '/^Total /{ total = $$NF } END { print "Global-route overflow:", total; exit total != 0 }' \
+	    $(FLOW_LOGS)/5_1_grt.log > $@.tmp || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+	cat $@
+
+$(FLOW_RESULTS)/5_route.odb: $(GRT_CHECKED)
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
+	$(TIMED) $(ORFS) route > $(FLOW_BUILD)/route_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/route_make.log; exit 1)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish > /dev/null
+	$(TIMED) $(ORFS) finish > $(FLOW_BUILD)/finish_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/finish_make.log; exit 1)
+
+route: $(FLOW_RESULTS)/6_final.gds check-bus
+
+# Every bus net on M7 over the SRAM row, at one x
+check-bus: $(FLOW_RESULTS)/6_final.gds
+	python3 $(FLOW_ROOT)/flow/check_bus.py $(FLOW_RESULTS)/6_final.def > $(FLOW_BUILD)/check_bus.log; \
+	    status=$$?; cat $(FLOW_BUILD)/check_bus.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# ECO on the routed block
+# ------------------------------------------------------------------------------
+
+ECO_DIR   := $(FLOW_BUILD)/eco
+FINAL_ODB := $(ECO_DIR)/fdxec_final.odb
+FINAL_DEF := $(FLOW_BUILD)/fdxec_final.def
+FINAL_GDS := $(FLOW_BUILD)/fdxec_final.gds
+
+eco: $(FINAL_GDS)
+
+$(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.stamp
+	mkdir -p $(ECO_DIR)
+	cd $(ECO_DIR) && FDXEC_IN=$(FLOW_RESULTS)/6_final.odb FDXEC_OUT=$(ECO_DIR) \
+	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_SHIFT_SDC=$(SHIFT_SDC) FDXEC_DEF=$(FINAL_DEF) \
+	    $(TIMED) $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+	grep "^ECO:" $(ECO_DIR)/eco.log
+
+$(FINAL_DEF): $(FINAL_ODB)
+
+# The stock stream, with the pin shapes copied from datatype 16 to 20 for the
+# layout checks
+$(FINAL_GDS): $(FINAL_DEF)
+	python3 $(FLOW_ROOT)/flow/stream.py --def $(FINAL_DEF) --gds $@ --work $(ECO_DIR) \
+	    --flow-results $(FLOW_RESULTS) --flow-objects $(FLOW_WORK)/objects/asap7/fdxec/base
+
+# ------------------------------------------------------------------------------
+# Timing and clocks
+# ------------------------------------------------------------------------------
+
+TIMING_DIR := $(FLOW_BUILD)/timing
+
+# Setup and hold at SS and FF in both modes: placed and clock-tree stages on
+# estimated wires, the routed and final ones on extracted wires.
+timing: $(FINAL_ODB)
+	mkdir -p $(TIMING_DIR)
+	rm -f $(TIMING_DIR)/summary.txt
+	for stage in place:3_place cts:4_cts grt:5_1_grt route:6_final; do \
+	    name=$${stage%%:*}; db=$(FLOW_RESULTS)/$${stage#*:}.odb; \
+	    for mode in func shift; do \
+	        FDXEC_DB=$$db FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc FDXEC_MODE=$$mode \
+	        FDXEC_STAGE=$$name FDXEC_REPORT=$(TIMING_DIR)/$$name.$$mode.sum FDXEC_TREE=$$([ $$name = place ] && echo 0 || echo 1) \
+	        FDXEC_PARASITICS=$$([ $$name = grt ] && echo global || ([ $$name = route ] && echo extract) || echo placement) \
+	        $(PNR_RUN) $(FLOW_ROOT)/flow/timing_report.tcl > $(TIMING_DIR)/$$name.$$mode.log 2>&1 || exit 1; \
+	        cat $(TIMING_DIR)/$$name.$$mode.sum >> $(TIMING_DIR)/summary.txt; \
+	    done; \
+	done
+	for mode in func shift; do \
+	    FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc FDXEC_MODE=$$mode \
+	    FDXEC_STAGE=eco FDXEC_REPORT=$(TIMING_DIR)/eco.$$mode.sum FDXEC_TREE=1 FDXEC_PARASITICS=extract \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/timing_report.tcl > $(TIMING_DIR)/eco.$$mode.log 2>&1 || exit 1; \
+	    cat $(TIMING_DIR)/eco.$$mode.sum >> $(TIMING_DIR)/summary.txt; \
+	done
+	cat $(TIMING_DIR)/summary.txt
+
+CLOCK_DIR := $(FLOW_BUILD)/clock
+
+clock-report: $(FINAL_ODB)
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
+	    CLOCK_SPEF_SLOW=$(ECO_DIR)/fdxec_slow.spef CLOCK_SPEF_FAST=$(ECO_DIR)/fdxec_fast.spef \
+	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
+	    || (tail -5 $(CLOCK_DIR)/clock_report.log; exit 1)
+	cat $(CLOCK_DIR)/clock_report.txt
+
+# The report must fail on a missing database and on the placed block, which
+# has no tree.
+clock-report-fault: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(CLOCK_DIR)
+	CLOCK_DB=$(CLOCK_DIR)/no_such.odb CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/missing.txt \
+	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/missing.log 2>&1; test $$? -eq 2
+	grep "clock_report: missing input" $(CLOCK_DIR)/missing.log
+	CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/placed.txt \
+	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/placed.log 2>&1; test $$? -eq 1
+	grep "no clock tree" $(CLOCK_DIR)/placed.log
+
+ROOT_SCRIPTS := $(FLOW_ROOT)/scripts
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR := $(FLOW_BUILD)/views
+
+views: $(VIEWS_DIR)/fdxec_pins.csv
+
+# Each Liberty view in a session of its own with one corner loaded
+$(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
+	mkdir -p $(VIEWS_DIR)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/fdxec_views.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/fdxec_views.sdc
+	for corner in slow fast; do \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/fdxec_views.sdc \
+	    FDXEC_SPEF=$(ECO_DIR)/fdxec_$$corner.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
+	done
+	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
+	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
+	cp $(ECO_DIR)/fdxec_slow.spef $(VIEWS_DIR)/fdxec_slow.spef
+	cp $(ECO_DIR)/fdxec_fast.spef $(VIEWS_DIR)/fdxec_fast.spef
+	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) > $@.tmp && mv $@.tmp $@
+	ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Sign-off, early, and pictures
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT ?= build/signoff/fdxec
+
+# The whole sign-off, one at a time, at four jobs: it takes most of the
+# memory at this size. The log and report are kept beside the flow.
+signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml -j 4 --out $(SIGNOFF_OUT) \
+	    > $(FLOW_BUILD)/signoff.log 2>&1; status=$$?; \
+	    cp $(SIGNOFF_OUT)/report.json $(FLOW_BUILD)/signoff_report.json; \
+	    tail -3 $(FLOW_BUILD)/signoff.log; exit $$status
+
+# Slack and electrical checks alone, between layouts
+signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
+	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --only slack,electrical -j 4 \
+	    --out build/signoff/fdxec_quick > $(FLOW_BUILD)/signoff_quick.log 2>&1; status=$$?; \
+	    tail -3 $(FLOW_BUILD)/signoff_quick.log; exit $$status
 
 early: $(PLACED_DEF)
 	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --early $(PLACED_DEF)
 
-image: $(PLACED_DEF)
-	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(PLACED_DEF) FDXEC_IMAGE=$(PLACED_IMAGE) \
+image: $(PLACED_IMAGE) $(ROUTED_IMAGE)
+
+$(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(PLACED_DEF) FDXEC_IMAGE=$@ \
+	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
+
+$(ROUTED_IMAGE): $(FINAL_DEF) $(FLOW_ROOT)/flow/image.tcl
+	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(FINAL_DEF) FDXEC_IMAGE=$@ FDXEC_WIRES=1 \
 	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
 
 clean-flow:
-	rm -rf $(FLOW_WORK) $(PLACED_DEF) $(PLACED_IMAGE)
+	rm -rf $(FLOW_WORK) $(STAMPS) $(ECO_DIR) $(VIEWS_DIR) $(PLACED_DEF) $(PLACED_IMAGE) \
+	    $(ROUTED_IMAGE) $(FINAL_DEF) $(FINAL_GDS)

@@ -29,3 +29,6 @@ puts [format "South band %.3f um, north band %.3f um" [dict get $fdxec_geometry 
 if {[::fdxec::env FDXEC_REGIONS 1]} {
     ::fdxec::make_regions $fdxec_geometry
 }
+
+# The bus nets run unbuffered over the SRAMs, where no cell can stand.
+foreach net [::fdxec::bus_nets] { $net setDoNotTouch 1 }

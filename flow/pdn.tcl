@@ -40,9 +40,12 @@ foreach strap [::fdxec::straps $fdxec_geometry] {
 # from M9 to the rails. The M9 straps are the block's supply pins, so each is
 # fed along its whole length.
 # The stacks keep their cuts 114 nm apart on every layer: pdngen's own
-# arrays stand too close for the kit's rules on V6 and V8.
+# arrays stand too close for the kit's rules on V6 and V8. A stack as wide
+# as its strap closed a 1.6 um column of M3, M5 and M7 at every rail it met,
+# which crowded M2 beside every strap. Four columns of cuts carry a rail's
+# current with room to spare and leave most of the column open.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # ------------------------------------------------------------------------------
 # SRAMs

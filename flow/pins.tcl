@@ -99,13 +99,12 @@ for {set chain 0} {$chain < 7} {incr chain} {
 # North edge: APB, scan_en and scan chain 7
 # ------------------------------------------------------------------------------
 
-# scan_en enters beside the APB pins: its APB-clocked loads count as a
-# crossing, bounded from the port's core_clk budget, so they need the
+# scan_en enters in the middle of the APB pins: its APB-clocked loads count
+# as a crossing, bounded from the port's core_clk budget, so they need the
 # shortest branch of its tree.
-fdxec_place north M5 [list [list scan_en [expr {$lx + 0.37 * $width}]]]
-
 set apb_pins [concat apb_pclk apb_presetn apb_psel apb_penable apb_pwrite [fdxec_bits apb_paddr 12] \
     [fdxec_bits apb_pwdata 32] [fdxec_bits apb_prdata 32] apb_pready apb_pslverr]
+set apb_pins [linsert $apb_pins [expr {[llength $apb_pins] / 2}] scan_en]
 fdxec_place north M5 [fdxec_spread $apb_pins [expr {$lx + 0.14 * $width}] [expr {$lx + 0.36 * $width}]]
 fdxec_place north M5 [list [list "scan_in\[7\]" [expr {$lx + 0.12 * $width}]] \
     [list "scan_out\[7\]" [expr {$lx + 0.125 * $width}]]]

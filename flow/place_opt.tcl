@@ -6,8 +6,8 @@
 # Hold waits for the clock tree; only setup is repaired on the placed wires.
 # Ends that can't meet must not stop the repair of the others, and the high
 # effort rebuilds the deep adder cones that the normal one leaves.
-set_opt_config -close_reachable 1
-set_effort high
+source $::env(PNR_HOOKS)
+fdxec_repair_settings high
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 estimate_parasitics -placement

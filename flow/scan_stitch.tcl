@@ -231,3 +231,5 @@ foreach chain $chains {
 }
 
 source [file join [file dirname [info script]] scan_tree.tcl]
+
+source [file join [file dirname [info script]] bus_place.tcl]

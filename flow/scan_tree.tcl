@@ -117,7 +117,7 @@ foreach inst $scan_tree_old {
 # Tree
 # ------------------------------------------------------------------------------
 
-# The APB-clocked pins get one level of buffers straight from the port, and
+# The APB-clocked pins get one level of buffers behind the port buffer, and
 # the core_clk pins a balanced tree.
 source [file join [file dirname [info script]] floorplan.tcl]
 set apb_insts [dict create]
@@ -132,7 +132,8 @@ foreach sink $sinks {
     }
 }
 
-foreach member [lmap group [scan_tree_split $apb_sinks 32] { scan_tree_buffer leaf $group }] {
+set apb_leaves [lmap group [scan_tree_split $apb_sinks 16] { scan_tree_buffer leaf $group }]
+foreach member $apb_leaves {
     [lindex $member 0] connect $source_net
 }
 set apb_buffers $scan_tree_count
@@ -145,10 +146,12 @@ while {[llength $level] > 1} {
 }
 
 # The root lies near the middle of the core pins and the port on the north
-# edge, so a trunk of strong buffers, one every 100 um, carries scan_en down.
+# edge, so a trunk of strong buffers, one every 100 um, carries scan_en down
+# from the port.
 if {$port_buffer eq ""} { error "scan_en has no port buffer" }
 $port_buffer swapMaster [[ord::get_db] findMaster [dict get $scan_tree_masters inner]]
-lassign [$port_buffer getLocation] from_x from_y
+lassign [scan_tree_centre $apb_leaves] from_x from_y
+$port_buffer setLocation [expr {round($from_x)}] [expr {round($from_y)}]
 lassign [lindex $level 0] root_pin to_x to_y
 set steps [expr {int(ceil((abs($to_x - $from_x) + abs($to_y - $from_y)) / (100.0 * $dbu)))}]
 set pin $root_pin
@@ -158,9 +161,24 @@ for {set step [expr {$steps - 1}]} {$step >= 1} {incr step -1} {
     set pin [lindex [scan_tree_buffer inner [list [list $pin $x $y]]] 0]
     incr levels
 }
-$pin connect $source_net
+set pin [lindex [scan_tree_buffer inner [list [list $pin $from_x $from_y]]] 0]
+incr levels
+$pin connect $port_net
 puts "Scan enable tree: [llength $apb_sinks] APB pins under $apb_buffers buffers,\
     [llength $core_sinks] core pins under [expr {$scan_tree_count - $apb_buffers}] buffers in $levels levels"
+
+# The APB pins count as a crossing from the port's arrival, which after the
+# clock tree includes the whole core_clk latency. So the port buffer drives
+# their leaves alone, of 16 pins each, the trunk starts with a buffer of its
+# own beside it, and repair keeps this branch as built.
+foreach net [list $port_net $source_net] { $net setDoNotTouch 1 }
+$port_buffer setDoNotTouch 1
+foreach iterm [$source_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set leaf [$iterm getInst]
+    $leaf setDoNotTouch 1
+    [[$leaf findITerm Y] getNet] setDoNotTouch 1
+}
 
 # The new buffers join the supply nets.
 global_connect
