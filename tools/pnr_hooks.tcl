@@ -12,7 +12,14 @@ proc fdxec_repair_settings {{effort normal}} {
     set_effort $effort
 }
 
-# Routing layers of a list of nets
-proc fdxec_net_layers {nets layers} {
-    set_net_routing -layers $layers $nets
+# Routing layers of a list of nets, with an optional length bound in um:
+# nets with a bound are routed first and give way last
+proc fdxec_net_layers {nets layers {max_length 0}} {
+    set_net_routing -layers $layers -max_length $max_length $nets
+}
+
+# Repair of a routed block on extracted wires, routing and extracting again
+proc fdxec_routed_repair {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
 }
