@@ -6,8 +6,8 @@
 # Each bus net runs from an inverter in the south band to the D pin of a
 # second-stage register in the north band. With both pins on one M7 track
 # the net's shortest route is one straight M7 wire over the SRAMs; placed
-# freely, a third of the nets jogged on M6 over the macros. The track is the
-# one east of the bit's pin track, which the port nets take in the bands.
+# freely, a third of the nets jogged on M6 over the macros. The pin tracks
+# themselves are left to the port nets in the bands.
 # The inverters stand in rows just under the SRAMs and the registers just
 # over them, staggered over as many rows as their width needs. Both are held
 # in place and size: the placer, legalizer and repair leave them alone.
@@ -45,6 +45,24 @@ proc bus_free {y x0 x1} {
     return 1
 }
 
+# x of a pin in its cell: the middle of its tallest shape, where the router
+# reaches it from above
+proc bus_pin_offset {master pin} {
+    set best 0
+    set offset ""
+    foreach mpin [[$master findMTerm $pin] getMPins] {
+        foreach box [$mpin getGeometry] {
+            set height [expr {[$box yMax] - [$box yMin]}]
+            if {$height > $best} {
+                set best $height
+                set offset [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    if {$offset eq ""} { error "pin $pin of [$master getName] has no shape" }
+    return $offset
+}
+
 # Places a cell so that one of its pins lies on x, in the first row of the
 # list where it fits; returns the row's y
 proc bus_put {inst pin x candidates rows} {
@@ -53,9 +71,7 @@ proc bus_put {inst pin x candidates rows} {
     foreach y $candidates {
         lassign [dict get $rows $y] origin orient
         $inst setOrient $orient
-        $inst setLocation $origin $y
-        set box [[$inst findITerm $pin] getBBox]
-        set offset [expr {([$box xMin] + [$box xMax]) / 2 - $origin}]
+        set offset [bus_pin_offset [$inst getMaster] $pin]
         set left [expr {$origin + round(($x * $dbu - $offset - $origin) / double($bus_site)) * $bus_site}]
         set right [expr {$left + $width}]
         if {![bus_free $y [expr {$left - 2 * $bus_site}] [expr {$right + 2 * $bus_site}]]} continue
@@ -85,8 +101,22 @@ set north_rows [lsort -integer [lmap y [dict keys $rows] {
 # ------------------------------------------------------------------------------
 
 set bit 0
+# Of the two M7 tracks between a bit's pin track and the next, the bus net
+# takes the one that the pins, on the site grid, come nearest to: both pins
+# then stand under it, and the router needs no jog to reach it.
+set site_um [expr {$bus_site / double($dbu)}]
+set row_x [expr {[lindex [dict get $rows [lindex $south_rows 0]] 0] / double($dbu)}]
+proc bus_miss {x origin site offset} {
+    set left [expr {$origin + round(($x - $offset - $origin) / $site) * $site}]
+    expr {abs($left + $offset - $x)}
+}
+set pin_offset [expr {[bus_pin_offset $bus_driver Y] / double($dbu)}]
+
 foreach register [::fdxec::bus_registers] {
     set x [expr {[lindex $bus_tracks $bit] + 0.064}]
+    if {[bus_miss [expr {$x + 0.064}] $row_x $site_um $pin_offset] < [bus_miss $x $row_x $site_um $pin_offset]} {
+        set x [expr {$x + 0.064}]
+    }
     set net [[$register findITerm D] getNet]
     set driver ""
     foreach iterm [$net getITerms] {

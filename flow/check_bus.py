@@ -5,12 +5,14 @@
 # ------------------------------------------------------------------------------
 """Check in a routed DEF that every through-bus net crosses the SRAM row on M7.
 
-Usage: check_bus.py ROUTED.def [SRAM.lef]
+Usage: check_bus.py [--blockers] ROUTED.def [SRAM.lef]
 
 A bus net is the net on the D pin of a second-stage register u_thru.n_data[i].
 It passes when one M7 wire of a single x spans the whole SRAM row and no other
-layer of the net lies inside the row. Exits 0 on a pass, 1 on a fault and 2
-on a missing or unreadable input.
+layer of the net lies inside the row. With --blockers, each failing net is
+also printed on a line 'BLOCKED net other...' with the nets whose M7 wires
+stand on the x of any of its M7 wires inside the row. Exits 0 on a pass, 1 on
+a fault and 2 on a missing or unreadable input.
 """
 import os
 import re
@@ -82,14 +84,17 @@ def wires(body, dbu):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
+    args = sys.argv[1:]
+    blockers = "--blockers" in args
+    args = [arg for arg in args if arg != "--blockers"]
+    if len(args) not in (1, 2):
         print(__doc__)
         return 2
-    lef = sys.argv[2] if len(sys.argv) == 3 else os.path.join(
+    lef = args[1] if len(args) == 2 else os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef", f"{SRAM}.lef")
     try:
         height = sram_height(lef)
-        dbu, components, nets = read_def(sys.argv[1])
+        dbu, components, nets = read_def(args[0])
         bottom = sram_rows(components, dbu)
     except (InputError, OSError) as error:
         print(f"check_bus: {error}")
@@ -97,11 +102,14 @@ def main():
     top = bottom + height
 
     found = {}
+    other = {}
     for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", nets, re.S | re.M):
         name, body = match.groups()
         pin = BUS_PIN.search(body)
         if pin:
             found[int(pin.group(1))] = (name, wires(body, dbu))
+        elif blockers and "M7" in body:
+            other[name] = [s for s in wires(body, dbu) if s[0] == "M7" and s[1] == s[3]]
     faults = []
     if sorted(found) != list(range(BUS_WIDTH)):
         faults.append(f"{len(found)} bus nets found, not {BUS_WIDTH}")
@@ -117,6 +125,13 @@ def main():
             faults.append(f"bit {bit} ({name}) leaves M7 over the SRAM row on {inside[0][0]}")
         else:
             xs.append(spans[0][1])
+            continue
+        if blockers:
+            columns = {s[1] for s in segments if s[0] == "M7" and s[1] == s[3]}
+            names = sorted(net for net, pieces in other.items()
+                           if any(any(abs(p[1] - column) < 1e-6 for column in columns)
+                                  and min(p[2], p[4]) < top and max(p[2], p[4]) > bottom for p in pieces))
+            print(f"BLOCKED {name} {' '.join(names)}")
     print(f"SRAM row {bottom:.3f} to {top:.3f} um; {len(xs)} of {BUS_WIDTH} bus nets straight on M7"
           + (f", x {min(xs):.3f} to {max(xs):.3f} um" if xs else ""))
     for fault in faults[:20]:

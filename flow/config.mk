@@ -91,6 +91,7 @@ export HOLD_SLACK_MARGIN    = 5
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FDXEC_ROOT)/flow/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FDXEC_ROOT)/flow/route_post.tcl
 
 # ------------------------------------------------------------------------------
 # Final report

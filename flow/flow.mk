@@ -26,7 +26,8 @@ STAMPS       := $(FLOW_BUILD)/stamps
 
 STAMP   = python3 $(FLOW_ROOT)/scripts/stamp.py
 SECTION = python3 $(FLOW_ROOT)/flow/config_section.py
-TIMED   = /usr/bin/time -f "%C: %e s, %M KB" -a -o $(FLOW_BUILD)/stage_times.txt
+# Wall time and peak memory of a stage, appended to stage_times.txt
+TIMED   = /usr/bin/time -f "$(1) %e s %M KB" -a -o $(FLOW_BUILD)/stage_times.txt
 
 FUNC_SDC  := $(FLOW_ROOT)/constraints/fdxec_func.sdc
 SHIFT_SDC := $(FLOW_ROOT)/constraints/fdxec_shift.sdc
@@ -43,7 +44,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # One session of the router on a script of the project, pinned to the cores
-PNR_RUN = FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
+PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
 .PHONY: synth floorplan place cts grt route eco views signoff-run signoff-quick timing \
         clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
@@ -59,9 +60,9 @@ place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl
                   scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(PNR_HOOKS)
 cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
-route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl final_rc.tcl floorplan.tcl)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) \
-                $(FLOW_ROOT)/flow/stream.py
+route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl)
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
+                $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/pin_order.py $(FLOW_ROOT)/flow/corners.tcl
 
 $(STAMPS)/%.stamp: FORCE
@@ -103,7 +104,7 @@ floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(STAMPS)/place.stamp
 	$(ORFS) clean_floorplan clean_place > /dev/null
-	$(TIMED) $(ORFS) place > $(FLOW_BUILD)/place_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/place_make.log; exit 1)
+	$(call TIMED,place) $(ORFS) place > $(FLOW_BUILD)/place_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/place_make.log; exit 1)
 
 place: $(FLOW_BUILD)/cells.txt check-place
 
@@ -144,7 +145,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.stamp
 	$(ORFS) clean_cts > /dev/null
-	$(TIMED) $(ORFS) cts > $(FLOW_BUILD)/cts_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/cts_make.log; exit 1)
+	$(call TIMED,cts) $(ORFS) cts > $(FLOW_BUILD)/cts_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/cts_make.log; exit 1)
 
 # ------------------------------------------------------------------------------
 # Routing, fill cells and the GDS
@@ -157,7 +158,7 @@ grt: $(GRT_CHECKED)
 
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.stamp
 	$(ORFS) clean_route > /dev/null
-	$(TIMED) $(ORFS) grt > $(FLOW_BUILD)/grt_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/grt_make.log; exit 1)
+	$(call TIMED,grt) $(ORFS) grt > $(FLOW_BUILD)/grt_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/grt_make.log; exit 1)
 
 $(GRT_CHECKED): $(FLOW_RESULTS)/5_1_grt.odb
 	awk '/^Total /{ total = $$NF } END { print "Global-route overflow:", total; exit total != 0 }' \
@@ -167,35 +168,42 @@ $(GRT_CHECKED): $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_RESULTS)/5_route.odb: $(GRT_CHECKED)
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $@
-	$(TIMED) $(ORFS) route > $(FLOW_BUILD)/route_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/route_make.log; exit 1)
+	$(call TIMED,route) $(ORFS) route > $(FLOW_BUILD)/route_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/route_make.log; exit 1)
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish > /dev/null
-	$(TIMED) $(ORFS) finish > $(FLOW_BUILD)/finish_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/finish_make.log; exit 1)
+	$(call TIMED,finish) $(ORFS) finish > $(FLOW_BUILD)/finish_make.log 2>&1 || (tail -30 $(FLOW_BUILD)/finish_make.log; exit 1)
 
-route: $(FLOW_RESULTS)/6_final.gds check-bus
+BUS_CHECKED := $(FLOW_BUILD)/check_bus.log
+
+route: $(BUS_CHECKED)
+
+check-bus: $(BUS_CHECKED)
 
 # Every bus net on M7 over the SRAM row, at one x
-check-bus: $(FLOW_RESULTS)/6_final.gds
-	python3 $(FLOW_ROOT)/flow/check_bus.py $(FLOW_RESULTS)/6_final.def > $(FLOW_BUILD)/check_bus.log; \
-	    status=$$?; cat $(FLOW_BUILD)/check_bus.log; exit $$status
+$(BUS_CHECKED): $(FLOW_RESULTS)/6_final.gds $(FLOW_ROOT)/flow/check_bus.py
+	python3 $(FLOW_ROOT)/flow/check_bus.py $(FLOW_RESULTS)/6_final.def > $@.tmp; \
+	    status=$$?; cat $@.tmp; test $$status -eq 0
+	mv $@.tmp $@
 
 # ------------------------------------------------------------------------------
 # ECO on the routed block
 # ------------------------------------------------------------------------------
 
 ECO_DIR   := $(FLOW_BUILD)/eco
+FILL_CELLS := $(foreach vt,R L SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+                DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
 FINAL_ODB := $(ECO_DIR)/fdxec_final.odb
 FINAL_DEF := $(FLOW_BUILD)/fdxec_final.def
 FINAL_GDS := $(FLOW_BUILD)/fdxec_final.gds
 
 eco: $(FINAL_GDS)
 
-$(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(STAMPS)/eco.stamp
+$(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
 	mkdir -p $(ECO_DIR)
 	cd $(ECO_DIR) && FDXEC_IN=$(FLOW_RESULTS)/6_final.odb FDXEC_OUT=$(ECO_DIR) \
-	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_SHIFT_SDC=$(SHIFT_SDC) FDXEC_DEF=$(FINAL_DEF) \
-	    $(TIMED) $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_DEF=$(FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
+	    $(call TIMED,eco) $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	grep "^ECO:" $(ECO_DIR)/eco.log
 
@@ -241,7 +249,7 @@ CLOCK_DIR := $(FLOW_BUILD)/clock
 clock-report: $(FINAL_ODB)
 	mkdir -p $(CLOCK_DIR)
 	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
-	    CLOCK_SPEF_SLOW=$(ECO_DIR)/fdxec_slow.spef CLOCK_SPEF_FAST=$(ECO_DIR)/fdxec_fast.spef \
+	    CLOCK_SPEF_SLOW=$(ECO_DIR)/fdxec.spef CLOCK_SPEF_FAST=$(ECO_DIR)/fdxec.spef \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
 	    || (tail -5 $(CLOCK_DIR)/clock_report.log; exit 1)
 	cat $(CLOCK_DIR)/clock_report.txt
@@ -274,17 +282,16 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	! grep -q set_driving_cell $(VIEWS_DIR)/fdxec_views.sdc
 	for corner in slow fast; do \
 	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/fdxec_views.sdc \
-	    FDXEC_SPEF=$(ECO_DIR)/fdxec_$$corner.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
+	    FDXEC_SPEF=$(ECO_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
 	done
-	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	env FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
 	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
-	cp $(ECO_DIR)/fdxec_slow.spef $(VIEWS_DIR)/fdxec_slow.spef
-	cp $(ECO_DIR)/fdxec_fast.spef $(VIEWS_DIR)/fdxec_fast.spef
+	cp $(ECO_DIR)/fdxec.spef $(VIEWS_DIR)/fdxec.spef
 	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
 	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) > $@.tmp && mv $@.tmp $@
@@ -294,7 +301,7 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 # Sign-off, early, and pictures
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/fdxec
+SIGNOFF_OUT ?= build/signoff/fdxec_whole
 
 # The whole sign-off, one at a time, at four jobs: it takes most of the
 # memory at this size. The log and report are kept beside the flow.
@@ -320,7 +327,7 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_ROOT)/flow/image.tcl
 	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
 
 $(ROUTED_IMAGE): $(FINAL_DEF) $(FLOW_ROOT)/flow/image.tcl
-	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(FINAL_DEF) FDXEC_IMAGE=$@ FDXEC_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(FINAL_DEF) FDXEC_IMAGE=$@ FDXEC_RESOLUTION=0.5 \
 	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
 
 clean-flow:

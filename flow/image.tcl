@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # image.tcl
-# Picture of the placed layout
+# Picture of the placed or routed layout
 # ------------------------------------------------------------------------------
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -9,8 +9,9 @@ foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 read_lef $platform/lef/fakeram7_2048x39.lef
 read_def $::env(FDXEC_DEF)
 
-# Cells, SRAMs and pins, without the supply wiring
-save_image -resolution 0.3 \
+# Cells, SRAMs, pins and signal wires, without the supply wiring
+set resolution [expr {[info exists ::env(FDXEC_RESOLUTION)] ? $::env(FDXEC_RESOLUTION) : 0.3}]
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Detailed\ view true} \
     $::env(FDXEC_IMAGE)

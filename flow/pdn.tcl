@@ -42,10 +42,11 @@ foreach strap [::fdxec::straps $fdxec_geometry] {
 # The stacks keep their cuts 114 nm apart on every layer: pdngen's own
 # arrays stand too close for the kit's rules on V6 and V8. A stack as wide
 # as its strap closed a 1.6 um column of M3, M5 and M7 at every rail it met,
-# which crowded M2 beside every strap. Four columns of cuts carry a rail's
-# current with room to spare and leave most of the column open.
+# which crowded M2 beside every strap and overflowed global routing there.
+# Two columns of cuts carry a rail's few microamperes with room to spare
+# and leave the column open.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M6}
 
 # ------------------------------------------------------------------------------
 # SRAMs
@@ -53,6 +54,7 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # The M9 straps over each SRAM land on its M4 supply pins. The grid keeps to
 # the SRAM's outline: a halo would reach over the abutting neighbour and cut
-# the strap that stands near its back.
+# the strap that stands near its back. Stacks as wide as the strap left M7
+# pads wider than the kit's 640 nm, so these take two columns of cuts too.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo 0.1
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 2

@@ -213,6 +213,25 @@ proc scan_tail_pin {port} {
     return $pin
 }
 
+# Buffer that drives a chain's output port where it has none, next to its
+# pin: the port's net then never reaches a flop, and sign-off wants a cell
+# at every port. The RTL ties scan_out low, so the port buffering leaves
+# these ports bare.
+proc scan_port_buffer {bterm index} {
+    global block
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_buffer_$index"]
+    set net [odb::dbNet_create $block "scan_out_buffer_${index}_out"]
+    $bterm connect $net
+    [$buffer findITerm Y] connect $net
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 270)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
 set index 0
 foreach chain $chains {
     set head [scan_head_net "scan_in\[$index\]"]
@@ -225,6 +244,7 @@ foreach chain $chains {
         set net [scan_output_net $inst]
     }
     set tail [scan_tail_pin "scan_out\[$index\]"]
+    if {[$tail getTypeName] eq "dbBTerm"} { set tail [scan_port_buffer $tail $index] }
     $tail connect $net
     puts "Scan chain $index: [llength $chain] flops"
     incr index

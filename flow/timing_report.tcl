@@ -53,8 +53,9 @@ proc fdxec_slacks {delay corner} {
         incr count
     }
     if {!$count} {
-        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner] 0]
-        set worst [get_property $path slack]
+        foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
     }
     list $worst $total $count
 }
