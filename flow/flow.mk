@@ -29,6 +29,7 @@ SECTION = python3 $(FLOW_ROOT)/flow/config_section.py
 # Wall time and peak memory of a stage, appended to stage_times.txt
 TIMED   = /usr/bin/time -f "$(1) %e s %M KB" -a -o $(FLOW_BUILD)/stage_times.txt
 
+ROOT_SCRIPTS := $(FLOW_ROOT)/scripts
 FUNC_SDC  := $(FLOW_ROOT)/constraints/fdxec_func.sdc
 SHIFT_SDC := $(FLOW_ROOT)/constraints/fdxec_shift.sdc
 
@@ -207,11 +208,8 @@ $(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
 	    || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	grep "^ECO:" $(ECO_DIR)/eco.log
 
-$(FINAL_DEF): $(FINAL_ODB)
-
-# The stock stream, with the pin shapes copied from datatype 16 to 20 for the
-# layout checks
-$(FINAL_GDS): $(FINAL_DEF)
+# The ECO stage writes the DEF beside the database, and the GDS follows both.
+$(FINAL_GDS): $(FINAL_ODB)
 	python3 $(FLOW_ROOT)/flow/stream.py --def $(FINAL_DEF) --gds $@ --work $(ECO_DIR) \
 	    --flow-results $(FLOW_RESULTS) --flow-objects $(FLOW_WORK)/objects/asap7/fdxec/base
 
@@ -265,7 +263,6 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/placed.log 2>&1; test $$? -eq 1
 	grep "no clock tree" $(CLOCK_DIR)/placed.log
 
-ROOT_SCRIPTS := $(FLOW_ROOT)/scripts
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -326,7 +323,7 @@ $(PLACED_IMAGE): $(PLACED_DEF) $(FLOW_ROOT)/flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(PLACED_DEF) FDXEC_IMAGE=$@ \
 	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
 
-$(ROUTED_IMAGE): $(FINAL_DEF) $(FLOW_ROOT)/flow/image.tcl
+$(ROUTED_IMAGE): $(FINAL_ODB) $(FLOW_ROOT)/flow/image.tcl
 	QT_QPA_PLATFORM=offscreen FDXEC_DEF=$(FINAL_DEF) FDXEC_IMAGE=$@ FDXEC_RESOLUTION=0.5 \
 	    $(VIEW_EXE) -exit $(FLOW_ROOT)/flow/image.tcl
 
