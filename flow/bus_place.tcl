@@ -5,7 +5,7 @@
 
 # Each bus net runs from an inverter in the south band to the D pin of a
 # second-stage register in the north band. With both pins on one M7 track
-# the net's shortest route is one straight M7 wire over the SRAMs; placed
+# the net's shortest route is one straight M7 wire over the SRAMs. Placed
 # freely, a third of the nets jogged on M6 over the macros. The pin tracks
 # themselves are left to the port nets in the bands.
 # The inverters stand in rows just under the SRAMs and the registers just
@@ -64,7 +64,7 @@ proc bus_pin_offset {master pin} {
 }
 
 # Places a cell so that one of its pins lies on x, in the first row of the
-# list where it fits; returns the row's y
+# list where it fits, and returns the row's y
 proc bus_put {inst pin x candidates rows} {
     global block dbu bus_site bus_taken
     set width [[$inst getMaster] getWidth]

@@ -75,9 +75,9 @@ export TNS_END_PERCENT      = 100
 
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
-# The skew bound leaves the tree its own balance (about 25 ps, routing
-# reserve on top); tighter bounds made the tree deeper and later, and the
-# scan_en crossing into the APB flops pays for every picosecond of latency.
+# The skew bound leaves the tree its own balance of about 25 ps and a reserve
+# for routing. Tighter bounds made the tree deeper and later, and every
+# picosecond of latency comes off the budgets of the ports.
 export FDXEC_CLOCK_SKEW     = 60
 export CTS_ARGS             = -buf_list {$(CTS_BUF_LIST)} -max_skew $(FDXEC_CLOCK_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1

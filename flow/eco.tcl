@@ -6,7 +6,7 @@
 # Inputs by environment: FDXEC_IN (routed database), FDXEC_OUT (folder),
 # FDXEC_FUNC_SDC, FDXEC_DEF (final DEF), and FDXEC_SETUP_MARGIN and
 # FDXEC_HOLD_MARGIN in ps. The block is timed at SS and FF on extracted
-# wires; only when an end misses its margin is it repaired, routed and
+# wires, and only when an end misses its margin is it repaired, routed and
 # extracted again. The functional mode binds: scan shift has ten times the
 # period and the same scan links.
 
