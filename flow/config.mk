@@ -42,10 +42,10 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Cells and SRAMs over the core at 54%, width to height 4:3
-export CORE_UTILIZATION     = 54
-export CORE_ASPECT_RATIO    = 0.75
-export CORE_MARGIN          = 1.08
+# Outline frozen at RTL freeze: the 43,549-cell netlist's cells and SRAMs
+# fill 54% of this core, width to height 1.334
+export DIE_AREA             = 0 0 316.997 238.288
+export CORE_AREA            = 1.08 1.08 315.90 237.06
 
 export FOOTPRINT_TCL        = $(FDXEC_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FDXEC_ROOT)/flow/scan_swap.tcl

@@ -22,6 +22,8 @@ MIN_ROWS_UM = 14.0
 TARGET_UTIL = 54.0
 UTIL_TOLERANCE = 1.0
 ASPECT_RANGE = (1.30, 1.37)
+FROZEN_DIE = "0 0 316.997 238.288"
+FROZEN_CORE = "1.08 1.08 315.90 237.06"
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_PAD_LAYERS = {"M3", "M4", "M5", "M6", "M7", "M8"}
 PAD_UM = 2.0
@@ -253,8 +255,8 @@ def check_outline(design, report, settings, synth_area, macro_area):
                  f" (synthesized cells {synth_area:.1f} um2, SRAMs {macro_area:.1f} um2)")
     report.check(ASPECT_RANGE[0] <= width / height <= ASPECT_RANGE[1],
                  f"width to height {width / height:.3f}")
-    report.check(settings.get("CORE_UTILIZATION") == str(int(TARGET_UTIL)),
-                 f"CORE_UTILIZATION is {settings.get('CORE_UTILIZATION')}")
+    report.check(settings.get("DIE_AREA") == FROZEN_DIE and settings.get("CORE_AREA") == FROZEN_CORE,
+                 f"outline frozen: DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')}")
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
     return (lx, ly, ux, uy)
