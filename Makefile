@@ -14,7 +14,7 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/eqcheck.mk
 include $(ROOT)/tools/checks.mk
 
-.PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff
+.PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
 
 help:
 	@echo "make cases          write the test vectors from the reference model"
@@ -52,7 +52,7 @@ cases-check:
 CI_STEPS = model-test cases-check signoff-function place check-floorplan \
            check-floorplan-fault eq-place early check-reset-x check-slvt \
            check-scan check-layers-placed check-reset-x-fault check-scan-fault \
-           check-slvt-fault check-layers-fault
+           check-slvt-fault check-layers-fault clock-report-fault
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -67,3 +67,19 @@ bench-signoff:
 # Lock, design, bench, coverage and mutants: the function group that needs no layout
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
+
+# Every stage to GDS and the ECO, the views, the whole sign-off, then the
+# project's own checks on the final layout; each step is counted
+SIGNOFF_STEPS = route eco views image signoff-run checks-final clock-report
+
+signoff:
+	scripts/ci.sh $(SIGNOFF_STEPS)
+
+checks-final:
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(VIEWS_DIR)/fdxec.v
+	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
+	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef
+	$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/fdxec.v
+
