@@ -10,7 +10,7 @@ Mactra-FDXEC: run table
 Each run that decided something has a record of its own in this folder. The
 figures are at the SS corner with 5% OCV and the specification's
 uncertainty, as the flow's own timing reports give them after the stage
-reached. Cell area is the synthesized netlist's, before scan, taps and
+reached. The cell count is the synthesized netlist's, before scan, taps and
 repair. The runs are listed in the following table.
 
 .. table:: Runs
@@ -21,7 +21,12 @@ repair. The runs are listed in the following table.
    r01  454771e + edits   placement   18        -204.9         -17,184    not run   --     --           38,802
    r02  b707ec8           placement   18        +17.3          0          not run   --     --           43,069
    r03  2dc12dc           placement   19        +19.8          0          not run   --     --           43,549
+   r04  2999e0c           sign-off    19        +25.1          0          +8.1      0      0            43,549
+   r05  2999e0c           own checks  19        --             --         --        --     --           43,549
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
-GR is the global-route overflow and DRC the router's count, both only after
-routing.
+GR is the global-route overflow and DRC the count of sign-off's DRC deck,
+both only after routing. From r04 on the slack is sign-off's, with
+extracted parasitics, setup at SS and hold at FF. The routed block of r04
+has 53,536 placed cells (scan flops, clock tree, repair and hold buffers),
+56.1% utilization of the frozen core, and 489 mm of signal wire.

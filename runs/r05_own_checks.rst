@@ -1,0 +1,59 @@
+.. ===========================================================================
+.. r05_own_checks.rst
+.. The project's own checks on the routed block
+.. ===========================================================================
+
+======================================
+r05: own checks on the routed block
+======================================
+
+The project's own checks were run on the routed block of run r04 (commit
+2999e0c): the final DEF, and the final netlist and SPEF of the hand-off
+views. Their results are listed in the following table.
+
+.. table:: Own checks
+
+   ====================  ==============================================  ========
+   Check                 Result                                          Verdict
+   ====================  ==============================================  ========
+   Idle-power ratio      3.917 mW idle over 33.940 mW at full load,      pass
+                         11.5% (limit 18%)
+   SLVT share            13,276 of 53,536 cells, 24.8% (limit 35%)       pass
+   Scan shift            8 chains, 6,978 flops, every chain shifts in    pass
+                         order
+   Layers                signal wires on M2 to M7, supply straps and     pass
+                         pins on M9, rails on M1 and M2
+   Clock report          port registers within 8.7 ps of the mean at     pass
+                         SS, 5.1 ps at FF
+   Four-state reset      control outputs known; scan_out[6:0] unknown    fail
+   ====================  ==============================================  ========
+
+The power figures are cell power at SS from the workload's two windows of
+1,200 cycles on the final netlist with its extracted parasitics, with the
+through-bus carrying the same traffic in both. Of the idle power, 0.566 mW
+is sequential, 2.191 mW combinational and 1.160 mW clock. The SRAMs (31.7
+and 31.5 mW) are left out of both.
+
+.. code-block:: text
+
+    Full  window: cells   33.940 mW (sequential 9.672, combinational 19.169, clock 5.099)
+    Idle  window: cells    3.917 mW (sequential 0.566, combinational 2.191, clock 1.160)
+    idle_power: PASS idle power is 11.5% of full-load power, within the limit of 18%
+
+The synthesized netlist, without clock tree or wires, had given 5.8%, so
+the clock tree and the wires nearly double the idle share.
+
+The four-state reset check fails on the routed netlist only. After the
+scan chains are stitched, scan_out[0] to scan_out[6] follow the last flop of
+each core_clk chain, and these are datapath flops that have no reset, so
+they stay unknown after reset:
+
+.. code-block:: text
+
+    FAIL  unknown scan_out = 1xxxxxxx at 187.790 ns (core_clk edge)
+    reset_x_check: FAIL
+
+Every ready, valid, pready and pslverr output is known after reset on the
+RTL, the synthesized netlist and the routed netlist. The fix is to end each
+core_clk chain on a flop with a reset when the chains are stitched. It is
+not made here, because it changes the layout that r04 signed off.
