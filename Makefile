@@ -11,7 +11,7 @@ CONFIG  := signoff/fdxec.toml
 .DEFAULT_GOAL := help
 
 include $(ROOT)/flow/flow.mk
-include $(ROOT)/tools/eqcheck.mk
+include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
 
 .PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
