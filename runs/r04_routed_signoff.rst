@@ -55,6 +55,7 @@ Lines of the sign-off report:
 
 .. code-block:: text
 
+    SIGNOFF PASS fdxec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     PASS  slack        36 of 36 items passed
     PASS  clocks       16 of 16 items passed
     PASS  ir           2 of 2 items passed
@@ -81,8 +82,11 @@ The worst setup paths at SS and the worst hold paths at FF (functional mode):
 3 Left open
 ===========
 
-DRC is sampled by sign-off (154 of 768 windows), so a marker elsewhere is
-not excluded. The IR drop is 0.5 points under its limit, and FF hold has
+Not applicable in this run: frozen (no ECO start), antenna (the kit has no
+antenna rules), rebuilt (no committed view), levels (one flat level), faults
+(no project fault listed) and record (the run wrote runs/signoff.csv). DRC
+is sampled by sign-off (154 of 768 windows), so a marker elsewhere is not
+excluded. The IR drop is 0.5 points under its limit, and FF hold has
 8 ps. The routed netlist's scan outputs are unknown after reset in the
 four-state reset check, because chains 0 to 6 end on datapath flops that
 have no reset. Their function is unaffected, and the functional outputs are

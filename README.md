@@ -11,10 +11,12 @@ macro on ASAP7 at 1.125 GHz with ten 2048x39 SRAMs.
 
 ![routed layout, run r04](runs/images/r04_routed.png)
 
-**Status: not signed off.** The routed block at its frozen outline passes
-every check of the sign-off command (run r04, commit 2999e0c). One item of
-the project's own checks is open: on the routed netlist the scan outputs
-are unknown after reset (`signoff/pending`).
+**Status: not signed off.** The whole sign-off of the routed block at its
+frozen outline ends `SIGNOFF PASS` (run r04, commit 2999e0c, recorded in
+`runs/signoff.csv`). One of the project's own checks is open: on the routed
+netlist the scan outputs are unknown after reset (run r05,
+`signoff/pending`). `make signoff` has not yet been run end to end from a
+clean checkout; each of its stages has been run.
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
