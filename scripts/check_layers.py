@@ -22,6 +22,12 @@ import re
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+from functools import partial
+
+import check_common
+
+fail_input = partial(check_common.fail_input, "check_layers")
+read_text = partial(check_common.read_text, "check_layers")
 
 MAX_REPORTS = 20
 BUCKET = 4096          # database units of the via search grid
@@ -29,18 +35,6 @@ BUCKET = 4096          # database units of the via search grid
 
 class ParseError(Exception):
     pass
-
-
-def fail_input(message):
-    print(f"check_layers: {message}", file=sys.stderr)
-    sys.exit(2)
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        fail_input(f"cannot read {path}: {error}")
 
 
 def metal_number(layer):

@@ -25,26 +25,20 @@ import argparse
 import re
 import sys
 from pathlib import Path
+from functools import partial
+
+import check_common
+
+fail_input = partial(check_common.fail_input, "idle_power")
+read_text = partial(check_common.read_text, "idle_power", errors="replace")
 
 WINDOW_NAMES = ("full_start_ns", "full_end_ns", "idle_start_ns", "idle_end_ns")
 UNITS_PS = {"s": 10**12, "ms": 10**9, "us": 10**6, "ns": 10**3, "ps": 1, "fs": 10**-3}
 
 
-def fail_input(message):
-    print(f"idle_power: {message}", file=sys.stderr)
-    sys.exit(2)
-
-
 def fail(message):
     print(f"idle_power: FAIL {message}")
     sys.exit(1)
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text(errors="replace")
-    except OSError as error:
-        fail_input(f"cannot read {path}: {error}")
 
 
 # -----------------------------------------------------------------------------

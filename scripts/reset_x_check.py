@@ -23,23 +23,17 @@ import json
 import re
 import sys
 from pathlib import Path
+from functools import partial
+
+import check_common
+
+fail_input = partial(check_common.fail_input, "reset_x_check")
+read_text = partial(check_common.read_text, "reset_x_check")
 
 MODULE_RE = re.compile(r"^\s*module\s+(\w+)\s*(\(([^;]*)\))?\s*;", re.M)
 CELL_RE = re.compile(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\\?\S+\s*\(", re.M)
 DIRECTION_RE = re.compile(r"^\s*(input|output|inout)\s+([^;]+);", re.M)
 VT_RE = re.compile(r"^(\w+_ASAP7_75t)_(L|SL)$")
-
-
-def fail_input(message):
-    print(f"reset_x_check: {message}", file=sys.stderr)
-    sys.exit(2)
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        fail_input(f"cannot read {path}: {error}")
 
 
 # -----------------------------------------------------------------------------

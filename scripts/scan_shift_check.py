@@ -23,24 +23,18 @@ import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+from functools import partial
+
+import check_common
+from check_common import verilog_statements
+
+fail_input = partial(check_common.fail_input, "scan_shift_check")
+read_text = partial(check_common.read_text, "scan_shift_check")
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;:\[\]{}=]|\S")
 MAX_DEPTH = 12
-
-
-def fail_input(message):
-    print(f"scan_shift_check: {message}", file=sys.stderr)
-    sys.exit(2)
-
-
-def read_text(path):
-    try:
-        return Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        fail_input(f"cannot read {path}: {error}")
 
 
 # -----------------------------------------------------------------------------
@@ -58,19 +52,6 @@ class Netlist:
 
 def strip(token):
     return token[1:] if token.startswith("\\") else token
-
-
-def statements(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    statement = []
-    for token in TOKEN.findall(text):
-        statement.append(token)
-        if token == ";" or (token == "endmodule" and len(statement) == 1):
-            yield statement
-            statement = []
-    if statement:
-        yield statement
 
 
 def net_name(tokens):
@@ -120,7 +101,7 @@ def parse_instance(netlist, tokens):
 def parse_netlist(path):
     netlist = Netlist()
     modules = 0
-    for tokens in statements(read_text(path)):
+    for tokens in verilog_statements(read_text(path)):
         head = tokens[0]
         try:
             if head == "module":

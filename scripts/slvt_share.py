@@ -17,37 +17,20 @@ import argparse
 import re
 import sys
 from collections import Counter
-from pathlib import Path
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[().,;:\[\]{}=]|\S")
+from check_common import read_text, verilog_statements
+
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "supply0", "supply1", "assign", "endmodule"}
 
 
-def statements(text):
-    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-    text = re.sub(r"//[^\n]*", " ", text)
-    statement = []
-    for token in TOKEN.findall(text):
-        statement.append(token)
-        if token == ";" or (token == "endmodule" and len(statement) == 1):
-            yield statement
-            statement = []
-    if statement:
-        yield statement
-
-
 def parse(path):
     """Instances of each module: {module: Counter(master)}."""
-    try:
-        text = Path(path).read_text()
-    except (OSError, UnicodeDecodeError) as error:
-        print(f"slvt_share: cannot read {path}: {error}", file=sys.stderr)
-        sys.exit(2)
+    text = read_text("slvt_share", path)
     modules = {}
     current = None
-    for tokens in statements(text):
+    for tokens in verilog_statements(text):
         head = tokens[0]
         if head == "module":
             current = tokens[1].lstrip("\\")
