@@ -5,7 +5,8 @@
 # ------------------------------------------------------------------------------
 set -u
 
-log_dir=build/ci
+label=${STEPS_LABEL:-ci}
+log_dir=build/$label
 mkdir -p "$log_dir"
 passed=0
 failed=0
@@ -29,5 +30,5 @@ for step in "${failures[@]}"; do
     echo "---- $step (last 40 lines)"
     tail -n 40 "$log_dir/$step.log"
 done
-echo "ci: $passed passed, $failed failed"
+echo "$label: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
