@@ -73,7 +73,7 @@ signoff-function:
 SIGNOFF_STEPS = route eco views image signoff-run checks-final clock-report
 
 signoff:
-	STEPS_LABEL=signoff scripts/ci.sh $(SIGNOFF_STEPS)
+	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
 
 checks-final:
 	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
