@@ -102,7 +102,10 @@ The following weaknesses are known and not covered by any test.
   core reset that lands within two tones of a symbol start
   (the interface specification, section 3.1).
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
-  covers the chains on the netlist.
+  covers the chains on the netlist. On the routed netlist ``scan_out[6:0]``
+  are unknown after reset, because the core_clk chains end on datapath
+  flops that have no reset. The four-state reset check fails on this, and
+  the miss stands in the pending list (run r05 of the run table).
 - If an APB reset starts within about two APB cycles after a core reset
   ends, a request that the core has just taken can be dropped, and the next
   request can be answered by the old acknowledge. Both resets must overlap

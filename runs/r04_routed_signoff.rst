@@ -34,7 +34,9 @@ as its arrival does. The ECO stage found no end under its margins (10 ps
 setup, 5 ps hold) and changed nothing.
 
 The worst slack after each stage, in ps, is given in the following table
-(setup at SS, hold at FF, functional mode).
+(setup at SS, hold at FF, functional mode). The stage figures are from the
+flow's timing report (``make timing``) on the layout of commit 2999e0c, the
+last row from the sign-off.
 
 .. table:: Slack by stage
 

@@ -37,13 +37,13 @@ results. Each figure names its run (`runs/`) and commit.
 | Cycles per symbol (burst throughput) | 4,300 | 3,859 | bench workload, r04 | met |
 | Size | about 50,000 cells | 43,549 at COEF_W 19 | r03, r04 | widest accepted width |
 | Outline | near 4:3 from 54% | 314.82 x 235.98 um core (1.334), 54.04% | r04, 2999e0c | frozen |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | r04, check-layers | met |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | r05, 2999e0c | met |
 | Static IR drop at 5 mW per SRAM | 3% per rail | 2.48% | r04, 2999e0c | met |
 | SLVT share | 35% of cells | 24.8% of the routed netlist (11.6% synthesized) | r05, 2999e0c | met |
 | Idle-power ratio, stall held | 18% | 11.5% | r05, 2999e0c | met |
 | No exception on the stall or operands | none | none in either mode | constraints/ | met |
-| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | r04 | met |
-| Four-state reset, control outputs | none unknown | all known; scan outputs unknown on the routed netlist | r05 | open |
+| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | r04, 2999e0c | met |
+| Four-state reset, control outputs | none unknown | all known; scan outputs unknown on the routed netlist | r05, 2999e0c | open |
 
 ## Layout of the repository
 
