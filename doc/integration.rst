@@ -70,7 +70,7 @@ M8 and M9 clear of the block's straps.
 5 Hand-off
 ==========
 
-``make views`` builds the hand-off views from a clean checkout: GDS, LEF,
+``make views`` builds the hand-off views after the layout: GDS, LEF,
 Liberty at SS and FF, the final netlist, SPEF, the SDC of both modes, and
 the pin order for the neighbours, with every pin's edge, layer and
 coordinate. ``dsb_s_data[i]`` and ``dsb_n_data[i]`` lie at the same x
