@@ -16,8 +16,8 @@ views. Their results are listed in the following table.
    ====================  ==============================================  ========
    Check                 Result                                          Verdict
    ====================  ==============================================  ========
-   Idle-power ratio      3.917 mW idle over 33.940 mW at full load,      pass
-                         11.5% (limit 18%)
+   Idle-power ratio      3.921 mW idle over 33.535 mW at full load,      pass
+                         11.7% (limit 18%)
    SLVT share            13,276 of 53,536 cells, 24.8% (limit 35%)       pass
    Scan shift            8 chains, 6,978 flops, every chain shifts in    pass
                          order
@@ -30,15 +30,19 @@ views. Their results are listed in the following table.
 
 The power figures are cell power at SS from the workload's two windows of
 1,200 cycles on the final netlist with its extracted parasitics, with the
-through-bus carrying the same traffic in both. Of the idle power, 0.566 mW
-is sequential, 2.191 mW combinational and 1.160 mW clock. The SRAMs (31.7
+through-bus carrying the same traffic in both. Of the idle power, 0.565 mW
+is sequential, 2.093 mW combinational and 1.262 mW clock. The SRAMs (31.7
 and 31.5 mW) are left out of both.
 
 .. code-block:: text
 
-    Full  window: cells   33.940 mW (sequential 9.672, combinational 19.169, clock 5.099)
-    Idle  window: cells    3.917 mW (sequential 0.566, combinational 2.191, clock 1.160)
-    idle_power: PASS idle power is 11.5% of full-load power, within the limit of 18%
+    Full  window: cells   33.535 mW (sequential 9.661, combinational 18.823, clock 5.051)
+    Idle  window: cells    3.921 mW (sequential 0.565, combinational 2.093, clock 1.262)
+    idle_power: PASS idle power is 11.7% of full-load power, within the limit of 18%
+
+An earlier run of the same check on an intermediate routed layout, before
+the last bus and ECO changes, had read 11.5%; the figure above is from the
+views of the signed-off layout.
 
 The synthesized netlist, without clock tree or wires, had given 5.8%, so
 the clock tree and the wires nearly double the idle share.

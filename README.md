@@ -40,7 +40,7 @@ results. Each figure names its run (`runs/`) and commit.
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | r05, 2999e0c | met |
 | Static IR drop at 5 mW per SRAM | 3% per rail | 2.48% | r04, 2999e0c | met |
 | SLVT share | 35% of cells | 24.8% of the routed netlist (11.6% synthesized) | r05, 2999e0c | met |
-| Idle-power ratio, stall held | 18% | 11.5% | r05, 2999e0c | met |
+| Idle-power ratio, stall held | 18% | 11.7% | r05, 2999e0c | met |
 | No exception on the stall or operands | none | none in either mode | constraints/ | met |
 | DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | r04, 2999e0c | met |
 | Four-state reset, control outputs | none unknown | all known; scan outputs unknown on the routed netlist | r05, 2999e0c | open |
