@@ -126,7 +126,8 @@ check-floorplan: $(PLACED_DEF)
 	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk
 
 # The check must fail on a copy of the placed DEF with the EQ bank 0 SRAM
-# turned half round, and on a missing DEF.
+# turned half round, on a copy whose die has the frozen area but another
+# shape, and on a missing DEF.
 check-floorplan-fault: $(PLACED_DEF)
 	sed -E '/g_field\\\[2\\\]\.u_field\.g_bank\\\[0\\\]\.u_sram\.u_macro /s/\) FN ;/) S ;/' \
 	    $(PLACED_DEF) > $(FLOW_BUILD)/fdxec_turned.def
@@ -135,6 +136,13 @@ check-floorplan-fault: $(PLACED_DEF)
 	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk > $(FLOW_BUILD)/check_turned.log; \
 	    test $$? -eq 1
 	grep "^FAIL  SRAM eq bank 0 orientation S" $(FLOW_BUILD)/check_turned.log
+	sed -E 's/^DIEAREA \( 0 0 \) \( 316997 238288 \)/DIEAREA ( 0 0 ) ( 317997 237538 )/' \
+	    $(PLACED_DEF) > $(FLOW_BUILD)/fdxec_reshaped.def
+	! cmp -s $(PLACED_DEF) $(FLOW_BUILD)/fdxec_reshaped.def
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/fdxec_reshaped.def \
+	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk > $(FLOW_BUILD)/check_reshaped.log; \
+	    test $$? -eq 1
+	grep "^FAIL  die 317.997 x 237.538 um" $(FLOW_BUILD)/check_reshaped.log
 	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --def $(FLOW_BUILD)/no_such.def \
 	    --netlist $(SYNTH_NETLIST) --config $(FLOW_ROOT)/flow/config.mk; test $$? -eq 2
 

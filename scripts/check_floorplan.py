@@ -24,6 +24,8 @@ UTIL_TOLERANCE = 1.0
 ASPECT_RANGE = (1.30, 1.37)
 FROZEN_DIE = "0 0 316.997 238.288"
 FROZEN_CORE = "1.08 1.08 315.90 237.06"
+# Die width and height in um, frozen at RTL freeze; the limits hold only the area
+FROZEN_DIE_SIZE = (316.997, 238.288)
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_PAD_LAYERS = {"M3", "M4", "M5", "M6", "M7", "M8"}
 PAD_UM = 2.0
@@ -257,6 +259,13 @@ def check_outline(design, report, settings, synth_area, macro_area):
                  f"width to height {width / height:.3f}")
     report.check(settings.get("DIE_AREA") == FROZEN_DIE and settings.get("CORE_AREA") == FROZEN_CORE,
                  f"outline frozen: DIE_AREA {settings.get('DIE_AREA')}, CORE_AREA {settings.get('CORE_AREA')}")
+    die = design["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    report.check(die[:2] == (0.0, 0.0)
+                 and abs(die_width - FROZEN_DIE_SIZE[0]) < GRID / 2
+                 and abs(die_height - FROZEN_DIE_SIZE[1]) < GRID / 2,
+                 f"die {die_width:.3f} x {die_height:.3f} um at ({die[0]:.3f}, {die[1]:.3f}),"
+                 f" frozen {FROZEN_DIE_SIZE[0]:.3f} x {FROZEN_DIE_SIZE[1]:.3f} um")
     report.check(settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"MAX_ROUTING_LAYER is {settings.get('MAX_ROUTING_LAYER')}")
     return (lx, ly, ux, uy)
