@@ -146,27 +146,39 @@ The SRAM contents are kept. A tone that was between its read and its
 write-back may have written back some fields and not others, so software
 should load the memories again after a core reset in mid-traffic.
 
-After a core reset the port resynchronizes with the FFT and the sample-clock
-loop as follows. Receive tones are taken and dropped until a tone with the
-first flag is taken at ``rx_``. Every command accepted up to and including
-that cycle is dropped. At the join, the symbol that this first tone starts
-is dropped in full, and the next symbol is processed normally with the next
-command accepted. At most two symbols are lost. The pairing of symbols and
-commands is restored because each command arrives after the previous
-symbol's first tone has been taken (section 2.2). The symbol counter of the
-update block starts again at 0.
+After a core reset the port resynchronizes with the FFT, the reference and
+the sample-clock loop as follows. Each tone port takes and drops tones until
+it takes one with the first flag, and counts the tones that it dropped. Every
+command accepted up to and including the cycle in which ``rx_`` takes its
+first flag is dropped.
+
+The two counts show whether both streams found the same symbol start. When
+they differ by more than 16 tones (half the shortest symbol), the stream that
+dropped fewer tones found a symbol one earlier than the other, and that
+stream's symbol is dropped at the join as well. Otherwise the symbol that the
+two first tones start is dropped in full at the join. The next symbol is
+processed normally with the next command accepted, so pairing of receive and
+reference symbols and of symbols and commands is restored whatever the phase
+of the two streams at the reset.
+
+Counted from the receive stream, the outcome is the same in every case. If
+the reset lands after ``rx_`` has taken tone 0 of symbol ``n``, symbols
+``n`` and ``n + 1`` are lost and ``n + 2`` is the first processed. If it
+lands before, ``n`` is lost and ``n + 1`` is the first processed. The
+pairing of symbols and commands holds because each command arrives after the
+previous symbol's first tone has been taken (section 2.2). The symbol
+counter of the update block starts again at 0.
 
 Power-up is a core reset like any other, so the first symbol after it is
 dropped, and its command must arrive before its first tone.
 
-The pairing of receive and reference symbols relies on the two streams
-standing within two tones of each other, which the join keeps. If a reset
-lands while one stream has passed a symbol start and the other has not,
-their tones after the reset can be paired one symbol apart. The port cannot
-see this, because the receive tones carry no index.
-
 A pending APB access that the core had not completed ends with
-``apb_pslverr`` high. ``STATUS.cfg_lost`` is set by a core reset and cleared
+``apb_pslverr`` high. The core carries out a request only once it has seen
+the request low after its reset. A request whose synchronized copy is high
+in the first core cycle after the core reset is released is therefore
+aborted (``apb_pslverr`` high, ``STATUS[1]`` set) and not carried out, even
+if it was raised after the reset had ended. A request first seen in any
+later cycle is carried out. ``STATUS.cfg_lost`` is set by a core reset and cleared
 by the next write of ``CONFIG`` or ``SLIP_STEP``, which software must write
 again.
 
@@ -178,6 +190,13 @@ configuration is kept, so ``CONFIG`` and ``SLIP_STEP`` read their reset
 values until written while the core still uses the older ones. An access
 whose request had reached the core is completed there, and no access is
 started by the reset.
+
+Each request carries a tag that toggles from one request to the next, and
+the core acknowledges an access only while the request that raised it is
+still up with the same tag. An access that the APB reset cut off is
+therefore never answered, and the next request is carried out in full and
+answered with its own data, whatever the order and spacing of the two
+resets.
 
 4 Registers
 ===========
