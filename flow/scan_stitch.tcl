@@ -5,9 +5,11 @@
 
 # Chains 0 to 6 take the core_clk flops, each a seventh of them by x, and
 # chain 7 the apb_pclk flops. SDFH has only QN, so every stage inverts.
+# Each core_clk chain ends on a flop that the core reset forces, so that
+# scan_out is known after reset in functional mode.
 
 # Hooks are sourced inside a procedure, so the shared names are global.
-global block dbu flops clock_of first_stage scan_clock_memo chains
+global block dbu flops clock_of first_stage scan_clock_memo scan_cone_memo chains
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -109,6 +111,84 @@ puts "Scan stitch: [llength $flops(core_clk)] core_clk flops, [llength $flops(ap
     [dict size $first_stage] synchronizer first stages"
 
 # ------------------------------------------------------------------------------
+# Flops with a reset value
+# ------------------------------------------------------------------------------
+
+# Output flop of the core reset synchronizer
+set reset_flop ""
+dict for {inst clock} $clock_of {
+    lassign [scan_source_of [[$inst findITerm D] getNet]] kind what
+    if {$kind ne "flop" || ![dict exists $first_stage $what]} continue
+    if {[scan_source_of [[$what findITerm D] getNet]] eq {port core_rst_n}} { set reset_flop $inst }
+}
+if {$reset_flop eq ""} { error "no output flop of the core reset synchronizer" }
+
+proc scan_d_value {inst} {
+    sta::pin_sim_logic_value [get_pins "[$inst getName]/D"]
+}
+
+# A flop has a reset value where the timer's constant propagation, with the
+# synchronizer held in reset, makes its D constant, and D is not constant
+# without it. Synthesis keeps each register's polarity, so the synchronizer
+# holds 0 in reset and its QN is 1.
+set constant [dict create]
+foreach member $flops(core_clk) {
+    set inst [lindex $member 0]
+    if {[scan_d_value $inst] ne "X"} { dict set constant $inst 1 }
+}
+set reset_pin [get_pins "[$reset_flop getName]/QN"]
+set_case_analysis 1 $reset_pin
+set forced [dict create]
+foreach member $flops(core_clk) {
+    set inst [lindex $member 0]
+    set value [scan_d_value $inst]
+    if {$value in {0 1} && ![dict exists $constant $inst]} { dict set forced $inst $value }
+}
+unset_case_analysis $reset_pin
+
+# Start points of a D cone: flops, macros and input ports
+array unset scan_cone_memo
+proc scan_cone {net} {
+    global scan_cone_memo
+    if {$net eq "NULL" || $net eq ""} { return {} }
+    set name [$net getName]
+    if {[info exists scan_cone_memo($name)]} { return $scan_cone_memo($name) }
+    set scan_cone_memo($name) {}
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { lappend found [list port [$bterm getName]] }
+    }
+    set driver [scan_driver $net]
+    if {$driver ne ""} {
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]] || [$master isBlock]} {
+            lappend found [list cell $inst]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} { lappend found {*}[scan_cone [$iterm getNet]] }
+            }
+        }
+    }
+    set scan_cone_memo($name) [lsort -unique $found]
+}
+
+# A flop fed from the other clock or a raw reset would end a chain on a
+# crossing, which sign-off fails.
+dict for {inst value} $forced {
+    foreach start [scan_cone [[$inst findITerm D] getNet]] {
+        lassign $start kind what
+        if {($kind eq "port" && $what in {core_rst_n apb_presetn}) ||
+            ($kind eq "cell" && [dict exists $clock_of $what] && [dict get $clock_of $what] ne "core_clk")} {
+            dict unset forced $inst
+            break
+        }
+    }
+}
+if {[dict size $forced] < 7} { error "only [dict size $forced] core_clk flops have a reset value" }
+puts "Scan stitch: [dict size $forced] core_clk flops with a reset value, [$reset_flop getName] held in reset"
+
+# ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
 
@@ -141,6 +221,70 @@ for {set chain 0} {$chain < 7} {incr chain} {
     lappend chains [scan_fix_end [scan_order [lrange $core $first $last]]]
 }
 lappend chains [scan_fix_end [scan_order $flops(apb_pclk)]]
+
+# ------------------------------------------------------------------------------
+# Chain ends
+# ------------------------------------------------------------------------------
+
+proc scan_pin_point {port} {
+    global block dbu
+    set box [[$block findBTerm $port] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc scan_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Each core_clk chain ends on the flop with a reset value whose move costs
+# the least scan wire: the gap it leaves is closed, and it goes between the
+# chain's old last flop and the output pin. It may come from a neighbouring
+# chain, since the strips are cut by x alone. Lengths are Manhattan, from
+# cell origins after global placement.
+set extra_total 0.0
+for {set index 0} {$index < 7} {incr index} {
+    set chain [lindex $chains $index]
+    set last  [lrange [lindex $chain end] 1 2]
+    set tail  [scan_pin_point "scan_out\[$index\]"]
+    set best ""
+    if {[dict exists $forced [lindex $chain end 0]]} {
+        set best [list $index [expr {[llength $chain] - 1}] 0.0]
+    }
+    if {$best eq ""} {
+        set best_cost 1e9
+        for {set from 0} {$from < 7} {incr from} {
+            set members [lindex $chains $from]
+            set previous [scan_pin_point "scan_in\[$from\]"]
+            for {set position 0} {$position < [llength $members] - 1} {incr position} {
+                set member [lindex $members $position]
+                set here [lrange $member 1 2]
+                if {[dict exists $forced [lindex $member 0]]} {
+                    set next [lrange [lindex $members $position+1] 1 2]
+                    set cost [expr {[scan_distance $previous $next] - [scan_distance $previous $here]
+                                    - [scan_distance $here $next] + [scan_distance $last $here]
+                                    + [scan_distance $here $tail] - [scan_distance $last $tail]}]
+                    if {$cost < $best_cost} {
+                        set best_cost $cost
+                        set best [list $from $position $cost]
+                    }
+                }
+                set previous $here
+            }
+        }
+    }
+    if {$best eq ""} { error "no flop with a reset value can end scan chain $index" }
+
+    lassign $best from position cost
+    set member [lindex $chains $from $position]
+    if {$position != [llength [lindex $chains $from]] - 1} {
+        lset chains $from [lreplace [lindex $chains $from] $position $position]
+        lset chains $index [concat [lindex $chains $index] [list $member]]
+    }
+    set extra_total [expr {$extra_total + $cost}]
+    puts [format "Scan chain %d ends on %s (D %s in reset), from chain %d, %.1f um more scan wire" \
+        $index [[lindex $member 0] getName] [dict get $forced [lindex $member 0]] $from $cost]
+}
+puts [format "Scan chain ends: %.1f um more scan wire in all" $extra_total]
 
 # ------------------------------------------------------------------------------
 # Wiring
