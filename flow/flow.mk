@@ -11,6 +11,7 @@
 # make -f flow/flow.mk signoff-run     the whole sign-off of the final block
 # make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
+# make -f flow/flow.mk sram-enable-report  stall copies to the SRAM pins at SS
 # make -f flow/flow.mk image           pictures of the placed and the routed layout
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -48,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
 .PHONY: synth floorplan place cts grt route eco views signoff-run signoff-quick timing \
-        clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
+        clock-report clock-report-fault sram-enable-report sram-enable-report-fault check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
 
 # ------------------------------------------------------------------------------
@@ -270,6 +271,36 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 	CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/placed.txt \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/placed.log 2>&1; test $$? -eq 1
 	grep "no clock tree" $(CLOCK_DIR)/placed.log
+
+SRAM_DIR         := $(FLOW_BUILD)/sram_enable
+SRAM_REPORT_DB   ?= $(FINAL_ODB)
+SRAM_REPORT_SPEF ?= $(ECO_DIR)/fdxec.spef
+
+# $(1) SDC, $(2) SPEF, $(3) name of the outputs
+define sram_enable_run
+	FDXEC_DB=$(SRAM_REPORT_DB) FDXEC_SDC=$(1) FDXEC_SPEF=$(2) \
+	    FDXEC_REPORT=$(SRAM_DIR)/$(3).txt FDXEC_PATH=$(SRAM_DIR)/$(3)_path.txt \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/sram_enable_report.tcl > $(SRAM_DIR)/$(3).log 2>&1
+endef
+
+# Worst setup path at SS from the stall copies to each SRAM's ce_in, we_in
+# and addr_in, and the worst path to the same pins from anywhere
+sram-enable-report: $(SRAM_REPORT_DB)
+	mkdir -p $(SRAM_DIR)
+	$(call sram_enable_run,$(FUNC_SDC),$(SRAM_REPORT_SPEF),sram_enable) \
+	    || (tail -5 $(SRAM_DIR)/sram_enable.log; exit 1)
+	cat $(SRAM_DIR)/sram_enable.txt
+
+# The report must fail on a missing SPEF, and on an SDC that leaves the
+# enables untimed.
+sram-enable-report-fault: $(SRAM_REPORT_DB)
+	mkdir -p $(SRAM_DIR)
+	$(call sram_enable_run,$(FUNC_SDC),$(SRAM_DIR)/no_such.spef,missing); test $$? -eq 2
+	grep "sram_enable_report: missing input" $(SRAM_DIR)/missing.log
+	cp $(FUNC_SDC) $(SRAM_DIR)/untimed.sdc
+	echo 'set_false_path -to [get_pins */ce_in]' >> $(SRAM_DIR)/untimed.sdc
+	$(call sram_enable_run,$(SRAM_DIR)/untimed.sdc,$(SRAM_REPORT_SPEF),untimed); test $$? -eq 1
+	grep "sram_enable_report: FAIL 10 pin groups are not timed" $(SRAM_DIR)/untimed.log
 
 
 # ------------------------------------------------------------------------------
