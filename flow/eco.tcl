@@ -15,7 +15,10 @@ foreach name {FDXEC_IN FDXEC_FUNC_SDC} {
 }
 set out          $::env(FDXEC_OUT)
 set setup_margin [expr {[info exists ::env(FDXEC_SETUP_MARGIN)] ? $::env(FDXEC_SETUP_MARGIN) : 10}]
-set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 5}]
+# Sign-off's extraction read FF hold up to 2.2 ps below this stage's, and
+# flat timing at the top reads a block's hold 4 to 6 ps worse than alone, so
+# hold is repaired to 15 ps here.
+set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 15}]
 set platform     $::env(FLOW_HOME)/platforms/asap7
 set rules        $platform/rcx_patterns.rules
 
