@@ -35,9 +35,10 @@ layer check and the idle-power ratio.
 2 Runs
 ======
 
-The testbench has twelve runs, listed in the following table. Every run but
-the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
-3,840 where a case needs the distance).
+The testbench has twelve runs, listed in the following table, which is the
+most that sign-off allows. Every run but the workload uses short symbols
+(32 to 256 tones, and a few of 1,024 or 3,840 where a case needs the
+distance).
 
 .. table:: Testbench runs
 
@@ -52,7 +53,9 @@ the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
    reset_core            core reset alone in mid-traffic with every input valid, an access
                          on each interface in the first cycle after it, a CONFIG write
                          issued during the reset, and 48 short core resets against CONFIG
-                         writes in flight
+                         writes in flight; six held core resets on symbols of 3,840
+                         tones, each with one stream past a symbol start and the other
+                         not (section 2.1)
    reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle
    sideband              late and missing sideband commands
    slips                 slips on back-to-back symbols, after a burst with no gap, on an
@@ -64,6 +67,31 @@ the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
                          write during traffic, ``apb_pslverr`` cases
    random                random gaps and backpressure on every interface (two seeds)
    ====================  ===================================================================
+
+2.1 Held core resets
+--------------------
+
+A held core reset stands the two tone streams at set positions before the
+core reset acts, and the testbench checks the positions where it acts. The
+held resets of the reset_core run are listed in the following table, by
+the tones of symbol ``n`` that each stream has taken. The receive side
+taking tones 0 to 2 while the reference has not taken tone 0 cannot be
+reached, because each skid buffer holds two tones and the join takes the
+heads together. Each reset is followed by two symbols processed in full,
+checked word for word against the model.
+
+.. table:: Held core resets
+
+   =====  ============================  ============================  ===============
+   Reset  Receive tones taken           Reference tones taken         First processed
+   =====  ============================  ============================  ===============
+   0      to tone 0 of ``n``            to tone 3,838 of ``n - 1``    ``n + 2``
+   1      to tone 0 of ``n``            to tone 3,839 of ``n - 1``    ``n + 2``
+   2      to tone 1 of ``n``            to tone 3,839 of ``n - 1``    ``n + 2``
+   3      to tone 3,838 of ``n - 1``    to tone 0 of ``n``            ``n + 1``
+   4      to tone 3,839 of ``n - 1``    to tone 0 of ``n``            ``n + 1``
+   5      to tone 3,839 of ``n - 1``    to tone 1 of ``n``            ``n + 1``
+   =====  ============================  ============================  ===============
 
 3 Figures
 =========
@@ -88,6 +116,13 @@ traffic in both.
 4 Known gaps
 ============
 
+The reset_core run fails on the RTL as it stands, because only the receive
+port seeks its first flag after a core reset. After held reset 0 the first
+word is already paired with the reference of the symbol before
+(``MISMATCH eq word 5447 (symbol 18, tone 0)``), and each of the six
+resets run alone fails in the same way at its own first word. The run is
+listed in the pending list until the RTL has the settled join.
+
 The following weaknesses are known and not covered by any test.
 
 - Two mutants survive the sign-off draw. One keeps the core side of the APB
@@ -98,9 +133,6 @@ The following weaknesses are known and not covered by any test.
   clock-gate enable high on bubbles, which changes only the power.
 - The join's first-flag realignment is exercised only after resets. No case
   starts the receive and reference symbols out of step otherwise.
-- The receive and reference streams can be paired one symbol apart after a
-  core reset that lands within two tones of a symbol start
-  (the interface specification, section 3.1).
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
   covers the chains on the netlist. On the routed netlist ``scan_out[6:0]``
   are unknown after reset, because the core_clk chains end on datapath

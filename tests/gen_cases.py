@@ -23,7 +23,8 @@ from fdxec_model import (COS, EC, EG, EQ, QG, SIN, TONES, XH, ToneArithmetic,  #
 NO_ANCHOR = 0xFFFFFFFF
 MARGIN = 600
 LEAD_IN = 32
-FILE_WIDTHS = {"meta": 32, "rx": 46, "ref": 32, "cmd": 20, "eq": 58, "pe": 24, "apb": 80}
+FILE_WIDTHS = {"meta": 32, "rx": 46, "ref": 32, "cmd": 20, "eq": 58, "pe": 24, "apb": 80, "resets": 80}
+SKID_DEPTH = 2
 
 # saturation points that no legal input reaches (see the report of the saturation case)
 UNREACHABLE = {("echo", "+"), ("echo", "-"), ("error", "+"), ("error", "-"),
@@ -132,6 +133,7 @@ class Case:
         self.symbol = 0
         self.taken = 0
         self.core_reset_at = None
+        self.held_resets = []
         self.apb_reset_at = None
         self.rdata_known = True
 
@@ -171,6 +173,8 @@ class Case:
         return tone not in window
 
     def write(self, address, data, idle=False):
+        if self.held_resets and address in (fm.REG_CONFIG, fm.REG_SLIP_STEP):
+            raise fm.ModelError(f"{self.name}: configuration written after a held reset")
         error = self.model.apb_write(address, data)
         self._record(address, data, True, False, idle, error)
         return error
@@ -234,6 +238,22 @@ class Case:
     def core_reset(self):
         self.model.core_reset()
         self.core_reset_at = (self.symbol + self.lead, self.taken, len(self.eq), len(self.pe))
+
+    def held_reset(self, offset):
+        """Core reset with the streams held, the reference offset tones ahead of the receive side."""
+        if abs(offset) > SKID_DEPTH:
+            raise fm.ModelError(f"{self.name}: reference offset {offset} beyond the skid buffers")
+        if self.taken == 0:
+            raise fm.ModelError(f"{self.name}: held reset before the first tone of a symbol")
+        # The model writes back every tone taken before the reset in full,
+        # where the port loses the write-backs still in flight. Only the sums
+        # and the history may differ, which the next symbol restarts or no
+        # longer reads with the configuration cleared.
+        position = (self.model.symbols_done - 1) % fm.BLOCK_SYMBOLS
+        if position == fm.UPDATE_POSITION or self.commands[-1] >> 16 & 0xF:
+            raise fm.ModelError(f"{self.name}: held reset in an update or slip symbol")
+        self.model.core_reset()
+        self.held_resets.append((self.symbol + self.lead, self.taken, len(self.eq), len(self.pe), offset))
 
     def apb_reset(self):
         self.model.apb_reset()
@@ -316,14 +336,19 @@ class Case:
         core = self.core_reset_at or (NO_ANCHOR, 0, 0, 0)
         apb = self.apb_reset_at or (NO_ANCHOR, 0)
         return [len(self.rx), len(self.commands), len(self.eq), len(self.pe), len(self.apb),
-                self.symbol + self.lead, self.width, core[0], core[1], core[2], core[3], apb[0], apb[1]]
+                self.symbol + self.lead, self.width, core[0], core[1], core[2], core[3], apb[0], apb[1],
+                len(self.held_resets)]
+
+    def reset_words(self):
+        return [(symbol << 64) | (tone << 52) | ((offset & 0xF) << 48) | (eq << 24) | pe
+                for symbol, tone, eq, pe, offset in self.held_resets]
 
     def write_files(self, folder):
         assert self.symbol == len(self.lengths)
         assert self.model.pending_type is None, "type write never merged"
         folder.mkdir(parents=True, exist_ok=True)
         files = {"meta": self.meta(), "rx": self.rx, "ref": self.ref, "cmd": self.commands,
-                 "eq": self.eq, "pe": self.pe, "apb": self.apb}
+                 "eq": self.eq, "pe": self.pe, "apb": self.apb, "resets": self.reset_words()}
         sizes = {}
         for name, words in files.items():
             digits = (FILE_WIDTHS[name] + 3) // 4
@@ -519,12 +544,21 @@ def case_stall_read(width):
     return case
 
 
+# Held core resets of the resynchronization part: (symbol of the part, receive
+# tones taken of it, reference tones taken less receive tones taken). The
+# first three land just after the receive side took tone 0 of a symbol, the
+# other three just before.
+RESYNC_RESETS = [(1, 1, -2), (6, 1, -1), (11, 2, -2), (15, TONES - 1, 2), (19, TONES, 1), (23, TONES, 2)]
+RESYNC_SYMBOLS = 27
+
+
 def case_reset_core(width):
-    lengths = [128] * 14
+    short = 14
+    lengths = [128] * short + [TONES] * RESYNC_SYMBOLS
     case = Case("reset_core", width, 4004, lengths)
     plant = Plant(case.rng, width, delay=1, echo_coef=(80, -20))
     plan = setup(case, plant, config_word(10, 3, 1), 0x0101, fill_type=5, echo_coef=(80, -20), tones=128)
-    phase_list = phases(case.rng, len(lengths))
+    phase_list = phases(case.rng, short)
 
     def early_read():
         case.read(fm.REG_ID)
@@ -549,8 +583,18 @@ def case_reset_core(width):
         case.read_back(XH, sorted(plan)[0], idle=False)
         plant.delay = 2
 
+    def held(offset):
+        return lambda: case.held_reset(offset)
+
     actions = {1: {40: early_read}, 4: {70: reset_and_reload}}
-    run_plain(case, plant, phase_list, slips={2: 1, 8: -3}, actions=actions)
+    for symbol, tone, offset in RESYNC_RESETS:
+        actions.setdefault(short + symbol, {})[tone] = held(offset)
+    slips = {2: 1, 8: -3}
+    while case.symbol < len(lengths):
+        if case.symbol == short:
+            phase_list += phases(case.rng, RESYNC_SYMBOLS)
+        symbol = case.symbol
+        case.send_symbol(plant, phase_list[symbol], slips.get(symbol, 0), actions.get(symbol))
     final_read_back(case, [0, 1, 50, 127])
     return case
 
