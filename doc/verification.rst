@@ -55,7 +55,8 @@ distance).
                          issued during the reset, and 48 short core resets against CONFIG
                          writes in flight; six held core resets on symbols of 3,840
                          tones, each with one stream past a symbol start and the other
-                         not (section 2.1)
+                         not (section 2.1); the release of a core reset swept against a
+                         memory write (section 2.2)
    reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle
    sideband              late and missing sideband commands
    slips                 slips on back-to-back symbols, after a burst with no gap, on an
@@ -93,6 +94,28 @@ checked word for word against the model.
    5      to tone 3,839 of ``n - 1``    to tone 1 of ``n``            ``n + 1``
    =====  ============================  ============================  ===============
 
+2.2 Release sweep
+-----------------
+
+The core carries out a request only if its synchronized copy is low in the
+first cycle after a core reset. The reset_core run ends with 16 memory
+writes, against each of which ``core_rst_n`` rises at a chosen core cycle,
+so that the synchronized request first stands high from three cycles
+before to four cycles after that first cycle, each place twice. The
+testbench predicts the synchronized copies from the port timing alone,
+because sign-off's bench may not look inside the design. Both pass two core
+flops, and the request is raised on the APB edge that samples the setup
+phase. The reset's two flops are confirmed in every try by ``rx_ready``,
+which must rise on the third edge after ``core_rst_n``. A write seen in
+reset or in the first cycle must end with ``apb_pslverr`` and
+``STATUS[1]`` set and leave the word unchanged. A write seen later must be
+carried out. The word is read back through ``MEM_RDATA0`` and
+``MEM_RDATA1`` after each try. Two tries fall in the first cycle, both
+raised after ``core_rst_n`` rose, six in reset and eight later. A copy of
+the RTL with ``u_apb.armed`` held at 1 carries out both first-cycle
+writes, and the run fails on the ``apb_pslverr``, ``STATUS`` and
+read-back checks.
+
 3 Figures
 =========
 
@@ -125,12 +148,11 @@ listed in the pending list until the RTL has the settled join.
 
 The following weaknesses are known and not covered by any test.
 
-- Two mutants survive the sign-off draw. One keeps the core side of the APB
-  crossing armed after a core reset. It changes the outcome only for a
-  request that reaches the core in the first cycle after its reset ends,
-  which the reset_core run's 48 short resets reach in one try but cannot
-  tell apart from a legal completion. The other holds a rotator stage's
-  clock-gate enable high on bubbles, which changes only the power.
+- A mutant that holds a rotator stage's clock-gate enable high on bubbles
+  survives the sign-off draw, because it changes only the power.
+- The release sweep relies on the APB side raising a request on the edge
+  that samples the setup phase. If that changes, the sweep's prediction is
+  off by one APB cycle and the run fails rather than passes.
 - The join's first-flag realignment is exercised only after resets. No case
   starts the receive and reference symbols out of step otherwise.
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
