@@ -57,7 +57,9 @@ distance).
                          tones, each with one stream past a symbol start and the other
                          not (section 2.1); the release of a core reset swept against a
                          memory write (section 2.2)
-   reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle
+   reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle;
+                         APB resets swept across the end of a core reset against a fill
+                         (section 2.3)
    sideband              late and missing sideband commands
    slips                 slips on back-to-back symbols, after a burst with no gap, on an
                          update symbol and between updates
@@ -116,6 +118,30 @@ the RTL with ``u_apb.armed`` held at 1 carries out both first-cycle
 writes, and the run fails on the ``apb_pslverr``, ``STATUS`` and
 read-back checks.
 
+2.3 Stale acknowledge sweep
+---------------------------
+
+The reset_apb run ends with 56 tries, each of which writes a known word,
+asserts a core reset, and then lowers ``apb_presetn`` and starts a fill on
+the next APB edge, so that the fill's setup is sampled as the APB reset
+acts. The master drops the fill once the APB reset has acted. ``core_rst_n``
+rises from 24 core cycles before to 31 after ``apb_presetn`` falls, one core
+cycle further in each try, so that the APB reset acts from one APB cycle
+before to four after the end of the core reset, as each domain sees them.
+After the APB reset the known word is read through ``MEM_ADDR``,
+``MEM_CMD`` and ``MEM_RDATA0`` and ``MEM_RDATA1``, and ``STATUS``, all
+checked exactly while the fill may still keep the core busy. The filled
+field is read back once the fill is surely done, which shows whether the
+core carried it out, and this must agree with the rule of section 2.2.
+
+The testbench predicts from the port timing whether the APB side still
+sees the core in reset when its reset acts, which clears the raised
+request. A try in which the fill is carried out and its request cleared is
+in the hazard window, and the sweep fails unless at least one is. On the
+RTL 13 tries fall in the window (``core_rst_n`` rising 9 to 21 core cycles
+after ``apb_presetn`` falls), 33 carry out the fill with the request kept
+and 10 see it in reset.
+
 3 Figures
 =========
 
@@ -139,6 +165,12 @@ traffic in both.
 4 Known gaps
 ============
 
+The reset_apb run fails on the RTL as it stands. In the first try of the
+hazard window the read after the APB reset is answered by the fill's
+acknowledge (``MISMATCH APB  read 0x020: expected a11ce021 seen f1110020``),
+and so is every later try of the window until the error limit. The run is
+listed in the pending list until the RTL tags its requests.
+
 The reset_core run fails on the RTL as it stands, because only the receive
 port seeks its first flag after a core reset. After held reset 0 the first
 word is already paired with the reference of the symbol before
@@ -160,11 +192,11 @@ The following weaknesses are known and not covered by any test.
   are unknown after reset, because the core_clk chains end on datapath
   flops that have no reset. The four-state reset check fails on this, and
   the miss stands in the pending list (run r05 of the run table).
-- If an APB reset starts within about two APB cycles after a core reset
-  ends, a request that the core has just taken can be dropped, and the next
-  request can be answered by the old acknowledge. Both resets must overlap
-  for this. An APB master that drops ``apb_psel`` before ``apb_pready`` is
-  not handled.
+- An APB master that drops ``apb_psel`` before ``apb_pready`` is not
+  handled, except when the APB reset cuts the access.
+- The stale acknowledge sweep relies on the same prediction of the crossing
+  as the release sweep, and on the APB side seeing the core's reset through
+  two APB flops.
 - Several saturation points cannot be reached by any legal input: the echo
   estimate, the error and the pilot sum. The model's unit tests check them
   by direct calls. The RTL omits the saturation of the echo estimate and of
