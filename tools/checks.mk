@@ -42,11 +42,13 @@ endef
 .PHONY: checks checks-fault \
         check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-fault \
         check-scan check-scan-fault check-slvt check-slvt-fault \
-        check-layers check-layers-placed check-layers-fault check-idle-power check-idle-power-fault
+        check-layers check-layers-placed check-layers-fault check-idle-power check-idle-power-fault \
+        check-gating check-gating-fault
 
-checks: check-reset-x check-scan check-slvt check-layers check-idle-power
+checks: check-reset-x check-scan check-slvt check-layers check-idle-power check-gating
 
-checks-fault: check-reset-x-fault check-scan-fault check-slvt-fault check-layers-fault check-idle-power-fault
+checks-fault: check-reset-x-fault check-scan-fault check-slvt-fault check-layers-fault check-idle-power-fault \
+              check-gating-fault
 
 # ------------------------------------------------------------------------------
 # Four-state reset check
@@ -320,3 +322,44 @@ check-idle-power-fault:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt \
 	    --idle $(POWER_FAULT)/no_such.rpt; test $$? -eq 2
 	@echo "check-idle-power-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# Pipeline clock gates
+# ------------------------------------------------------------------------------
+
+GATING_DIR  := $(CHECKS_BUILD)/gating
+GATING_TB   := $(CHECKS_ROOT)/tb/fdxec_gating_tb.sv
+GATING_RUNS := random stall_read eq_backpressure slips
+
+# $(1) folder, $(2) design sources, $(3) testbench run
+define gating_run
+	$(SIM) --top fdxec_gating_tb $(2) $(SIM_RTL) $(CHECKS_ROOT)/tb/fdxec_tb.sv $(GATING_TB) \
+	    +test=$(3) +period_ns=0.889 > $(1)/$(3).log 2>&1; \
+	    $(PYTHON) $(CHECKS_ROOT)/scripts/gating_check.py --log $(1)/$(3).log --status $$?
+endef
+
+check-gating:
+	mkdir -p $(GATING_DIR)
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --out $(GATING_DIR)/files.f
+	status=0; for run in $(GATING_RUNS); do \
+	    ($(call gating_run,$(GATING_DIR),-f $(GATING_DIR)/files.f,$$run)) || status=1; \
+	done; exit $$status
+
+# A copy of the RTL with the rotator's stage 5 gate held open on bubbles
+# must fail, and so must a log cut before the gate lines and a missing log.
+GATING_FAULT := $(CHECKS_BUILD)/gating_fault
+
+check-gating-fault:
+	rm -rf $(GATING_FAULT) && mkdir -p $(GATING_FAULT)/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(GATING_FAULT)/rtl/
+	sed -i '/u_s5_gate (/,/enable/s/(advance & valid\[4\])/(advance)/' $(GATING_FAULT)/rtl/fdxec_rotator.sv
+	! cmp -s $(CHECKS_ROOT)/rtl/fdxec_rotator.sv $(GATING_FAULT)/rtl/fdxec_rotator.sv
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --root $(GATING_FAULT) \
+	    --out $(GATING_FAULT)/files.f
+	($(call gating_run,$(GATING_FAULT),-f $(GATING_FAULT)/files.f,random)) > $(GATING_FAULT)/verdict.txt; \
+	    status=$$?; cat $(GATING_FAULT)/verdict.txt; test $$status -eq 1
+	grep -q "^FAIL  u_rotator.u_s5_gate (stage 5): 1 gated edges in core cycle" $(GATING_FAULT)/verdict.txt
+	head -n 20 $(GATING_FAULT)/random.log > $(GATING_FAULT)/cut.log
+	$(PYTHON) $(CHECKS_ROOT)/scripts/gating_check.py --log $(GATING_FAULT)/cut.log --status 0; test $$? -eq 1
+	$(PYTHON) $(CHECKS_ROOT)/scripts/gating_check.py --log $(GATING_FAULT)/no_such.log --status 0; test $$? -eq 2
+	@echo "check-gating-fault: the check failed on every bad input, as it must"
