@@ -51,8 +51,8 @@ cases-check:
 # Each step's log is in build/ci/; the last line counts passes and failures
 CI_STEPS = model-test cases-check signoff-function place check-floorplan \
            check-floorplan-fault eq-place early check-reset-x check-slvt \
-           check-scan check-layers-placed check-reset-x-fault check-scan-fault \
-           check-slvt-fault check-layers-fault clock-report-fault
+           check-scan check-layers-placed check-gating check-reset-x-fault check-scan-fault \
+           check-slvt-fault check-layers-fault check-gating-fault clock-report-fault
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -30,7 +30,8 @@ the handshake rules and to the reset rules of the interface specification.
 The sign-off command runs the testbench in Verilator on the RTL, measures
 its coverage and draws its mutants. The project's own scripts add a
 four-state reset simulation, a scan shift simulation, the SLVT share, the
-layer check and the idle-power ratio.
+layer check, the idle-power ratio and the clock-gate check of the tone
+pipeline (section 2.4).
 
 2 Runs
 ======
@@ -142,6 +143,25 @@ RTL 13 tries fall in the window (``core_rst_n`` rising 9 to 21 core cycles
 after ``apb_presetn`` falls), 33 carry out the fill with the request kept
 and 10 see it in reset.
 
+2.4 Clock gates of the tone pipeline
+------------------------------------
+
+A stage's clock may rise only in a cycle in which the pipeline advances and
+the stage takes a valid tone, and an operand register's only for a
+symbol's first tone. No port shows a gate that also opens on bubbles, so a
+testbench of its own (``tb/fdxec_gating_tb.sv``) runs the top-level
+testbench and watches the 74 stage and operand gates of the staging tags,
+the rotator, the echo unit, the equalizer and the gradient unit from
+inside the design. In every cycle it compares each gate's edge with the
+stage's load condition, formed from the staging copy of the stall and the
+valid and first tags before the edge. Every gate must also meet a bubble
+and a stall in the run. ``make -f tools/checks.mk check-gating`` runs it
+on the random, stall_read, eq_backpressure and slips runs, and
+``check-gating-fault`` shows it failing on a copy of the RTL with the
+rotator's stage 5 gate held open on bubbles (24,981 wrong cycles in the
+random run). Sign-off cannot run this testbench, because its bench may not
+look inside the design and its mutants run on a flattened copy.
+
 3 Figures
 =========
 
@@ -181,7 +201,8 @@ listed in the pending list until the RTL has the settled join.
 The following weaknesses are known and not covered by any test.
 
 - A mutant that holds a rotator stage's clock-gate enable high on bubbles
-  survives the sign-off draw, because it changes only the power.
+  survives the sign-off draw, because it changes only the power. The
+  clock-gate check of section 2.4 catches it, outside sign-off.
 - The release sweep relies on the APB side raising a request on the edge
   that samples the setup phase. If that changes, the sweep's prediction is
   off by one APB cycle and the run fails rather than passes.
