@@ -138,10 +138,10 @@ core carried it out, and this must agree with the rule of section 2.2.
 The testbench predicts from the port timing whether the APB side still
 sees the core in reset when its reset acts, which clears the raised
 request. A try in which the fill is carried out and its request cleared is
-in the hazard window, and the sweep fails unless at least one is. On the
-RTL 13 tries fall in the window (``core_rst_n`` rising 9 to 21 core cycles
-after ``apb_presetn`` falls), 33 carry out the fill with the request kept
-and 10 see it in reset.
+in the hazard window, and the sweep fails unless at least one is. By that
+prediction 13 tries fall in the window (``core_rst_n`` rising 9 to 21 core
+cycles after ``apb_presetn`` falls), 33 carry out the fill with the request
+kept and 10 see it in reset.
 
 2.4 Clock gates of the tone pipeline
 ------------------------------------
@@ -198,11 +198,12 @@ word is already paired with the reference of the symbol before
 resets run alone fails in the same way at its own first word. The run is
 listed in the pending list until the RTL has the settled join.
 
-The following weaknesses are known and not covered by any test.
+The following weaknesses are known.
 
 - A mutant that holds a rotator stage's clock-gate enable high on bubbles
-  survives the sign-off draw, because it changes only the power. The
-  clock-gate check of section 2.4 catches it, outside sign-off.
+  changes only the power, so no sign-off run can catch it. The clock-gate
+  check of section 2.4 catches it outside sign-off, whose mutant score does
+  not count that check.
 - The release sweep relies on the APB side raising a request on the edge
   that samples the setup phase. If that changes, the sweep's prediction is
   off by one APB cycle and the run fails rather than passes.
