@@ -30,14 +30,16 @@ the handshake rules and to the reset rules of the interface specification.
 The sign-off command runs the testbench in Verilator on the RTL, measures
 its coverage and draws its mutants. The project's own scripts add a
 four-state reset simulation, a scan shift simulation, the SLVT share, the
-layer check and the idle-power ratio.
+layer check, the idle-power ratio and the clock-gate check of the tone
+pipeline (section 2.4).
 
 2 Runs
 ======
 
-The testbench has twelve runs, listed in the following table. Every run but
-the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
-3,840 where a case needs the distance).
+The testbench has twelve runs, listed in the following table, which is the
+most that sign-off allows. Every run but the workload uses short symbols
+(32 to 256 tones, and a few of 1,024 or 3,840 where a case needs the
+distance).
 
 .. table:: Testbench runs
 
@@ -52,8 +54,13 @@ the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
    reset_core            core reset alone in mid-traffic with every input valid, an access
                          on each interface in the first cycle after it, a CONFIG write
                          issued during the reset, and 48 short core resets against CONFIG
-                         writes in flight
-   reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle
+                         writes in flight; six held core resets on symbols of 3,840
+                         tones, each with one stream past a symbol start and the other
+                         not (section 2.1); the release of a core reset swept against a
+                         memory write (section 2.2)
+   reset_apb             APB reset alone in mid-traffic, an APB access in its first cycle;
+                         APB resets swept across the end of a core reset against a fill
+                         (section 2.3)
    sideband              late and missing sideband commands
    slips                 slips on back-to-back symbols, after a burst with no gap, on an
                          update symbol and between updates
@@ -64,6 +71,96 @@ the workload uses short symbols (32 to 256 tones, and a few of 1,024 or
                          write during traffic, ``apb_pslverr`` cases
    random                random gaps and backpressure on every interface (two seeds)
    ====================  ===================================================================
+
+2.1 Held core resets
+--------------------
+
+A held core reset stands the two tone streams at set positions before the
+core reset acts, and the testbench checks the positions where it acts. The
+held resets of the reset_core run are listed in the following table, by
+the tones of symbol ``n`` that each stream has taken. The receive side
+taking tones 0 to 2 while the reference has not taken tone 0 cannot be
+reached, because each skid buffer holds two tones and the join takes the
+heads together. Each reset is followed by two symbols processed in full,
+checked word for word against the model.
+
+.. table:: Held core resets
+
+   =====  ============================  ============================  ===============
+   Reset  Receive tones taken           Reference tones taken         First processed
+   =====  ============================  ============================  ===============
+   0      to tone 0 of ``n``            to tone 3,838 of ``n - 1``    ``n + 2``
+   1      to tone 0 of ``n``            to tone 3,839 of ``n - 1``    ``n + 2``
+   2      to tone 1 of ``n``            to tone 3,839 of ``n - 1``    ``n + 2``
+   3      to tone 3,838 of ``n - 1``    to tone 0 of ``n``            ``n + 1``
+   4      to tone 3,839 of ``n - 1``    to tone 0 of ``n``            ``n + 1``
+   5      to tone 3,839 of ``n - 1``    to tone 1 of ``n``            ``n + 1``
+   =====  ============================  ============================  ===============
+
+2.2 Release sweep
+-----------------
+
+The core carries out a request only if its synchronized copy is low in the
+first cycle after a core reset. The reset_core run ends with 16 memory
+writes, against each of which ``core_rst_n`` rises at a chosen core cycle,
+so that the synchronized request first stands high from three cycles
+before to four cycles after that first cycle, each place twice. The
+testbench predicts the synchronized copies from the port timing alone,
+because sign-off's bench may not look inside the design. Both pass two core
+flops, and the request is raised on the APB edge that samples the setup
+phase. The reset's two flops are confirmed in every try by ``rx_ready``,
+which must rise on the third edge after ``core_rst_n``. A write seen in
+reset or in the first cycle must end with ``apb_pslverr`` and
+``STATUS[1]`` set and leave the word unchanged. A write seen later must be
+carried out. The word is read back through ``MEM_RDATA0`` and
+``MEM_RDATA1`` after each try. Two tries fall in the first cycle, both
+raised after ``core_rst_n`` rose, six in reset and eight later. A copy of
+the RTL with ``u_apb.armed`` held at 1 carries out both first-cycle
+writes, and the run fails on the ``apb_pslverr``, ``STATUS`` and
+read-back checks.
+
+2.3 Stale acknowledge sweep
+---------------------------
+
+The reset_apb run ends with 56 tries, each of which writes a known word,
+asserts a core reset, and then lowers ``apb_presetn`` and starts a fill on
+the next APB edge, so that the fill's setup is sampled as the APB reset
+acts. The master drops the fill once the APB reset has acted. ``core_rst_n``
+rises from 24 core cycles before to 31 after ``apb_presetn`` falls, one core
+cycle further in each try, so that the APB reset acts from one APB cycle
+before to four after the end of the core reset, as each domain sees them.
+After the APB reset the known word is read through ``MEM_ADDR``,
+``MEM_CMD`` and ``MEM_RDATA0`` and ``MEM_RDATA1``, and ``STATUS``, all
+checked exactly while the fill may still keep the core busy. The filled
+field is read back once the fill is surely done, which shows whether the
+core carried it out, and this must agree with the rule of section 2.2.
+
+The testbench predicts from the port timing whether the APB side still
+sees the core in reset when its reset acts, which clears the raised
+request. A try in which the fill is carried out and its request cleared is
+in the hazard window, and the sweep fails unless at least one is. By that
+prediction 13 tries fall in the window (``core_rst_n`` rising 9 to 21 core
+cycles after ``apb_presetn`` falls), 33 carry out the fill with the request
+kept and 10 see it in reset.
+
+2.4 Clock gates of the tone pipeline
+------------------------------------
+
+A stage's clock may rise only in a cycle in which the pipeline advances and
+the stage takes a valid tone, and an operand register's only for a
+symbol's first tone. No port shows a gate that also opens on bubbles, so a
+testbench of its own (``tb/fdxec_gating_tb.sv``) runs the top-level
+testbench and watches the 74 stage and operand gates of the staging tags,
+the rotator, the echo unit, the equalizer and the gradient unit from
+inside the design. In every cycle it compares each gate's edge with the
+stage's load condition, formed from the staging copy of the stall and the
+valid and first tags before the edge. Every gate must also meet a bubble
+and a stall in the run. ``make -f tools/checks.mk check-gating`` runs it
+on the random, stall_read, eq_backpressure and slips runs, and
+``check-gating-fault`` shows it failing on a copy of the RTL with the
+rotator's stage 5 gate held open on bubbles (24,981 wrong cycles in the
+random run). Sign-off cannot run this testbench, because its bench may not
+look inside the design and its mutants run on a flattened copy.
 
 3 Figures
 =========
@@ -88,29 +185,40 @@ traffic in both.
 4 Known gaps
 ============
 
-The following weaknesses are known and not covered by any test.
+The reset_apb run fails on the RTL as it stands. In the first try of the
+hazard window the read after the APB reset is answered by the fill's
+acknowledge (``MISMATCH APB  read 0x020: expected a11ce021 seen f1110020``),
+and so is every later try of the window until the error limit. The run is
+listed in the pending list until the RTL tags its requests.
 
-- Two mutants survive the sign-off draw. One keeps the core side of the APB
-  crossing armed after a core reset. It changes the outcome only for a
-  request that reaches the core in the first cycle after its reset ends,
-  which the reset_core run's 48 short resets reach in one try but cannot
-  tell apart from a legal completion. The other holds a rotator stage's
-  clock-gate enable high on bubbles, which changes only the power.
+The reset_core run fails on the RTL as it stands, because only the receive
+port seeks its first flag after a core reset. After held reset 0 the first
+word is already paired with the reference of the symbol before
+(``MISMATCH eq word 5447 (symbol 18, tone 0)``), and each of the six
+resets run alone fails in the same way at its own first word. The run is
+listed in the pending list until the RTL has the settled join.
+
+The following weaknesses are known.
+
+- A mutant that holds a rotator stage's clock-gate enable high on bubbles
+  changes only the power, so no sign-off run can catch it. The clock-gate
+  check of section 2.4 catches it outside sign-off, whose mutant score does
+  not count that check.
+- The release sweep relies on the APB side raising a request on the edge
+  that samples the setup phase. If that changes, the sweep's prediction is
+  off by one APB cycle and the run fails rather than passes.
 - The join's first-flag realignment is exercised only after resets. No case
   starts the receive and reference symbols out of step otherwise.
-- The receive and reference streams can be paired one symbol apart after a
-  core reset that lands within two tones of a symbol start
-  (the interface specification, section 3.1).
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
   covers the chains on the netlist. On the routed netlist ``scan_out[6:0]``
   are unknown after reset, because the core_clk chains end on datapath
   flops that have no reset. The four-state reset check fails on this, and
   the miss stands in the pending list (run r05 of the run table).
-- If an APB reset starts within about two APB cycles after a core reset
-  ends, a request that the core has just taken can be dropped, and the next
-  request can be answered by the old acknowledge. Both resets must overlap
-  for this. An APB master that drops ``apb_psel`` before ``apb_pready`` is
-  not handled.
+- An APB master that drops ``apb_psel`` before ``apb_pready`` is not
+  handled, except when the APB reset cuts the access.
+- The stale acknowledge sweep relies on the same prediction of the crossing
+  as the release sweep, and on the APB side seeing the core's reset through
+  two APB flops.
 - Several saturation points cannot be reached by any legal input: the echo
   estimate, the error and the pilot sum. The model's unit tests check them
   by direct calls. The RTL omits the saturation of the echo estimate and of
