@@ -11,7 +11,8 @@ Mactra-FDXEC receive port: review
 =======
 
 The plan of the receive port was reviewed twice before design work, each
-time against the requirements alone, by working concrete cases through it.
+time against the requirements alone, by working concrete cases through it,
+and the routed block once more after its first sign-off.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run or
 flow run that covers it. Runs named ``test=...`` are runs of the top-level
@@ -98,11 +99,39 @@ listed in the following table.
                    overwritten under valid or dropped.
    ====  ========  ==========================================  ==========================================  ==============================
 
-4 Open weakness
-===============
+4 Review of the closed block
+============================
 
-After a core reset, the receive and reference streams are paired again at
-the next symbol start that both show. If the reset lands while one stream
-has passed a symbol start and the other has not, the streams after the reset
-are paired one symbol apart. The port cannot see this, because receive tones
-carry no index. No fix is planned, and no test covers it.
+A third review read the routed and signed-off block (run r04) against the
+requirements and found five more cases. Each was first shown by a directed
+test or check that failed on the design as it stood, then fixed at its
+cause. The findings are listed in the following table.
+
+.. table:: Third review
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   T1    critical  A core reset lands after ``rx_`` has taken  Both tone ports seek their first flag and   ``test=reset_core`` (six held
+                   tone 0 of a symbol while ``ref_`` is one    count their drops. If the counts differ     resets, each stream one or two
+                   or two tones short of it. The reference     by more than 16 tones, the stream that      tones past a symbol start),
+                   then finds the earlier symbol start, and    dropped fewer drops that symbol too.        model tests
+                   every later symbol subtracts the echo of
+                   the previous reference symbol.
+   T2    major     An APB reset within about two APB cycles    The core acknowledges an access only if     ``test=reset_apb`` (56 tries
+                   after a core reset ends drops a request     its request has stood without a break       of the APB reset across the
+                   that the core has taken. Its completion     since the core took it. Requests are low    end of a core reset against a
+                   then answers the next request, which        for an APB cycle between two, so a break    fill, then an exact read)
+                   reads the fill's data.                      is always seen.
+   T3    major     The core scan chains end on datapath        Every core chain ends on a flop that the    four-state reset check on the
+                   flops without reset, so ``scan_out[6:0]``   core reset forces, chosen for the least     routed netlist
+                   are unknown after reset.                    added wire when the chains are stitched.
+   T4    minor     Two mutants survive: the APB crossing       The outcome of a request seen in the first  ``test=reset_core`` (release
+                   armed at once after a core reset, and a     cycle after a core reset, and the gating    sweep, first-cycle abort
+                   rotator stage gate open on bubbles. No      rule of the stages, are stated in the       checked exactly), pipeline
+                   test tells either apart.                    specifications. No design change.           clock-gate check
+   T5    minor     The SRAM enables see the stall copy         None needed: the worst stall path to a      stall-to-SRAM report of the
+                   through one gate and the APB pin mux, with  ``ce_in`` pin has 364.6 ps at SS (run r04)  final run
+                   no reading of its slack.                    and no stall path reaches ``we_in`` or
+                                                               the address.
+   ====  ========  ==========================================  ==========================================  ==============================

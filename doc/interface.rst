@@ -191,12 +191,12 @@ values until written while the core still uses the older ones. An access
 whose request had reached the core is completed there, and no access is
 started by the reset.
 
-Each request carries a tag that toggles from one request to the next, and
-the core acknowledges an access only while the request that raised it is
-still up with the same tag. An access that the APB reset cut off is
-therefore never answered, and the next request is carried out in full and
-answered with its own data, whatever the order and spacing of the two
-resets.
+A request stays low for at least one APB cycle before the next one rises,
+and the core acknowledges an access only if the request that raised it has
+stood without a break since the core took it. An access whose request the
+APB reset cut off is therefore carried out but never answered, and the next
+request is carried out in full and answered with its own data, whatever the
+order and spacing of the two resets.
 
 4 Registers
 ===========

@@ -336,6 +336,35 @@ def compute_tone(math, operands, words, tone, received, reference, first, new_ty
 
 NORMAL, SEEK_FIRST, DROP_SYMBOL = "normal", "seek_first", "drop_symbol"
 
+# Drop counts of the two tone ports that still count as one symbol start
+PAIR_SLACK = 16
+
+
+def resync_after_reset(rx_firsts, ref_firsts):
+    """Where each tone stream resumes after a core reset.
+
+    rx_firsts and ref_firsts are the first flags of the tones that each port
+    takes after the reset, in order. Each port drops tones up to its first
+    flag and counts them. If the counts differ by more than PAIR_SLACK, the
+    stream that dropped fewer tones drops that symbol too. The first symbol
+    that both then hold is dropped at the join, unless the receive stream
+    dropped the extra symbol. Returns the indices of the first tone that
+    enters the pipeline in each stream.
+    """
+    def starts(flags):
+        return [index for index, first in enumerate(flags) if first]
+
+    rx_starts, ref_starts = starts(rx_firsts), starts(ref_firsts)
+    rx_symbol = ref_symbol = 0
+    skipped = False
+    if rx_starts[0] + PAIR_SLACK < ref_starts[0]:
+        rx_symbol, skipped = 1, True
+    elif ref_starts[0] + PAIR_SLACK < rx_starts[0]:
+        ref_symbol = 1
+    if not skipped:
+        rx_symbol, ref_symbol = rx_symbol + 1, ref_symbol + 1
+    return rx_starts[rx_symbol], ref_starts[ref_symbol]
+
 
 class FdxecModel:
     """Timing-free model of one receive port.

@@ -695,3 +695,40 @@ def test_unit_tap_through_port(width):
     model = prepared_model(width=width)
     outputs, _ = run_symbol(model, received=(4096, -8192))
     assert output_fields(outputs[1])["z"] == (1024, -2048)
+
+
+# =============================================================================
+# Resynchronization of the two tone streams after a core reset
+# =============================================================================
+
+def stream_flags(length, symbols, start):
+    """First flags of a stream of equal symbols, from tone position start on."""
+    return [position % length == 0 for position in range(start, length * symbols)]
+
+
+@pytest.mark.parametrize("length", [32, 128, 3840])
+@pytest.mark.parametrize("rx_taken", range(0, 4))
+@pytest.mark.parametrize("offset", range(-2, 3))
+def test_resync_pairs_streams_whatever_the_phase(length, rx_taken, offset):
+    # the reset lands once rx_taken tones of symbol 1 have been taken at rx_,
+    # with the reference offset tones ahead of the receive stream
+    rx_start = length + rx_taken
+    ref_start = rx_start + offset
+    rx_index, ref_index = fm.resync_after_reset(stream_flags(length, 6, rx_start),
+                                                stream_flags(length, 6, ref_start))
+    rx_symbol = (rx_start + rx_index) // length
+    ref_symbol = (ref_start + ref_index) // length
+    assert rx_symbol == ref_symbol
+    # symbol 1 and, once its tone 0 was taken, symbol 2 are lost
+    assert rx_symbol == (3 if rx_taken > 0 else 2)
+
+
+def test_resync_without_the_count_rule_pairs_one_symbol_apart():
+    # the reference's first flag comes one tone after the reset, the
+    # receive's a whole symbol later: the counts tell them apart
+    rx = stream_flags(3840, 4, 3841)
+    ref = stream_flags(3840, 4, 3839)
+    rx_index, ref_index = fm.resync_after_reset(rx, ref)
+    assert (3841 + rx_index) // 3840 == (3839 + ref_index) // 3840 == 3
+    assert rx.index(True) + 3841 == 2 * 3840
+    assert ref.index(True) + 3839 == 3840

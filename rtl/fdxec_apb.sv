@@ -413,6 +413,8 @@ module fdxec_apb (
   // acknowledge is low, so the APB side can sample it with the acknowledge.
   logic armed;
   logic busy;
+  logic held;
+  logic own_finish;
   logic request_is_config;
   logic request_is_slip_step;
   logic accept;
@@ -428,6 +430,7 @@ module fdxec_apb (
   assign slip_step_load = accept & request_is_slip_step;
   assign memory_load = accept & ~request_is_config & ~request_is_slip_step;
   assign finish = busy & mem_done;
+  assign own_finish = finish & held;
 
   always_ff @(posedge core_clk) begin
     if (!request_sync) begin
@@ -439,7 +442,7 @@ module fdxec_apb (
         ack_abort <= 1'b1;
       end
     end
-    else if (config_load || slip_step_load || finish) begin
+    else if (config_load || slip_step_load || own_finish) begin
       ack_valid <= 1'b1;
       ack_abort <= 1'b0;
     end
@@ -449,6 +452,7 @@ module fdxec_apb (
     if (!core_rst_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
+      held <= 1'b0;
       mem_req <= 1'b0;
       cfg_lost <= 1'b1;
     end
@@ -456,8 +460,17 @@ module fdxec_apb (
       if (!request_sync) begin
         armed <= 1'b1;
       end
+      // The core sees its reset end up to two APB cycles before the APB
+      // side does, so an APB reset in that window drops a request that the
+      // core has taken. A request stays low for an APB cycle before the
+      // next rises, so an access is acknowledged only if its request has
+      // stood since it was taken, and never answers a later request.
       if (memory_load) begin
         busy <= 1'b1;
+        held <= 1'b1;
+      end
+      else if (!request_sync) begin
+        held <= 1'b0;
       end
       if (finish) begin
         busy <= 1'b0;

@@ -72,9 +72,10 @@ module fdxec_staging
   // Receive skid buffer
   // ===========================================================================
 
-  // After a core reset, receive tones are dropped at the port until one
-  // with the first flag is taken.
+  // After a core reset, each tone port drops tones until it takes one with
+  // the first flag, and counts what it dropped.
   logic             rx_seek;
+  logic [TONE_W-1:0] rx_dropped;
   logic             rx_take;
   logic             rx_push;
   logic             rx_pop;
@@ -94,12 +95,16 @@ module fdxec_staging
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_seek <= 1'b1;
+      rx_dropped <= '0;
       rx_count <= '0;
       rx_ready <= 1'b0;
     end
     else begin
       if (rx_take && rx_data[2*Y_W]) begin
         rx_seek <= 1'b0;
+      end
+      if (rx_take && rx_seek && !rx_data[2*Y_W] && !(&rx_dropped)) begin
+        rx_dropped <= rx_dropped + 1'b1;
       end
       rx_count <= rx_count_next;
       rx_ready <= (rx_count_next != 2'd2);
@@ -136,6 +141,9 @@ module fdxec_staging
   // Reference skid buffer
   // ===========================================================================
 
+  logic             ref_seek;
+  logic [TONE_W-1:0] ref_dropped;
+  logic             ref_take;
   logic             ref_push;
   logic             ref_pop;
   logic [1:0]       ref_count;
@@ -147,15 +155,24 @@ module fdxec_staging
   logic             ref_head_load;
   logic             ref_tail_load;
 
-  assign ref_push = ref_valid & ref_ready;
+  assign ref_take = ref_valid & ref_ready;
+  assign ref_push = ref_take & (~ref_seek | ref_data[REF_W-2]);
   assign ref_count_next = ref_count + 2'(ref_push) - 2'(ref_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ref_seek <= 1'b1;
+      ref_dropped <= '0;
       ref_count <= '0;
       ref_ready <= 1'b0;
     end
     else begin
+      if (ref_take && ref_data[REF_W-2]) begin
+        ref_seek <= 1'b0;
+      end
+      if (ref_take && ref_seek && !ref_data[REF_W-2] && !(&ref_dropped)) begin
+        ref_dropped <= ref_dropped + 1'b1;
+      end
       ref_count <= ref_count_next;
       ref_ready <= (ref_count_next != 2'd2);
     end
@@ -282,6 +299,18 @@ module fdxec_staging
   // A head without the first flag facing one with it is dropped, so the two
   // streams realign at the next symbol start. After a core reset the joined
   // tones are dropped up to the second first flag.
+  //
+  // The first heads after a core reset both carry the first flag. If the
+  // drop counts differ by more than half the shortest symbol, the stream that
+  // dropped fewer tones stopped one symbol early, so its head is dropped
+  // and the mismatch rule then drops the rest of that symbol. A receive
+  // symbol dropped this way stands in for the skipped joined symbol, since
+  // the commands queued since its first tone belong to the symbols after it.
+  localparam int PAIR_SLACK = 16;
+
+  logic              pair_check;
+  logic              rx_early;
+  logic              ref_early;
   logic              both;
   logic              mismatch;
   logic              joined;
@@ -298,8 +327,10 @@ module fdxec_staging
   logic              enter;
 
   assign both       = (rx_count != 2'd0) & (ref_count != 2'd0);
+  assign rx_early   = pair_check & both & (13'(rx_dropped) + 13'(PAIR_SLACK) < 13'(ref_dropped));
+  assign ref_early  = pair_check & both & (13'(ref_dropped) + 13'(PAIR_SLACK) < 13'(rx_dropped));
   assign mismatch   = both & (rx_head[2*Y_W] != ref_head[REF_W-2]);
-  assign joined     = both & ~mismatch;
+  assign joined     = both & ~mismatch & ~rx_early & ~ref_early;
   assign join_first = rx_head[2*Y_W];
   assign join_last  = rx_head[2*Y_W+1];
   assign join_tone  = ref_head[2*X_W +: TONE_W];
@@ -315,8 +346,8 @@ module fdxec_staging
                & (~join_first | command_ready)
                & (~join_last | ~sum_full);
 
-  assign rx_pop  = (mismatch & ~rx_head[2*Y_W]) | drop_joined | enter;
-  assign ref_pop = (mismatch & ~ref_head[REF_W-2]) | drop_joined | enter;
+  assign rx_pop  = (mismatch & ~rx_head[2*Y_W]) | drop_joined | enter | rx_early;
+  assign ref_pop = (mismatch & ~ref_head[REF_W-2]) | drop_joined | enter | ref_early;
   assign cmd_pop = enter & join_first;
 
   assign first_enter  = cmd_pop;
@@ -324,12 +355,16 @@ module fdxec_staging
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_check <= 1'b1;
       skip <= 1'b1;
       skip_seen <= 1'b0;
       slot_parity <= 1'b0;
     end
     else begin
-      if (drop_joined && join_first) begin
+      if (both) begin
+        pair_check <= 1'b0;
+      end
+      if ((drop_joined && join_first) || rx_early) begin
         skip_seen <= 1'b1;
       end
       if (first_enter) begin
