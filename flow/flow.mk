@@ -47,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco views signoff-run signoff-quick timing \
+.PHONY: synth floorplan place cts grt route eco views pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
 
@@ -277,6 +277,7 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_RUN ?= r04
 
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
@@ -299,8 +300,27 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	cp $(ECO_DIR)/fdxec.spef $(VIEWS_DIR)/fdxec.spef
 	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
-	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) > $@.tmp && mv $@.tmp $@
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
+	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
+	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The check of the pin table must fail on a copy of the final DEF in which
+# dsb_n_data[5] stands one M7 track east of dsb_s_data[5].
+pin-order-fault: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)/fault
+	perl -pe 'if (/^    - dsb_n_data\[5\] \+ NET/ .. /FIXED/) { s/FIXED \( (\d+) /"FIXED ( " . ($$1 + 192) . " "/e }' \
+	    $(FINAL_DEF) > $(VIEWS_DIR)/fault/fdxec_moved.def
+	! cmp -s $(FINAL_DEF) $(VIEWS_DIR)/fault/fdxec_moved.def
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(VIEWS_DIR)/fault/fdxec_moved.def --csv $(VIEWS_DIR)/fault/pins.csv \
+	    --rst $(VIEWS_DIR)/fault/pin_order.rst > $(VIEWS_DIR)/fault/pin_order.log; test $$? -eq 1
+	cat $(VIEWS_DIR)/fault/pin_order.log
+	grep "^pin_order: FAIL dsb_s_data\[5\] at .* dsb_n_data\[5\] at " $(VIEWS_DIR)/fault/pin_order.log
+	test ! -e $(VIEWS_DIR)/fault/pins.csv
 
 # ------------------------------------------------------------------------------
 # Sign-off, early, and pictures
