@@ -64,7 +64,8 @@ cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
-views_INPUTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/pin_order.py $(FLOW_ROOT)/flow/corners.tcl
+views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl corners.tcl liberty_arcs.py \
+                  pin_order.py) $(FUNC_SDC)
 
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(STAMPS)
@@ -278,28 +279,37 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 
 VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_RUN ?= r04
+OPENROAD  ?= openroad
+CORNERS   := slow fast
 
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
-# Each Liberty view in a session of its own with one corner loaded
+# Every view is rebuilt from the final layout in a fresh folder, each Liberty
+# view in a session of its own with one corner loaded. The pin table comes
+# last, since its check can fail the target.
 $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/fdxec_views.sdc
-	! grep -q set_driving_cell $(VIEWS_DIR)/fdxec_views.sdc
-	for corner in slow fast; do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/fdxec_views.sdc \
-	    FDXEC_SPEF=$(ECO_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
+	FDXEC_DEF=$(FINAL_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/handoff_spef.tcl \
+	    > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/liberty.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/liberty.sdc
+	for corner in $(CORNERS); do \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
+	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
 	done
-	env FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
 	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
-	cp $(ECO_DIR)/fdxec.spef $(VIEWS_DIR)/fdxec.spef
 	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
 	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
+	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
+	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
 	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
 	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
