@@ -8,6 +8,7 @@
 # make -f flow/flow.mk route           global and detailed routing, fill cells and the GDS
 # make -f flow/flow.mk eco             last timing fixes on the routed block, final DEF and GDS
 # make -f flow/flow.mk views           hand-off views of the final block
+# make -f flow/flow.mk views-readback  hand-off SDC, netlist and SPEF timed in sta, against sign-off
 # make -f flow/flow.mk signoff-run     the whole sign-off of the final block
 # make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
@@ -47,7 +48,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco views pin-order-fault signoff-run signoff-quick timing \
+.PHONY: synth floorplan place cts grt route eco views views-readback views-readback-fault \
+        pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
 
@@ -64,8 +66,8 @@ cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
-views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl corners.tcl liberty_arcs.py \
-                  pin_order.py) $(FUNC_SDC)
+views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
+                  liberty_arcs.py pin_order.py) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(STAMPS)
@@ -277,16 +279,18 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEWS_RUN ?= r04
-OPENROAD  ?= openroad
-CORNERS   := slow fast
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEWS_RUN     ?= r04
+OPENROAD      ?= openroad
+STA           ?= sta
+HANDOFF_MODES := func shift
+CORNERS       := slow fast
 
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
-# Every view is rebuilt from the final layout in a fresh folder, each Liberty
-# view in a session of its own with one corner loaded. The pin table comes
-# last, since its check can fail the target.
+# Every view is rebuilt from the final layout in a fresh folder. Each Liberty
+# view and hand-off SDC is written in a session of its own with one corner
+# loaded. The pin table comes last, since its check can fail the target.
 $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
@@ -304,16 +308,73 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
+	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
+	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1); \
+	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; \
+	done; done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
 	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
-	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
 	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
 	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
 	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
 	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+
+READBACK_DIR   := $(VIEWS_DIR)/readback
+SIGNOFF_REPORT ?= $(FLOW_BUILD)/signoff_report.json
+READBACK_PS    ?= 3
+KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Run-time copies of the register libraries in which the clock gates' CLK to
+# GCLK arc has no condition on ENA and SE, so that the timer passes edges
+# through a gate whose scan enable is held at 1 in shift mode.
+$(READBACK_DIR)/lib/done: | $(VIEWS_DIR)/fdxec_pins.csv
+	mkdir -p $(READBACK_DIR)/lib
+	for vt in R L SL; do for kind in SS FF; do \
+	    file=asap7sc7p5t_SEQ_$${vt}VT_$${kind}_nldm_220123.lib; \
+	    sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' \
+	        $(KIT_LIB_DIR)/$$file > $(READBACK_DIR)/lib/$$file; \
+	    test $$(diff $(KIT_LIB_DIR)/$$file $(READBACK_DIR)/lib/$$file | grep -c '^>') -eq 10 || exit 1; \
+	done; done
+	touch $@
+
+# Each mode and corner is timed in plain sta from the hand-off netlist, SPEF
+# and SDC alone, and its worst slacks are held to sign-off's within READBACK_PS.
+READBACK = FDXEC_NETLIST=$(VIEWS_DIR)/fdxec.v FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef \
+    FDXEC_SEQ_DIR=$(READBACK_DIR)/lib FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(FLOW_CORES) -exit \
+    $(FLOW_ROOT)/flow/handoff_readback.tcl
+
+views-readback: $(READBACK_DIR)/lib/done
+	rm -f $(READBACK_DIR)/*.fig
+	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    FDXEC_SDC=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc FDXEC_MODE=$$mode FDXEC_CORNER=$$corner \
+	    FDXEC_REPORT=$(READBACK_DIR)/$${mode}_$$corner.fig $(READBACK) \
+	    > $(READBACK_DIR)/$${mode}_$$corner.log 2>&1 || (tail -20 $(READBACK_DIR)/$${mode}_$$corner.log; exit 1); \
+	done; done
+	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
+	    $(READBACK_DIR)/*.fig > $(READBACK_DIR)/readback.txt; status=$$?; cat $(READBACK_DIR)/readback.txt; \
+	    exit $$status
+
+# The comparison must fail on an SDC whose input delays leave out the clock's
+# insertion delay, as one counted from the clock pin alone would.
+views-readback-fault: $(READBACK_DIR)/lib/done
+	sed -E 's/^(set_input_delay) [-0-9.]+ (.* -min .*)$$/\1 0.0000 \2/' \
+	    $(VIEWS_DIR)/fdxec_func_fast.sdc > $(READBACK_DIR)/no_insertion.sdc
+	! cmp -s $(VIEWS_DIR)/fdxec_func_fast.sdc $(READBACK_DIR)/no_insertion.sdc
+	FDXEC_SDC=$(READBACK_DIR)/no_insertion.sdc FDXEC_MODE=func FDXEC_CORNER=fast \
+	    FDXEC_REPORT=$(READBACK_DIR)/no_insertion.txt $(READBACK) > $(READBACK_DIR)/no_insertion.log 2>&1
+	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
+	    $(READBACK_DIR)/no_insertion.txt > $(READBACK_DIR)/no_insertion_compare.log; test $$? -eq 1
+	cat $(READBACK_DIR)/no_insertion_compare.log
+	grep -E "^FAIL +func +FF +hold" $(READBACK_DIR)/no_insertion_compare.log
 
 # ------------------------------------------------------------------------------
 # Pin order
