@@ -8,6 +8,7 @@
 # make -f flow/flow.mk route           global and detailed routing, fill cells and the GDS
 # make -f flow/flow.mk eco             last timing fixes on the routed block, final DEF and GDS
 # make -f flow/flow.mk views           hand-off views of the final block
+# make -f flow/flow.mk views-update    copy the committed views and tables into the tree
 # make -f flow/flow.mk views-readback  hand-off SDC, netlist and SPEF timed in sta, against sign-off
 # make -f flow/flow.mk signoff-run     the whole sign-off of the final block
 # make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
@@ -48,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco views views-readback views-readback-fault \
+.PHONY: synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
@@ -323,6 +324,13 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
+
+# The LEF, both Liberty views and the two generated tables are committed;
+# sign-off holds each equal to the one rebuilt ([[rebuilt]]).
+views-update: $(VIEWS_DIR)/fdxec_pins.csv
+	cp $(VIEWS_DIR)/fdxec.lef $(VIEWS_DIR)/fdxec_slow.lib $(VIEWS_DIR)/fdxec_fast.lib $(FLOW_ROOT)/views/
+	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/port_arcs.rst $(FLOW_ROOT)/doc/
+	cd $(FLOW_ROOT) && git status --short views doc
 
 # ------------------------------------------------------------------------------
 # Read-back of the hand-off views

@@ -94,3 +94,28 @@ reason = "the common phase indexes the phase table by its bits 15 to 6 alone"
 what   = "unread_input"
 names  = ["ref_data[31]"]
 reason = "the reference's last flag: tones are joined by their first flags, and the receive stream's last flag ends the symbol"
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# Written by make views from the final layout and copied in by make views-update
+[[rebuilt]]
+committed = "views/fdxec.lef"
+built     = "build/flow/views/fdxec.lef"
+
+[[rebuilt]]
+committed = "views/fdxec_slow.lib"
+built     = "build/flow/views/fdxec_slow.lib"
+
+[[rebuilt]]
+committed = "views/fdxec_fast.lib"
+built     = "build/flow/views/fdxec_fast.lib"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built     = "build/flow/views/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/port_arcs.rst"
+built     = "build/flow/views/port_arcs.rst"
