@@ -23,6 +23,8 @@ help:
 	@echo "make place          synthesis, floorplan and placement, with checks"
 	@echo "make ci             everything that continuous integration runs"
 	@echo "make signoff        every level to GDS, then the whole sign-off"
+	@echo "make views          hand-off views of the final layout; views-update copies the committed ones"
+	@echo "make views-readback hand-off SDC, netlist and SPEF timed in sta against sign-off"
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -69,8 +71,10 @@ signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 # Every stage to GDS and the ECO, the views, the whole sign-off, then the
-# project's own checks on the final layout; each step is counted
-SIGNOFF_STEPS = route eco views image signoff-run checks-final clock-report
+# read-back of the views against it and the project's own checks on the
+# final layout; each step is counted
+SIGNOFF_STEPS = route eco views image signoff-run views-readback views-readback-fault \
+                pin-order-fault checks-final clock-report
 
 signoff:
 	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
