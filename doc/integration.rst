@@ -10,71 +10,354 @@ Mactra-FDXEC receive port: integration notes
 1 Macro
 =======
 
-The block is one flat hard macro, ``fdxec``, with its ten SRAMs inside. The
-SoC carries six copies, three on each RF leg. Each copy connects to its
-leg's shared receive FFT on the west edge, to its demapper on the east edge,
-to the downstream framer's symbol bus on the south and north edges, to the
+The block is one flat hard macro, ``fdxec``, with its ten SRAMs inside. Its
+die is 316.997 x 238.288 um. The SoC carries six copies, three on each RF
+leg. Each copy connects to its leg's shared receive FFT and to the
+reference on the west edge, to its demapper on the east edge, to the
+downstream framer's through-bus on the south and north edges, to the
 sample-clock loop on the south edge and to the APB fabric on the north
 edge. The ports and their protocol are given in the interface
-specification. The die and core sizes are given in the design
-specification, section 7.
+specification, section 1.
 
-2 Clocks and resets
-===================
+Every figure below names the layout run that produced it. The block is
+being closed again after small RTL fixes, and the figures of run r04 stand
+until the final run replaces them. The views of section 10 are rebuilt by
+``make views`` from whichever layout is final, so their own figures follow
+it.
 
-``core_clk`` runs at 1.125 GHz and ``apb_pclk`` at 100 MHz, asynchronous to
-each other. Both run at 10 ns in scan shift, with ``scan_en`` high. Each
-clock has its own active-low reset, which may be asserted and released at
-any time, since both are synchronized inside. A reset of one domain alone
-leaves the other running (interface specification, section 3). Power-up
-counts as a core reset, so the first symbol after it is dropped.
+2 Clocks
+========
 
-The port budgets of the specification are met against the mean clock
-arrival at the block's registers. The SoC clock tree must therefore deliver
-``core_clk`` to the macro pin with the insertion delay that the block's
-Liberty model states.
+``core_clk`` runs at 1.125 GHz (889 ps) and ``apb_pclk`` at 100 MHz. The
+two are asynchronous to each other, and every crossing between them is
+synchronized inside. In scan shift both run at 10 ns with ``scan_en`` high.
+``core_clk`` enters on the south edge in the middle of the block and
+``apb_pclk`` on the north edge beside the APB pins.
 
-3 Timing views and budgets
-==========================
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from its pin. The SoC clock tree must therefore deliver the
+clock to the macro pin earlier than to the neighbours' registers, by the
+block's own insertion delay, so that the neighbours are clocked together
+with the block's mean register. The insertion delays of run r04 are given
+in the following table, in ps, at the rising edge.
 
-The input and output budgets, counted from the mean arrival of the core
-clock, are listed in the following table.
+.. table:: Insertion delay at the clock pins (run r04)
+
+   ==========  ======  ===================  ========================  ===================
+   Clock       Corner  Mean register        Reference register,       Liberty clock-tree
+                       arrival (sign-off)   early to late (SDC)       path, min to max
+   ==========  ======  ===================  ========================  ===================
+   core_clk    SS      282.9                261.2 to 304.5            259.7 to 315.7
+   core_clk    FF      167.3                155.4 to 179.3            152.9 to 187.7
+   apb_pclk    SS      129.8                119.0 to 140.9            94.4 to 116.0
+   apb_pclk    FF      71.3                 65.7 to 77.1              55.4 to 68.8
+   ==========  ======  ===================  ========================  ===================
+
+The mean register arrival is sign-off's figure. The reference register is
+the register nearest that mean, whose early and late arrivals (with the 5%
+derates) the hand-off SDC adds to the budgets (section 4). The Liberty
+views state a range as their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs, read here at a clock transition of 15 ps. For
+``apb_pclk`` that range lies below the mean register arrival (section 11).
+Sign-off's clock skew is 44.9 ps, and the registers at the ports lie within
+28.5 ps of the mean (run r04).
+
+The views give a minimum period of 863.9 ps for ``core_clk`` at SS, which is
+the 889 ps period less the worst setup slack of 25.1 ps (run r04).
+
+3 Resets
+========
+
+Each clock has its own active-low reset, ``core_rst_n`` and
+``apb_presetn``. Each is sampled by a two-stage synchronizer on its own
+clock, and both its assertion and its release take effect synchronously, so
+the clock must run while the reset is low. A reset must stay low over at
+least two rising edges of its clock. Either reset may be asserted alone and
+at any time, and the other domain goes on running. What each reset clears
+and what software must then do are listed in the following table
+(interface specification, section 3).
+
+.. table:: Resets of each domain alone
+
+   ===============  ==============================  =====================  ===============================
+   Reset            Cleared                         Kept                   Software afterwards
+   ===============  ==============================  =====================  ===============================
+   ``core_rst_n``   tone pipeline, skid buffers,    SRAM contents, APB     Write ``CONFIG`` and
+                    command queue, pilot sum,       registers              ``SLIP_STEP`` again, since
+                    through-bus stages, the core's                         ``STATUS.cfg_lost`` is set.
+                    copy of the configuration                              Load the memories again after
+                                                                           a reset in mid-traffic. Repeat
+                                                                           an access that ended with
+                                                                           ``apb_pslverr``.
+   ``apb_presetn``  APB registers                   the core's copy of     Write ``CONFIG`` and
+                                                    the configuration,     ``SLIP_STEP`` again, which read
+                                                    SRAM contents          their reset values while the
+                                                                           core still uses the old ones.
+                                                                           An access cut off by the reset
+                                                                           is never answered.
+   ===============  ==============================  =====================  ===============================
+
+After a core reset the port drops tones until both streams show a symbol
+start, and drops one or two symbols, as the interface specification
+(section 3.1) describes. Power-up counts as a core reset, so the first
+symbol after it is dropped, and its sideband command must arrive before its
+first tone.
+
+4 Port budgets and the hand-off SDC
+===================================
+
+Each interface has an input and an output budget, which is the external
+delay that the neighbour may use, counted from the mean clock arrival at the
+block's registers. The minimum delay of every port is 0. The budgets are listed in
+the following table.
 
 .. table:: Port budgets
 
-   ========  ============  =============
-   Ports     Input delay   Output delay
-   ========  ============  =============
-   rx\_      400 ps        400 ps
-   ref\_     355 ps        355 ps
-   eq\_      355 ps        355 ps
-   dsb_s\_   445 ps        445 ps
-   dsb_n\_   445 ps        445 ps
-   sb\_      480 ps        480 ps
-   apb\_     4 ns          4 ns
-   scan\_    40% of the period
-   ========  ============  =============
+   ==========================  =======  =============  =============
+   Ports                       Clock    Input delay    Output delay
+   ==========================  =======  =============  =============
+   ``rx_``                     core     400 ps         400 ps
+   ``ref_``                    core     355 ps         355 ps
+   ``eq_``                     core     355 ps         355 ps
+   ``dsb_s_``, ``dsb_n_``      core     445 ps         445 ps
+   ``sb_cmd_``, ``sb_pe_``     core     480 ps         480 ps
+   ``apb_``                    APB      4 ns           4 ns
+   ``scan_in``, ``scan_out``   own      40% of period  40% of period
+   ``scan_en``                 core     40% of period  none
+   ==========================  =======  =============  =============
 
-The Liberty views are written at SS and FF, each in a session with one
-corner loaded, so that the fast view carries the fast clock-to-output.
+The block's own SDC places these delays at the mean arrival by naming the
+register nearest it, which only the block's layout holds. The hand-off SDC
+(``fdxec_MODE_CORNER.sdc``, one for each mode and corner, section 10)
+resolves each delay to a number at the block's clock pin instead, from the
+early and late insertion delay of the reference register, as the following
+table gives.
 
-4 Power
+.. table:: Port delays at the clock pin
+
+   ==============  ================================
+   Delay           Value at the clock pin
+   ==============  ================================
+   Input, max      budget + late insertion delay
+   Input, min      early insertion delay
+   Output, max     budget - early insertion delay
+   Output, min     - late insertion delay
+   ==============  ================================
+
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 304.5
+= 704.5 ps and the minimum 261.2 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 261.2 = 138.8 ps and the minimum -304.5 ps (run r04).
+The maximum delays of all interfaces at the clock pin are given in the
+following table, in ps (run r04).
+
+.. table:: Maximum port delays at the clock pin (run r04)
+
+   ==========================  ======  ======  =======  =======
+   Ports                       Input   Input   Output   Output
+                               SS      FF      SS       FF
+   ==========================  ======  ======  =======  =======
+   ``rx_``                     704.5   579.3   138.8    244.6
+   ``ref_``, ``eq_``           659.5   534.3   93.8     199.6
+   ``dsb_s_``, ``dsb_n_``      749.5   624.3   183.8    289.6
+   ``sb_cmd_``, ``sb_pe_``     784.5   659.3   218.8    324.6
+   ``apb_``                    4140.9  4077.1  3881.0   3934.3
+   ==========================  ======  ======  =======  =======
+
+The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
+drivers, loads, crossing bounds and case analysis are carried over from the
+block's SDC as the timer holds them, with every computed value written as a
+number. The hand-off SDC names no register, pin or file inside the block or
+on the machine that wrote it, and sources nothing.
+
+The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
+and SPEF and the kit's libraries alone (``make views-readback``). Its worst
+slacks are compared with sign-off's in the following table, in ps (run r04,
+sign-off of the same layout).
+
+.. table:: Read-back against sign-off (run r04)
+
+   =====  ======  =====  =========  ========  ==========
+   Mode   Corner  Check  Read back  Sign-off  Difference
+   =====  ======  =====  =========  ========  ==========
+   func   SS      setup  25.1       25.1      +0.0
+   func   SS      hold   35.4       35.4      +0.0
+   func   FF      setup  205.6      205.8     -0.2
+   func   FF      hold   8.1        8.1       -0.0
+   shift  SS      setup  427.3      426.4     +0.9
+   shift  SS      hold   35.4       35.4      +0.0
+   shift  FF      setup  616.9      617.1     -0.2
+   shift  FF      hold   8.1        8.1       -0.0
+   =====  ======  =====  =========  ========  ==========
+
+The check fails when a read-back slack lies more than 3 ps from sign-off's.
+An SDC whose minimum input delays leave out the insertion delay, as one
+counted from the clock pin alone would, misses hold by 139.6 ps at FF
+(``make views-readback-fault``).
+
+5 Port arcs
+===========
+
+The Liberty views give the setup, hold and clock-to-output time of every
+port at the block's clock pin, with the insertion delay included. An input
+meets the block when its arrival at the pin, counted from the clock edge at
+the clock pin, plus the setup time fits within the period less the setup
+uncertainty. One port of each interface is quoted below.
+
+.. include:: port_arcs.rst
+
+6 Pins
+======
+
+The pin order for the neighbours, with each pin's edge, layer and offset,
+grouped by neighbour, is given in the document Mactra-FDXEC receive port:
+pin order. It is generated from the final DEF. Signal pins lie on M4 on the
+west and east edges and on M5 on the south and north edges, except the
+through-bus data on M7. Bit i of ``dsb_s_data`` lies at exactly the offset
+and layer of bit i of ``dsb_n_data``, and ``dsb_s_valid`` and
+``dsb_s_ready`` at those of ``dsb_n_valid`` and ``dsb_n_ready``, so the
+framer's bus passes the macro straight. The generator fails when a bit is
+out of line (``make pin-order-fault`` shows it fail on a DEF with one
+north pin moved by one track).
+
+7 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are straps on M9. The static IR drop
-limit of the specification (3% per rail) is shared between the SoC grid and
-the block, since their drops add. Each SRAM is counted at 5 mW for the drop
-analysis. Signals use M1 to M7 only, so the SoC may route over the block on
-M8 and M9 clear of the block's straps.
+The supply pins ``VDD`` and ``VSS`` are 15 straps each on M9, 1.6 um wide,
+running the full height of the core. Their x ranges are listed in the
+document Mactra-FDXEC receive port: pin order, section 8. Under them the
+block has no strap on M8, only the pads of its via stacks.
 
-5 Hand-off
-==========
+The specification allows a static IR drop of 3% on each rail, counted from
+the SoC's supply to the cells, so the block's own drop and the SoC grid's
+drop up to the block's straps add. Sign-off's drop analysis fed each net
+over all of its M9 strap shapes along their whole length, as ideal sources,
+with the workload's power of 109.5 mW at TT (0.7 V) and each SRAM counted
+at 5 mW. The results and the share that is left to the SoC are listed in
+the following table (run r04).
 
-``make views`` builds the hand-off views after the layout: GDS, LEF,
-Liberty at SS and FF, the final netlist, SPEF, the SDC of both modes, and
-the pin order for the neighbours, with every pin's edge, layer and
-coordinate. ``dsb_s_data[i]`` and ``dsb_n_data[i]`` lie at the same x
-coordinate, so the framer's bus passes the macro straight.
+.. table:: Static IR drop (run r04)
 
-The measured burst throughput and idle-power ratio are given in the
-README's table of targets, with the runs that measured them.
+   =====  ==================  =======================
+   Net    Drop in the block   Left to the SoC grid
+   =====  ==================  =======================
+   VDD    2.48% (17.4 mV)     0.52% (3.6 mV)
+   VSS    2.11% (14.8 mV)     0.89% (6.2 mV)
+   =====  ==================  =======================
+
+The SoC grid must therefore hold every point of every M9 strap within
+3.6 mV of its VDD supply and 6.2 mV of its VSS supply at this load. The
+block's share was measured with the straps fed along their whole length. A
+grid that feeds them at a few points only adds drop along the straps
+themselves, which then counts against the SoC's share.
+
+8 Routing over the block
+========================
+
+Signals inside the block use M2 to M7. The LEF blocks every layer from M1 to
+M9 over the whole die, so the SoC routes nothing across the macro and
+reaches it only at its pins and straps. The through-bus crosses the block on
+M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
+to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um. The
+framer's wires should meet these pins on M7 at the same x from the south
+and the north, so the SoC keeps M7 free in both bands beside the two edges.
+
+9 Scan
+======
+
+Every flop is a scan flop. The chains are stitched in the layout, so they
+exist in the final netlist only. ``scan_en`` high selects shift, in which
+both clocks run at 10 ns. The scan flop has only an inverted output, so a
+chain inverts at every stage, and a chain as a whole inverts when its
+length is odd. The chains are listed in the following table (run r05, on
+the layout of run r04).
+
+.. table:: Scan chains (run r05)
+
+   =====  ========  =====  =========  ==================
+   Chain  Clock     Flops  Inverting  Ports
+   =====  ========  =====  =========  ==================
+   0      core_clk  965    yes        south edge
+   1      core_clk  965    yes        south edge
+   2      core_clk  965    yes        south edge
+   3      core_clk  966    no         south edge
+   4      core_clk  965    yes        south edge
+   5      core_clk  965    yes        south edge
+   6      core_clk  966    no         south edge
+   7      apb_pclk  221    yes        north edge
+   =====  ========  =====  =========  ==================
+
+``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
+each seventh of the south edge, and those of chain 7 on the north edge west
+of the APB pins.
+
+10 Views
+========
+
+``make views`` builds every view from the final layout into
+``build/flow/views/``. The views are listed in the following table with the
+way each is made.
+
+.. table:: Hand-off views
+
+   ===========================  ==========  =================================================
+   File                         Committed   Made by
+   ===========================  ==========  =================================================
+   ``fdxec.gds``                no          the final DEF streamed and merged with the cells'
+                                            and SRAMs' layouts, pin shapes on the drawing
+                                            datatype too
+   ``fdxec.lef``                views/      abstract written from the final database: size,
+                                            pins, M9 straps as pins, M1 to M9 blocked
+   ``fdxec_slow.lib``,          views/      timing model written from the final database
+   ``fdxec_fast.lib``                       with the hand-off SPEF and the functional SDC
+                                            without its driving cells, in a session with
+                                            one corner alone loaded
+   ``fdxec.v``                  no          final netlist, without fill, decap and tap cells
+   ``fdxec.spef``               no          extracted by OpenROAD from the final DEF with
+                                            the platform's rules and via resistances, as
+                                            sign-off extracts it
+   ``fdxec_MODE_CORNER.sdc``    no          the block's SDC read on the final database and
+                                            written back with the port delays at the clock
+                                            pins, one session for each mode and corner
+   ``fdxec_pins.csv``           no          pin table of the final DEF (section 6)
+   ``pin_order.rst``,           doc/        pin order and port-arc tables, generated
+   ``port_arcs.rst``                        from the final DEF and the Liberty views
+   ===========================  ==========  =================================================
+
+The committed files are copied in by ``make views-update``, and sign-off's
+``rebuilt`` check holds each of them equal to the one rebuilt from the
+layout. One SPEF serves both corners, since the kit has one set of
+extraction rules.
+
+11 Known limitations
+====================
+
+* The SRAM has only a typical timing view. Its arcs are derated by 10% at
+  every corner, and the slacks of paths that start or end at an SRAM are
+  estimates (section 5). No port arc passes an SRAM.
+* The hand-off SDC holds one corner's insertion delay. Each corner has its
+  own file, and a session with several corners loaded must read each file
+  for its own corner.
+* The hand-off SDC loses the clock reconvergence credit that the block's
+  own SDC gets on output paths from the common part of the tree. Output
+  slacks read 22 to 44 ps lower at SS and 11 to 25 ps lower at FF than with
+  the block's SDC, all still positive (worst output setup 113.0 ps at SS,
+  worst output hold 23.1 ps at FF, run r04). Input paths agree within
+  1 ps.
+* OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
+  when ``scan_en`` is held at 1, because the gate's clock arc carries a
+  condition on ``ENA`` and ``SE``, and leaves the registers behind every
+  gate untimed in shift mode. The read-back therefore uses run-time copies
+  of the kit's register libraries without that condition. An SoC timing run
+  of the shift mode with the kit's own libraries misses those registers.
+* The router's own extraction gives 7.5% more wire capacitance than
+  sign-off's, so the hand-off SPEF is extracted as sign-off extracts it
+  (section 10), and the ECO stage's SPEF is not handed off.
+* After reset, ``scan_out[6:0]`` are unknown in a four-state simulation of
+  the routed netlist, because chains 0 to 6 end on datapath flops without
+  reset (run r05). The functional outputs are all known.
+* The LEF blocks every layer over the die, M8 included, although M8 holds
+  only via-stack pads.
+* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (94.4 to 116.0 ps
+  at SS) lie below sign-off's mean register arrival (129.8 ps, run r04).
+  The cause was not traced.
+* Sign-off's DRC is sampled (154 of 768 windows in run r04).
