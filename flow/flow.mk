@@ -8,6 +8,8 @@
 # make -f flow/flow.mk route           global and detailed routing, fill cells and the GDS
 # make -f flow/flow.mk eco             last timing fixes on the routed block, final DEF and GDS
 # make -f flow/flow.mk views           hand-off views of the final block
+# make -f flow/flow.mk views-update    copy the committed views and tables into the tree
+# make -f flow/flow.mk views-readback  hand-off SDC, netlist and SPEF timed in sta, against sign-off
 # make -f flow/flow.mk signoff-run     the whole sign-off of the final block
 # make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
@@ -48,8 +50,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco views signoff-run signoff-quick timing \
-        clock-report clock-report-fault sram-enable-report sram-enable-report-fault check-place check-floorplan check-floorplan-fault \
+.PHONY: synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
+        pin-order-fault signoff-run signoff-quick timing \
+        clock-report clock-report-fault sram-enable-report sram-enable-report-fault \
+        check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
 
 # ------------------------------------------------------------------------------
@@ -65,7 +69,8 @@ cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
-views_INPUTS := $(FLOW_ROOT)/flow/views.tcl $(FLOW_ROOT)/flow/pin_order.py $(FLOW_ROOT)/flow/corners.tcl
+views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
+                  liberty_arcs.py pin_order.py) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(STAMPS)
@@ -307,31 +312,126 @@ sram-enable-report-fault: $(SRAM_REPORT_DB)
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_DIR     := $(FLOW_BUILD)/views
+VIEWS_RUN     ?= r04
+OPENROAD      ?= openroad
+STA           ?= sta
+HANDOFF_MODES := func shift
+CORNERS       := slow fast
 
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
-# Each Liberty view in a session of its own with one corner loaded
+# Every view is rebuilt from the final layout in a fresh folder. Each Liberty
+# view and hand-off SDC is written in a session of its own with one corner
+# loaded. The pin table comes last, since its check can fail the target.
 $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/fdxec_views.sdc
-	! grep -q set_driving_cell $(VIEWS_DIR)/fdxec_views.sdc
-	for corner in slow fast; do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/fdxec_views.sdc \
-	    FDXEC_SPEF=$(ECO_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
+	FDXEC_DEF=$(FINAL_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/handoff_spef.tcl \
+	    > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/liberty.sdc
+	! grep -q set_driving_cell $(VIEWS_DIR)/liberty.sdc
+	for corner in $(CORNERS); do \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
+	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
 	done
-	env FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
+	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
+	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1); \
+	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; \
+	done; done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
 	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
-	cp $(ECO_DIR)/fdxec.spef $(VIEWS_DIR)/fdxec.spef
-	cp $(FUNC_SDC) $(VIEWS_DIR)/fdxec_func.sdc
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/fdxec_shift.sdc
-	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) > $@.tmp && mv $@.tmp $@
+	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
+	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
+	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
+	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
+
+# The LEF, both Liberty views and the two generated tables are committed;
+# sign-off holds each equal to the one rebuilt ([[rebuilt]]).
+views-update: $(VIEWS_DIR)/fdxec_pins.csv
+	cp $(VIEWS_DIR)/fdxec.lef $(VIEWS_DIR)/fdxec_slow.lib $(VIEWS_DIR)/fdxec_fast.lib $(FLOW_ROOT)/views/
+	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/port_arcs.rst $(FLOW_ROOT)/doc/
+	cd $(FLOW_ROOT) && git status --short views doc
+
+# ------------------------------------------------------------------------------
+# Read-back of the hand-off views
+# ------------------------------------------------------------------------------
+
+READBACK_DIR   := $(VIEWS_DIR)/readback
+SIGNOFF_REPORT ?= $(FLOW_BUILD)/signoff_report.json
+READBACK_PS    ?= 3
+KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Run-time copies of the register libraries in which the clock gates' CLK to
+# GCLK arc has no condition on ENA and SE, so that the timer passes edges
+# through a gate whose scan enable is held at 1 in shift mode.
+$(READBACK_DIR)/lib/done: | $(VIEWS_DIR)/fdxec_pins.csv
+	mkdir -p $(READBACK_DIR)/lib
+	for vt in R L SL; do for kind in SS FF; do \
+	    file=asap7sc7p5t_SEQ_$${vt}VT_$${kind}_nldm_220123.lib; \
+	    sed '/timing_type : combinational_fall;/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' \
+	        $(KIT_LIB_DIR)/$$file > $(READBACK_DIR)/lib/$$file; \
+	    test $$(diff $(KIT_LIB_DIR)/$$file $(READBACK_DIR)/lib/$$file | grep -c '^>') -eq 10 || exit 1; \
+	done; done
+	touch $@
+
+# Each mode and corner is timed in plain sta from the hand-off netlist, SPEF
+# and SDC alone, and its worst slacks are held to sign-off's within READBACK_PS.
+READBACK = FDXEC_NETLIST=$(VIEWS_DIR)/fdxec.v FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef \
+    FDXEC_SEQ_DIR=$(READBACK_DIR)/lib FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(FLOW_CORES) -exit \
+    $(FLOW_ROOT)/flow/handoff_readback.tcl
+
+views-readback: $(READBACK_DIR)/lib/done
+	rm -f $(READBACK_DIR)/*.fig
+	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    FDXEC_SDC=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc FDXEC_MODE=$$mode FDXEC_CORNER=$$corner \
+	    FDXEC_REPORT=$(READBACK_DIR)/$${mode}_$$corner.fig $(READBACK) \
+	    > $(READBACK_DIR)/$${mode}_$$corner.log 2>&1 || (tail -20 $(READBACK_DIR)/$${mode}_$$corner.log; exit 1); \
+	done; done
+	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
+	    $(READBACK_DIR)/*.fig > $(READBACK_DIR)/readback.txt; status=$$?; cat $(READBACK_DIR)/readback.txt; \
+	    exit $$status
+
+# The comparison must fail on an SDC whose input delays leave out the clock's
+# insertion delay, as one counted from the clock pin alone would.
+views-readback-fault: $(READBACK_DIR)/lib/done
+	sed -E 's/^(set_input_delay) [-0-9.]+ (.* -min .*)$$/\1 0.0000 \2/' \
+	    $(VIEWS_DIR)/fdxec_func_fast.sdc > $(READBACK_DIR)/no_insertion.sdc
+	! cmp -s $(VIEWS_DIR)/fdxec_func_fast.sdc $(READBACK_DIR)/no_insertion.sdc
+	FDXEC_SDC=$(READBACK_DIR)/no_insertion.sdc FDXEC_MODE=func FDXEC_CORNER=fast \
+	    FDXEC_REPORT=$(READBACK_DIR)/no_insertion.txt $(READBACK) > $(READBACK_DIR)/no_insertion.log 2>&1
+	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
+	    $(READBACK_DIR)/no_insertion.txt > $(READBACK_DIR)/no_insertion_compare.log; test $$? -eq 1
+	cat $(READBACK_DIR)/no_insertion_compare.log
+	grep -E "^FAIL +func +FF +hold" $(READBACK_DIR)/no_insertion_compare.log
+
+# ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The check of the pin table must fail on a copy of the final DEF in which
+# dsb_n_data[5] stands one M7 track east of dsb_s_data[5].
+pin-order-fault: $(FINAL_DEF)
+	mkdir -p $(VIEWS_DIR)/fault
+	perl -pe 'if (/^    - dsb_n_data\[5\] \+ NET/ .. /FIXED/) { s/FIXED \( (\d+) /"FIXED ( " . ($$1 + 192) . " "/e }' \
+	    $(FINAL_DEF) > $(VIEWS_DIR)/fault/fdxec_moved.def
+	! cmp -s $(FINAL_DEF) $(VIEWS_DIR)/fault/fdxec_moved.def
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(VIEWS_DIR)/fault/fdxec_moved.def --csv $(VIEWS_DIR)/fault/pins.csv \
+	    --rst $(VIEWS_DIR)/fault/pin_order.rst > $(VIEWS_DIR)/fault/pin_order.log; test $$? -eq 1
+	cat $(VIEWS_DIR)/fault/pin_order.log
+	grep "^pin_order: FAIL dsb_s_data\[5\] at .* dsb_n_data\[5\] at " $(VIEWS_DIR)/fault/pin_order.log
+	test ! -e $(VIEWS_DIR)/fault/pins.csv
 
 # ------------------------------------------------------------------------------
 # Sign-off, early, and pictures
