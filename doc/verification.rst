@@ -185,18 +185,12 @@ traffic in both.
 4 Known gaps
 ============
 
-The reset_apb run fails on the RTL as it stands. In the first try of the
-hazard window the read after the APB reset is answered by the fill's
-acknowledge (``MISMATCH APB  read 0x020: expected a11ce021 seen f1110020``),
-and so is every later try of the window until the error limit. The run is
-listed in the pending list until the RTL tags its requests.
-
-The reset_core run fails on the RTL as it stands, because only the receive
-port seeks its first flag after a core reset. After held reset 0 the first
-word is already paired with the reference of the symbol before
-(``MISMATCH eq word 5447 (symbol 18, tone 0)``), and each of the six
-resets run alone fails in the same way at its own first word. The run is
-listed in the pending list until the RTL has the settled join.
+Before the RTL had the settled join and the held-request rule of the
+interface specification (sections 3.1 and 3.2), the reset_core run failed at
+the first word after held reset 0 (``MISMATCH eq word 5447 (symbol 18, tone
+0)``), and the reset_apb run read the fill's data in the first try of the
+hazard window (``MISMATCH APB  read 0x020: expected a11ce021 seen
+f1110020``). Both pass on the RTL of run r06.
 
 The following weaknesses are known.
 
@@ -210,10 +204,9 @@ The following weaknesses are known.
 - The join's first-flag realignment is exercised only after resets. No case
   starts the receive and reference symbols out of step otherwise.
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
-  covers the chains on the netlist. On the routed netlist ``scan_out[6:0]``
-  are unknown after reset, because the core_clk chains end on datapath
-  flops that have no reset. The four-state reset check fails on this, and
-  the miss stands in the pending list (run r05 of the run table).
+  covers the chains on the netlist, and the four-state reset check shows
+  every ``scan_out`` known after reset on the routed netlist of run r06,
+  where each core chain ends on a flop that the core reset forces.
 - An APB master that drops ``apb_psel`` before ``apb_pready`` is not
   handled, except when the APB reset cuts the access.
 - The stale acknowledge sweep relies on the same prediction of the crossing
