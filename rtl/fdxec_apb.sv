@@ -469,7 +469,7 @@ module fdxec_apb (
         busy <= 1'b1;
         held <= 1'b1;
       end
-      else if (!request_sync) begin
+      if (!request_sync) begin
         held <= 1'b0;
       end
       if (finish) begin
