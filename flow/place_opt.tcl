@@ -8,6 +8,10 @@
 # effort rebuilds the deep adder cones that the normal one leaves.
 source $::env(PNR_HOOKS)
 fdxec_repair_settings high
+
+# Sequential cells keep the thresholds that synthesis and the scan swap gave
+# them, so that registers and clock gates never leak as SLVT.
+set_dont_use [get_lib_cells {SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -verbose
 estimate_parasitics -placement
