@@ -19,11 +19,29 @@ sample-clock loop on the south edge and to the APB fabric on the north
 edge. The ports and their protocol are given in the interface
 specification, section 1.
 
-Every figure below names the layout run that produced it. The block is
-being closed again after small RTL fixes, and the figures of run r04 stand
-until the final run replaces them. The views of section 10 are rebuilt by
-``make views`` from whichever layout is final, so their own figures follow
-it.
+The port takes one tone a cycle. The workload of the testbench carries
+update symbols and window slips, and in it a 3,840-tone symbol passes from
+its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
+cycles, and a tone takes at most 14 cycles when nothing stalls it. These
+figures of sign-off's bench are compared with the specification's limits in
+the following table (run r06).
+
+.. table:: Throughput and latency (run r06)
+
+   ==========================  ================  ==========  ===============
+   Figure                      Limit             Measured    At 1.125 GHz
+   ==========================  ================  ==========  ===============
+   Cycles per symbol, burst    4,300 cycles      3,859       3.43 us
+   Tone in to tone out         17 cycles         14          12.4 ns
+   ==========================  ================  ==========  ===============
+
+The 22.5 us upstream symbol lasts 25,312.5 core cycles, so a burst takes
+15.2% of the symbol period.
+
+Every figure below names the layout run that produced it. All are from run
+r06, the final layout, which was built from the tree of commit 06cb4cc. The
+views of section 10 are rebuilt by ``make views`` from the final layout, so
+their own figures follow it.
 
 2 Clocks
 ========
@@ -38,19 +56,19 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. The SoC clock tree must therefore deliver the
 clock to the macro pin earlier than to the neighbours' registers, by the
 block's own insertion delay, so that the neighbours are clocked together
-with the block's mean register. The insertion delays of run r04 are given
+with the block's mean register. The insertion delays of run r06 are given
 in the following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r04)
+.. table:: Insertion delay at the clock pins (run r06)
 
    ==========  ======  ===================  ========================  ===================
    Clock       Corner  Mean register        Reference register,       Liberty clock-tree
                        arrival (sign-off)   early to late (SDC)       path, min to max
    ==========  ======  ===================  ========================  ===================
-   core_clk    SS      282.9                261.2 to 304.5            259.7 to 315.7
-   core_clk    FF      167.3                155.4 to 179.3            152.9 to 187.7
-   apb_pclk    SS      129.8                119.0 to 140.9            94.4 to 116.0
-   apb_pclk    FF      71.3                 65.7 to 77.1              55.4 to 68.8
+   core_clk    SS      265.9                244.6 to 287.2            235.3 to 283.3
+   core_clk    FF      157.4                145.9 to 169.1            139.8 to 176.6
+   apb_pclk    SS      131.4                122.2 to 140.7            97.8 to 117.9
+   apb_pclk    FF      72.2                 66.2 to 77.8              56.7 to 70.1
    ==========  ======  ===================  ========================  ===================
 
 The mean register arrival is sign-off's figure. The reference register is
@@ -59,11 +77,13 @@ derates) the hand-off SDC adds to the budgets (section 4). The Liberty
 views state a range as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, read here at a clock transition of 15 ps. For
 ``apb_pclk`` that range lies below the mean register arrival (section 11).
-Sign-off's clock skew is 44.9 ps, and the registers at the ports lie within
-28.5 ps of the mean (run r04).
+Sign-off's clock skew is 34.7 ps, and the registers at the ports lie within
+18.9 ps of the mean (run r06).
 
-The views give a minimum period of 863.9 ps for ``core_clk`` at SS, which is
-the 889 ps period less the worst setup slack of 25.1 ps (run r04).
+The views give a minimum period of 845.5 ps for ``core_clk`` at SS, which is
+the 889 ps period less the worst setup slack of 43.5 ps in the session that
+wrote them. Sign-off's worst setup slack is 46.0 ps, on another path (run
+r06).
 
 3 Resets
 ========
@@ -144,23 +164,23 @@ table gives.
    Output, min     - late insertion delay
    ==============  ================================
 
-For ``rx_data`` at SS, for example, the maximum input delay is 400 + 304.5
-= 704.5 ps and the minimum 261.2 ps, and for ``rx_ready`` the maximum
-output delay is 400 - 261.2 = 138.8 ps and the minimum -304.5 ps (run r04).
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 287.2
+= 687.2 ps and the minimum 244.6 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 244.6 = 155.4 ps and the minimum -287.2 ps (run r06).
 The maximum delays of all interfaces at the clock pin are given in the
-following table, in ps (run r04).
+following table, in ps (run r06).
 
-.. table:: Maximum port delays at the clock pin (run r04)
+.. table:: Maximum port delays at the clock pin (run r06)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
                                SS      FF      SS       FF
    ==========================  ======  ======  =======  =======
-   ``rx_``                     704.5   579.3   138.8    244.6
-   ``ref_``, ``eq_``           659.5   534.3   93.8     199.6
-   ``dsb_s_``, ``dsb_n_``      749.5   624.3   183.8    289.6
-   ``sb_cmd_``, ``sb_pe_``     784.5   659.3   218.8    324.6
-   ``apb_``                    4140.9  4077.1  3881.0   3934.3
+   ``rx_``                     687.2   569.1   155.4    254.1
+   ``ref_``, ``eq_``           642.2   524.1   110.4    209.1
+   ``dsb_s_``, ``dsb_n_``      732.2   614.1   200.4    299.1
+   ``sb_cmd_``, ``sb_pe_``     767.2   649.1   235.4    334.1
+   ``apb_``                    4140.7  4077.8  3877.8   3933.8
    ==========================  ======  ======  =======  =======
 
 The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
@@ -171,28 +191,28 @@ on the machine that wrote it, and sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
 and SPEF and the kit's libraries alone (``make views-readback``). Its worst
-slacks are compared with sign-off's in the following table, in ps (run r04,
+slacks are compared with sign-off's in the following table, in ps (run r06,
 sign-off of the same layout).
 
-.. table:: Read-back against sign-off (run r04)
+.. table:: Read-back against sign-off (run r06)
 
    =====  ======  =====  =========  ========  ==========
    Mode   Corner  Check  Read back  Sign-off  Difference
    =====  ======  =====  =========  ========  ==========
-   func   SS      setup  25.1       25.1      +0.0
-   func   SS      hold   35.4       35.4      +0.0
-   func   FF      setup  205.6      205.8     -0.2
-   func   FF      hold   8.1        8.1       -0.0
-   shift  SS      setup  427.3      426.4     +0.9
-   shift  SS      hold   35.4       35.4      +0.0
-   shift  FF      setup  616.9      617.1     -0.2
-   shift  FF      hold   8.1        8.1       -0.0
+   func   SS      setup  46.0       46.0      -0.0
+   func   SS      hold   37.1       37.1      +0.0
+   func   FF      setup  198.9      199.2     -0.2
+   func   FF      hold   14.8       14.8      -0.0
+   shift  SS      setup  362.5      363.9     -1.5
+   shift  SS      hold   37.1       37.1      +0.0
+   shift  FF      setup  592.1      592.3     -0.2
+   shift  FF      hold   14.8       14.8      -0.0
    =====  ======  =====  =========  ========  ==========
 
 The check fails when a read-back slack lies more than 3 ps from sign-off's.
 An SDC whose minimum input delays leave out the insertion delay, as one
-counted from the clock pin alone would, misses hold by 139.6 ps at FF
-(``make views-readback-fault``).
+counted from the clock pin alone would, gives a hold slack of -113.6 ps at
+FF, 128.4 ps below sign-off's (``make views-readback-fault``, run r06).
 
 5 Port arcs
 ===========
@@ -227,25 +247,49 @@ running the full height of the core. Their x ranges are listed in the
 document Mactra-FDXEC receive port: pin order, section 8. Under them the
 block has no strap on M8, only the pads of its via stacks.
 
+Sign-off gives the mean power over the whole workload at TT (0.7 V). The
+project's own power check gives the power at SS in two windows of 1,200
+cycles of the workload on the final netlist, one inside a burst at full load
+and one between bursts with ``eq_ready`` held low, so that the stall is
+held. The through-bus carries the same traffic in both windows. The figures
+are listed in the following table (run r06).
+
+.. table:: Power (run r06)
+
+   =========================  ========  ==========  =========  ==============
+   Condition                  Corner    Cells       SRAMs      Total
+   =========================  ========  ==========  =========  ==============
+   Workload mean (sign-off)   TT        28.3 mW     81.9 mW    110.3 mW
+   Full load                  SS        34.7 mW     31.7 mW    66.4 mW
+   Stall held                 SS        4.38 mW     31.5 mW    35.9 mW
+   =========================  ========  ==========  =========  ==============
+
+The SRAM figures are estimates, because the kit's SRAM is an abstract model
+whose power is only what its Liberty view states. Sign-off's figure adds
+to it 5 mW for each SRAM, the value that the project's limits set for the
+drop analysis. With the stall held, the cells draw 12.6% of their full-load
+power, within the specification's limit of 18% for this ratio, which leaves
+the SRAMs out.
+
 The specification allows a static IR drop of 3% on each rail, counted from
 the SoC's supply to the cells, so the block's own drop and the SoC grid's
 drop up to the block's straps add. Sign-off's drop analysis fed each net
 over all of its M9 strap shapes along their whole length, as ideal sources,
-with the workload's power of 109.5 mW at TT (0.7 V) and each SRAM counted
-at 5 mW. The results and the share that is left to the SoC are listed in
-the following table (run r04).
+with the workload's mean power at TT given above. Because that power is an
+estimate, so is the drop. The results and the share that is left to the SoC
+are listed in the following table (run r06).
 
-.. table:: Static IR drop (run r04)
+.. table:: Static IR drop (run r06)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
    =====  ==================  =======================
-   VDD    2.48% (17.4 mV)     0.52% (3.6 mV)
-   VSS    2.11% (14.8 mV)     0.89% (6.2 mV)
+   VDD    2.50% (17.5 mV)     0.50% (3.5 mV)
+   VSS    2.40% (16.8 mV)     0.60% (4.2 mV)
    =====  ==================  =======================
 
 The SoC grid must therefore hold every point of every M9 strap within
-3.6 mV of its VDD supply and 6.2 mV of its VSS supply at this load. The
+3.5 mV of its VDD supply and 4.2 mV of its VSS supply at this load. The
 block's share was measured with the straps fed along their whole length. A
 grid that feeds them at a few points only adds drop along the straps
 themselves, which then counts against the SoC's share.
@@ -257,9 +301,10 @@ Signals inside the block use M2 to M7. The LEF blocks every layer from M1 to
 M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
-to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um. The
-framer's wires should meet these pins on M7 at the same x from the south
-and the north, so the SoC keeps M7 free in both bands beside the two edges.
+to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
+of run r06). The framer's wires should meet these pins on M7 at the same x
+from the south and the north, so the SoC keeps M7 free in both bands beside
+the two edges.
 
 9 Scan
 ======
@@ -268,23 +313,28 @@ Every flop is a scan flop. The chains are stitched in the layout, so they
 exist in the final netlist only. ``scan_en`` high selects shift, in which
 both clocks run at 10 ns. The scan flop has only an inverted output, so a
 chain inverts at every stage, and a chain as a whole inverts when its
-length is odd. The chains are listed in the following table (run r05, on
-the layout of run r04).
+length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
+synchronous core reset forces, so every ``scan_out`` is known after reset in
+functional operation. The chains, as traced from the final DEF, are listed
+in the following table (run r06).
 
-.. table:: Scan chains (run r05)
+.. table:: Scan chains (run r06)
 
-   =====  ========  =====  =========  ==================
-   Chain  Clock     Flops  Inverting  Ports
-   =====  ========  =====  =========  ==================
-   0      core_clk  965    yes        south edge
-   1      core_clk  965    yes        south edge
-   2      core_clk  965    yes        south edge
-   3      core_clk  966    no         south edge
-   4      core_clk  965    yes        south edge
-   5      core_clk  965    yes        south edge
-   6      core_clk  966    no         south edge
-   7      apb_pclk  221    yes        north edge
-   =====  ========  =====  =========  ==================
+   =====  ========  =====  =========  ==========  ==============================================
+   Chain  Clock     Flops  Inverting  Ports       Last flop
+   =====  ========  =====  =========  ==========  ==============================================
+   0      core_clk  969    yes        south edge  ``u_staging.sb_cmd_ready``
+   1      core_clk  969    yes        south edge  ``u_rotator.loading``
+   2      core_clk  969    yes        south edge  ``u_stall.output_source``
+   3      core_clk  969    yes        south edge  ``u_thru.skid_valid``
+   4      core_clk  970    no         south edge  ``g_field[4].u_field.acc_read_done[1]``
+   5      core_clk  969    yes        south edge  ``u_equalizer.sb_pe_valid``
+   6      core_clk  969    yes        south edge  ``u_equalizer.eq_valid``
+   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[2]``
+   =====  ========  =====  =========  ==========  ==============================================
+
+The 7,005 flops of the final netlist are all on a chain, and every chain
+passes the scan shift simulation of that netlist (run r06).
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
@@ -339,25 +389,25 @@ extraction rules.
   for its own corner.
 * The hand-off SDC loses the clock reconvergence credit that the block's
   own SDC gets on output paths from the common part of the tree. Output
-  slacks read 22 to 44 ps lower at SS and 11 to 25 ps lower at FF than with
-  the block's SDC, all still positive (worst output setup 113.0 ps at SS,
-  worst output hold 23.1 ps at FF, run r04). Input paths agree within
-  1 ps.
+  slacks read lower than sign-off's, which uses the block's SDC, by 41.1 ps
+  on ``core_clk`` and 18.5 ps on ``apb_pclk`` at SS, and by 23.1 ps and
+  11.7 ps at FF. All are still positive (worst output setup 108.7 ps at SS,
+  worst output hold 43.3 ps at FF, run r06). Input paths agree within
+  1.5 ps.
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and leaves the registers behind every
   gate untimed in shift mode. The read-back therefore uses run-time copies
   of the kit's register libraries without that condition. An SoC timing run
   of the shift mode with the kit's own libraries misses those registers.
-* The router's own extraction gives 7.5% more wire capacitance than
-  sign-off's, so the hand-off SPEF is extracted as sign-off extracts it
-  (section 10), and the ECO stage's SPEF is not handed off.
-* After reset, ``scan_out[6:0]`` are unknown in a four-state simulation of
-  the routed netlist, because chains 0 to 6 end on datapath flops without
-  reset (run r05). The functional outputs are all known.
+* The router's own extraction gives 7.7% more wire capacitance than
+  sign-off's (68.1 pF against 63.2 pF, run r06), so the hand-off SPEF is
+  extracted as sign-off extracts it (section 10), and the ECO stage's SPEF
+  is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (94.4 to 116.0 ps
-  at SS) lie below sign-off's mean register arrival (129.8 ps, run r04).
+* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (97.8 to 117.9 ps
+  at SS) lie below sign-off's mean register arrival (131.4 ps, run r06).
   The cause was not traced.
-* Sign-off's DRC is sampled (154 of 768 windows in run r04).
+* Sign-off's DRC is sampled. In run r06 its deck ran on 154 of the die's
+  768 windows and found no marker in the rules that it judges.
