@@ -24,4 +24,36 @@ set fdxec_tracks [::fdxec::bus_tracks $fdxec_geometry]
 set_global_routing_region_adjustment [list [expr {[lindex $fdxec_tracks 0] - 0.1}] \
     [dict get $fdxec_geometry sram_y] [expr {[lindex $fdxec_tracks end] + 0.2}] \
     [dict get $fdxec_geometry sram_top]] -layer M7 -adjustment 0.5
-puts "Through-bus: [llength $fdxec_bus_nets] nets on M7"
+
+# Clock nets are routed before every other net, and a tree net between
+# buffers in the EQ channel took a piece of a bus track on M7 (bit 84 of the
+# first layout with SLVT-free registers). Tree nets whose pins reach into the
+# bus area over the SRAM row stay on M2 to M6.
+set fdxec_bus_lx [expr {[lindex $fdxec_tracks 0] - 0.2}]
+set fdxec_bus_ux [expr {[lindex $fdxec_tracks end] + 0.2}]
+set fdxec_row_ly [dict get $fdxec_geometry sram_y]
+set fdxec_row_uy [dict get $fdxec_geometry sram_top]
+set fdxec_dbu    [dict get $fdxec_geometry dbu]
+set fdxec_clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        lappend xs [expr {$x / double($fdxec_dbu)}]
+        lappend ys [expr {$y / double($fdxec_dbu)}]
+    }
+    if {[llength $xs] < 2} continue
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    if {[lindex $xs end] < $fdxec_bus_lx || [lindex $xs 0] > $fdxec_bus_ux} continue
+    if {[lindex $ys end] < $fdxec_row_ly || [lindex $ys 0] > $fdxec_row_uy} continue
+    lappend fdxec_clock_nets [$net getName]
+}
+if {[llength $fdxec_clock_nets] > 0} {
+    fdxec_net_layers [get_nets $fdxec_clock_nets] M2-M6
+}
+puts "Through-bus: [llength $fdxec_bus_nets] nets on M7,\
+    [llength $fdxec_clock_nets] clock nets across it kept to M2-M6: $fdxec_clock_nets"
