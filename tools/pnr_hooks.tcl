@@ -23,3 +23,13 @@ proc fdxec_routed_repair {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Setup repair after global routing changes only the cells of failing paths.
+# The stock helper is wrapped once, since the flow calls it after this hook.
+proc fdxec_local_setup_repair {} {
+    if {[info commands ::fdxec_stock_repair_timing_helper] ne ""} { return }
+    rename ::repair_timing_helper ::fdxec_stock_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::fdxec_stock_repair_timing_helper {*}$args -few_cells
+    }
+}
