@@ -9,6 +9,12 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 source $::env(PNR_HOOKS)
 
+# Once any end fails after global routing, the stock repair sizes every
+# cell together, and took 9,418 cells to another threshold (SLVT from 22.7%
+# to 36.8% of the cells, over the specification's 35%). Here it changes only
+# the cells of failing paths.
+fdxec_local_setup_repair
+
 # The length bound, 15 um over the straight route from the south rows to the
 # north rows, has the router lay these nets first, so that no other net
 # takes a piece of their tracks over the SRAMs.
