@@ -313,7 +313,7 @@ sram-enable-report-fault: $(SRAM_REPORT_DB)
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEWS_RUN     ?= r07
+VIEWS_RUN     ?= r08
 OPENROAD      ?= openroad
 STA           ?= sta
 HANDOFF_MODES := func shift
