@@ -24,9 +24,9 @@ update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
 figures of sign-off's bench are compared with the specification's limits in
-the following table (run r06).
+the following table (run r08).
 
-.. table:: Throughput and latency (run r06)
+.. table:: Throughput and latency (run r08)
 
    ==========================  ================  ==========  ===============
    Figure                      Limit             Measured    At 1.125 GHz
@@ -39,7 +39,7 @@ The 22.5 us upstream symbol lasts 25,312.5 core cycles, so a burst takes
 15.2% of the symbol period.
 
 Every figure below names the layout run that produced it. All are from run
-r06, the final layout, which was built from the tree of commit 06cb4cc. The
+r08, the final layout, which was built from the tree of commit 14010f1. The
 views of section 10 are rebuilt by ``make views`` from the final layout, so
 their own figures follow it.
 
@@ -56,19 +56,19 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. The SoC clock tree must therefore deliver the
 clock to the macro pin earlier than to the neighbours' registers, by the
 block's own insertion delay, so that the neighbours are clocked together
-with the block's mean register. The insertion delays of run r06 are given
+with the block's mean register. The insertion delays of run r08 are given
 in the following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r06)
+.. table:: Insertion delay at the clock pins (run r08)
 
    ==========  ======  ===================  ========================  ===================
    Clock       Corner  Mean register        Reference register,       Liberty clock-tree
                        arrival (sign-off)   early to late (SDC)       path, min to max
    ==========  ======  ===================  ========================  ===================
-   core_clk    SS      265.9                244.6 to 287.2            235.3 to 283.3
-   core_clk    FF      157.4                145.9 to 169.1            139.8 to 176.6
-   apb_pclk    SS      131.4                122.2 to 140.7            97.8 to 117.9
-   apb_pclk    FF      72.2                 66.2 to 77.8              56.7 to 70.1
+   core_clk    SS      274.8                253.7 to 295.9            247.4 to 295.9
+   core_clk    FF      166.0                153.6 to 178.5            147.2 to 185.1
+   apb_pclk    SS      129.7                118.4 to 141.1            99.1 to 115.6
+   apb_pclk    FF      71.6                 65.9 to 77.3              57.9 to 70.4
    ==========  ======  ===================  ========================  ===================
 
 The mean register arrival is sign-off's figure. The reference register is
@@ -77,13 +77,13 @@ derates) the hand-off SDC adds to the budgets (section 4). The Liberty
 views state a range as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs, read here at a clock transition of 15 ps. For
 ``apb_pclk`` that range lies below the mean register arrival (section 11).
-Sign-off's clock skew is 34.7 ps, and the registers at the ports lie within
-18.9 ps of the mean (run r06).
+Sign-off's clock skew is 36.0 ps, and the registers at the ports lie within
+20.2 ps of the mean (run r08).
 
-The views give a minimum period of 845.5 ps for ``core_clk`` at SS, which is
-the 889 ps period less the worst setup slack of 43.5 ps in the session that
-wrote them. Sign-off's worst setup slack is 46.0 ps, on another path (run
-r06).
+The views give a minimum period of 862.9 ps for ``core_clk`` at SS, which is
+the 889 ps period less the worst setup slack of 26.1 ps in the session that
+wrote them. Sign-off's worst setup slack is 26.4 ps, at the same endpoint
+(run r08).
 
 3 Resets
 ========
@@ -164,23 +164,23 @@ table gives.
    Output, min     - late insertion delay
    ==============  ================================
 
-For ``rx_data`` at SS, for example, the maximum input delay is 400 + 287.2
-= 687.2 ps and the minimum 244.6 ps, and for ``rx_ready`` the maximum
-output delay is 400 - 244.6 = 155.4 ps and the minimum -287.2 ps (run r06).
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 295.9
+= 695.9 ps and the minimum 253.7 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 253.7 = 146.3 ps and the minimum -295.9 ps (run r08).
 The maximum delays of all interfaces at the clock pin are given in the
-following table, in ps (run r06).
+following table, in ps (run r08).
 
-.. table:: Maximum port delays at the clock pin (run r06)
+.. table:: Maximum port delays at the clock pin (run r08)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
                                SS      FF      SS       FF
    ==========================  ======  ======  =======  =======
-   ``rx_``                     687.2   569.1   155.4    254.1
-   ``ref_``, ``eq_``           642.2   524.1   110.4    209.1
-   ``dsb_s_``, ``dsb_n_``      732.2   614.1   200.4    299.1
-   ``sb_cmd_``, ``sb_pe_``     767.2   649.1   235.4    334.1
-   ``apb_``                    4140.7  4077.8  3877.8   3933.8
+   ``rx_``                     695.9   578.5   146.3    246.4
+   ``ref_``, ``eq_``           650.9   533.5   101.3    201.4
+   ``dsb_s_``, ``dsb_n_``      740.9   623.5   191.3    291.4
+   ``sb_cmd_``, ``sb_pe_``     775.9   658.5   226.3    326.4
+   ``apb_``                    4141.1  4077.3  3881.6   3934.1
    ==========================  ======  ======  =======  =======
 
 The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
@@ -191,28 +191,28 @@ on the machine that wrote it, and sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
 and SPEF and the kit's libraries alone (``make views-readback``). Its worst
-slacks are compared with sign-off's in the following table, in ps (run r06,
+slacks are compared with sign-off's in the following table, in ps (run r08,
 sign-off of the same layout).
 
-.. table:: Read-back against sign-off (run r06)
+.. table:: Read-back against sign-off (run r08)
 
    =====  ======  =====  =========  ========  ==========
    Mode   Corner  Check  Read back  Sign-off  Difference
    =====  ======  =====  =========  ========  ==========
-   func   SS      setup  46.0       46.0      -0.0
-   func   SS      hold   37.1       37.1      +0.0
-   func   FF      setup  198.9      199.2     -0.2
-   func   FF      hold   14.8       14.8      -0.0
-   shift  SS      setup  362.5      363.9     -1.5
-   shift  SS      hold   37.1       37.1      +0.0
-   shift  FF      setup  592.1      592.3     -0.2
-   shift  FF      hold   14.8       14.8      -0.0
+   func   SS      setup  26.4       26.4      +0.0
+   func   SS      hold   44.8       44.8      +0.0
+   func   FF      setup  202.5      201.6     +0.9
+   func   FF      hold   15.1       15.1      +0.0
+   shift  SS      setup  365.0      364.3     +0.6
+   shift  SS      hold   44.8       44.8      +0.0
+   shift  FF      setup  584.6      583.7     +0.9
+   shift  FF      hold   15.1       15.1      +0.0
    =====  ======  =====  =========  ========  ==========
 
 The check fails when a read-back slack lies more than 3 ps from sign-off's.
 An SDC whose minimum input delays leave out the insertion delay, as one
-counted from the clock pin alone would, gives a hold slack of -113.6 ps at
-FF, 128.4 ps below sign-off's (``make views-readback-fault``, run r06).
+counted from the clock pin alone would, gives a hold slack of -125.1 ps at
+FF, 140.2 ps below sign-off's (``make views-readback-fault``, run r08).
 
 5 Port arcs
 ===========
@@ -252,22 +252,22 @@ project's own power check gives the power at SS in two windows of 1,200
 cycles of the workload on the final netlist, one inside a burst at full load
 and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The figures
-are listed in the following table (run r06).
+are listed in the following table (run r08).
 
-.. table:: Power (run r06)
+.. table:: Power (run r08)
 
    =========================  ========  ==========  =========  ==============
    Condition                  Corner    Cells       SRAMs      Total
    =========================  ========  ==========  =========  ==============
-   Workload mean (sign-off)   TT        28.3 mW     81.9 mW    110.3 mW
-   Full load                  SS        34.7 mW     31.7 mW    66.4 mW
-   Stall held                 SS        4.38 mW     31.5 mW    35.9 mW
+   Workload mean (sign-off)   TT        27.7 mW     81.9 mW    109.6 mW
+   Full load                  SS        33.2 mW     31.7 mW    64.9 mW
+   Stall held                 SS        3.81 mW     31.5 mW    35.4 mW
    =========================  ========  ==========  =========  ==============
 
 The SRAM figures are estimates, because the kit's SRAM is an abstract model
 whose power is only what its Liberty view states. Sign-off's figure adds
 to it 5 mW for each SRAM, the value that the project's limits set for the
-drop analysis. With the stall held, the cells draw 12.6% of their full-load
+drop analysis. With the stall held, the cells draw 11.5% of their full-load
 power, within the specification's limit of 18% for this ratio, which leaves
 the SRAMs out.
 
@@ -277,19 +277,19 @@ drop up to the block's straps add. Sign-off's drop analysis fed each net
 over all of its M9 strap shapes along their whole length, as ideal sources,
 with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
-are listed in the following table (run r06).
+are listed in the following table (run r08).
 
-.. table:: Static IR drop (run r06)
+.. table:: Static IR drop (run r08)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
    =====  ==================  =======================
-   VDD    2.50% (17.5 mV)     0.50% (3.5 mV)
-   VSS    2.40% (16.8 mV)     0.60% (4.2 mV)
+   VDD    2.66% (18.6 mV)     0.34% (2.4 mV)
+   VSS    1.92% (13.5 mV)     1.08% (7.5 mV)
    =====  ==================  =======================
 
 The SoC grid must therefore hold every point of every M9 strap within
-3.5 mV of its VDD supply and 4.2 mV of its VSS supply at this load. The
+2.4 mV of its VDD supply and 7.5 mV of its VSS supply at this load. The
 block's share was measured with the straps fed along their whole length. A
 grid that feeds them at a few points only adds drop along the straps
 themselves, which then counts against the SoC's share.
@@ -302,7 +302,7 @@ M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
 to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r06). The framer's wires should meet these pins on M7 at the same x
+of run r08). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
@@ -316,25 +316,25 @@ chain inverts at every stage, and a chain as a whole inverts when its
 length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
 synchronous core reset forces, so every ``scan_out`` is known after reset in
 functional operation. The chains, as traced from the final DEF, are listed
-in the following table (run r06).
+in the following table (run r08).
 
-.. table:: Scan chains (run r06)
+.. table:: Scan chains (run r08)
 
    =====  ========  =====  =========  ==========  ==============================================
    Chain  Clock     Flops  Inverting  Ports       Last flop
    =====  ========  =====  =========  ==========  ==============================================
-   0      core_clk  969    yes        south edge  ``u_staging.sb_cmd_ready``
-   1      core_clk  969    yes        south edge  ``u_rotator.loading``
+   0      core_clk  970    no         south edge  ``u_staging.cmd_count[1]``
+   1      core_clk  968    no         south edge  ``u_staging.cmd_count[0]``
    2      core_clk  969    yes        south edge  ``u_stall.output_source``
-   3      core_clk  969    yes        south edge  ``u_thru.skid_valid``
-   4      core_clk  970    no         south edge  ``g_field[4].u_field.acc_read_done[1]``
-   5      core_clk  969    yes        south edge  ``u_equalizer.sb_pe_valid``
-   6      core_clk  969    yes        south edge  ``u_equalizer.eq_valid``
-   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[2]``
+   3      core_clk  969    yes        south edge  ``u_thru.first_valid``
+   4      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
+   5      core_clk  970    no         south edge  ``u_equalizer.count[1]``
+   6      core_clk  968    no         south edge  ``u_equalizer.eq_valid``
+   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[12]``
    =====  ========  =====  =========  ==========  ==============================================
 
 The 7,005 flops of the final netlist are all on a chain, and every chain
-passes the scan shift simulation of that netlist (run r06).
+passes the scan shift simulation of that netlist (run r08).
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
@@ -389,25 +389,25 @@ extraction rules.
   for its own corner.
 * The hand-off SDC loses the clock reconvergence credit that the block's
   own SDC gets on output paths from the common part of the tree. Output
-  slacks read lower than sign-off's, which uses the block's SDC, by 41.1 ps
-  on ``core_clk`` and 18.5 ps on ``apb_pclk`` at SS, and by 23.1 ps and
-  11.7 ps at FF. All are still positive (worst output setup 108.7 ps at SS,
-  worst output hold 43.3 ps at FF, run r06). Input paths agree within
-  1.5 ps.
+  slacks read lower than sign-off's, which uses the block's SDC, by 42.9 ps
+  on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up to 25.9 ps
+  and 11.4 ps at FF. All are still positive (worst output setup 121.0 ps
+  at SS, worst output hold 26.7 ps at FF, run r08). Input paths agree
+  within 1 ps.
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and leaves the registers behind every
   gate untimed in shift mode. The read-back therefore uses run-time copies
   of the kit's register libraries without that condition. An SoC timing run
   of the shift mode with the kit's own libraries misses those registers.
-* The router's own extraction gives 7.7% more wire capacitance than
-  sign-off's (68.1 pF against 63.2 pF, run r06), so the hand-off SPEF is
+* The router's own extraction gives 7.5% more wire capacitance than
+  sign-off's (69.0 pF against 64.1 pF, run r08), so the hand-off SPEF is
   extracted as sign-off extracts it (section 10), and the ECO stage's SPEF
   is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (97.8 to 117.9 ps
-  at SS) lie below sign-off's mean register arrival (131.4 ps, run r06).
+* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (99.1 to 115.6 ps
+  at SS) lie below sign-off's mean register arrival (129.7 ps, run r08).
   The cause was not traced.
-* Sign-off's DRC is sampled. In run r06 its deck ran on 154 of the die's
+* Sign-off's DRC is sampled. In run r08 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
