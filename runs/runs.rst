@@ -23,6 +23,9 @@ repair. The runs are listed in the following table.
    r03  2dc12dc           placement   19        +19.8          0          not run   --     --           43,549
    r04  2999e0c           sign-off    19        +25.1          0          +8.1      0      0            43,549
    r05  2999e0c           own checks  19        --             --         --        --     --           43,549
+   r06  06cb4cc           sign-off    19        +46.0          0          +14.8     0      0            44,686
+   r07  d897f4a           own checks  19        +33.2          0          +16.8     0      --           44,742
+   r08  14010f1           sign-off    19        +26.4          0          +15.1     0      0            44,742
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
