@@ -131,7 +131,7 @@ cause. The findings are listed in the following table.
                    rotator stage gate open on bubbles. No      rule of the stages, are stated in the       checked exactly), pipeline
                    test tells either apart.                    specifications. No design change.           clock-gate check
    T5    minor     The SRAM enables see the stall copy         None needed: the worst stall path to a      stall-to-SRAM report of the
-                   through one gate and the APB pin mux, with  ``ce_in`` pin has 364.6 ps at SS (run r04)  final run
+                   through one gate and the APB pin mux, with  ``ce_in`` pin has 342.6 ps at SS (run r08)  final run
                    no reading of its slack.                    and no stall path reaches ``we_in`` or
                                                                the address.
    ====  ========  ==========================================  ==========================================  ==============================

@@ -190,7 +190,7 @@ interface specification (sections 3.1 and 3.2), the reset_core run failed at
 the first word after held reset 0 (``MISMATCH eq word 5447 (symbol 18, tone
 0)``), and the reset_apb run read the fill's data in the first try of the
 hazard window (``MISMATCH APB  read 0x020: expected a11ce021 seen
-f1110020``). Both pass on the RTL of run r06.
+f1110020``). Both pass on the RTL of runs r06 and r08.
 
 The following weaknesses are known.
 
@@ -205,7 +205,7 @@ The following weaknesses are known.
   starts the receive and reference symbols out of step otherwise.
 - ``scan_out`` is not checked by the testbench. The scan shift simulation
   covers the chains on the netlist, and the four-state reset check shows
-  every ``scan_out`` known after reset on the routed netlist of run r06,
+  every ``scan_out`` known after reset on the routed netlist of runs r06 and r08,
   where each core chain ends on a flop that the core reset forces.
 - An APB master that drops ``apb_psel`` before ``apb_pready`` is not
   handled, except when the APB reset cuts the access.
