@@ -26,6 +26,8 @@ repair. The runs are listed in the following table.
    r06  06cb4cc           sign-off    19        +46.0          0          +14.8     0      0            44,686
    r07  d897f4a           own checks  19        +33.2          0          +16.8     0      --           44,742
    r08  14010f1           sign-off    19        +26.4          0          +15.1     0      0            44,742
+   r09  c9533ce           clean run   19        +26.4          0          +15.1     0      0            44,742
+   r10  c9533ce           release     19        +26.4          0          +15.1     0      0            44,742
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
