@@ -265,9 +265,11 @@ are listed in the following table (run r08).
    =========================  ========  ==========  =========  ==============
 
 The SRAM figures are estimates, because the kit's SRAM is an abstract model
-whose power is only what its Liberty view states. Sign-off's figure adds
-to it 5 mW for each SRAM, the value that the project's limits set for the
-drop analysis. With the stall held, the cells draw 11.5% of their full-load
+whose power is only what its Liberty view states. Sign-off's SRAM figure
+is 50.2 mW above the Liberty view's, which matches 5 mW for each of the ten
+SRAMs, the value that the project's limits set for the drop analysis. That
+sign-off adds exactly this is inferred from the figures, not stated in its
+report. With the stall held, the cells draw 11.5% of their full-load
 power, within the specification's limit of 18% for this ratio, which leaves
 the SRAMs out.
 

@@ -12,19 +12,23 @@ their phase, access acknowledged only while its request stands) was taken
 from synthesis to the final DEF on the frozen outline, with the scan
 chains ending on flops that the core reset forces, and the whole sign-off
 was run on it with ``--record``. The layout is that of commit 06cb4cc. The
-run passed sign-off and every own check but one finding of CI, so it was
-followed by r07 and r08.
+run passed sign-off and the own checks of ``make signoff``, but CI then
+found two faults (section 3), so it was followed by r07 and r08.
 
 1 Closure
 =========
 
-The first global route of the fixed RTL, with the old scan stitching,
-overflowed on 2 gcell edges of M6 (capacity 13, demand 14, near x 161 um,
-y 22 um in the south band). With the new chain ends the placement moved and
-the overflow was 0. At a 5 ps hold margin the ECO left +6.0 ps FF hold in
-the flow, and sign-off's slack check read +3.8 ps (``apb_pwdata[19]`` to
-``u_apb.wdata_low_reg[19]``). The ECO stage now repairs hold to 15 ps,
-which took 32 ends and read +12.6 ps in the slack check.
+Two layouts before r06 decided the flow changes that r06 carries. Both
+were made from a first form of the APB fix (a toggling request tag, later
+replaced because the new reset_apb sweep failed on it), so they are not
+the RTL of r06. The first, with the old scan stitching, overflowed global
+routing on 2 gcell edges of M6 (capacity 13, demand 14, near x 161 um,
+y 22 um in the south band). With the new chain ends the placement moved
+and the overflow was 0. At a 5 ps hold margin the ECO of that second layout
+left +6.0 ps FF hold in the flow, and sign-off's slack check read +3.8 ps
+(``apb_pwdata[19]`` to ``u_apb.wdata_low_reg[19]``). The ECO stage now
+repairs hold to 15 ps, with which the same layout read +12.6 ps in the
+slack check. The r06 layout itself had no overflow.
 
 The worst slack after each stage (setup at SS, hold at FF, functional
 mode, in ps) is given in the following table. The flow's figures are from
@@ -75,3 +79,5 @@ any release:
 
 Both change the netlist, so the layout of r06 is superseded. Its
 ``runs/signoff.csv`` was not kept.
+
+.. image:: images/r06_routed.png

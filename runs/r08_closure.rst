@@ -32,8 +32,12 @@ in ps) is given in the following table.
    Sign-off              +26.4   +15.1
    ====================  ======  ======
 
-The ECO stage added 1,664 hold buffers on 32 ends below 15 ps at FF, most
-of them on the APB write-data and address inputs, and left setup as it was.
+The ECO stage found 54 ends below its 15 ps hold margin at FF (the worst
+``u_apb.wdata_low_reg[22]`` at +6.4 ps) and added 1,664 delay cells (1,663
+HB1xp67, one HB2xp67), which left setup as it was. Most of these cells sit
+before the D pins of datapath registers in the gradient, staging, echo and
+through-bus units, not on the 54 ends alone: the repair pads more ends than
+it counts as failing. Why it spends that many cells was not traced.
 
 The stall copies reach the SRAMs only at ``ce_in``, through one AO32 (the
 APB pin mux). ``we_in`` and the address come from registers of the access

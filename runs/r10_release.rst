@@ -23,5 +23,6 @@ minutes at 4 jobs.
     note: the deck ran on 154 of the die's 768 windows; --seed draws others
 
 The report marks the run as a release run (``"release": true``), and its
-figures equal those of runs r08 and r09. Nothing was open: the pending list
+figures equal those of runs r08 and r09 but the wall time of the RTL
+simulation (7.6 s). Nothing was open: the pending list
 is empty. Release 1.0 is tagged ``v1.0``.
