@@ -13,10 +13,13 @@ macro on ASAP7 at 1.125 GHz with ten 2048x39 SRAMs.
 
 **Status: signed off, release 1.0.** `make signoff` from a clean checkout
 of commit c9533ce, with an empty `build/`, ended in `SIGNOFF PASS` (30
-checks passed; not applicable: frozen, antenna, levels, faults) with every
-own check passing (run r09). It rebuilt the layout of run r08 byte for byte,
-so the figures below, which name r08, are those of that run too. The
-pending list is empty.
+checks passed; not applicable: frozen, antenna, levels, faults), and the
+project's own checks on the final layout passed (run r09). It rebuilt the
+layout of run r08 byte for byte, so the figures below, which name r08, are
+those of that run too. The own checks that continuous integration runs
+instead (the floorplan check of the placement, the pipeline clock-gate
+check and the equivalence proof of the placed netlist) pass there on the
+same design files. The pending list is empty.
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
@@ -55,7 +58,8 @@ are those of the release). Each figure names its run (`runs/`).
 Release 1.0 is tagged `v1.0`. Its design files (RTL, constraints, flow,
 tools and views) are those of commit c9533ce. `make signoff` from a clean
 clone of that commit, with `build/` empty, rebuilt the block from the RTL
-and ended in `SIGNOFF PASS` with every own check passing (run r09), and
+and ended in `SIGNOFF PASS` with the own checks of the final layout
+passing (run r09), and
 `signoff run signoff/fdxec.toml --release` on the same build ended in
 `SIGNOFF PASS` with nothing open (run r10). The layout is that of run r08,
 rebuilt byte for byte. The commits after c9533ce up to the tag change only
