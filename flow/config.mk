@@ -67,6 +67,11 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FDXEC_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL      = $(FDXEC_ROOT)/flow/place_opt.tcl
+
+# Port buffers: RVT for leakage, and x2 drives the 10 fF output load in
+# 59 ps at SS with a 76 ps slew, where the smallest delay cell in SLVT took
+# 80 ps and 152 ps
+export BUFFER_PORTS_ARGS    = -buffer_cell BUFx2_ASAP7_75t_R
 export TNS_END_PERCENT      = 100
 
 # ------------------------------------------------------------------------------
@@ -82,7 +87,9 @@ export FDXEC_CLOCK_SKEW     = 60
 export CTS_ARGS             = -buf_list {$(CTS_BUF_LIST)} -max_skew $(FDXEC_CLOCK_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FDXEC_ROOT)/flow/cts.tcl
-export HOLD_SLACK_MARGIN    = 5
+# Hold is repaired where it misses on the estimated wires; the margin is
+# added once, on extracted wires after routing (eco.tcl).
+export HOLD_SLACK_MARGIN    = 0
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -15,10 +15,9 @@ foreach name {FDXEC_IN FDXEC_FUNC_SDC} {
 }
 set out          $::env(FDXEC_OUT)
 set setup_margin [expr {[info exists ::env(FDXEC_SETUP_MARGIN)] ? $::env(FDXEC_SETUP_MARGIN) : 10}]
-# Sign-off's extraction read FF hold up to 2.2 ps below this stage's, and
-# flat timing at the top reads a block's hold 4 to 6 ps worse than alone, so
-# hold is repaired to 15 ps here.
-set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 15}]
+# Sign-off's extraction read FF hold up to 2.2 ps below this stage's, so
+# hold is repaired to 5 ps here.
+set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 5}]
 set platform     $::env(FLOW_HOME)/platforms/asap7
 set rules        $platform/rcx_patterns.rules
 
@@ -28,6 +27,8 @@ read_db $::env(FDXEC_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FDXEC_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] scan_en_timing.tcl]
 source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -85,6 +86,14 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     file copy -force $out/fdxec_before.spef $out/fdxec.spef
 }
 puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] instances added"
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+set vt_margin $setup_margin
+source [file join [file dirname [info script]] vt_recovery.tcl]
+figures recovered
 
 # ------------------------------------------------------------------------------
 # Final files

@@ -63,11 +63,13 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 # A stage is redone when the content of its inputs changes, never for a date
 # alone: each depends on a stamp that is rewritten only on a new digest.
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
-                  scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
+                  scan_swap.tcl scan_en_timing.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(PNR_HOOKS)
-cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/scan_order.tcl
-route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
+cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/flow/scan_en_timing.tcl $(PNR_HOOKS)
+route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
+                $(PNR_HOOKS)
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/scan_en_timing.tcl \
+                $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
                   liberty_arcs.py pin_order.py) $(FUNC_SDC) $(SHIFT_SDC)

@@ -6,9 +6,9 @@
 # The chains were stitched by place before the clock tree existed, so one
 # link in two joined flops on different leaves, and the skew of the two
 # branches, derated, ate the hold margin of the direct QN to SI wire. Each
-# chain keeps its flops, first and last flop included, but the flops of one
-# clock net now follow each other, the nets in the order in which the chain
-# first met them. Every link is then a direct wire again, and the buffers
+# chain keeps its flops and its last flop, but the flops of one
+# clock net now follow each other, the nets in falling order of their mean
+# clock arrival. Every link is then a direct wire again, and the buffers
 # that placement had put on the old links go.
 
 global block scan_order_dropped
@@ -111,7 +111,22 @@ foreach members $chains {
     foreach inst [lrange $members 0 end-1] {
         dict lappend order [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set ordered [concat {*}[dict values $order] [list $last]]
+    # Latest clock first: every link between two clock nets then launches
+    # no earlier than it captures, and only the link from scan_in and the
+    # one into the last flop can meet a later capture clock.
+    set arrivals {}
+    dict for {clock_net insts} $order {
+        set total 0.0
+        foreach inst $insts {
+            set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+        }
+        lappend arrivals [list $clock_net [expr {$total / [llength $insts]}]]
+    }
+    set ordered {}
+    foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+        lappend ordered {*}[dict get $order [lindex $entry 0]]
+    }
+    lappend ordered $last
 
     set net [scan_order_head "scan_in\[$chain_index\]"]
     foreach inst $ordered {

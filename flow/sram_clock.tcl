@@ -1,0 +1,49 @@
+# ------------------------------------------------------------------------------
+# sram_clock.tcl
+# SRAM clocks ahead of their registers
+# ------------------------------------------------------------------------------
+
+# Sourced by cts.tcl on the built tree, with the clocks propagated. The
+# SRAMs ask about 50 ps of hold on every input at every corner, which took
+# 467 delay cells in the first release, while their inputs had 120 to 190 ps
+# of setup slack and their outputs over 400 ps. Each SRAM's clock pin moves
+# up the tree, a buffer at a time, until it is clocked at least
+# sram_clock_lead ps before it was.
+
+set sram_clock_lead 50
+set sram_block [ord::get_db_block]
+
+proc sram_clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+foreach inst [$sram_block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set name  [$inst getName]
+    set clock [$inst findITerm clk]
+    set start [get_property [get_pins "$name/clk"] arrival_max_rise]
+    set net   [$clock getNet]
+    set arrival $start
+    set levels 0
+    while {$start - $arrival < $sram_clock_lead} {
+        set driver [sram_clock_driver $net]
+        if {$driver eq ""} break
+        set buffer [$driver getInst]
+        if {![regexp {^(BUF|CKINV|INV)} [[$buffer getMaster] getName]]} break
+        if {[regexp {^(CKINV|INV)} [[$buffer getMaster] getName]]} break
+        set input [$buffer findITerm A]
+        set arrival [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]
+        set net [$input getNet]
+        incr levels
+    }
+    if {$levels == 0} {
+        error "no clock buffer ahead of $name/clk"
+    }
+    $clock disconnect
+    $clock connect $net
+    puts [format "SRAM clock: %s moved up %d buffers to %s, %.1f ps to about %.1f ps" \
+        $name $levels [$net getName] $start $arrival]
+}
