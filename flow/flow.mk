@@ -70,7 +70,7 @@ route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl chec
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
-                  liberty_arcs.py pin_order.py) $(FUNC_SDC) $(SHIFT_SDC)
+                  liberty_arcs.py pin_order.py rst_table.py) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(STAMPS)

@@ -22,6 +22,8 @@ import sys
 from bisect import bisect_right
 from pathlib import Path
 
+from rst_table import table
+
 TRANSITION_PS = 15.0
 LOAD_FF = 10.0
 
@@ -195,16 +197,6 @@ def choose(view, pattern, clock, direction, key):
     if best is None:
         raise LibertyError(f"no {direction} of {pattern} with a {key} arc")
     return best[0]
-
-
-def table(headers, lines):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *lines)]
-    rule = "   " + "  ".join("=" * width for width in widths)
-    text = [rule, "   " + "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
-    for line in lines:
-        text.append("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
-    text.append(rule)
-    return text
 
 
 def read_sram(path):

@@ -22,6 +22,8 @@ import re
 import sys
 from pathlib import Path
 
+from rst_table import table
+
 # Neighbour, pin pattern, edge, layer; the first match holds
 PLAN = [
     ("Receive FFT", r"rx_", "west", "M4"),
@@ -165,16 +167,6 @@ def write_csv(rows, straps):
     for name, layer, x0, x1, _, _ in straps:
         writer.writerow(["Supply", name, "inout", "top", layer, f"{(x0 + x1) / 2:.3f}"])
     return out.getvalue()
-
-
-def table(headers, lines):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *lines)]
-    rule = "   " + "  ".join("=" * width for width in widths)
-    text = [rule, "   " + "  ".join(str(cell).ljust(width) for cell, width in zip(headers, widths)).rstrip(), rule]
-    for line in lines:
-        text.append("   " + "  ".join(str(cell).ljust(width) for cell, width in zip(line, widths)).rstrip())
-    text.append(rule)
-    return text
 
 
 def write_rst(rows, straps, die, source, run):
