@@ -13,6 +13,7 @@
 # make -f flow/flow.mk signoff-run     the whole sign-off of the final block
 # make -f flow/flow.mk timing          setup and hold of every stage, both modes, SS and FF
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
+# make -f flow/flow.mk clock-gates     clock gates by clock, with their flops
 # make -f flow/flow.mk sram-enable-report  stall copies to the SRAM pins at SS
 # make -f flow/flow.mk image           pictures of the placed and the routed layout
 
@@ -52,7 +53,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 
 .PHONY: synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
-        clock-report clock-report-fault sram-enable-report sram-enable-report-fault \
+        clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault \
         check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow FORCE
 
@@ -276,6 +277,23 @@ clock-report-fault: $(FLOW_RESULTS)/3_place.odb
 	CLOCK_DB=$(FLOW_RESULTS)/3_place.odb CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/placed.txt \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/placed.log 2>&1; test $$? -eq 1
 	grep "no clock tree" $(CLOCK_DIR)/placed.log
+
+# Clock gates of the final netlist by clock, with the flops behind each gate
+clock-gates: $(FINAL_ODB)
+	mkdir -p $(CLOCK_DIR)
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(ECO_DIR)/fdxec_final.v --list > $(CLOCK_DIR)/clock_gates.txt \
+	    || (cat $(CLOCK_DIR)/clock_gates.txt; exit 1)
+	grep -v "^gate " $(CLOCK_DIR)/clock_gates.txt
+
+# The count must fail on a copy of the netlist in which one gate's clock
+# input hangs on a net that nothing drives.
+clock-gates-fault: $(FINAL_ODB)
+	mkdir -p $(CLOCK_DIR)
+	perl -0pe 's/(ICGx\w+ [^;]*?\.CLK\()[^)]+/$${1}no_such_net/' $(ECO_DIR)/fdxec_final.v > $(CLOCK_DIR)/undriven.v
+	! cmp -s $(ECO_DIR)/fdxec_final.v $(CLOCK_DIR)/undriven.v
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(CLOCK_DIR)/undriven.v > $(CLOCK_DIR)/undriven.log; test $$? -eq 1
+	cat $(CLOCK_DIR)/undriven.log
+	grep "^clock_gates: FAIL .*no_such_net reaches no input port" $(CLOCK_DIR)/undriven.log
 
 SRAM_DIR         := $(FLOW_BUILD)/sram_enable
 SRAM_REPORT_DB   ?= $(FINAL_ODB)
