@@ -61,22 +61,42 @@ in the following table, in ps, at the rising edge.
 
 .. table:: Insertion delay at the clock pins (run r08)
 
-   ==========  ======  ===================  ========================  ===================
-   Clock       Corner  Mean register        Reference register,       Liberty clock-tree
-                       arrival (sign-off)   early to late (SDC)       path, min to max
-   ==========  ======  ===================  ========================  ===================
-   core_clk    SS      274.8                253.7 to 295.9            247.4 to 295.9
-   core_clk    FF      166.0                153.6 to 178.5            147.2 to 185.1
-   apb_pclk    SS      129.7                118.4 to 141.1            99.1 to 115.6
-   apb_pclk    FF      71.6                 65.9 to 77.3              57.9 to 70.4
-   ==========  ======  ===================  ========================  ===================
+   ==========  ======  =============  =============  ================  ==================
+   Clock       Corner  Mean register  Mean register  Reference         Liberty clock-tree
+                       arrival,       arrival, pin   register, early   path, min to max
+                       sign-off       undriven       to late (SDC)
+   ==========  ======  =============  =============  ================  ==================
+   core_clk    SS      274.8          265.2          253.7 to 295.9    247.4 to 295.9
+   core_clk    FF      166.0          161.7          153.6 to 178.5    147.2 to 185.1
+   apb_pclk    SS      129.7          104.0          118.4 to 141.1    99.1 to 115.6
+   apb_pclk    FF      71.6           61.9           65.9 to 77.3      57.9 to 70.4
+   ==========  ======  =============  =============  ================  ==================
 
-The mean register arrival is sign-off's figure. The reference register is
-the register nearest that mean, whose early and late arrivals (with the 5%
-derates) the hand-off SDC adds to the budgets (section 4). The Liberty
-views state a range as their ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs, read here at a clock transition of 15 ps. For
-``apb_pclk`` that range lies below the mean register arrival (section 11).
+The mean register arrival is taken midway between the early and late
+arrival of each register, with the 5% derates, and averaged over the
+clock's registers. Clock gates and SRAMs are not counted. The reference
+register is the register nearest sign-off's mean, whose early and late
+arrivals the hand-off SDC adds to the budgets (section 4).
+
+Sign-off and the hand-off SDC time the block with its functional SDC, which
+drives every input with a BUFx4, the clock pins included. Their arrivals
+therefore hold the delay of that buffer and the slower edge that it gives
+the root clock buffer. The Liberty views are written without the driving
+cell, so their clock-tree paths start from an edge at the pin, whose
+transition is the table's index. Their ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs hold the earliest and the latest arrival at
+the clock's registers, without the derates, and are read here at a clock
+transition of 15 ps. The mean with the pin undriven is printed by
+``make views`` in the session of each view, and it lies inside the Liberty
+range for both clocks.
+
+The buffer adds 9.6 ps to the mean at SS on ``core_clk``, whose root
+buffer stands at the pin. On ``apb_pclk`` the root buffer stands about
+66 um from the pin, which then carries 9.5 fF, and the buffer adds 25.7 ps.
+For ``apb_pclk`` the Liberty range therefore lies below sign-off's mean.
+Timed with the Liberty views, the SoC's own driver takes the place of the
+BUFx4 and loads the pin capacitance that the views give.
+
 Sign-off's clock skew is 36.0 ps, and the registers at the ports lie within
 20.2 ps of the mean (run r08).
 
@@ -408,8 +428,9 @@ extraction rules.
   is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* The Liberty views' clock-tree-path arcs of ``apb_pclk`` (99.1 to 115.6 ps
-  at SS) lie below sign-off's mean register arrival (129.7 ps, run r08).
-  The cause was not traced.
+* The ``apb_pclk`` pin reaches its root buffer over about 66 um of wire, so
+  the insertion delay of that clock depends on the SoC's driver more than
+  that of ``core_clk`` does. A BUFx4 at the pin adds 25.7 ps to the mean
+  register arrival at SS, against 9.6 ps on ``core_clk`` (section 2).
 * Sign-off's DRC is sampled. In run r08 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
