@@ -5,9 +5,10 @@
 
 # Inputs by environment: FDXEC_VIEW (lib or lef), FDXEC_DB, FDXEC_SDC,
 # FDXEC_VIEWS (folder), FDXEC_CORNERS (one corner) and FDXEC_SPEF. A timing
-# view is written in a session with its corner alone, since with several
-# loaded the fast view takes the slow clock-to-output. The SDC has no
-# set_driving_cell, which the model would otherwise count into every arc.
+# view is written in a session with its corner alone, since with both loaded
+# the fast view takes the slow minimum period and some slow setup arcs. The
+# SDC has no set_driving_cell, which the model would otherwise count into
+# every arc.
 
 foreach name {FDXEC_DB FDXEC_SDC} {
     if {![file exists $::env($name)]} { error "missing input $::env($name)" }
