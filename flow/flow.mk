@@ -15,6 +15,7 @@
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
 # make -f flow/flow.mk sram-enable-report  stall copies to the SRAM pins at SS
 # make -f flow/flow.mk image           pictures of the placed and the routed layout
+# make -f flow/flow.mk cell-growth     synthesized against routed cells by kind
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_ROOT)/tools/tools.mk
@@ -54,7 +55,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault sram-enable-report sram-enable-report-fault \
         check-place check-floorplan check-floorplan-fault \
-        check-bus early image clean-flow FORCE
+        check-bus early image clean-flow cell-growth cell-growth-fault FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -307,6 +308,40 @@ sram-enable-report-fault: $(SRAM_REPORT_DB)
 	$(call sram_enable_run,$(SRAM_DIR)/untimed.sdc,$(SRAM_REPORT_SPEF),untimed); test $$? -eq 1
 	grep "sram_enable_report: FAIL 10 pin groups are not timed" $(SRAM_DIR)/untimed.log
 
+
+# ------------------------------------------------------------------------------
+# Cell growth
+# ------------------------------------------------------------------------------
+
+GROWTH_DIR    := $(FLOW_BUILD)/cell_growth
+GROWTH_SYNTH  ?= $(SYNTH_NETLIST)
+GROWTH_ROUTED ?= $(FLOW_BUILD)/views/fdxec.v
+
+# Synthesized against routed instances, by kind, cell and fate
+cell-growth:
+	@test -r $(GROWTH_SYNTH) || { echo "cell-growth: input $(GROWTH_SYNTH) is missing"; exit 2; }
+	@test -r $(GROWTH_ROUTED) || { echo "cell-growth: input $(GROWTH_ROUTED) is missing"; exit 2; }
+	mkdir -p $(GROWTH_DIR)
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(GROWTH_ROUTED) \
+	    --out $(GROWTH_DIR)/cell_growth.csv --rst $(GROWTH_DIR)/cell_growth.rst
+
+# A routed netlist with one hold cell under an unknown prefix must fail, and
+# so must a cut netlist and a missing one.
+cell-growth-fault:
+	@test -r $(GROWTH_ROUTED) || { echo "cell-growth-fault: input $(GROWTH_ROUTED) is missing"; exit 2; }
+	mkdir -p $(GROWTH_DIR)/fault
+	sed '0,/ hold\([0-9]\+\) (/s// unknown\1 (/' $(GROWTH_ROUTED) > $(GROWTH_DIR)/fault/renamed.v
+	! cmp -s $(GROWTH_ROUTED) $(GROWTH_DIR)/fault/renamed.v
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(GROWTH_DIR)/fault/renamed.v \
+	    --out $(GROWTH_DIR)/fault/renamed.csv > $(GROWTH_DIR)/fault/renamed.txt; status=$$?; \
+	    cat $(GROWTH_DIR)/fault/renamed.txt; test $$status -eq 1
+	grep -q "^cell_growth: FAIL 1 new instances fit no kind, e.g. unknown" $(GROWTH_DIR)/fault/renamed.txt
+	head -c 2000000 $(GROWTH_ROUTED) > $(GROWTH_DIR)/fault/cut.v
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(GROWTH_DIR)/fault/cut.v \
+	    --out $(GROWTH_DIR)/fault/cut.csv; test $$? -eq 1
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(GROWTH_DIR)/fault/no_such.v \
+	    --out $(GROWTH_DIR)/fault/none.csv; test $$? -eq 2
+	@echo "cell-growth-fault: the comparison failed on every bad input, as it must"
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -1,0 +1,256 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# cell_growth.py
+# Cell growth from the synthesized to the routed netlist
+# ------------------------------------------------------------------------------
+"""Compare the synthesized and the routed netlist cell by cell.
+
+Usage: cell_growth.py --synth SYNTH.v --routed ROUTED.v --out GROWTH.csv [--rst GROWTH.rst]
+
+Instances that keep their name are matched; the layout's new instances are
+sorted by the prefix that the placer, the tree builder and the repairs give
+them. Exit status: 0 done, 1 an instance that fits no kind or an unparsed
+netlist, 2 a missing input.
+"""
+import argparse
+import csv
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+MASTER = re.compile(r"^([A-Z][A-Z0-9]*?)(x\d*p?\d+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$")
+VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+# Prefixes of the layout's new instances, in the order they are tried
+NEW_KINDS = (
+    ("clock-tree buffers", re.compile(r"clkbuf_|clkload")),
+    ("port buffers", re.compile(r"(input|output)\d+$")),
+    ("scan buffers", re.compile(r"scan_en_tree_\d+$|scan_out_buffer_\d+$")),
+    ("hold cells", re.compile(r"hold\d+$")),
+    ("setup-repair buffers", re.compile(r"(rebuffer|split)\d+$")),
+    ("cloned gates", re.compile(r"clone\d+$")),
+    ("design-repair buffers", re.compile(r"(load_slew|max_cap|max_length|wire)\d+$")),
+    ("rebuilt logic", re.compile(r"remap\d+$")),
+)
+KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in NEW_KINDS) + (
+    "inverters", "buffers", "tie cells", "other logic")
+
+
+def fail(message, status=1):
+    print(f"cell_growth: FAIL {message}")
+    sys.exit(status)
+
+
+def instances(path):
+    """{instance: master} of a flat netlist."""
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read {path}: {error}", 2)
+    cells = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", text, re.M):
+        master, name = match.groups()
+        if master in KEYWORDS:
+            continue
+        name = name.lstrip("\\")
+        if name in cells:
+            fail(f"instance {name} twice in {path}")
+        cells[name] = master
+    if not cells:
+        fail(f"no instances in {path}")
+    if "endmodule" not in text[-200:]:
+        fail(f"{path} does not end in endmodule")
+    return cells
+
+
+def split_master(master):
+    """Family, size and threshold of a kit cell; None for a macro."""
+    match = MASTER.match(master)
+    if not match:
+        return None
+    return match.group(1), match.group(2), VT_NAMES[match.group(3)]
+
+
+def cell_kind(master):
+    """Kind of an instance by its cell alone."""
+    if master.startswith("fakeram"):
+        return "SRAMs"
+    parts = split_master(master)
+    if parts is None:
+        fail(f"cell {master} is no kit cell and no SRAM")
+    family = parts[0]
+    if re.match(r"DFF|SDF", family):
+        return "flops"
+    if family.startswith("ICG"):
+        return "clock gates"
+    if family.startswith("TIE"):
+        return "tie cells"
+    if re.match(r"(CK)?INV", family):
+        return "inverters"
+    if re.match(r"BUF|HB\d", family):
+        return "buffers"
+    return "other logic"
+
+
+def new_kind(name, master):
+    kind = cell_kind(master)
+    if kind in ("flops", "clock gates", "SRAMs", "tie cells"):
+        return kind
+    for candidate, pattern in NEW_KINDS:
+        if pattern.match(name):
+            return candidate
+    return None
+
+
+def fate(before, after):
+    """What the layout did to a synthesized instance that kept its name."""
+    if before == after:
+        return "unchanged"
+    old, new = split_master(before), split_master(after)
+    if old is None or new is None:
+        return "other change"
+    if old[0] == "DFFHQN" and new[0] == "SDFH":
+        return "made a scan flop" if old[2] == new[2] else "made a scan flop, threshold changed"
+    if old[0] != new[0]:
+        return "other function"
+    if old[1] != new[1] and old[2] != new[2]:
+        return "resized and threshold changed"
+    if old[1] != new[1]:
+        return "resized"
+    return "threshold changed"
+
+
+def rst_table(header, body):
+    widths = [max(len(str(row[i])) for row in [header] + body) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(cell).ljust(width) if index == 0 else str(cell).rjust(width)
+                         for index, (cell, width) in enumerate(zip(row, widths)))
+
+    return ["   " + text for text in [rule, line(header), rule] + [line(row) for row in body] + [rule]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--rst")
+    args = parser.parse_args()
+    for path in (args.synth, args.routed):
+        if not Path(path).is_file():
+            fail(f"missing input {path}", 2)
+
+    synth = instances(args.synth)
+    routed = instances(args.routed)
+
+    # Kinds of both netlists
+    synth_kind = {name: cell_kind(master) for name, master in synth.items()}
+    routed_kind = {}
+    unknown = []
+    for name, master in routed.items():
+        if name in synth:
+            routed_kind[name] = synth_kind[name] if cell_kind(master) == synth_kind[name] else cell_kind(master)
+        else:
+            routed_kind[name] = new_kind(name, master)
+            if routed_kind[name] is None:
+                unknown.append(f"{name} ({master})")
+    if unknown:
+        fail(f"{len(unknown)} new instances fit no kind, e.g. {', '.join(unknown[:3])}")
+
+    rows = {kind: Counter() for kind in KINDS}
+    for name, kind in synth_kind.items():
+        rows[kind]["synthesized"] += 1
+        if name not in routed:
+            rows[kind]["removed"] += 1
+    for name, kind in routed_kind.items():
+        rows[kind]["routed"] += 1
+        rows[kind]["added" if name not in synth else "kept"] += 1
+        parts = split_master(routed[name])
+        if parts and parts[2] == "SLVT":
+            rows[kind]["slvt"] += 1
+
+    fates = Counter()
+    fate_slvt = Counter()
+    for name, master in routed.items():
+        if name in synth:
+            result = fate(synth[name], master)
+            fates[result] += 1
+            parts = split_master(master)
+            fate_slvt[result] += bool(parts and parts[2] == "SLVT")
+    removed = Counter(synth_kind[name] for name in synth if name not in routed)
+
+    # Buffers and inverters by family and size, per kind of the routed netlist
+    sizes = defaultdict(Counter)
+    for name, master in routed.items():
+        parts = split_master(master)
+        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]) and routed_kind[name] not in ("flops", "clock gates"):
+            sizes[parts[0] + parts[1]][routed_kind[name]] += 1
+    synth_sizes = Counter()
+    for master in synth.values():
+        parts = split_master(master)
+        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]):
+            synth_sizes[parts[0] + parts[1]] += 1
+
+    # Tables
+    columns = ("synthesized", "routed", "kept", "added", "removed", "slvt")
+    total = Counter()
+    body = []
+    for kind in KINDS:
+        if not any(rows[kind].values()):
+            continue
+        body.append([kind] + [rows[kind][column] for column in columns])
+        total.update(rows[kind])
+    body.append(["total"] + [total[column] for column in columns])
+    if total["synthesized"] != len(synth) or total["routed"] != len(routed):
+        fail("the kinds do not add up to the netlists' instance counts")
+
+    size_kinds = [kind for kind in KINDS if any(kind in counter for counter in sizes.values())]
+    size_body = []
+    for size in sorted(sizes, key=lambda s: (re.sub(r"\d.*", "", s), s)):
+        size_body.append([size, synth_sizes[size]] + [sizes[size][kind] for kind in size_kinds]
+                         + [sum(sizes[size].values())])
+
+    fate_body = [[name, count, fate_slvt[name]] for name, count in fates.most_common()]
+    fate_body += [[f"removed ({kind})", count, 0] for kind, count in removed.most_common()]
+
+    with open(args.out, "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["table", "row"] + list(columns))
+        for row in body:
+            writer.writerow(["kind"] + row)
+        writer.writerow(["table", "cell", "synthesized"] + list(size_kinds) + ["routed"])
+        for row in size_body:
+            writer.writerow(["size"] + row)
+        writer.writerow(["table", "fate", "instances", "slvt"])
+        for row in fate_body:
+            writer.writerow(["fate"] + row)
+
+    print(f"cell_growth: {len(synth)} synthesized, {len(routed)} routed instances (SRAMs included)")
+    print(f"  {'kind':<22}" + "".join(f"{column:>12}" for column in columns))
+    for row in body:
+        print(f"  {row[0]:<22}" + "".join(f"{value:>12}" for value in row[1:]))
+    print(f"  {'cell':<22}{'synthesized':>12}" + "".join(f"{kind[:11]:>12}" for kind in size_kinds) + f"{'routed':>12}")
+    for row in size_body:
+        print(f"  {row[0]:<22}" + "".join(f"{value:>12}" for value in row[1:]))
+    print(f"  {'synthesized instance':<34}{'instances':>10}{'slvt':>8}")
+    for row in fate_body:
+        print(f"  {row[0]:<34}{row[1]:>10}{row[2]:>8}")
+
+    if args.rst:
+        lines = [".. table:: Instances by kind, synthesized and routed", ""]
+        lines += rst_table(["Kind", "Synthesized", "Routed", "Kept", "Added", "Removed", "SLVT"], body)
+        lines += ["", ".. table:: Buffers, delay cells and inverters of the routed netlist by cell and kind", ""]
+        lines += rst_table(["Cell", "Synthesized"] + [kind.capitalize() for kind in size_kinds] + ["Routed"],
+                           size_body)
+        lines += ["", ".. table:: Synthesized instances in the routed netlist", ""]
+        lines += rst_table(["Instance", "Count", "SLVT"], fate_body)
+        Path(args.rst).write_text("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
