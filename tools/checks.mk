@@ -5,6 +5,7 @@
 
 # make -f tools/checks.mk checks          every check on the current build
 # make -f tools/checks.mk checks-fault    every check, each seen to fail on a bad input
+# make -f tools/checks.mk power-breakdown power by instance group and SRAM enable duty, after check-idle-power
 
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
@@ -43,7 +44,7 @@ endef
         check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-fault \
         check-scan check-scan-fault check-slvt check-slvt-fault \
         check-layers check-layers-placed check-layers-fault check-idle-power check-idle-power-fault \
-        check-gating check-gating-fault
+        check-gating check-gating-fault power-breakdown power-breakdown-fault
 
 checks: check-reset-x check-scan check-slvt check-layers check-idle-power check-gating
 
@@ -322,6 +323,114 @@ check-idle-power-fault:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt \
 	    --idle $(POWER_FAULT)/no_such.rpt; test $$? -eq 2
 	@echo "check-idle-power-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# Power by group and SRAM enable duty
+# ------------------------------------------------------------------------------
+
+# Reads the netlist copy and the window dumps of check-idle-power; run that first.
+BREAKDOWN_DIR  := $(CHECKS_BUILD)/power_breakdown
+BREAKDOWN_LIBS := $(BREAKDOWN_DIR)/lib
+BREAKDOWN_RUNS := full_SS idle_SS full_TT
+KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(1) window, $(2) corner, $(3) outputs, $(4) register library folder
+define breakdown_sta
+	FDXEC_NETLIST=$(POWER_DIR)/fdxec.v FDXEC_VCD=$(1) FDXEC_SCOPE=fdxec_power_top/bench/dut \
+	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_SPEF=$(POWER_SPEF) FDXEC_CORNER=$(2) \
+	    FDXEC_SEQ_DIR=$(4) FDXEC_REPORT=$(3).rpt FDXEC_INSTANCES=$(3).tsv FLOW_HOME=$(FLOW_HOME) \
+	    $(STA) -no_init -exit $(CHECKS_ROOT)/scripts/power_breakdown.tcl > $(3).log 2>&1
+endef
+
+# $(1) window, $(2) corner. Each window is timed twice, the second time with
+# register libraries that lack the CLK pins' internal power, which sta does
+# not report by pin.
+define breakdown_rules
+$(BREAKDOWN_DIR)/$(1)_$(2).tsv: $(POWER_DIR)/$(1).vcd $(CHECKS_ROOT)/scripts/power_breakdown.tcl
+	mkdir -p $(BREAKDOWN_DIR)
+	$$(call breakdown_sta,$(POWER_DIR)/$(1).vcd,$(2),$(BREAKDOWN_DIR)/$(1)_$(2),) \
+	    || { tail -20 $(BREAKDOWN_DIR)/$(1)_$(2).log; exit 1; }
+	! grep -E "^(Error|Warning 14[5-9][0-9])" $(BREAKDOWN_DIR)/$(1)_$(2).log
+
+$(BREAKDOWN_DIR)/$(1)_$(2)_base.tsv: $(POWER_DIR)/$(1).vcd $(CHECKS_ROOT)/scripts/power_breakdown.tcl \
+        $(BREAKDOWN_LIBS)/$(2).done
+	$$(call breakdown_sta,$(POWER_DIR)/$(1).vcd,$(2),$(BREAKDOWN_DIR)/$(1)_$(2)_base,$(BREAKDOWN_LIBS)) \
+	    || { tail -20 $(BREAKDOWN_DIR)/$(1)_$(2)_base.log; exit 1; }
+	! grep -E "^(Error|Warning 14[5-9][0-9])" $(BREAKDOWN_DIR)/$(1)_$(2)_base.log
+
+$(BREAKDOWN_DIR)/$(1)_$(2).csv: $(BREAKDOWN_DIR)/$(1)_$(2).tsv $(BREAKDOWN_DIR)/$(1)_$(2)_base.tsv \
+        $(CHECKS_ROOT)/scripts/power_breakdown.py
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py groups --netlist $(POWER_DIR)/fdxec.v \
+	    --instances $(BREAKDOWN_DIR)/$(1)_$(2).tsv --base $(BREAKDOWN_DIR)/$(1)_$(2)_base.tsv \
+	    --report $(BREAKDOWN_DIR)/$(1)_$(2).rpt --out $$@.tmp > $(BREAKDOWN_DIR)/$(1)_$(2).txt; \
+	    status=$$$$?; cat $(BREAKDOWN_DIR)/$(1)_$(2).txt; test $$$$status -eq 0
+	mv $$@.tmp $$@
+endef
+$(foreach run,$(BREAKDOWN_RUNS),$(eval $(call breakdown_rules,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
+
+$(BREAKDOWN_LIBS)/%.done: $(CHECKS_ROOT)/scripts/power_breakdown.py
+	mkdir -p $(BREAKDOWN_LIBS)
+	for vt in RVT LVT SLVT; do \
+	    $(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py strip-clock \
+	        --lib $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$${vt}_$*_nldm_220123.lib \
+	        --out $(BREAKDOWN_LIBS)/asap7sc7p5t_SEQ_$${vt}_$*_nldm_220123.lib || exit 1; \
+	done
+	touch $@
+
+$(POWER_DIR)/full.vcd $(POWER_DIR)/idle.vcd:
+	@echo "$@ is missing: run check-idle-power first"; exit 2
+
+# TT runs on the full-load window, since the dump holds no other part of the
+# workload.
+power-breakdown: $(foreach run,$(BREAKDOWN_RUNS),$(BREAKDOWN_DIR)/$(run).csv)
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py table --out $(BREAKDOWN_DIR)/power_breakdown.rst \
+	    --csv "full-load window, SS=$(BREAKDOWN_DIR)/full_SS.csv" --csv "idle window, SS=$(BREAKDOWN_DIR)/idle_SS.csv" \
+	    --csv "full-load window, TT=$(BREAKDOWN_DIR)/full_TT.csv"
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py sram-duty --netlist $(POWER_DIR)/fdxec.v \
+	    --vcd full=$(POWER_DIR)/full.vcd --vcd idle=$(POWER_DIR)/idle.vcd \
+	    --out $(BREAKDOWN_DIR)/sram_duty.csv --rst $(BREAKDOWN_DIR)/sram_duty.rst
+
+# One SRAM's power doubled must break the sum, a report without its total
+# must fail, and so must a missing dump, a dump cut in its header or in its
+# window, and a library without register clock pins.
+BREAKDOWN_FAULT := $(CHECKS_BUILD)/power_breakdown_fault
+
+power-breakdown-fault:
+	@$(call need,$(BREAKDOWN_DIR)/full_SS.tsv,power-breakdown-fault (run power-breakdown first))
+	@$(call need,$(POWER_DIR)/full.vcd,power-breakdown-fault (run check-idle-power first))
+	rm -rf $(BREAKDOWN_FAULT) && mkdir -p $(BREAKDOWN_FAULT)
+	awk -F '\t' -v OFS='\t' '!done && $$2 ~ /^fakeram/ { $$3 *= 2; $$4 *= 2; $$5 *= 2; $$6 *= 2; done = 1 } 1' \
+	    $(BREAKDOWN_DIR)/full_SS.tsv > $(BREAKDOWN_FAULT)/doubled.tsv
+	! cmp -s $(BREAKDOWN_DIR)/full_SS.tsv $(BREAKDOWN_FAULT)/doubled.tsv
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py groups --netlist $(POWER_DIR)/fdxec.v \
+	    --instances $(BREAKDOWN_FAULT)/doubled.tsv --report $(BREAKDOWN_DIR)/full_SS.rpt \
+	    --out $(BREAKDOWN_FAULT)/doubled.csv > $(BREAKDOWN_FAULT)/doubled.txt; status=$$?; \
+	    cat $(BREAKDOWN_FAULT)/doubled.txt; test $$status -eq 1
+	grep -q "^power_breakdown: FAIL the groups' internal power .* differs from the report's" \
+	    $(BREAKDOWN_FAULT)/doubled.txt
+	grep -v "^Total" $(BREAKDOWN_DIR)/full_SS.rpt > $(BREAKDOWN_FAULT)/cut.rpt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py groups --netlist $(POWER_DIR)/fdxec.v \
+	    --instances $(BREAKDOWN_DIR)/full_SS.tsv --report $(BREAKDOWN_FAULT)/cut.rpt \
+	    --out $(BREAKDOWN_FAULT)/cut.csv > $(BREAKDOWN_FAULT)/cut.txt; status=$$?; \
+	    cat $(BREAKDOWN_FAULT)/cut.txt; test $$status -eq 1
+	grep -q "^power_breakdown: FAIL .*cut.rpt has no Total row" $(BREAKDOWN_FAULT)/cut.txt
+	$(call breakdown_sta,$(BREAKDOWN_FAULT)/no_such.vcd,SS,$(BREAKDOWN_FAULT)/missing,); \
+	    status=$$?; cat $(BREAKDOWN_FAULT)/missing.log; test $$status -eq 2
+	head -n 1000 $(POWER_DIR)/full.vcd > $(BREAKDOWN_FAULT)/header.vcd
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py sram-duty --netlist $(POWER_DIR)/fdxec.v \
+	    --vcd full=$(BREAKDOWN_FAULT)/header.vcd --out $(BREAKDOWN_FAULT)/duty.csv > $(BREAKDOWN_FAULT)/header.txt; \
+	    status=$$?; cat $(BREAKDOWN_FAULT)/header.txt; test $$status -eq 1
+	head -n 10000000 $(POWER_DIR)/full.vcd > $(BREAKDOWN_FAULT)/short.vcd
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py sram-duty --netlist $(POWER_DIR)/fdxec.v \
+	    --vcd full=$(BREAKDOWN_FAULT)/short.vcd --out $(BREAKDOWN_FAULT)/duty.csv > $(BREAKDOWN_FAULT)/short.txt; \
+	    status=$$?; cat $(BREAKDOWN_FAULT)/short.txt; test $$status -eq 1
+	grep -q "^power_breakdown: FAIL .* sees [0-9]* clock edges in the full window, not 1200" $(BREAKDOWN_FAULT)/short.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py sram-duty --netlist $(POWER_DIR)/fdxec.v \
+	    --vcd full=$(BREAKDOWN_FAULT)/no_such.vcd --out $(BREAKDOWN_FAULT)/duty.csv; test $$? -eq 2
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py strip-clock --lib $(KIT_LIB_DIR)/fakeram7_2048x39.lib \
+	    --out $(BREAKDOWN_FAULT)/sram.lib > $(BREAKDOWN_FAULT)/strip.txt; status=$$?; \
+	    cat $(BREAKDOWN_FAULT)/strip.txt; test $$status -eq 1
+	@echo "power-breakdown-fault: the breakdown failed on every bad input, as it must"
 
 # ------------------------------------------------------------------------------
 # Pipeline clock gates
