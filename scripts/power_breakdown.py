@@ -289,6 +289,10 @@ def origin(instance, cell):
     return "other"
 
 
+def same(a, b):
+    return abs(a - b) <= 1e-15 + 1e-9 * max(abs(a), abs(b))
+
+
 def close(a, b, total):
     return abs(a - b) <= TOLERANCE * max(abs(total), 1e-15)
 
@@ -308,13 +312,14 @@ def groups(args):
         base = read_instances(args.base)
         if set(base) != set(rows):
             fail(f"{args.base} lists other instances than {args.instances}")
+        # Both runs time the same design, so all else must agree to the last digits
         for instance, values in rows.items():
             other = base[instance]
             if classes[instance] == "registers":
-                if any(not close(values[k], other[k], values[4]) for k in (2, 3)):
+                if any(not same(values[k], other[k]) for k in (2, 3)):
                     fail(f"{instance}: switching or leakage differs without clock-pin power")
                 clock_pins[instance] = values[1] - other[1]
-            elif any(not close(values[k], other[k], report["Total"][3]) for k in (1, 2, 3, 4)):
+            elif any(not same(values[k], other[k]) for k in (1, 2, 3, 4)):
                 fail(f"{instance} ({values[0]}) changes without clock-pin power, but is no register")
 
     sums = {name: [0, 0.0, 0.0, 0.0, 0.0] for name in GROUPS}
