@@ -390,13 +390,15 @@ power-breakdown: $(foreach run,$(BREAKDOWN_RUNS),$(BREAKDOWN_DIR)/$(run).csv)
 	    --vcd full=$(POWER_DIR)/full.vcd --vcd idle=$(POWER_DIR)/idle.vcd \
 	    --out $(BREAKDOWN_DIR)/sram_duty.csv --rst $(BREAKDOWN_DIR)/sram_duty.rst
 
-# One SRAM's power doubled must break the sum, a report without its total
+# One SRAM's power doubled must break the sum, a clock buffer that differs
+# between the two runs of a window must fail, a report without its total
 # must fail, and so must a missing dump, a dump cut in its header or in its
 # window, and a library without register clock pins.
 BREAKDOWN_FAULT := $(CHECKS_BUILD)/power_breakdown_fault
 
 power-breakdown-fault:
 	@$(call need,$(BREAKDOWN_DIR)/full_SS.tsv,power-breakdown-fault (run power-breakdown first))
+	@$(call need,$(BREAKDOWN_DIR)/full_SS_base.tsv,power-breakdown-fault (run power-breakdown first))
 	@$(call need,$(POWER_DIR)/full.vcd,power-breakdown-fault (run check-idle-power first))
 	rm -rf $(BREAKDOWN_FAULT) && mkdir -p $(BREAKDOWN_FAULT)
 	awk -F '\t' -v OFS='\t' '!done && $$2 ~ /^fakeram/ { $$3 *= 2; $$4 *= 2; $$5 *= 2; $$6 *= 2; done = 1 } 1' \
@@ -408,6 +410,14 @@ power-breakdown-fault:
 	    cat $(BREAKDOWN_FAULT)/doubled.txt; test $$status -eq 1
 	grep -q "^power_breakdown: FAIL the groups' internal power .* differs from the report's" \
 	    $(BREAKDOWN_FAULT)/doubled.txt
+	awk -F '\t' -v OFS='\t' '!done && $$1 ~ /^clkbuf_/ { $$3 *= 1.01; done = 1 } 1' \
+	    $(BREAKDOWN_DIR)/full_SS_base.tsv > $(BREAKDOWN_FAULT)/base.tsv
+	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py groups --netlist $(POWER_DIR)/fdxec.v \
+	    --instances $(BREAKDOWN_DIR)/full_SS.tsv --base $(BREAKDOWN_FAULT)/base.tsv \
+	    --report $(BREAKDOWN_DIR)/full_SS.rpt --out $(BREAKDOWN_FAULT)/base.csv > $(BREAKDOWN_FAULT)/base.txt; \
+	    status=$$?; cat $(BREAKDOWN_FAULT)/base.txt; test $$status -eq 1
+	grep -q "^power_breakdown: FAIL clkbuf_.* changes without clock-pin power, but is no register" \
+	    $(BREAKDOWN_FAULT)/base.txt
 	grep -v "^Total" $(BREAKDOWN_DIR)/full_SS.rpt > $(BREAKDOWN_FAULT)/cut.rpt
 	$(PYTHON) $(CHECKS_ROOT)/scripts/power_breakdown.py groups --netlist $(POWER_DIR)/fdxec.v \
 	    --instances $(BREAKDOWN_DIR)/full_SS.tsv --report $(BREAKDOWN_FAULT)/cut.rpt \
