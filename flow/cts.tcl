@@ -8,8 +8,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(FDXEC_SDC)
 set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] scan_en_timing.tcl]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] sram_clock.tcl]

@@ -27,8 +27,6 @@ read_db $::env(FDXEC_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FDXEC_FUNC_SDC)
 set_propagated_clock [all_clocks]
-
-source [file join [file dirname [info script]] scan_en_timing.tcl]
 source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------------

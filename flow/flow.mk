@@ -54,7 +54,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 
 .PHONY: synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
-        clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault \
+        clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
         check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow cell-growth cell-growth-fault FORCE
 
@@ -65,13 +65,12 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 # A stage is redone when the content of its inputs changes, never for a date
 # alone: each depends on a stamp that is rewritten only on a new digest.
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
-                  scan_swap.tcl scan_en_timing.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
+                  scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(PNR_HOOKS)
-cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(FLOW_ROOT)/flow/scan_en_timing.tcl $(PNR_HOOKS)
+cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(PNR_HOOKS)
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
                 $(PNR_HOOKS)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/scan_en_timing.tcl \
-                $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
                   liberty_arcs.py pin_order.py rst_table.py) $(FUNC_SDC) $(SHIFT_SDC)
@@ -327,6 +326,25 @@ sram-enable-report-fault: $(SRAM_REPORT_DB)
 	echo 'set_false_path -to [get_pins */ce_in]' >> $(SRAM_DIR)/untimed.sdc
 	$(call sram_enable_run,$(SRAM_DIR)/untimed.sdc,$(SRAM_REPORT_SPEF),untimed); test $$? -eq 1
 	grep "sram_enable_report: FAIL 10 pin groups are not timed" $(SRAM_DIR)/untimed.log
+
+# Hold cells by the ends they feed, with each end's slack without them;
+# HOLD_DB picks another layout, such as an earlier release's
+HOLD_DIR    := $(FLOW_BUILD)/hold_cells
+HOLD_DB     ?= $(FINAL_ODB)
+HOLD_MARGIN ?= 5
+
+hold-cells: $(HOLD_DB)
+	mkdir -p $(HOLD_DIR)
+	FDXEC_DB=$(HOLD_DB) FDXEC_SDC=$(FUNC_SDC) FDXEC_MARGIN=$(HOLD_MARGIN) FDXEC_OUT=$(HOLD_DIR) \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/hold_cells.tcl > $(HOLD_DIR)/hold_cells.log 2>&1 \
+	    || { tail -5 $(HOLD_DIR)/hold_cells.log; exit 1; }
+
+hold-cells-fault:
+	mkdir -p $(HOLD_DIR)
+	FDXEC_DB=$(HOLD_DIR)/no_such.odb FDXEC_SDC=$(FUNC_SDC) FDXEC_MARGIN=$(HOLD_MARGIN) FDXEC_OUT=$(HOLD_DIR) \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/hold_cells.tcl > $(HOLD_DIR)/missing.log 2>&1; test $$? -eq 2
+	grep -q "hold_cells: missing input" $(HOLD_DIR)/missing.log
+	@echo "hold-cells-fault: the report failed on a missing layout, as it must"
 
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,3 @@ if {[llength $stray]} {
     error "flops without a scan twin: [join [lrange $stray 0 9] {, }]"
 }
 puts "Scan swap: $swapped flops now scan flops"
-
-# From here on the layout times scan_en as sign-off's two modes do
-source [file join [file dirname [info script]] scan_en_timing.tcl]

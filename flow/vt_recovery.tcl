@@ -5,10 +5,9 @@
 
 # Sourced by eco.tcl on the routed block, with extracted wires read and
 # vt_margin set (ps). The cells of each threshold share one layout, so a swap
-# needs no routing. Logic cells go from SLVT to LVT and from LVT to RVT in
-# rounds, the cells with the most slack first. A round whose swaps leave an
-# end under the margin at SS takes back the swapped cells on those paths and
-# on their nets.
+# needs no routing. Logic cells go from SLVT to LVT and from LVT to RVT, the
+# cells with the most slack first, and a group of swaps stands only if the
+# worst end at SS keeps the margin.
 # Registers, clock gates, the clock tree and cells held by dont_touch keep
 # their cells.
 
@@ -26,6 +25,21 @@ proc vt_slack {inst} {
         if {$pin eq ""} continue
         set slack [get_property $pin slack_max]
         if {$slack ne "" && $slack ne "INF"} { set worst [expr {min($worst, $slack)}] }
+    }
+    return $worst
+}
+
+# Worst slew on the nets that a cell drives
+proc vt_net_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF"} { set worst [expr {max($worst, $slew)}] }
+        }
     }
     return $worst
 }
@@ -54,57 +68,53 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "VT recovery: [llength $vt_cells] logic cells in SLVT or LVT, setup margin $vt_margin ps"
 
-set vt_swapped 0
-foreach threshold {120 80 50 30 20} {
-    set batch {}
-    foreach inst $vt_cells {
+# A higher threshold slows the edges that a cell drives by up to a third;
+# nets with slew over 200 ps keep their drivers, below the 320 ps limit.
+set vt_slew_bound 200.0
+set vt_slew_before [sta::max_slew_violation_count]
+
+# Swaps a group of cells one threshold up and keeps it if the worst end at
+# SS keeps the margin; else it tries each half, down to single cells
+proc vt_try {cells} {
+    global vt_margin
+    set masters {}
+    foreach inst $cells {
         set master [[$inst getMaster] getName]
-        set next [vt_next $master]
-        if {$next eq ""} continue
-        if {[vt_slack $inst] > $vt_margin + $threshold} {
-            lappend batch [list $inst $master]
-        }
-    }
-    foreach entry $batch {
-        lassign $entry inst master
+        lappend masters $master
         replace_cell [$inst getName] [vt_next $master]
     }
-
-    # Take back the swaps on paths that fell under the margin
-    set undone 0
-    set swapped [dict create]
-    foreach entry $batch { dict set swapped [[lindex $entry 0] getName] [lindex $entry 1] }
-    for {set round 0} {$round < 20} {incr round} {
-        set worst [vt_worst_setup]
-        if {$worst >= $vt_margin} break
-        set back 0
-        foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
-                          -endpoint_path_count 1 -slack_max $vt_margin] {
-            # Cells on the path, and those beside it on its nets, whose
-            # input load changed with their threshold
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                set names [list [get_full_name [get_property $pin instance]]]
-                set net [get_nets -quiet -of_objects $pin]
-                if {$net ne ""} {
-                    foreach load [get_pins -quiet -of_objects $net] {
-                        lappend names [get_full_name [get_property $load instance]]
-                    }
-                }
-                foreach name $names {
-                    if {[dict exists $swapped $name]} {
-                        replace_cell $name [dict get $swapped $name]
-                        dict unset swapped $name
-                        incr back
-                    }
-                }
-            }
-        }
-        incr undone $back
-        if {$back == 0} break
+    if {[vt_worst_setup] >= $vt_margin} { return [llength $cells] }
+    foreach inst $cells master $masters {
+        replace_cell [$inst getName] $master
     }
-    incr vt_swapped [expr {[llength $batch] - $undone}]
-    puts [format "VT recovery: above %3d ps %5d swapped, %4d taken back, worst setup at SS %.1f ps" \
-        $threshold [llength $batch] $undone [vt_worst_setup]]
+    if {[llength $cells] == 1} { return 0 }
+    set half [expr {[llength $cells] / 2}]
+    expr {[vt_try [lrange $cells 0 [expr {$half - 1}]]] + [vt_try [lrange $cells $half end]]}
 }
-puts "VT recovery: $vt_swapped cells moved to a higher threshold"
+
+# Two passes, so that a cell can go from SLVT to RVT; the cells with the
+# most slack go first, in groups of 500
+set vt_swapped 0
+foreach pass {1 2} {
+    set ranked {}
+    foreach inst $vt_cells {
+        if {[vt_next [[$inst getMaster] getName]] eq ""} continue
+        set slack [vt_slack $inst]
+        if {$slack > $vt_margin + 5 && [vt_net_slew $inst] < $vt_slew_bound} {
+            lappend ranked [list $inst $slack]
+        }
+    }
+    set ranked [lmap entry [lsort -real -decreasing -index 1 $ranked] { lindex $entry 0 }]
+    set kept 0
+    for {set first 0} {$first < [llength $ranked]} {incr first 500} {
+        incr kept [vt_try [lrange $ranked $first [expr {$first + 499}]]]
+    }
+    incr vt_swapped $kept
+    puts [format "VT recovery: pass %d, %d of %d cells moved up, worst setup at SS %.1f ps" \
+        $pass $kept [llength $ranked] [vt_worst_setup]]
+}
+puts "VT recovery: $vt_swapped threshold steps"
+if {[sta::max_slew_violation_count] > $vt_slew_before} {
+    report_check_types -max_slew -violators
+    error "VT recovery added slew violations"
+}
