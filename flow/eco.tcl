@@ -89,7 +89,9 @@ puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] instances 
 # Threshold recovery
 # ------------------------------------------------------------------------------
 
-set vt_margin $setup_margin
+# Sign-off read setup 6.6 ps below this stage on the recovered layout of
+# run r12, so recovery keeps 5 ps more than the repair.
+set vt_margin [expr {$setup_margin + 5}]
 source [file join [file dirname [info script]] vt_recovery.tcl]
 figures recovered
 
