@@ -15,6 +15,8 @@
 # make -f flow/flow.mk clock-report    insertion delay and skew at the port registers
 # make -f flow/flow.mk sram-enable-report  stall copies to the SRAM pins at SS
 # make -f flow/flow.mk image           pictures of the placed and the routed layout
+# make -f flow/flow.mk signoff-ir      power and static drop of the final block
+# make -f flow/flow.mk ir-map          drop map and drop split from the drop analysis
 
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(FLOW_ROOT)/tools/tools.mk
@@ -54,7 +56,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault sram-enable-report sram-enable-report-fault \
         check-place check-floorplan check-floorplan-fault \
-        check-bus early image clean-flow FORCE
+        check-bus early image clean-flow signoff-ir ir-map ir-map-fault FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -452,6 +454,57 @@ signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
 	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --only slack,electrical -j 4 \
 	    --out build/signoff/fdxec_quick > $(FLOW_BUILD)/signoff_quick.log 2>&1; status=$$?; \
 	    tail -3 $(FLOW_BUILD)/signoff_quick.log; exit $$status
+
+# Power and drop alone, for a new grid
+IR_OUT ?= build/signoff/fdxec_ir
+
+signoff-ir: $(FINAL_GDS) $(SYNTH_NETLIST)
+	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --only power,ir -j 4 \
+	    --out $(IR_OUT) > $(FLOW_BUILD)/signoff_ir.log 2>&1; status=$$?; \
+	    tail -3 $(FLOW_BUILD)/signoff_ir.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Drop map
+# ------------------------------------------------------------------------------
+
+# The picture needs the klayout module, which $(PYTHON_EXE) has.
+MAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+IR_MAP_DIR ?= $(FLOW_ROOT)/$(IR_OUT)/ir
+IR_MAP_PNG ?= $(FLOW_BUILD)/ir_map.png
+IR_MAP_RUN ?=
+IR_FAULT   := $(FLOW_BUILD)/ir_map_fault
+
+ir-map:
+	$(MAP_PYTHON) $(ROOT_SCRIPTS)/ir_map.py $(IR_MAP_DIR) --png $(IR_MAP_PNG) --run "$(IR_MAP_RUN)"
+
+# The map must draw from the first lines of the drop analysis, and fail on a
+# voltage that is no number, on a current file whose last row lost its
+# current, and on a
+# missing folder.
+ir-map-fault:
+	rm -rf $(IR_FAULT) && mkdir -p $(IR_FAULT)/good $(IR_FAULT)/voltage $(IR_FAULT)/cut
+	for net in VDD VSS; do \
+	    head -2000 $(IR_MAP_DIR)/$$net.voltage.csv > $(IR_FAULT)/good/$$net.voltage.csv || exit 2; \
+	    head -20000 $(IR_MAP_DIR)/$$net.current.csv > $(IR_FAULT)/good/$$net.current.csv || exit 2; \
+	done
+	$(MAP_PYTHON) $(ROOT_SCRIPTS)/ir_map.py $(IR_FAULT)/good --png $(IR_FAULT)/good.png > $(IR_FAULT)/good.log
+	test -s $(IR_FAULT)/good.png
+	cp $(IR_FAULT)/good/* $(IR_FAULT)/voltage/
+	sed -i '100s/,[^,]*$$/,n\/a/' $(IR_FAULT)/voltage/VSS.voltage.csv
+	! cmp -s $(IR_FAULT)/good/VSS.voltage.csv $(IR_FAULT)/voltage/VSS.voltage.csv
+	cp $(IR_FAULT)/good/* $(IR_FAULT)/cut/
+	sed '$$s/,[^,]*$$//' $(IR_FAULT)/good/VDD.current.csv > $(IR_FAULT)/cut/VDD.current.csv
+	for bad in voltage cut; do \
+	    $(MAP_PYTHON) $(ROOT_SCRIPTS)/ir_map.py $(IR_FAULT)/$$bad --png $(IR_FAULT)/$$bad.png \
+	        > $(IR_FAULT)/$$bad.log; status=$$?; grep "^ir_map: FAIL" $(IR_FAULT)/$$bad.log; \
+	        test $$status -eq 1 || exit 1; test ! -e $(IR_FAULT)/$$bad.png || exit 1; \
+	done
+	grep -q "^ir_map: FAIL .*VSS.voltage.csv:100: 'n/a' is not a number" $(IR_FAULT)/voltage.log
+	grep -q "^ir_map: FAIL .*VDD.current.csv:20000: 6 fields, not 7" $(IR_FAULT)/cut.log
+	$(MAP_PYTHON) $(ROOT_SCRIPTS)/ir_map.py $(IR_FAULT)/no_such --png $(IR_FAULT)/missing.png \
+	    2> $(IR_FAULT)/missing.log; test $$? -eq 2
+	grep -q "cannot read .*no_such/VDD.voltage.csv" $(IR_FAULT)/missing.log
+	@echo "ir-map-fault: the map failed on every bad input, as it must"
 
 early: $(PLACED_DEF)
 	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --early $(PLACED_DEF)
