@@ -113,22 +113,46 @@ proc ::fdxec::geometry {} {
     return $g
 }
 
-# Supply straps on M9 as {net centre} pairs: one of each net near the two
-# edges of every SRAM, which leaves the middle of each SRAM free for M7, and
-# one of each net in every channel
+# Supply straps on M9 as {net centre width} lists: one of each net near the
+# two edges of every SRAM, which leaves the middle of each SRAM free for M7,
+# and two of each net in every channel. The rails of a channel reach no SRAM
+# strap, so each net needs two straps there to keep its rail ends short, and
+# the outer ones keep the straps of one net about 21 um apart across the
+# bands.
+# The through-bus drivers and first stage load the top rail of the south
+# band under the EQ pair, where no strap can stand between the bus tracks.
+# Each EQ SRAM therefore carries both nets at both edges, on narrower
+# straps, with VDD, the net of that rail, nearer the bus. Their centres
+# stand 2 um apart: pdngen left out, without a warning, a narrow strap
+# 1 um or less from its neighbour.
 proc ::fdxec::straps {g} {
-    set edge  [env FDXEC_STRAP_EDGE 2.0]
+    set edge   [env FDXEC_STRAP_EDGE 2.0]
+    set width  [env FDXEC_M9_WIDTH 1.6]
+    set outer  [env FDXEC_CHANNEL_OUTER 3.0]
+    set inner  [env FDXEC_CHANNEL_INNER 7.5]
+    set narrow [env FDXEC_BUS_STRAP_WIDTH 0.8]
+    set near   [env FDXEC_BUS_STRAP_NEAR 0.8]
+    set far    [env FDXEC_BUS_STRAP_FAR 2.8]
+    set sram_w [dict get $g sram_w]
     set straps {}
     foreach place [dict get $g places] {
         lassign $place field bank x orient
-        lappend straps [list VSS [expr {$x + $edge}]]
-        lappend straps [list VDD [expr {$x + [dict get $g sram_w] - $edge}]]
+        if {$field eq "eq"} {
+            lappend straps [list VSS [expr {$x + $near}] $narrow]
+            lappend straps [list VDD [expr {$x + $far}] $narrow]
+            lappend straps [list VDD [expr {$x + $sram_w - $far}] $narrow]
+            lappend straps [list VSS [expr {$x + $sram_w - $near}] $narrow]
+        } else {
+            lappend straps [list VSS [expr {$x + $edge}] $width]
+            lappend straps [list VDD [expr {$x + $sram_w - $edge}] $width]
+        }
     }
     foreach channel [dict get $g channels] {
         lassign $channel west east
-        set third [expr {($east - $west) / 3.0}]
-        lappend straps [list VDD [expr {$west + $third}]]
-        lappend straps [list VSS [expr {$west + 2 * $third}]]
+        lappend straps [list VSS [expr {$west + $outer}] $width]
+        lappend straps [list VDD [expr {$west + $inner}] $width]
+        lappend straps [list VSS [expr {$east - $inner}] $width]
+        lappend straps [list VDD [expr {$east - $outer}] $width]
     }
     lsort -real -index 1 $straps
 }

@@ -26,27 +26,28 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-set fdxec_m9_width [::fdxec::env FDXEC_M9_WIDTH 1.6]
 set fdxec_lx [dict get $fdxec_geometry core_lx]
 foreach strap [::fdxec::straps $fdxec_geometry] {
-    lassign $strap net centre
+    lassign $strap net centre width
     # pdngen takes the offset to the centre of the strap
     set offset [expr {$centre - $fdxec_lx}]
-    add_pdn_stripe -grid core -layer M9 -width $fdxec_m9_width -pitch 1000 \
+    add_pdn_stripe -grid core -layer M9 -width $width -pitch 1000 \
         -offset $offset -number_of_straps 1 -nets $net
 }
 
 # No straps on M8: over the rows they would stand in the way of the stacks
-# from M9 to the rails. The M9 straps are the block's supply pins, so each is
+# from M9 to the rails, and running along the rails they would feed only the
+# rails under them. The M9 straps are the block's supply pins, so each is
 # fed along its whole length.
 # The stacks keep their cuts 114 nm apart on every layer: pdngen's own
 # arrays stand too close for the kit's rules on V6 and V8. A stack as wide
 # as its strap closed a 1.6 um column of M3, M5 and M7 at every rail it met,
 # which crowded M2 beside every strap and overflowed global routing there.
-# Two columns of cuts carry a rail's few microamperes with room to spare
-# and leave the column open.
+# Three columns of cuts, 0.26 um wide, still leave the column open. V5 keeps
+# a single cut, because its M5 pad is too short for a second one at this
+# pitch.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M6}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3 -ongrid {M6}
 
 # ------------------------------------------------------------------------------
 # SRAMs
