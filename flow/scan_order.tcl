@@ -51,10 +51,10 @@ proc scan_order_source {si heads} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} { return [list $inst $net $cells $inversions] }
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             error "scan input [[$si getInst] getName] is fed by $master"
         }
-        if {[string match INV* $master]} { incr inversions }
+        if {[regexp {^(INV|CKINV)} $master]} { incr inversions }
         lappend cells $inst
         set net [[$inst findITerm A] getNet]
     }
@@ -160,7 +160,7 @@ while {[llength $pending]} {
     odb::dbNet_destroy $out
     incr scan_order_dropped
     set driver [scan_order_driver $in]
-    if {$driver ne "" && [regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && [regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
         lappend pending [[$driver getInst] getName]
     }
 }
