@@ -479,8 +479,7 @@ ir-map:
 
 # The map must draw from the first lines of the drop analysis, and fail on a
 # voltage that is no number, on a current file whose last row lost its
-# current, and on a
-# missing folder.
+# current, and on a missing folder.
 ir-map-fault:
 	rm -rf $(IR_FAULT) && mkdir -p $(IR_FAULT)/good $(IR_FAULT)/voltage $(IR_FAULT)/cut
 	for net in VDD VSS; do \

@@ -146,7 +146,7 @@ def split(pins, feet, nominal, macro):
     return result, foot_drop
 
 
-def report(net, nominal, supply, pins, split_pins, foot_drop, vias, macro_count):
+def report(net, supply, pins, split_pins, foot_drop, vias, macro_count):
     worst = max(split_pins, key=lambda item: item[0])
     drop, kind, foot, pin = worst
     lines = [f"{net}: worst drop {drop * 1e3:.2f} mV ({100 * drop / supply:.2f}% of {supply:g} V) "
@@ -306,7 +306,7 @@ def main():
             feet, vias = read_segments(folder / f"{net}.current.csv")
             split_pins, foot_drop = split(pins, feet, nominal, macro)
             macro_count = sum(1 for pin in pins if macro.search(pin[0]))
-            print("\n".join(report(net, nominal, args.supply, pins, split_pins, foot_drop, vias, macro_count)))
+            print("\n".join(report(net, args.supply, pins, split_pins, foot_drop, vias, macro_count)))
             panels.append((net, pins, nominal))
     except ParseError as error:
         print(f"ir_map: FAIL {error}")
