@@ -8,10 +8,25 @@
 # 467 delay cells in the first release, while their inputs had 120 to 190 ps
 # of setup slack and their outputs over 400 ps. Each SRAM's clock pin moves
 # up the tree, a buffer at a time, until it is clocked at least
-# sram_clock_lead ps before it was.
+# sram_clock_lead ps before the mean clock arrival at the core_clk
+# registers. The tree builder had hung some SRAMs on leaves 150 ps later
+# than that mean.
 
 set sram_clock_lead 50
 set sram_block [ord::get_db_block]
+
+set sram_total 0.0
+set sram_count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {[get_full_name [get_property $pin clocks]] ne "core_clk"} continue
+    set sram_total [expr {$sram_total + [get_property $pin arrival_max_rise]}]
+    incr sram_count
+}
+if {$sram_count == 0} { error "no core_clk register clock pins" }
+set sram_target [expr {$sram_total / $sram_count - $sram_clock_lead}]
+puts [format "SRAM clock: mean arrival at %d core_clk registers %.1f ps, target %.1f ps" \
+    $sram_count [expr {$sram_total / $sram_count}] $sram_target]
 
 proc sram_clock_driver {net} {
     foreach iterm [$net getITerms] {
@@ -28,7 +43,7 @@ foreach inst [$sram_block getInsts] {
     set net   [$clock getNet]
     set arrival $start
     set levels 0
-    while {$start - $arrival < $sram_clock_lead} {
+    while {$arrival > $sram_target} {
         set driver [sram_clock_driver $net]
         if {$driver eq ""} break
         set buffer [$driver getInst]
@@ -39,9 +54,7 @@ foreach inst [$sram_block getInsts] {
         set net [$input getNet]
         incr levels
     }
-    if {$levels == 0} {
-        error "no clock buffer ahead of $name/clk"
-    }
+    if {$levels == 0} continue
     $clock disconnect
     $clock connect $net
     puts [format "SRAM clock: %s moved up %d buffers to %s, %.1f ps to about %.1f ps" \

@@ -76,24 +76,27 @@ set vt_slew_before [sta::max_slew_violation_count]
 # Swaps a group of cells one threshold up and keeps it if the worst end at
 # SS keeps the margin; else it tries each half, down to single cells
 proc vt_try {cells} {
-    global vt_margin
+    global vt_floor
     set masters {}
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         lappend masters $master
         replace_cell [$inst getName] [vt_next $master]
     }
-    if {[vt_worst_setup] >= $vt_margin} { return [llength $cells] }
+    if {[vt_worst_setup] >= $vt_floor} { return [llength $cells] }
     foreach inst $cells master $masters {
         replace_cell [$inst getName] $master
     }
-    if {[llength $cells] == 1} { return 0 }
+    if {[llength $cells] <= 8} { return 0 }
     set half [expr {[llength $cells] / 2}]
     expr {[vt_try [lrange $cells 0 [expr {$half - 1}]]] + [vt_try [lrange $cells $half end]]}
 }
 
 # Two passes, so that a cell can go from SLVT to RVT; the cells with the
-# most slack go first, in groups of 500
+# most slack go first, in groups of 500, and groups of eight or fewer that
+# fail are left as they are. Where the repair left the worst end under the
+# margin, that end's slack is the floor.
+set vt_floor [expr {min($vt_margin, [vt_worst_setup])}]
 set vt_swapped 0
 foreach pass {1 2} {
     set ranked {}
@@ -107,7 +110,11 @@ foreach pass {1 2} {
     set ranked [lmap entry [lsort -real -decreasing -index 1 $ranked] { lindex $entry 0 }]
     set kept 0
     for {set first 0} {$first < [llength $ranked]} {incr first 500} {
-        incr kept [vt_try [lrange $ranked $first [expr {$first + 499}]]]
+        set group {}
+        foreach inst [lrange $ranked $first [expr {$first + 499}]] {
+            if {[vt_slack $inst] > $vt_margin + 5} { lappend group $inst }
+        }
+        if {[llength $group]} { incr kept [vt_try $group] }
     }
     incr vt_swapped $kept
     puts [format "VT recovery: pass %d, %d of %d cells moved up, worst setup at SS %.1f ps" \
