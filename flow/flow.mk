@@ -388,7 +388,7 @@ cell-growth-fault:
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEWS_RUN     ?= r08
+VIEWS_RUN     ?= r12
 OPENROAD      ?= openroad
 STA           ?= sta
 HANDOFF_MODES := func shift
