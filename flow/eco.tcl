@@ -89,8 +89,8 @@ puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] instances 
 # Threshold recovery
 # ------------------------------------------------------------------------------
 
-# Sign-off read setup 6.6 ps below this stage on the recovered layout of
-# run r12, so recovery keeps 5 ps more than the repair.
+# Sign-off read setup 6.6 ps below this stage on a trial layout recovered
+# to 10 ps, so recovery keeps 5 ps more than the repair.
 set vt_margin [expr {$setup_margin + 5}]
 source [file join [file dirname [info script]] vt_recovery.tcl]
 figures recovered

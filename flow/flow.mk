@@ -388,7 +388,7 @@ cell-growth-fault:
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEWS_RUN     ?= r12
+VIEWS_RUN     ?= r13
 OPENROAD      ?= openroad
 STA           ?= sta
 HANDOFF_MODES := func shift
@@ -517,8 +517,9 @@ SIGNOFF_OUT ?= build/signoff/fdxec_whole
 
 # The whole sign-off, one at a time, at four jobs: it takes most of the
 # memory at this size. The log and report are kept beside the flow.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
 signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml -j 4 --out $(SIGNOFF_OUT) \
+	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(FLOW_BUILD)/signoff.log 2>&1; status=$$?; \
 	    cp $(SIGNOFF_OUT)/report.json $(FLOW_BUILD)/signoff_report.json; \
 	    tail -3 $(FLOW_BUILD)/signoff.log; exit $$status

@@ -6,13 +6,17 @@
 # Sourced by cts.tcl on the built tree, with the clocks propagated. The
 # SRAMs ask about 50 ps of hold on every input at every corner, which took
 # 467 delay cells in the first release, while their inputs had 120 to 190 ps
-# of setup slack and their outputs over 400 ps. Each SRAM's clock pin moves
-# up the tree, a buffer at a time, until it is clocked at least
+# of setup slack and their outputs over 400 ps. Each SRAM's clock pin gets a
+# buffer of its own, fed from the tree net that is reached by going up its
+# branch a buffer at a time until the SRAM is clocked at least
 # sram_clock_lead ps before the mean clock arrival at the core_clk
 # registers. The tree builder had hung some SRAMs on leaves 150 ps later
-# than that mean.
+# than that mean. Without the buffer, the 25 fF clock pin and its wire
+# slowed the net above, and registers under it came 68 ps after the mean.
 
 set sram_clock_lead 50
+set sram_buffer_delay 30
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_block [ord::get_db_block]
 
 set sram_total 0.0
@@ -35,6 +39,7 @@ proc sram_clock_driver {net} {
     return ""
 }
 
+set sram_buffers 0
 foreach inst [$sram_block getInsts] {
     if {![string match fakeram* [[$inst getMaster] getName]]} continue
     set name  [$inst getName]
@@ -43,7 +48,7 @@ foreach inst [$sram_block getInsts] {
     set net   [$clock getNet]
     set arrival $start
     set levels 0
-    while {$arrival > $sram_target} {
+    while {$arrival + $sram_buffer_delay > $sram_target} {
         set driver [sram_clock_driver $net]
         if {$driver eq ""} break
         set buffer [$driver getInst]
@@ -55,8 +60,20 @@ foreach inst [$sram_block getInsts] {
         incr levels
     }
     if {$levels == 0} continue
+
+    # The buffer stands at the clock pin; legalization moves it beside the SRAM
+    set buffer [odb::dbInst_create $sram_block $sram_buffer_master "sram_clock_buffer_$sram_buffers"]
+    set output [odb::dbNet_create $sram_block "sram_clock_net_$sram_buffers"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
     $clock disconnect
-    $clock connect $net
-    puts [format "SRAM clock: %s moved up %d buffers to %s, %.1f ps to about %.1f ps" \
-        $name $levels [$net getName] $start $arrival]
+    $clock connect $output
+    lassign [$clock getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+    puts [format "SRAM clock: %s fed from %s, %d buffers up, %.1f ps to about %.1f ps" \
+        $name [$net getName] $levels $start [expr {$arrival + $sram_buffer_delay}]]
 }
+global_connect
