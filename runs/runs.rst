@@ -28,6 +28,8 @@ repair. The runs are listed in the following table.
    r08  14010f1           sign-off    19        +26.4          0          +15.1     0      0            44,742
    r09  c9533ce           clean run   19        +26.4          0          +15.1     0      0            44,742
    r10  c9533ce           release     19        +26.4          0          +15.1     0      0            44,742
+   r11  e3810bf           analysis    19        +26.4          0          +15.1     0      0            44,742
+   r12  10a264f           sign-off    19        +4.3           0          +3.4      0      0            44,742
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -35,3 +37,7 @@ both only after routing. From r04 on the slack is sign-off's, with
 extracted parasitics, setup at SS and hold at FF. The routed block of r04
 has 53,536 placed cells (scan flops, clock tree, repair and hold buffers),
 56.1% utilization of the frozen core, and 489 mm of signal wire.
+
+Run r11 analyses a rebuild of r08's layout, and its slacks are r08's. Run
+r12 failed sign-off on port skew (67.7 ps against 44.45 ps at SS); its
+trials are listed in its record.
