@@ -42,13 +42,14 @@ Power by group is given in the following table (mW).
    ====================  =====  ================  ===========  ========================
 
 At full load at SS the cells' 33.22 mW split into 13.73 mW of switching,
-16.64 mW of internal and 0.82 mW of leakage power outside the SRAMs.
+18.64 mW of internal and 0.86 mW of leakage power outside the SRAMs.
 By threshold, RVT cells (28,505) drew 14.24 mW, LVT (15,985) 10.91 mW and
 SLVT (12,034) 8.07 mW, of which 0.67 mW leakage. By origin, the setup-repair
 buffers and inverters (6,473) drew 4.39 mW, 3.20 mW of it switching on the
 long nets that they drive, and the 4,461 hold cells 0.53 mW. The 12,018
-inverters drew 3.63 mW, and 9,626 of them follow a register, since scan
-flops have only a QN output and synthesis keeps each register's polarity.
+inverters drew 3.63 mW; 4,351 of them (0.89 mW) sit directly on a
+register's output, since scan flops have only a QN output and synthesis
+keeps each register's polarity.
 The TT column uses the full-load window; the sign-off workload, which
 runs 131 us, was not dumped.
 
