@@ -30,6 +30,8 @@ repair. The runs are listed in the following table.
    r10  c9533ce           release     19        +26.4          0          +15.1     0      0            44,742
    r11  e3810bf           analysis    19        +26.4          0          +15.1     0      0            44,742
    r12  10a264f           sign-off    19        +4.3           0          +3.4      0      0            44,742
+   r13  463e44f           clean run   19        +9.4           0          +2.6      0      0            44,742
+   r14  0c0af07           release     19        +9.4           0          +2.6      0      0            44,742
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -40,4 +42,5 @@ has 53,536 placed cells (scan flops, clock tree, repair and hold buffers),
 
 Run r11 analyses a rebuild of r08's layout, and its slacks are r08's. Run
 r12 failed sign-off on port skew (67.7 ps against 44.45 ps at SS); its
-trials are listed in its record.
+trials are listed in its record. Run r13 is release 1.1's layout, built and
+signed off from a clean checkout, and r14 the release run on its build.
