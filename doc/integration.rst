@@ -24,9 +24,9 @@ update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
 figures of sign-off's bench are compared with the specification's limits in
-the following table (run r08).
+the following table (run r13).
 
-.. table:: Throughput and latency (run r08)
+.. table:: Throughput and latency (run r13)
 
    ==========================  ================  ==========  ===============
    Figure                      Limit             Measured    At 1.125 GHz
@@ -38,10 +38,11 @@ the following table (run r08).
 The 22.5 us upstream symbol lasts 25,312.5 core cycles, so a burst takes
 15.2% of the symbol period.
 
-Every figure below names the layout run that produced it. All are from run
-r08, the final layout, which was built from the tree of commit 14010f1. The
-views of section 10 are rebuilt by ``make views`` from the final layout, so
-their own figures follow it.
+Every figure below names the layout run that produced it. Unless a figure
+names run r08, it is from run r13, the final layout of release 1.1, which
+was built and signed off from a clean clone of commit 463e44f. The views of
+section 10 are rebuilt by ``make views`` from the final layout, so their own
+figures follow it.
 
 2 Clocks
 ========
@@ -56,20 +57,20 @@ The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. The SoC clock tree must therefore deliver the
 clock to the macro pin earlier than to the neighbours' registers, by the
 block's own insertion delay, so that the neighbours are clocked together
-with the block's mean register. The insertion delays of run r08 are given
+with the block's mean register. The insertion delays of run r13 are given
 in the following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r08)
+.. table:: Insertion delay at the clock pins (run r13)
 
    ==========  ======  =============  =============  ================  ==================
    Clock       Corner  Mean register  Mean register  Reference         Liberty clock-tree
                        arrival,       arrival, pin   register, early   path, min to max
                        sign-off       undriven       to late (SDC)
    ==========  ======  =============  =============  ================  ==================
-   core_clk    SS      274.8          265.2          253.7 to 295.9    247.4 to 295.9
-   core_clk    FF      166.0          161.7          153.6 to 178.5    147.2 to 185.1
-   apb_pclk    SS      129.7          104.0          118.4 to 141.1    99.1 to 115.6
-   apb_pclk    FF      71.6           61.9           65.9 to 77.3      57.9 to 70.4
+   core_clk    SS      276.9          251.8          255.8 to 298.0    208.7 to 284.5
+   core_clk    FF      163.1          153.6          151.2 to 175.0    133.2 to 178.1
+   apb_pclk    SS      128.2          101.4          117.9 to 137.8    95.3 to 115.3
+   apb_pclk    FF      70.7           60.4           65.0 to 76.4      55.7 to 68.4
    ==========  ======  =============  =============  ================  ==================
 
 The mean register arrival is taken midway between the early and late
@@ -90,20 +91,33 @@ transition of 15 ps. The mean with the pin undriven is printed by
 ``make views`` in the session of each view, and it lies inside the Liberty
 range for both clocks.
 
-The buffer adds 9.6 ps to the mean at SS on ``core_clk``, whose root
-buffer stands at the pin. On ``apb_pclk`` the root buffer stands about
-66 um from the pin, which then carries 9.5 fF, and the buffer adds 25.7 ps.
-For ``apb_pclk`` the Liberty range therefore lies below sign-off's mean.
-Timed with the Liberty views, the SoC's own driver takes the place of the
-BUFx4 and loads the pin capacitance that the views give.
+The root buffer of ``core_clk`` stands about 59 um north of its pin, and
+that of ``apb_pclk`` about 65 um from its pin along the wire (final DEF of
+run r13). The pins then carry 9.1 fF and 9.9 fF, and the buffer adds
+25.1 ps to the mean at SS on ``core_clk`` and 26.8 ps on ``apb_pclk``. For
+``apb_pclk`` the Liberty range therefore lies below sign-off's mean, and for
+``core_clk`` sign-off's mean lies near the top of the range. Timed with the
+Liberty views, the SoC's own driver takes the place of the BUFx4 and loads
+the pin capacitance that the views give.
 
-Sign-off's clock skew is 36.0 ps, and the registers at the ports lie within
-20.2 ps of the mean (run r08).
+The SRAM clock pins are clocked ahead of the registers. Each hangs on a
+buffer of its own, fed from the point of the tree that was chosen to clock
+it at least 50 ps before the mean register arrival (specification,
+section 7.5). On the extracted wires of the final layout the SRAMs arrive
+10.1 to 42.2 ps before the mean at SS, and from 21.4 ps before to 5.8 ps
+after it at FF. The registers of ``core_clk`` themselves spread over
+63.6 ps at SS, from 42.3 ps before the mean to 21.3 ps after it, so at SS
+the Liberty range of ``core_clk`` reaches further below the mean than above
+it. The spread over all sinks is far wider than that of the registers at
+the ports, which span 26.0 ps at SS (``make clock-report``, run r13).
+Sign-off gives a clock skew of 41.0 ps, and the registers at the ports lie
+within 22.9 ps of its mean at SS, against a limit of 44.45 ps (run r13).
 
-The views give a minimum period of 862.9 ps for ``core_clk`` at SS, which is
-the 889 ps period less the worst setup slack of 26.1 ps in the session that
-wrote them. Sign-off's worst setup slack is 26.4 ps, at the same endpoint
-(run r08).
+The views give a minimum period of 881.1 ps for ``core_clk`` at SS, which is
+the 889 ps period less the worst setup slack of 7.9 ps in the session that
+wrote them, at the enable of a clock gate in the staging unit. Sign-off's
+worst setup slack is 9.4 ps, from ``scan_en`` to a scan enable in the
+equalizer (run r13).
 
 3 Resets
 ========
@@ -184,23 +198,23 @@ table gives.
    Output, min     - late insertion delay
    ==============  ================================
 
-For ``rx_data`` at SS, for example, the maximum input delay is 400 + 295.9
-= 695.9 ps and the minimum 253.7 ps, and for ``rx_ready`` the maximum
-output delay is 400 - 253.7 = 146.3 ps and the minimum -295.9 ps (run r08).
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 298.0
+= 698.0 ps and the minimum 255.8 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 255.8 = 144.2 ps and the minimum -298.0 ps (run r13).
 The maximum delays of all interfaces at the clock pin are given in the
-following table, in ps (run r08).
+following table, in ps (run r13).
 
-.. table:: Maximum port delays at the clock pin (run r08)
+.. table:: Maximum port delays at the clock pin (run r13)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
                                SS      FF      SS       FF
    ==========================  ======  ======  =======  =======
-   ``rx_``                     695.9   578.5   146.3    246.4
-   ``ref_``, ``eq_``           650.9   533.5   101.3    201.4
-   ``dsb_s_``, ``dsb_n_``      740.9   623.5   191.3    291.4
-   ``sb_cmd_``, ``sb_pe_``     775.9   658.5   226.3    326.4
-   ``apb_``                    4141.1  4077.3  3881.6   3934.1
+   ``rx_``                     698.0   575.0   144.2    248.8
+   ``ref_``, ``eq_``           653.0   530.0   99.2     203.8
+   ``dsb_s_``, ``dsb_n_``      743.0   620.0   189.2    293.8
+   ``sb_cmd_``, ``sb_pe_``     778.0   655.0   224.2    328.8
+   ``apb_``                    4137.8  4076.4  3882.1   3935.0
    ==========================  ======  ======  =======  =======
 
 The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
@@ -211,28 +225,28 @@ on the machine that wrote it, and sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
 and SPEF and the kit's libraries alone (``make views-readback``). Its worst
-slacks are compared with sign-off's in the following table, in ps (run r08,
+slacks are compared with sign-off's in the following table, in ps (run r13,
 sign-off of the same layout).
 
-.. table:: Read-back against sign-off (run r08)
+.. table:: Read-back against sign-off (run r13)
 
    =====  ======  =====  =========  ========  ==========
    Mode   Corner  Check  Read back  Sign-off  Difference
    =====  ======  =====  =========  ========  ==========
-   func   SS      setup  26.4       26.4      +0.0
-   func   SS      hold   44.8       44.8      +0.0
-   func   FF      setup  202.5      201.6     +0.9
-   func   FF      hold   15.1       15.1      +0.0
-   shift  SS      setup  365.0      364.3     +0.6
-   shift  SS      hold   44.8       44.8      +0.0
-   shift  FF      setup  584.6      583.7     +0.9
-   shift  FF      hold   15.1       15.1      +0.0
+   func   SS      setup  8.7        9.4       -0.7
+   func   SS      hold   24.6       25.4      -0.7
+   func   FF      setup  207.3      207.6     -0.3
+   func   FF      hold   2.6        2.6       +0.0
+   shift  SS      setup  379.9      379.9     +0.0
+   shift  SS      hold   24.6       25.4      -0.7
+   shift  FF      setup  616.4      616.4     +0.0
+   shift  FF      hold   2.6        2.6       +0.0
    =====  ======  =====  =========  ========  ==========
 
 The check fails when a read-back slack lies more than 3 ps from sign-off's.
 An SDC whose minimum input delays leave out the insertion delay, as one
-counted from the clock pin alone would, gives a hold slack of -125.1 ps at
-FF, 140.2 ps below sign-off's (``make views-readback-fault``, run r08).
+counted from the clock pin alone would, gives a hold slack of -148.4 ps at
+FF, 151.0 ps below sign-off's (``make views-readback-fault``, run r13).
 
 5 Port arcs
 ===========
@@ -262,26 +276,28 @@ north pin moved by one track).
 7 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are 15 straps each on M9, 1.6 um wide,
-running the full height of the core. Their x ranges are listed in the
-document Mactra-FDXEC receive port: pin order, section 8. Under them the
-block has no strap on M8, only the pads of its via stacks.
+The supply pins ``VDD`` and ``VSS`` are 22 straps each on M9, running the
+full height of the core. Of each net's straps, 18 are 1.6 um wide and the
+four over the EQ SRAMs 0.8 um. Their x ranges are listed in the document
+Mactra-FDXEC receive port: pin order, section 8, and their placement is
+given in the specification, section 7.4. Under them the block has no
+strap on M8, only the pads of its via stacks.
 
 Sign-off gives the mean power over the whole workload at TT (0.7 V). The
 project's own power check gives the power at SS in two windows of 1,200
 cycles of the workload on the final netlist, one inside a burst at full load
 and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The figures
-are listed in the following table (run r08).
+are listed in the following table (run r13).
 
-.. table:: Power (run r08)
+.. table:: Power (run r13)
 
    =========================  ========  ==========  =========  ==============
    Condition                  Corner    Cells       SRAMs      Total
    =========================  ========  ==========  =========  ==============
-   Workload mean (sign-off)   TT        27.7 mW     81.9 mW    109.6 mW
-   Full load                  SS        33.2 mW     31.7 mW    64.9 mW
-   Stall held                 SS        3.81 mW     31.5 mW    35.4 mW
+   Workload mean (sign-off)   TT        27.4 mW     81.9 mW    109.4 mW
+   Full load                  SS        31.9 mW     31.7 mW    63.6 mW
+   Stall held                 SS        3.14 mW     31.5 mW    34.7 mW
    =========================  ========  ==========  =========  ==============
 
 The SRAM figures are estimates, because the kit's SRAM is an abstract model
@@ -289,7 +305,7 @@ whose power is only what its Liberty view states. Sign-off's SRAM figure
 is 50.2 mW above the Liberty view's, which matches 5 mW for each of the ten
 SRAMs, the value that the project's limits set for the drop analysis. That
 sign-off adds exactly this is inferred from the figures, not stated in its
-report. With the stall held, the cells draw 11.5% of their full-load
+report. With the stall held, the cells draw 9.9% of their full-load
 power, within the specification's limit of 18% for this ratio, which leaves
 the SRAMs out.
 
@@ -299,19 +315,19 @@ drop up to the block's straps add. Sign-off's drop analysis fed each net
 over all of its M9 strap shapes along their whole length, as ideal sources,
 with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
-are listed in the following table (run r08).
+are listed in the following table (run r13).
 
-.. table:: Static IR drop (run r08)
+.. table:: Static IR drop (run r13)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
    =====  ==================  =======================
-   VDD    2.66% (18.6 mV)     0.34% (2.4 mV)
-   VSS    1.92% (13.5 mV)     1.08% (7.5 mV)
+   VDD    1.10% (7.7 mV)      1.90% (13.3 mV)
+   VSS    0.97% (6.8 mV)      2.03% (14.2 mV)
    =====  ==================  =======================
 
 The SoC grid must therefore hold every point of every M9 strap within
-2.4 mV of its VDD supply and 7.5 mV of its VSS supply at this load. The
+13.3 mV of its VDD supply and 14.2 mV of its VSS supply at this load. The
 block's share was measured with the straps fed along their whole length. A
 grid that feeds them at a few points only adds drop along the straps
 themselves, which then counts against the SoC's share.
@@ -324,7 +340,7 @@ M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
 to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r08). The framer's wires should meet these pins on M7 at the same x
+of run r13). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
@@ -338,25 +354,25 @@ chain inverts at every stage, and a chain as a whole inverts when its
 length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
 synchronous core reset forces, so every ``scan_out`` is known after reset in
 functional operation. The chains, as traced from the final DEF, are listed
-in the following table (run r08).
+in the following table (run r13).
 
-.. table:: Scan chains (run r08)
+.. table:: Scan chains (run r13)
 
    =====  ========  =====  =========  ==========  ==============================================
    Chain  Clock     Flops  Inverting  Ports       Last flop
    =====  ========  =====  =========  ==========  ==============================================
-   0      core_clk  970    no         south edge  ``u_staging.cmd_count[1]``
-   1      core_clk  968    no         south edge  ``u_staging.cmd_count[0]``
-   2      core_clk  969    yes        south edge  ``u_stall.output_source``
-   3      core_clk  969    yes        south edge  ``u_thru.first_valid``
-   4      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
-   5      core_clk  970    no         south edge  ``u_equalizer.count[1]``
-   6      core_clk  968    no         south edge  ``u_equalizer.eq_valid``
-   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[12]``
+   0      core_clk  970    no         south edge  ``u_staging.phasor_pending``
+   1      core_clk  968    no         south edge  ``g_field[0].u_field.acc_read_done[1]``
+   2      core_clk  969    yes        south edge  ``u_stall.stall[1]``
+   3      core_clk  968    no         south edge  ``u_thru.skid_valid``
+   4      core_clk  970    no         south edge  ``u_thru.s_ready``
+   5      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
+   6      core_clk  969    yes        south edge  ``u_equalizer.eq_valid``
+   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[2]``
    =====  ========  =====  =========  ==========  ==============================================
 
 The 7,005 flops of the final netlist are all on a chain, and every chain
-passes the scan shift simulation of that netlist (run r08).
+passes the scan shift simulation of that netlist (run r13).
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
@@ -410,27 +426,34 @@ extraction rules.
   own file, and a session with several corners loaded must read each file
   for its own corner.
 * The hand-off SDC loses the clock reconvergence credit that the block's
-  own SDC gets on output paths from the common part of the tree. Output
-  slacks read lower than sign-off's, which uses the block's SDC, by 42.9 ps
-  on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up to 25.9 ps
-  and 11.4 ps at FF. All are still positive (worst output setup 121.0 ps
-  at SS, worst output hold 26.7 ps at FF, run r08). Input paths agree
-  within 1 ps.
+  own SDC gets on output paths from the common part of the tree. In run
+  r08 output slacks read lower than sign-off's, which uses the block's SDC,
+  by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
+  to 25.9 ps and 11.4 ps at FF, and all stayed positive (worst output
+  setup 121.0 ps at SS, worst output hold 26.7 ps at FF). Input paths
+  agreed within 1 ps. These differences were not measured again on run
+  r13, whose sign-off gives a worst output setup slack of 90.8 ps at SS and
+  a worst output hold slack of 52.8 ps at FF.
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and leaves the registers behind every
   gate untimed in shift mode. The read-back therefore uses run-time copies
   of the kit's register libraries without that condition. An SoC timing run
   of the shift mode with the kit's own libraries misses those registers.
-* The router's own extraction gives 7.5% more wire capacitance than
-  sign-off's (69.0 pF against 64.1 pF, run r08), so the hand-off SPEF is
+* The router's own extraction gives 7.3% more wire capacitance than
+  sign-off's (74.8 pF against 69.7 pF, run r13), so the hand-off SPEF is
   extracted as sign-off extracts it (section 10), and the ECO stage's SPEF
   is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* The ``apb_pclk`` pin reaches its root buffer over about 66 um of wire, so
-  the insertion delay of that clock depends on the SoC's driver more than
-  that of ``core_clk`` does. A BUFx4 at the pin adds 25.7 ps to the mean
-  register arrival at SS, against 9.6 ps on ``core_clk`` (section 2).
-* Sign-off's DRC is sampled. In run r08 its deck ran on 154 of the die's
+* Each clock pin reaches its root buffer over about 60 um of wire, so the
+  insertion delay of both clocks depends on the SoC's driver. A BUFx4 at
+  the pin adds 25.1 ps to the mean register arrival of ``core_clk`` at SS
+  and 26.8 ps to that of ``apb_pclk`` (section 2).
+* Hold at FF has only a few ps of slack inside the block (2.6 ps at
+  sign-off, on a scan link, run r13). The layout repairs hold to 5 ps on
+  its own extraction, which reads FF hold above sign-off's. A timing run
+  of the SoC that flattens the block's netlist with other extraction or
+  derates can therefore show small hold misses inside it.
+* Sign-off's DRC is sampled. In run r13 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
