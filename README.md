@@ -9,61 +9,104 @@ gradients that update both coefficient sets every eighth symbol. A 130-bit
 downstream bus crosses the block from south to north. It is a flat hard
 macro on ASAP7 at 1.125 GHz with ten 2048x39 SRAMs.
 
-![routed layout, run r08](runs/images/r08_routed.png)
+![routed layout, run r13](runs/images/r13_routed.png)
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout
-of commit c9533ce, with an empty `build/`, ended in `SIGNOFF PASS` (30
-checks passed; not applicable: frozen, antenna, levels, faults), and the
-project's own checks on the final layout passed (run r09). It rebuilt the
-layout of run r08 byte for byte, so the figures below, which name r08, are
-those of that run too. The own checks that continuous integration runs
-instead (the floorplan check of the placement, the pipeline clock-gate
-check and the equivalence proof of the placed netlist) pass there on the
-same design files. The pending list is empty.
+**Status: signed off, release 1.1.** Release 1.1 recovers cells, delay
+cells, thresholds and power on the outline, RTL, testbench and interfaces
+of release 1.0, and widens the supply margin left to the SoC. `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 463e44f,
+with an empty `build/`, passed every step and ended in `SIGNOFF PASS` (28
+checks passed; not applicable: lock, since no locked files lay beside that
+clone, frozen, antenna, levels, faults, and record, which that run wrote),
+with the project's own checks of the final layout passing (run r13).
+`signoff run signoff/fdxec.toml --release` on that build ended in
+`SIGNOFF PASS` with 30 checks passed, lock and record among them (run
+r14). Two targets of release 1.1 are not met and stand in the pending list
+(below).
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
 utilization of the synthesized netlist. The block is one flat level, so its
-flat timing is its sign-off timing. The fixes of the third review (the
-review document, section 4) were closed on that outline without changing
-it.
+flat timing is its sign-off timing. The RTL, the testbench and the
+constraints are those of release 1.0.
 
 ## Targets
 
 The following table holds the specification's targets against the measured
-results of the final layout, run r08 (commit 14010f1, whose design files
-are those of the release). Each figure names its run (`runs/`).
+results of release 1.0 (run r08, commit 14010f1) and release 1.1 (run r13).
+Each figure names its run (`runs/`).
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | State |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | r08 | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | r08 | met |
-| Port budgets, skew at port registers | specification's table | met; port skew 20.2 ps (limit 44.5 ps), clock skew 36.0 ps | r08 | met |
-| Tone in to tone out, no stall | 17 cycles | 14 | bench workload, r08 | met |
-| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 (3.43 us of the 22.5 us symbol) | bench workload, r08 | met |
-| Size | about 50,000 cells | 44,742 synthesized at COEF_W 19, 56,524 in the routed netlist | r08 | widest accepted width |
-| Outline | near 4:3 from 54% | 314.82 x 235.98 um core (1.334), die_area_um2 75,537 | r08 | frozen |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | r08 | met |
-| Static IR drop at 5 mW per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | r08 | met |
-| SLVT share | 35% of cells | 21.3% of the routed netlist | r08 | met |
-| Idle-power ratio, stall held | 18% | 11.5% (3.81 over 33.22 mW of cells at SS) | r08 | met |
-| Power at full load | -- | 33.2 mW of cells at SS in the burst window, with 31.7 mW of SRAMs (estimate); 109.6 mW at TT over the whole workload, of which 81.9 mW SRAMs (estimate) | r08 | recorded |
-| No exception on the stall or operands | none | none in either mode | constraints/ | met |
-| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | r08 | met |
-| Four-state reset | no output unknown | every output known after reset, `scan_out` too | r08 | met |
-| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100% lines, 99.2% branches; 30 of 30 and 20 of 20 mutants | r08 | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | met |
+| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met |
+| Tone in to tone out, no stall | 17 cycles | 14 | 14 | met |
+| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | met |
+| Size | about 50,000 cells | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | -- |
+| Outline | near 4:3 from 54% | die_area_um2 75,537 | die_area_um2 75,537, unchanged | frozen |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | met |
+| Static IR drop at 5 mW per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | met |
+| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | met |
+| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | met |
+| No exception on the stall or operands | none | none | none | met |
+| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | met |
+| Four-state reset | no output unknown | every output known after reset | every output known after reset | met |
+| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | met |
 
-## Release 1.0
+The targets of release 1.1 are measured against r08 in the following table.
 
-Release 1.0 is tagged `v1.0`. Its design files (RTL, constraints, flow,
-tools and views) are those of commit c9533ce. `make signoff` from a clean
-clone of that commit, with `build/` empty, rebuilt the block from the RTL
-and ended in `SIGNOFF PASS` with the own checks of the final layout
-passing (run r09), and
-`signoff run signoff/fdxec.toml --release` on the same build ended in
-`SIGNOFF PASS` with nothing open (run r10). The layout is that of run r08,
-rebuilt byte for byte. The commits after c9533ce up to the tag change only
-records and documents.
+| Figure | r08 | Target of 1.1 | r13 | State |
+|---|---|---|---|---|
+| HB delay cells in the routed netlist, port buffers aside | 5,363 | at most 1,000 | 500 | met |
+| Cells in the routed netlist | 56,524 | at most 52,000 | 52,340 | missed, pending |
+| Cell power at full load at SS | 33.22 mW | at most 29.9 mW | 31.87 mW | missed, pending |
+| Idle-power ratio | 11.5% | at most 18% | 9.9% | met |
+| Static drop VDD, VSS at 5 mW per SRAM | 2.66%, 1.92% | at most 2.0% each | VDD 1.10%, VSS 0.97% | met |
+| SLVT share of the routed netlist | 21.3% | below 21.3% | 9.6% (5,046 cells) | met |
+
+Cells are counted in the hand-off netlist without fill, decap and tap
+cells or SRAMs, and power with the idle-power check's full-load window.
+The two misses, their best figures and what limits them:
+
+- **Cells, 52,340 against 52,000.** The routed netlist holds 7,598 cells
+  more than the synthesized one. Among them are 6,277 setup-repair
+  buffers and inverters, most placed by the repair behind the clock tree,
+  where the 123 clock gates of core_clk stand up to 178 ps ahead of their
+  registers and their enables miss by up to 340 ps. Hold cells are down to 495. Denser
+  placement (global-route overflow at 0.55 and 0.60) and a repair that
+  spends slack on area (more cells) were tried (run r12, trials 7 and 8).
+- **Cell power, 31.87 mW against 29.9 mW.** The registers' clock pins
+  (5.6 mW), the clock tree (4.8 mW) and the datapath's logic (16.9 mW) are
+  most of it, and layout changes neither the register count nor the
+  logic. The 4,515 inverters that sit directly on a scan flop's output,
+  which is inverted, draw 0.94 mW. Thresholds, hold cells and port
+  buffers gave 1.35 mW (runs r12 and r13; trials 5 and 6 of r12 reached
+  32.55 and 31.46 mW).
+
+## Release 1.1
+
+The changes, each traced from run r11's analysis of r08 (`runs/`):
+
+- Hold repair pads only the ends that miss it, and its margin is added
+  once after routing, 5 ps from the measured difference of 2 to 3 ps
+  between the ECO's extraction and sign-off's: r08's repairs had put 2,091 of 4,461 hold cells on
+  ends that never fell under 15 ps.
+- Scan chains are ordered by falling clock arrival of their clock nets,
+  and each SRAM is clocked ahead of the mean register arrival through a
+  buffer of its own (aimed at 50 ps, 10 to 42 ps on the extracted
+  layout), which took the scan links from 665 hold cells to 11 and the
+  SRAM inputs from 467 to 61.
+- Port buffers are BUFx2 in RVT, chosen for the 10 fF load, and delay
+  cells serve hold alone.
+- After the ECO, logic cells move to a higher threshold where setup at SS
+  keeps 15 ps on the flow's extraction.
+- The grid has four M9 straps a channel and both nets at both edges of the
+  EQ SRAMs, with three columns of cuts in the rail stacks (drop maps in
+  `runs/images/grid_before.png` and `grid_after.png`).
+- The SRAM clocks are not gated: at full load six of the ten SRAMs are
+  enabled in every cycle and four in every other one, and the saving would
+  be the SRAM view's, which charges every edge (specification, section 7.5).
 
 The views delivered are listed in the following table. `make views` builds
 all of them from the final database, and the committed ones are held equal
@@ -72,13 +115,13 @@ to the rebuilt ones by sign-off's `rebuilt` check.
 | View | Where | Committed |
 |---|---|---|
 | GDS, netlist, SPEF | `build/flow/views/` | no |
-| LEF, Liberty at SS and FF | `views/` | yes |
+| LEF, Liberty at SS and FF, each written with its corner alone | `views/` | yes |
 | SDC of each mode and corner, port delays as numbers at the clock pin | `build/flow/views/` | no |
 | Pin order by neighbour, with the through-bus alignment checked | `doc/pin_order.rst` | yes |
 | Port arcs at SS and FF beside their budgets | `doc/port_arcs.rst` | yes |
 
-The pending list is empty: no check is open. The following checks were not
-run, were sampled or rest on an estimate:
+The pending list holds the two missed targets above. The following checks
+were not run, were sampled or rest on an estimate:
 
 - DRC is sampled by sign-off, on 154 of the die's 768 windows, so a marker
   elsewhere is not excluded.
@@ -86,17 +129,27 @@ run, were sampled or rest on an estimate:
 - The SRAM views are typical only, so every path to or from an SRAM, and
   the SRAM share of the power, is an estimate.
 - The equivalence and RTL checks compare functional mode only (scan_en 0,
-  scan outputs left out). The RTL check rests on 20,000 random cycles for
-  10 of its 21,798 compare points.
-- The frozen, levels and faults checks had nothing to judge: no ECO start
-  is frozen, the block is one flat level, and no project fault is listed.
+  scan outputs left out).
+- The frozen, levels and faults checks had nothing to judge.
 - The mutant that holds a rotator stage's clock gate open on bubbles
   changes only the power. Sign-off sets it aside, and the project's
   clock-gate check catches it.
 
-The margins are small in two places: the VDD drop leaves 0.34 points of the
-3% to the SoC, and FF hold is 15.1 ps. The known limitations of the block
-are listed in the integration notes, section 11.
+The margins are small: hold at FF is +2.6 ps, since hold cells now go
+only where hold misses, and setup at SS +9.4 ps, since the threshold
+recovery gives setup slack to power. The VDD and VSS drops leave 1.90 and
+2.03 points of the 3% to the SoC. The known limitations of the block are
+listed in the integration notes, section 11.
+
+Release 1.1 is tagged `v1.1`. Its design files are those of commit
+463e44f; the commits after it change only records and documents.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its design files are those of commit c9533ce,
+and `make signoff` from a clean clone of that commit ended in
+`SIGNOFF PASS` (run r09), as did `signoff run signoff/fdxec.toml
+--release` (run r10). It stays buildable from its tag.
 
 ## Layout of the repository
 
