@@ -64,20 +64,20 @@ are given in the following table.
 
 .. table:: r12 against r08
 
-   =======================================  ==========  ==========
-   Figure                                   r08         r12
-   =======================================  ==========  ==========
-   Routed cells                             56,524      53,548
-   HB cells, port buffers aside             about 5,360 985
-   Hold cells                               4,461       943
-   SLVT cells                               12,034      4,688
-   Cell power, full load at SS              33.22 mW    31.75 mW
-   Idle-power ratio                         11.5%       9.7%
-   Static drop VDD, VSS                     2.66, 1.92% 1.13, 1.25%
-   Setup at SS, hold at FF (sign-off)       +26.4, +15.1 ps  +4.3, +3.4 ps
-   Port skew at SS                          20.2 ps     67.7 ps (fail)
-   Signal wire                              508 mm      541 mm
-   =======================================  ==========  ==========
+   ======================================  ================  ================
+   Figure                                  r08               r12
+   ======================================  ================  ================
+   Routed cells                            56,524            53,548
+   HB cells, port buffers aside            5,363             985
+   Hold cells                              4,461             943
+   SLVT cells                              12,034            4,688
+   Cell power, full load at SS             33.22 mW          31.75 mW
+   Idle-power ratio                        11.5%             9.7%
+   Static drop VDD, VSS                    2.66%, 1.92%      1.13%, 1.25%
+   Setup at SS, hold at FF (sign-off)      +26.4, +15.1 ps   +4.3, +3.4 ps
+   Port skew at SS                         20.2 ps           67.7 ps (fail)
+   Signal wire                             508 mm            541 mm
+   ======================================  ================  ================
 
 The cell count is that of the hand-off netlist (``flow/count_cells.py``),
 power that of the idle-power check, and the SLVT share 8.8%.
