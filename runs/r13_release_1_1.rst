@@ -129,10 +129,11 @@ Two targets of release 1.1 are missed and stand in ``signoff/pending``:
 - Routed cells, 52,340 against at most 52,000. The 6,277 setup-repair
   buffers and inverters are the most that layout adds, and most come from
   the repair behind the clock tree, where the clock gates lead their
-  registers by up to 178 ps and their enables miss by up to 340 ps before
-  repair. The attempts were the changes of r12, a denser placement (trial 7,
-  global-route overflow) and a repair that spends slack on area (trial 8,
-  54,435 cells).
+  registers by up to 178 ps and the enables miss by up to 271 ps before
+  repair, the worst from scan_en into a gate's test enable. The attempts
+  were the changes of r12, a denser placement (trial 7, global-route
+  overflow) and a repair that spends slack on area (trial 8, 54,435
+  cells).
 - Cell power at full load at SS, 31.87 mW against at most 29.9 mW. The
   register clock pins and the clock tree draw 10.4 mW, which layout cannot
   cut without fewer registers or finer clock gating; the 4,515 inverters

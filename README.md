@@ -73,9 +73,11 @@ The two misses, their best figures and what limits them:
   more than the synthesized one. Among them are 6,277 setup-repair
   buffers and inverters, most placed by the repair behind the clock tree,
   where the 123 clock gates of core_clk stand up to 178 ps ahead of their
-  registers and their enables miss by up to 340 ps. Hold cells are down to 495. Denser
-  placement (global-route overflow at 0.55 and 0.60) and a repair that
-  spends slack on area (more cells) were tried (run r12, trials 7 and 8).
+  registers and the enables miss by up to 271 ps before repair, the worst
+  from scan_en into a gate's test enable. Hold cells are down to 495.
+  Denser placement (global-route overflow at 0.55 and 0.60) and a repair
+  that spends slack on area (more cells) were tried (run r12, trials 7
+  and 8).
 - **Cell power, 31.87 mW against 29.9 mW.** The registers' clock pins
   (5.6 mW), the clock tree (4.8 mW) and the datapath's logic (16.9 mW) are
   most of it, and layout changes neither the register count nor the
