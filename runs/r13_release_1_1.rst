@@ -91,6 +91,32 @@ thresholds cost internal power and the cells' saving over the full-load
 window is 1%. The clock tree has 718 buffers (704 in r08), ten of them the
 SRAM clock buffers.
 
+The drop of each rail is split by ``make ir-map`` (``scripts/ir_map.py``)
+from sign-off's drop analysis into the strap and via stack down to the
+rail, the rail beyond the stack's foot, and the SRAM pins. The split at the
+worst pin is compared with that of the r08 layout, from the same script on
+a rebuild of it, in the following table (mV).
+
+.. table:: Where the drop arises, worst pin of each rail
+
+   =====  ===============  ===============  ===============  ===============
+   Rail   r08 strap and    r08 rail         r13 strap and    r13 rail
+          stack                             stack
+   =====  ===============  ===============  ===============  ===============
+   VDD    5.2              13.4             2.21             5.50
+   VSS    --               --               1.36             5.44
+   =====  ===============  ===============  ===============  ===============
+
+In r08 the worst VDD pin lay on the top rail of the south band under the
+through-bus, where the VDD straps stood 33 um apart, and the worst VSS pin at the
+west end of channel 0, whose rails ran up to 12.9 um past the channel's one
+strap (13.5 mV); its split was not printed. In r13 both worst pins lie at
+the same place under the bus, and the SRAM pins' own part, 3.8 mV at worst,
+is unchanged, since their grid did not change. The map of r13 is
+``images/r13_ir_map.png``; that of r08 is ``images/grid_before.png``.
+
+.. image:: images/r13_ir_map.png
+
 3 Own checks
 ============
 
