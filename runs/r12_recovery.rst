@@ -18,7 +18,8 @@ flow's timing, and the ones marked so by sign-off's quick groups.
 =========
 
 - **Hold repair only where hold misses.** The repairs behind the tree and
-  after global routing use margin 0 and ``-hold_missed_only`` (tools/), and
+  after global routing use margin 0 and the router's option that pads only
+  the ends that miss (``tools/README.rst``), and
   the ECO pads only the ends under its margin, which is 5 ps instead of
   15 ps: sign-off's extraction reads FF hold about 2 ps below the ECO's.
 - **Scan order by clock arrival.** Each chain's clock nets follow each
@@ -93,10 +94,10 @@ kept are in section 1. Their figures are the flow's, at the ECO stage.
    ==  =====================================================  =======  =====  ============================================
    #   Change                                                 Cells    Hold   Outcome
    ==  =====================================================  =======  =====  ============================================
-   1   hold at missed ends, setup repair with -few_cells      --       --     stopped: clock-gate enables -340 ps behind
-       behind the tree                                                        the tree, -95 ps after global routing
-   2   as 1 without -few_cells; power recovery of the         --       --     the flow's helper stopped (report_power
-       stock flow after global routing                                        wants a scene); the router's recovery
+   1   hold at missed ends, setup repair of failing paths     --       --     stopped: clock-gate enables -340 ps behind
+       alone behind the tree                                                  the tree, -95 ps after global routing
+   2   as 1 with the whole repair behind the tree; power      --       --     the flow's recovery step stopped (its power
+       recovery of the stock flow after global routing                        report wants a scene); the router's recovery
                                                                               took itself back, saving nothing
    3   scan_en setup at the 10 ns shift period in the         52,019   812    kept until sign-off's quick run read
        layout, scan order by arrival, ports, recovery                         -608 ps into clock-gate test enables:
@@ -104,15 +105,15 @@ kept are in section 1. Their figures are the flow's, at the ECO stage.
                                                                               period, and the integration notes give it
                                                                               40% of it; taken back
    4   as 3, delay cells barred from setup repair, hold       52,658   1,485  the router's setup repair repairs hold
-       after routing only                                                     inside it (also with -hold_margin -1000
-                                                                              and -skip_last_gasp), with BUFx2 and
+       after routing only                                                     inside it (also with a hold margin of
+                                                                              -1000 ps and without its last steps), with BUFx2 and
                                                                               BUFx4 pairs for want of delay cells
    5   as 3 with the SRAM clock lead and the BUFx2 swap of    51,823   731    kept; full-load power 32.55 mW
        the delay cells of setup repair
    6   3 to 5 with scan_en at the core period again           53,393   522    kept
    7   placement density 0.60 and 0.55                        --       --     global-route overflow 2 and 7
-   8   set_opt_config -spend_slack 1                          54,435   1,808  dropped
-   9   clock tree -max_slew 50 ps                             --       --     708 tree buffers in place of 845, but
+   8   repair that spends slack beyond its target on area     54,435   1,808  dropped
+   9   clock tree aimed at a 50 ps slew at the registers      --       --     708 tree buffers in place of 845, but
                                                                               bus bit 62 lost its straight M7 wire
    10  threshold recovery to 10 ps in rounds, with            53,393   522    left the worst end at 8.7 ps, or took
        take-back on failing paths                                             whole rounds back: replaced by groups
