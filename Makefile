@@ -13,6 +13,7 @@ CONFIG  := signoff/fdxec.toml
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
+include $(ROOT)/flow/change.mk
 
 .PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
 

@@ -232,6 +232,49 @@ pipeline. A ``MEM_CMD`` with an unknown command, a field above 4, or a tone
 above 3,839 for a read, write or type write, ends with ``apb_pslverr`` high
 and does nothing.
 
+4.1 Abandoned transfers
+-----------------------
+
+A master abandons a transfer when it drives ``apb_psel`` low at an
+``apb_pclk`` edge before the edge at which ``apb_psel``, ``apb_penable``
+and ``apb_pready`` are all high. APB forbids this; from release 1.2 the
+port survives it as follows. Release 1.1 did not: its ``apb_pready`` stayed
+high or rose later, and ended the next transfer in its first access cycle
+with the abandoned one's ``apb_pslverr`` and read data, without carrying
+out its write.
+
+- ``apb_pready`` and ``apb_pslverr`` are low in every cycle that follows an
+  edge at which ``apb_psel`` is low. An abandoned transfer never completes
+  and gets no answer, in any of the states below.
+- Before the core has taken it: a transfer that is carried to the core
+  (writes of ``CONFIG``, ``SLIP_STEP`` and ``MEM_CMD`` with a legal command)
+  raises its request at the edge that samples its setup phase, or later,
+  once the previous request and its acknowledge have both fallen. Abandoned
+  before its request rises, it is dropped: the core never sees it.
+- While it waits on the core: once its request has risen, the core operation
+  is carried out in full, as if the transfer had completed. The configuration
+  copies that ``CONFIG`` and ``SLIP_STEP`` read, ``MEM_RDATA`` after a read,
+  and ``STATUS[1]`` (the core's abort flag) take its outcome when the core
+  acknowledges it. Only its ``apb_pready`` is never raised.
+- With its answer already raised: a transfer that ends in the APB block
+  (reads, writes of ``MEM_ADDR``, ``MEM_WDATA0`` and ``MEM_WDATA1``, and any
+  that end with ``apb_pslverr``) and a core transfer whose acknowledge has
+  arrived have raised ``apb_pready``. Abandoned then, ``apb_pready`` falls,
+  and a write of ``MEM_ADDR`` or ``MEM_WDATA`` is not made. The core
+  operation of a core transfer has already been carried out.
+- The next transfer waits, with ``apb_pready`` low, until the core has
+  acknowledged an abandoned core operation; one that is carried to the core
+  also waits until that request and its acknowledge have both fallen. It
+  then runs as any other: its own write is carried out, and it ends with its
+  own ``apb_pready``, ``apb_pslverr`` and read data. A read of ``STATUS``
+  that follows an abandoned core operation shows that operation's abort
+  flag in bit 1.
+
+A transfer that keeps to APB's rule is never affected: with ``apb_psel``
+held high until the transfer completes, the port behaves exactly as in
+release 1.1. The rule needs one register in the APB domain, which marks a
+core operation whose transfer has been abandoned.
+
 5 Memory access
 ===============
 

@@ -1,0 +1,31 @@
+# ------------------------------------------------------------------------------
+# change.mk
+# Metal-only change on the routed base
+# ------------------------------------------------------------------------------
+
+CHANGE_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHANGE_BUILD := $(CHANGE_ROOT)/build/eco
+CHANGE_SRC   := $(CHANGE_BUILD)/src
+CHANGE_STAMP := $(CHANGE_BUILD)/stamps/rtl.stamp
+
+.PHONY: change-rtl
+
+# ------------------------------------------------------------------------------
+# Changed RTL
+# ------------------------------------------------------------------------------
+
+# The base's RTL stays as released; the change is a patch on a copy.
+change-rtl: $(CHANGE_SRC)/done
+
+$(CHANGE_STAMP): FORCE
+	@mkdir -p $(dir $@)
+	@python3 $(CHANGE_ROOT)/scripts/stamp.py $@ $(wildcard $(CHANGE_ROOT)/rtl/*.sv) \
+	    $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_ROOT)/eco/fdxec_apb.patch
+
+$(CHANGE_SRC)/done: $(CHANGE_STAMP)
+	rm -rf $(CHANGE_SRC)
+	mkdir -p $(CHANGE_SRC)/rtl $(CHANGE_SRC)/constraints
+	cp $(CHANGE_ROOT)/rtl/*.sv $(CHANGE_SRC)/rtl/
+	cp $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_SRC)/constraints/
+	patch -s -p1 -d $(CHANGE_SRC) < $(CHANGE_ROOT)/eco/fdxec_apb.patch
+	touch $@
