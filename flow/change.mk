@@ -29,3 +29,11 @@ $(CHANGE_SRC)/done: $(CHANGE_STAMP)
 	cp $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_SRC)/constraints/
 	patch -s -p1 -d $(CHANGE_SRC) < $(CHANGE_ROOT)/eco/fdxec_apb.patch
 	touch $@
+
+# ------------------------------------------------------------------------------
+# Synthesis of the changed RTL
+# ------------------------------------------------------------------------------
+
+.PHONY: change-synth
+
+change-synth: $(CHANGE_SYNTH_NETLIST)
