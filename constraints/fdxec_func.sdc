@@ -28,6 +28,11 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 
+# Functional operation holds scan_en at 0. It changes only with the 100 MHz
+# shift clock, and the shift mode times it there, into flops and clock gates
+# alike, so it takes no core-period budget here.
+set_case_analysis 0 [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
@@ -75,8 +80,8 @@ set_output_delay {*}$core -min 0   [get_ports {sb_cmd_ready sb_pe_valid sb_pe_da
 
 # Scan chains 0 to 6
 set core_scan [expr {0.4 * $core_period}]
-set_input_delay  {*}$core -max $core_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$core -min 0          [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$core -max $core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay  {*}$core -min 0          [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core -max $core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0          [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
@@ -90,8 +95,7 @@ set_input_delay  {*}$apb -min 0    [get_ports {apb_psel apb_penable apb_pwrite a
 set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb -min 0    [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Scan chain 7. scan_en keeps its core_clk budget into the APB flops too, and
-# so meets the crossing bound there.
+# Scan chain 7
 set apb_scan [expr {0.4 * $apb_period}]
 set_input_delay  {*}$apb -max $apb_scan [get_ports {scan_in[7]}]
 set_input_delay  {*}$apb -min 0         [get_ports {scan_in[7]}]
@@ -113,16 +117,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Same bound from the APB side to the core.
 set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
-# scan_en arrives at its port the mean core_clk latency after the edge, and
-# the bound above ignores the latency of the register-launched crossings
-# alone. The latency is added back for scan_en into the APB flops, so that
-# these also get 850 ps from the core_clk edge. With several corners loaded
-# the largest mean counts.
-set scan_latency 0.0
-foreach corner {{} slow fast} {
-    catch { set scan_latency [expr {max($scan_latency, [mean_clock_arrival core_clk {*}$corner])}] }
-}
-set_max_delay -ignore_clock_latency [expr {850 + $scan_latency}] -from [get_ports scan_en] -to [get_clocks apb_pclk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 

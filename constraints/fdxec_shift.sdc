@@ -28,8 +28,6 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 
-# Shift mode: every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -92,6 +90,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+
+# scan_en is driven on the core_clk side and also reaches the APB flops and
+# clock gates. It settles within the shift cycle, so the crossing bound
+# counts from its own 40% budget, and the mean core_clk latency that the
+# bound ignores is added back. With several corners loaded the largest mean
+# counts.
+set scan_latency 0.0
+foreach corner {{} slow fast} {
+    catch { set scan_latency [expr {max($scan_latency, [mean_clock_arrival core_clk {*}$corner])}] }
+}
+set_max_delay -ignore_clock_latency [expr {$core_budget + 850 + $scan_latency}] \
+    -from [get_ports scan_en] -to [get_clocks apb_pclk]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

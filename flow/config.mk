@@ -17,7 +17,8 @@ export NUM_CORES           ?= 6
 # The netlist comes from the project's own synthesis step.
 export VERILOG_FILES        = $(FDXEC_NETLIST)
 export SYNTH_NETLIST_FILES  = $(FDXEC_NETLIST)
-export SDC_FILE             = $(FDXEC_ROOT)/constraints/fdxec_func.sdc
+export FDXEC_FUNC_SDC       = $(FDXEC_ROOT)/constraints/fdxec_func.sdc
+export SDC_FILE             = $(FDXEC_ROOT)/constraints/fdxec_layout.sdc
 export FDXEC_SDC            = $(SDC_FILE)
 
 # SS corner, three thresholds; RVT first gives taps, ties and hold buffers

@@ -4,13 +4,13 @@
 # ------------------------------------------------------------------------------
 
 # Inputs by environment: FDXEC_IN (routed database), FDXEC_OUT (folder),
-# FDXEC_FUNC_SDC, FDXEC_DEF (final DEF), and FDXEC_SETUP_MARGIN and
+# FDXEC_SDC (layout constraints), FDXEC_DEF (final DEF), and FDXEC_SETUP_MARGIN and
 # FDXEC_HOLD_MARGIN in ps. The block is timed at SS and FF on extracted
 # wires, and only when an end misses its margin is it repaired, routed and
 # extracted again. The functional mode binds: scan shift has ten times the
 # period and the same scan links.
 
-foreach name {FDXEC_IN FDXEC_FUNC_SDC} {
+foreach name {FDXEC_IN FDXEC_SDC} {
     if {![file exists $::env($name)]} { error "missing input $::env($name)" }
 }
 set out          $::env(FDXEC_OUT)
@@ -25,7 +25,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source $::env(PNR_HOOKS)
 read_db $::env(FDXEC_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FDXEC_FUNC_SDC)
+read_sdc $::env(FDXEC_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

@@ -38,6 +38,7 @@ TIMED   = /usr/bin/time -f "$(1) %e s %M KB" -a -o $(FLOW_BUILD)/stage_times.txt
 
 ROOT_SCRIPTS := $(FLOW_ROOT)/scripts
 FUNC_SDC  := $(FLOW_ROOT)/constraints/fdxec_func.sdc
+LAYOUT_SDC := $(FLOW_ROOT)/constraints/fdxec_layout.sdc
 SHIFT_SDC := $(FLOW_ROOT)/constraints/fdxec_shift.sdc
 
 PLACED_DEF   := $(FLOW_BUILD)/fdxec_placed.def
@@ -68,11 +69,11 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 # alone: each depends on a stamp that is rewritten only on a new digest.
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                   scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
-                $(FUNC_SDC) $(PNR_HOOKS)
+                $(FUNC_SDC) $(LAYOUT_SDC) $(FLOW_ROOT)/flow/spares.tcl $(PNR_HOOKS)
 cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(PNR_HOOKS)
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
                 $(PNR_HOOKS)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) \
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
                   liberty_arcs.py pin_order.py rst_table.py) $(FUNC_SDC) $(SHIFT_SDC)
@@ -103,7 +104,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	cp $(SYNTH_NETLIST) $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FUNC_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC) $(FUNC_SDC)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 
@@ -222,7 +223,7 @@ eco: $(FINAL_GDS)
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
 	mkdir -p $(ECO_DIR)
 	cd $(ECO_DIR) && FDXEC_IN=$(FLOW_RESULTS)/6_final.odb FDXEC_OUT=$(ECO_DIR) \
-	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_DEF=$(FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
+	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_SDC=$(LAYOUT_SDC) FDXEC_DEF=$(FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
 	    $(call TIMED,eco) $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	grep "^ECO:" $(ECO_DIR)/eco.log
