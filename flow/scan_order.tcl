@@ -73,8 +73,14 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set next [dict create]
 set first [dict create]
 set old_cells {}
+# Spare flops stay off the chains.
+set scan_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
+    lappend scan_flops $inst
+}
+foreach inst $scan_flops {
     lassign [scan_order_source [$inst findITerm SI] $heads] source net cells inversions
     if {$inversions % 2} { error "the link into [$inst getName] inverts" }
     lappend old_cells {*}$cells
@@ -96,7 +102,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     lappend chains $members
 }
 set stitched [tcl::mathop::+ {*}[lmap members $chains { llength $members }]]
-set flops [llength [lsearch -all [lmap inst [$block getInsts] { [$inst getMaster] getName }] SDFH*]]
+set flops [llength $scan_flops]
 if {$stitched != $flops} { error "the chains hold $stitched of $flops scan flops" }
 
 # ------------------------------------------------------------------------------

@@ -397,3 +397,6 @@ foreach chain $chains {
 source [file join [file dirname [info script]] scan_tree.tcl]
 
 source [file join [file dirname [info script]] bus_place.tcl]
+
+# Spare cells once the chains stand, so that none joins them
+source [file join [file dirname [info script]] spares.tcl]

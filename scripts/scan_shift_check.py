@@ -35,6 +35,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 MAX_DEPTH = 12
+SPARE_PREFIX = "spare_"
 
 
 # -----------------------------------------------------------------------------
@@ -228,7 +229,9 @@ def write_include(path, chains):
 
 def trace(args):
     netlist = parse_netlist(args.netlist)
-    scan_flops = {name for name, master in netlist.cells.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains until a metal change uses them.
+    scan_flops = {name for name, master in netlist.cells.items()
+                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
     chains, problems = [], []
     for index in range(args.chains):
         result, problem = trace_chain(netlist, index)
