@@ -74,15 +74,15 @@ signoff-function:
 # Every stage to GDS and the ECO, the views, the whole sign-off, then the
 # read-back of the views against it and the project's own checks on the
 # final layout; each step is counted
-SIGNOFF_STEPS = route eco views image signoff-run views-readback views-readback-fault \
+SIGNOFF_STEPS = route eco change views image signoff-run views-readback views-readback-fault \
                 pin-order-fault checks-final clock-report
 
 signoff:
 	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
 
 checks-final:
-	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
-	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(RELEASE_DEF)
+	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(RELEASE_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(VIEWS_DIR)/fdxec.v
 	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
 	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef

@@ -37,3 +37,27 @@ $(CHANGE_SRC)/done: $(CHANGE_STAMP)
 .PHONY: change-synth
 
 change-synth: $(CHANGE_SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Metal-only change on the base's routed database
+# ------------------------------------------------------------------------------
+
+.PHONY: change
+
+change: $(RELEASE_GDS)
+
+$(CHANGE_BUILD)/stamps/layout.stamp: FORCE
+	@mkdir -p $(dir $@)
+	@python3 $(CHANGE_ROOT)/scripts/stamp.py $@ $(CHANGE_ROOT)/flow/eco_change.tcl $(CHANGE_ROOT)/flow/stream.py
+
+$(RELEASE_ODB): $(FINAL_GDS) $(CHANGE_BUILD)/stamps/layout.stamp
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	cd $(RELEASE_DIR) && FDXEC_IN=$(FINAL_ODB) FDXEC_OUT=$(RELEASE_DIR) FDXEC_DEF=$(RELEASE_DEF) \
+	    $(call TIMED,change) $(PNR_RUN) $(CHANGE_ROOT)/flow/eco_change.tcl > $(RELEASE_DIR)/change.log 2>&1 \
+	    || (tail -30 $(RELEASE_DIR)/change.log; exit 1)
+	grep "^Change:" $(RELEASE_DIR)/change.log
+
+$(RELEASE_GDS): $(RELEASE_ODB)
+	python3 $(CHANGE_ROOT)/flow/stream.py --def $(RELEASE_DEF) --gds $@ --work $(RELEASE_DIR) \
+	    --flow-results $(FLOW_RESULTS) --flow-objects $(FLOW_WORK)/objects/asap7/fdxec/base

@@ -218,6 +218,13 @@ FINAL_ODB := $(ECO_DIR)/fdxec_final.odb
 FINAL_DEF := $(FLOW_BUILD)/fdxec_final.def
 FINAL_GDS := $(FLOW_BUILD)/fdxec_final.gds
 
+# The release is the base with its metal-only change (flow/change.mk); the
+# views, the release checks and sign-off read it.
+RELEASE_DIR := $(FLOW_ROOT)/build/eco/layout
+RELEASE_ODB := $(RELEASE_DIR)/fdxec_final.odb
+RELEASE_DEF := $(RELEASE_DIR)/fdxec_final.def
+RELEASE_GDS := $(RELEASE_DIR)/fdxec_final.gds
+
 eco: $(FINAL_GDS)
 
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
@@ -264,9 +271,9 @@ timing: $(FINAL_ODB)
 
 CLOCK_DIR := $(FLOW_BUILD)/clock
 
-clock-report: $(FINAL_ODB)
+clock-report: $(RELEASE_ODB)
 	mkdir -p $(CLOCK_DIR)
-	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
+	CLOCK_DB=$(RELEASE_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
 	    CLOCK_SPEF_SLOW=$(ECO_DIR)/fdxec.spef CLOCK_SPEF_FAST=$(ECO_DIR)/fdxec.spef \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
 	    || (tail -5 $(CLOCK_DIR)/clock_report.log; exit 1)
@@ -400,36 +407,36 @@ views: $(VIEWS_DIR)/fdxec_pins.csv
 # Every view is rebuilt from the final layout in a fresh folder. Each Liberty
 # view and hand-off SDC is written in a session of its own with one corner
 # loaded. The pin table comes last, since its check can fail the target.
-$(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
+$(VIEWS_DIR)/fdxec_pins.csv: $(RELEASE_ODB) $(RELEASE_GDS) $(STAMPS)/views.stamp
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	FDXEC_DEF=$(FINAL_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
+	FDXEC_DEF=$(RELEASE_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/handoff_spef.tcl \
 	    > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/liberty.sdc
 	! grep -q set_driving_cell $(VIEWS_DIR)/liberty.sdc
 	for corner in $(CORNERS); do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
 	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
 	    grep "^views:" $(VIEWS_DIR)/lib_$$corner.log; \
 	done
-	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	FDXEC_CORNERS=slow FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
 	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
 	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1); \
 	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; \
 	done; done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
-	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
+	cp $(RELEASE_GDS) $(VIEWS_DIR)/fdxec.gds
+	cp $(RELEASE_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
 	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
 	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
-	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(RELEASE_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
 	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
@@ -519,15 +526,17 @@ SIGNOFF_OUT ?= build/signoff/fdxec_whole
 # The whole sign-off, one at a time, at four jobs: it takes most of the
 # memory at this size. The log and report are kept beside the flow.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
-signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+SIGNOFF_CONFIG ?= signoff/fdxec.toml
+
+signoff-run: $(RELEASE_GDS) $(CHANGE_SYNTH_NETLIST) $(FINAL_GDS) $(SYNTH_NETLIST)
+	cd $(FLOW_ROOT) && signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	    > $(FLOW_BUILD)/signoff.log 2>&1; status=$$?; \
 	    cp $(SIGNOFF_OUT)/report.json $(FLOW_BUILD)/signoff_report.json; \
 	    tail -3 $(FLOW_BUILD)/signoff.log; exit $$status
 
 # Slack and electrical checks alone, between layouts
 signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --only slack,electrical -j 4 \
+	cd $(FLOW_ROOT) && signoff run $(SIGNOFF_CONFIG) --only slack,electrical -j 4 \
 	    --out build/signoff/fdxec_quick > $(FLOW_BUILD)/signoff_quick.log 2>&1; status=$$?; \
 	    tail -3 $(FLOW_BUILD)/signoff_quick.log; exit $$status
 
@@ -535,7 +544,7 @@ signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
 IR_OUT ?= build/signoff/fdxec_ir
 
 signoff-ir: $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --only power,ir -j 4 \
+	cd $(FLOW_ROOT) && signoff run $(SIGNOFF_CONFIG) --only power,ir -j 4 \
 	    --out $(IR_OUT) > $(FLOW_BUILD)/signoff_ir.log 2>&1; status=$$?; \
 	    tail -3 $(FLOW_BUILD)/signoff_ir.log; exit $$status
 

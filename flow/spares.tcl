@@ -144,11 +144,16 @@ foreach centre $centres {
         set row_box [$row getBBox]
         set site_width [[$row getSite] getWidth]
         set origin [[$row getBBox] xMin]
-        set blocked [spare_blocked $row_box]
+        # Detailed placement pads every cell by a site on each side.
+        set gap [expr {2 * $site_width}]
+        set blocked [lmap span [spare_blocked $row_box] {
+            lassign $span lo hi
+            list [expr {$lo - $gap}] [expr {$hi + $gap}]
+        }]
         set width_total 0
         foreach master_name $row_masters {
             set master [$db findMaster ${master_name}_ASAP7_75t_R]
-            incr width_total [expr {[$master getWidth] + $site_width}]
+            incr width_total [expr {[$master getWidth] + $gap}]
         }
         set cursor [expr {$origin + (($x0 - $width_total / 2 - $origin) / $site_width) * $site_width}]
         foreach master_name $row_masters {
@@ -173,8 +178,8 @@ foreach centre $centres {
             $inst setOrient [$row getOrient]
             $inst setLocation $cursor [$row_box yMin]
             $inst setPlacementStatus FIRM
-            lappend blocked [list $cursor [expr {$cursor + $width}]]
-            set cursor [expr {$cursor + $width + $site_width}]
+            lappend blocked [list [expr {$cursor - $gap}] [expr {$cursor + $width + $gap}]]
+            set cursor [expr {$cursor + $width + $gap}]
             incr index
             incr placed
 

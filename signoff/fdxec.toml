@@ -1,105 +1,56 @@
 # ------------------------------------------------------------------------------
 # fdxec.toml
-# Sign-off configuration of the receive port
+# Sign-off configuration of the release: the base with its metal change
 # ------------------------------------------------------------------------------
 
-include = "signoff/fdxec.limits.toml"
-design  = "design.json"
+include = ["signoff/fdxec.limits.toml", "signoff/fdxec_common.toml"]
+design  = "eco/design.json"
 
-# Built by make -f flow/flow.mk eco, from the routed block
+# The changed RTL's netlist, and the layout of make -f flow/flow.mk change
 [files]
-synth = "build/flow/synth/fdxec.v"
-def   = "build/flow/fdxec_final.def"
-gds   = "build/flow/fdxec_final.gds"
+synth = "build/eco/synth/fdxec.v"
+def   = "build/eco/layout/fdxec_final.def"
+gds   = "build/eco/layout/fdxec_final.gds"
 
 # ------------------------------------------------------------------------------
-# Macros
+# Metal-only change
 # ------------------------------------------------------------------------------
 
-# The kit's model ORs each write into the old word
-[[macro]]
-name  = "fakeram7_2048x39"
-model = ["tb/fakeram7_2048x39_model.sv"]
+[frozen]
+start  = "build/flow/fdxec_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the abandoned-transfer change uses spare cells of the base and changes only its wiring"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ------------------------------------------------------------------------------
-# Modes
+# Abandoned-transfer case
 # ------------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/fdxec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fdxec_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-# The flops become scan flops after the floorplan and are stitched after
-# placement, so the chains exist in the layout alone.
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are added by the layout, and scan_en is 0 in functional operation"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.meta"]
-reason = "raw core reset into its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["apb_presetn"]
-to     = ["u_apb_reset_sync.meta"]
-reason = "raw APB reset into its two-stage reset synchronizer"
-
-# Handshake bits and status flags of the four-phase crossing
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.request_valid", "u_apb.ack_valid", "u_apb.cfg_lost", "u_core_reset_sync.rst_n"]
-reason = "request, acknowledge, lost-configuration flag and synchronized core reset, each through a two-stage synchronizer"
-
-# Request words, held from the rise of the request until the acknowledge
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_apb.request_op", "u_apb.request_field", "u_apb.request_tone", "u_apb.request_data"]
-gated_by = ["u_apb.u_request_sync.sync_out"]
-reason   = "taken by the core only on the synchronized request"
-
-# Response words, held from the rise of the acknowledge until the request falls
-[[crossing]]
-scheme   = "qualified"
-from     = ["u_apb.ack_rdata", "u_apb.ack_abort"]
-gated_by = ["u_apb.u_status_sync.sync_out"]
-reason   = "taken by the APB side only on the synchronized acknowledge"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["sb_cmd_data[0]", "sb_cmd_data[1]", "sb_cmd_data[2]", "sb_cmd_data[3]", "sb_cmd_data[4]", "sb_cmd_data[5]"]
-reason = "the common phase indexes the phase table by its bits 15 to 6 alone"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ref_data[31]"]
-reason = "the reference's last flag: tones are joined by their first flags, and the receive stream's last flag ends the symbol"
+[[extra_bench]]
+top      = "fdxec_abandon_tb"
+files    = ["tb/fakeram7_2048x39_model.sv", "tb/fdxec_abandon_tb.sv"]
+plusargs = ["+seed=1"]
 
 # ------------------------------------------------------------------------------
 # Committed views
 # ------------------------------------------------------------------------------
 
-# Written by make views from the final layout and copied in by make views-update
+# Written by make views from the release layout and copied in by make views-update
 [[rebuilt]]
 committed = "views/fdxec.lef"
 built     = "build/flow/views/fdxec.lef"
