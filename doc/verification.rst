@@ -162,6 +162,40 @@ rotator's stage 5 gate held open on bubbles (24,981 wrong cycles in the
 random run). Sign-off cannot run this testbench, because its bench may not
 look inside the design and its mutants run on a flattened copy.
 
+2.5 APB change proved against release 1.1
+-----------------------------------------
+
+The change that lets the APB block survive an abandoned transfer
+(``eco/fdxec_apb.patch``, interface specification section 4.1) is proved
+not to alter the block where ``apb_psel`` keeps APB's rule. A miter
+(``eco/proof/fdxec_apb_miter.sv``) drives release 1.1's block and the
+changed one with the same free inputs and asserts that every output of the
+two is equal at every step. It assumes that the two blocks power up in the
+same state, that ``apb_rst_n`` is low at the first ``apb_pclk`` edge, and
+APB's rule for ``psel``: after an edge at which ``apb_rst_n`` and ``psel``
+are high and ``psel``, ``penable`` and ``pready`` are not all high, ``psel``
+is high at the next edge unless ``apb_rst_n`` is low there. Nothing else is
+assumed: ``penable``, the address, direction and data, ``scan_en``, the core
+reset and the core side's inputs are free, so the proof also covers every
+master that keeps the rest of APB's rule. Both clocks are free (SymbiYosys
+``multiclock on``), so every interleaving of their edges is covered, and
+the kit's clock-gate cell is a latch-based model of the proof's own
+(``eco/proof/icg_model.sv``).
+
+``make prove-apb-rule`` proves it without bound with ABC's PDR, in 20 to
+26 s, and passes only on sby's PASS, read from its status file.
+``make prove-apb-rule-fault`` passes only if the same proof fails twice:
+without the rule for ``psel`` (a master that abandons a transfer at the
+next edge, where release 1.1 keeps or raises ``apb_pready`` and the change
+keeps it low) and on a copy of the change with one polarity inverted (a
+``MEM_CMD`` write with ``psel`` held, whose ``apb_pready`` the wrong copy
+never raises). ``eco/proof/NOTE.rst`` gives the exact statement.
+
+The proof covers the RTL in a zero-delay model, from the first APB reset
+on. It does not cover the netlist, timing, metastability, the top level or
+the reset synchronizer that drives ``apb_rst_n``, nor the changed block's
+behaviour when a transfer is abandoned, which no check covers yet.
+
 3 Figures
 =========
 
