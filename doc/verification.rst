@@ -194,7 +194,7 @@ never raises). ``eco/proof/NOTE.rst`` gives the exact statement.
 The proof covers the RTL in a zero-delay model, from the first APB reset
 on. It does not cover the netlist, timing, metastability, the top level or
 the reset synchronizer that drives ``apb_rst_n``, nor the changed block's
-behaviour when a transfer is abandoned, which no check covers yet.
+behaviour when a transfer is abandoned.
 
 3 Figures
 =========
