@@ -41,7 +41,7 @@ fail_input = partial(check_common.fail_input, "power_breakdown")
 read_text = partial(check_common.read_text, "power_breakdown", errors="replace")
 
 GROUPS = ("clock tree", "clock gates", "register clock pins", "registers", "combinational", "delay cells",
-          "port buffers", "SRAMs")
+          "port buffers", "SRAMs", "spare cells")
 THRESHOLDS = ("RVT", "LVT", "SLVT", "SRAM")
 ORIGINS = ("synthesis names", "tie cells", "clkbuf", "input/output", "hold", "rebuffer", "remap", "load_slew", "scan_en_tree",
            "scan_out_buffer", "other")
@@ -186,7 +186,9 @@ def classify(netlist_path, clock_ports):
     other_ports = 0
     for instance, master in netlist.cells.items():
         pins = netlist.pins[instance]
-        if SRAM.match(master):
+        if instance.startswith("spare_"):
+            group = "spare cells"
+        elif SRAM.match(master):
             group = "SRAMs"
         elif REGISTER.match(master):
             group = "registers"
