@@ -65,11 +65,11 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-bench-signoff:
+bench-signoff: change-rtl
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Lock, design, bench, coverage and mutants: the function group that needs no layout
-signoff-function:
+signoff-function: change-rtl
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
 # Every stage to GDS and the ECO, the views, the whole sign-off, then the

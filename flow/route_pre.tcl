@@ -33,8 +33,9 @@ set_global_routing_region_adjustment [list [expr {[lindex $fdxec_tracks 0] - 0.1
 
 # Clock nets are routed before every other net, and a tree net between
 # buffers in the EQ channel took a piece of a bus track on M7 (bit 84 of the
-# first layout with SLVT-free registers). Tree nets whose pins reach into the
-# bus area over the SRAM row stay on M2 to M6.
+# first layout with SLVT-free registers). Tree nets whose pins span a bus
+# track within the SRAM row stay on M2 to M6. A net whose pins all lie in the
+# EQ channel, between the two halves of the bus, keeps M7.
 set fdxec_bus_lx [expr {[lindex $fdxec_tracks 0] - 0.2}]
 set fdxec_bus_ux [expr {[lindex $fdxec_tracks end] + 0.2}]
 set fdxec_row_ly [dict get $fdxec_geometry sram_y]
@@ -56,6 +57,11 @@ foreach net [[ord::get_db_block] getNets] {
     set ys [lsort -real $ys]
     if {[lindex $xs end] < $fdxec_bus_lx || [lindex $xs 0] > $fdxec_bus_ux} continue
     if {[lindex $ys end] < $fdxec_row_ly || [lindex $ys 0] > $fdxec_row_uy} continue
+    set spans 0
+    foreach track $fdxec_tracks {
+        if {$track >= [lindex $xs 0] - 0.2 && $track <= [lindex $xs end] + 0.2} { set spans 1; break }
+    }
+    if {!$spans} continue
     lappend fdxec_clock_nets [$net getName]
 }
 if {[llength $fdxec_clock_nets] > 0} {
