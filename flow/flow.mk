@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
+.PHONY: signoff-base-run synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
         check-place check-floorplan check-floorplan-fault \
@@ -533,6 +533,13 @@ signoff-run: $(RELEASE_GDS) $(CHANGE_SYNTH_NETLIST) $(FINAL_GDS) $(SYNTH_NETLIST
 	    > $(FLOW_BUILD)/signoff.log 2>&1; status=$$?; \
 	    cp $(SIGNOFF_OUT)/report.json $(FLOW_BUILD)/signoff_report.json; \
 	    tail -3 $(FLOW_BUILD)/signoff.log; exit $$status
+
+# The base alone, with its spare cells, before the metal change
+signoff-base-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+	cd $(FLOW_ROOT) && signoff run signoff/fdxec_base.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/fdxec_base \
+	    > $(FLOW_BUILD)/signoff_base.log 2>&1; status=$$?; \
+	    cp build/signoff/fdxec_base/report.json $(FLOW_BUILD)/signoff_base_report.json; \
+	    tail -3 $(FLOW_BUILD)/signoff_base.log; exit $$status
 
 # Slack and electrical checks alone, between layouts
 signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
