@@ -8,9 +8,9 @@
 Usage: cell_growth.py --synth SYNTH.v --routed ROUTED.v --out GROWTH.csv [--rst GROWTH.rst]
 
 Instances that keep their name are matched; the layout's new instances are
-sorted by the prefix that the placer, the tree builder and the repairs give
-them. Exit status: 0 done, 1 an instance that fits no kind or an unparsed
-netlist, 2 a missing input.
+sorted by the prefix that the placer, the tree builder (with the SRAM clock
+buffers behind it) and the repairs give them. Exit status: 0 done, 1 an
+instance that fits no kind or an unparsed netlist, 2 a missing input.
 """
 import argparse
 import csv
@@ -25,7 +25,7 @@ VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 
 # Prefixes of the layout's new instances, in the order they are tried
 NEW_KINDS = (
-    ("clock-tree buffers", re.compile(r"clkbuf_|clkload")),
+    ("clock-tree buffers", re.compile(r"clkbuf_|clkload|sram_clock_buffer_\d+$")),
     ("port buffers", re.compile(r"(input|output)\d+$")),
     ("scan buffers", re.compile(r"scan_en_tree_\d+$|scan_out_buffer_\d+$")),
     ("hold cells", re.compile(r"hold\d+$")),
