@@ -19,22 +19,16 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
-MASTER = re.compile(r"^([A-Z][A-Z0-9]*?)(x\d*p?\d+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$")
-VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+from cell_classes import ORIGINS, cell_class, netlist_instances, origin, split_master, threshold
 
-# Prefixes of the layout's new instances, in the order they are tried
-NEW_KINDS = (
-    ("clock-tree buffers", re.compile(r"clkbuf_|clkload|sram_clock_buffer_\d+$")),
-    ("port buffers", re.compile(r"(input|output)\d+$")),
-    ("scan buffers", re.compile(r"scan_en_tree_\d+$|scan_out_buffer_\d+$")),
-    ("hold cells", re.compile(r"hold\d+$")),
-    ("setup-repair buffers", re.compile(r"(rebuffer|split)\d+$")),
-    ("cloned gates", re.compile(r"clone\d+$")),
-    ("design-repair buffers", re.compile(r"(load_slew|max_cap|max_length|wire)\d+$")),
-    ("rebuilt logic", re.compile(r"remap\d+$")),
-)
-KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in NEW_KINDS) + (
+# Kind of an instance by its cell's class
+CLASS_KINDS = {"sram": "SRAMs", "flop": "flops", "clock gate": "clock gates", "tie": "tie cells",
+               "inverter": "inverters", "buffer": "buffers", "delay": "buffers", "logic": "other logic"}
+# Classes of the cells tabled by size: buffers, delay cells and inverters
+SIZED = ("buffer", "delay", "inverter")
+# Rows of the kind table: the kinds by cell, then the layout's new instances
+# by origin, then the kept cells by class
+KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in ORIGINS) + (
     "inverters", "buffers", "tie cells", "other logic")
 
 
@@ -50,11 +44,7 @@ def instances(path):
     except (OSError, UnicodeDecodeError) as error:
         fail(f"cannot read {path}: {error}", 2)
     cells = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", text, re.M):
-        master, name = match.groups()
-        if master in KEYWORDS:
-            continue
-        name = name.lstrip("\\")
+    for master, name in netlist_instances(text):
         if name in cells:
             fail(f"instance {name} twice in {path}")
         cells[name] = master
@@ -65,43 +55,19 @@ def instances(path):
     return cells
 
 
-def split_master(master):
-    """Family, size and threshold of a kit cell; None for a macro."""
-    match = MASTER.match(master)
-    if not match:
-        return None
-    return match.group(1), match.group(2), VT_NAMES[match.group(3)]
-
-
 def cell_kind(master):
     """Kind of an instance by its cell alone."""
-    if master.startswith("fakeram"):
-        return "SRAMs"
-    parts = split_master(master)
-    if parts is None:
+    kind = cell_class(master)
+    if kind != "sram" and split_master(master) is None:
         fail(f"cell {master} is no kit cell and no SRAM")
-    family = parts[0]
-    if re.match(r"DFF|SDF", family):
-        return "flops"
-    if family.startswith("ICG"):
-        return "clock gates"
-    if family.startswith("TIE"):
-        return "tie cells"
-    if re.match(r"(CK)?INV", family):
-        return "inverters"
-    if re.match(r"BUF|HB\d", family):
-        return "buffers"
-    return "other logic"
+    return CLASS_KINDS[kind]
 
 
 def new_kind(name, master):
     kind = cell_kind(master)
     if kind in ("flops", "clock gates", "SRAMs", "tie cells"):
         return kind
-    for candidate, pattern in NEW_KINDS:
-        if pattern.match(name):
-            return candidate
-    return None
+    return origin(name)
 
 
 def fate(before, after):
@@ -169,8 +135,7 @@ def main():
     for name, kind in routed_kind.items():
         rows[kind]["routed"] += 1
         rows[kind]["added" if name not in synth else "kept"] += 1
-        parts = split_master(routed[name])
-        if parts and parts[2] == "SLVT":
+        if threshold(routed[name]) == "SLVT":
             rows[kind]["slvt"] += 1
 
     fates = Counter()
@@ -179,20 +144,19 @@ def main():
         if name in synth:
             result = fate(synth[name], master)
             fates[result] += 1
-            parts = split_master(master)
-            fate_slvt[result] += bool(parts and parts[2] == "SLVT")
+            fate_slvt[result] += threshold(master) == "SLVT"
     removed = Counter(synth_kind[name] for name in synth if name not in routed)
 
     # Buffers and inverters by family and size, per kind of the routed netlist
     sizes = defaultdict(Counter)
     for name, master in routed.items():
         parts = split_master(master)
-        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]) and routed_kind[name] not in ("flops", "clock gates"):
+        if parts and cell_class(master) in SIZED and routed_kind[name] not in ("flops", "clock gates"):
             sizes[parts[0] + parts[1]][routed_kind[name]] += 1
     synth_sizes = Counter()
     for master in synth.values():
         parts = split_master(master)
-        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]):
+        if parts and cell_class(master) in SIZED:
             synth_sizes[parts[0] + parts[1]] += 1
 
     # Tables

@@ -23,11 +23,17 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from cell_classes import KEYWORDS, cell_class
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
 PORT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+# What a clock passes through or ends at, by the class of the cell: a clock
+# is traced through buffers, delay cells and inverters alike
+CLASS_KINDS = {"clock gate": "gate", "buffer": "buffer", "delay": "buffer", "inverter": "buffer",
+               "flop": "flop", "sram": "sram"}
 
 
 class TraceError(Exception):
@@ -35,15 +41,7 @@ class TraceError(Exception):
 
 
 def kind_of(cell):
-    if cell.startswith("ICG"):
-        return "gate"
-    if re.match(r"(BUF|INV|HB)", cell):
-        return "buffer"
-    if re.match(r"(DFF|SDF)", cell):
-        return "flop"
-    if cell.startswith("fakeram"):
-        return "sram"
-    return "logic"
+    return CLASS_KINDS.get(cell_class(cell), "logic")
 
 
 def read_netlist(path):
@@ -53,7 +51,7 @@ def read_netlist(path):
     loads = defaultdict(list)
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
-        if cell in KEYWORDS or cell == "endmodule":
+        if cell in KEYWORDS:
             continue
         pins = {pin: net for pin, net in CONNECTION.findall(body) if net}
         name = name.lstrip("\\")

@@ -7,12 +7,14 @@
 
 Usage: count_cells.py NETLIST.v
 """
-import re
 import sys
 from collections import Counter
 from pathlib import Path
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
+from cell_classes import cell_class, netlist_instances, threshold
+
+# Classes counted together as buffers and ties
+BUFFERS_AND_TIES = ("buffer", "delay", "tie")
 
 
 def main():
@@ -22,23 +24,20 @@ def main():
     text = Path(sys.argv[1]).read_text()
     units = Counter()
     kinds = Counter()
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", text, re.M):
-        cell, name = match.groups()
-        if cell in KEYWORDS:
-            continue
-        name = name.lstrip("\\")
+    for cell, name in netlist_instances(text):
         unit = name.split(".")[0] if "." in name else "(top)"
-        if cell.startswith("fakeram"):
+        kind = cell_class(cell)
+        if kind == "sram":
             kinds["sram"] += 1
             continue
         units[unit] += 1
-        if re.match(r"(BUF|HB|TIE)", cell):
+        if kind in BUFFERS_AND_TIES:
             kinds["buffers and ties"] += 1
-        elif re.match(r"(DFF|SDF)", cell):
+        elif kind == "flop":
             kinds["flops"] += 1
-        elif cell.startswith("ICG"):
+        elif kind == "clock gate":
             kinds["clock gates"] += 1
-        if re.search(r"_ASAP7_75t_SL$", cell):
+        if threshold(cell) == "SLVT":
             kinds["SLVT"] += 1
     total = sum(units.values())
     if not total:

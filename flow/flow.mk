@@ -92,7 +92,7 @@ FORCE:
 
 synth: $(FLOW_BUILD)/cells.txt
 
-$(FLOW_BUILD)/cells.txt: $(SYNTH_NETLIST) $(FLOW_ROOT)/flow/count_cells.py
+$(FLOW_BUILD)/cells.txt: $(SYNTH_NETLIST) $(FLOW_ROOT)/flow/count_cells.py $(FLOW_ROOT)/flow/cell_classes.py
 	python3 $(FLOW_ROOT)/flow/count_cells.py $(SYNTH_NETLIST) > $@
 	cat $@
 
