@@ -1,22 +1,40 @@
 # ------------------------------------------------------------------------------
 # cell_classes.py
-# Classes of the cells of a flat netlist, shared by the cell reports
+# Classes of the cells of a flat netlist or DEF, shared by the cell reports
 # ------------------------------------------------------------------------------
-"""Instances of a flat netlist, and the class of each by its cell.
+"""Instances of a flat netlist or DEF, and the class of each by its cell.
 
 count_cells.py, cell_growth.py and clock_gates.py class their cells here,
-so that a buffer, a delay cell or an inverter is the same to all three. A
-cell is classed by its master alone (CLASSES); each report groups the
-classes as its tables need. An instance that the layout adds is also known
-by the prefix of its name (ORIGINS).
+so that a buffer, a delay cell, an inverter or a spare cell is the same to
+all three. A cell is classed by its master alone (CLASSES); each report
+groups the classes as its tables need. An instance that the layout adds is
+also known by the prefix of its name (ORIGINS).
+
+An instance whose name begins with spare_ is a spare cell, whatever its
+master. The reports count spare cells apart, in a category of their own,
+and never among the routed cells or their buffers, inverters, hold cells,
+flops, gates or thresholds.
+
+A DEF's components are read as the hand-off netlist is written from the
+layout: without its fill, decap and tap cells (PHYSICAL).
 """
 import re
+from pathlib import Path
 
 # Words that open a netlist line like an instance but are none
 KEYWORDS = frozenset({"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"})
 
 # Master and name at the head of an instance of a flat netlist
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", re.M)
+
+# Name and master at the head of a DEF component
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
+
+# Cells of the layout alone, which the hand-off netlist leaves out
+PHYSICAL = re.compile(r"FILLER|DECAP|TAPCELL")
+
+# Start of the name of a spare cell
+SPARE_PREFIX = "spare_"
 
 # Kit cell: family, size and threshold
 MASTER = re.compile(r"^([A-Z][A-Z0-9]*?)(x\d*p?\d+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$")
@@ -65,6 +83,11 @@ def cell_class(master):
     return first_match(CLASSES, master, "logic")
 
 
+def is_spare(name):
+    """True for a spare cell, by its instance name alone."""
+    return name.startswith(SPARE_PREFIX)
+
+
 def origin(name):
     """What added an instance, by the prefix of its name; None for a name
     that no layout step gives."""
@@ -91,3 +114,28 @@ def netlist_instances(text):
         master, name = match.groups()
         if master not in KEYWORDS:
             yield master, name.lstrip("\\")
+
+
+def def_instances(text):
+    """(master, name) of each component of a DEF but its fill, decap and tap
+    cells, in order, with the DEF's escapes taken out of the name."""
+    start = text.find("\nCOMPONENTS ")
+    end = text.find("\nEND COMPONENTS", start)
+    if start < 0 or end < 0:
+        return
+    for match in COMPONENT.finditer(text, start, end):
+        name, master = match.groups()
+        if not PHYSICAL.match(master):
+            yield master, re.sub(r"\\(.)", r"\1", name)
+
+
+def is_def(path):
+    """True for a DEF, by its name."""
+    return str(path).endswith(".def")
+
+
+def read_instances(path):
+    """Text and [(master, name)] of a flat netlist, or of a DEF by its name.
+    Raises OSError or UnicodeDecodeError on a file that cannot be read."""
+    text = Path(path).read_text()
+    return text, list((def_instances if is_def(path) else netlist_instances)(text))

@@ -9,8 +9,11 @@ Usage: cell_growth.py --synth SYNTH.v --routed ROUTED.v --out GROWTH.csv [--rst 
 
 Instances that keep their name are matched; the layout's new instances are
 sorted by the prefix that the placer, the tree builder (with the SRAM clock
-buffers behind it) and the repairs give them. Exit status: 0 done, 1 an
-instance that fits no kind or an unparsed netlist, 2 a missing input.
+buffers behind it) and the repairs give them. Spare cells (spare_*) are
+counted in a row of their own below the total and in no other figure. A
+routed DEF (ROUTED.def) is read as the hand-off netlist written from it,
+without fill, decap and tap cells. Exit status: 0 done, 1 an instance that
+fits no kind or an unparsed netlist, 2 a missing input.
 """
 import argparse
 import csv
@@ -19,7 +22,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from cell_classes import ORIGINS, cell_class, netlist_instances, origin, split_master, threshold
+from cell_classes import ORIGINS, cell_class, is_def, is_spare, origin, read_instances, split_master, threshold
 
 # Kind of an instance by its cell's class
 CLASS_KINDS = {"sram": "SRAMs", "flop": "flops", "clock gate": "clock gates", "tie": "tie cells",
@@ -30,6 +33,8 @@ SIZED = ("buffer", "delay", "inverter")
 # by origin, then the kept cells by class
 KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in ORIGINS) + (
     "inverters", "buffers", "tie cells", "other logic")
+# The row of the spare cells, below the total
+SPARE = "spare cells"
 
 
 def fail(message, status=1):
@@ -38,20 +43,21 @@ def fail(message, status=1):
 
 
 def instances(path):
-    """{instance: master} of a flat netlist."""
+    """{instance: master} of a flat netlist or DEF."""
     try:
-        text = Path(path).read_text()
+        text, found = read_instances(path)
     except (OSError, UnicodeDecodeError) as error:
         fail(f"cannot read {path}: {error}", 2)
     cells = {}
-    for master, name in netlist_instances(text):
+    for master, name in found:
         if name in cells:
             fail(f"instance {name} twice in {path}")
         cells[name] = master
     if not cells:
         fail(f"no instances in {path}")
-    if "endmodule" not in text[-200:]:
-        fail(f"{path} does not end in endmodule")
+    ending = "END DESIGN" if is_def(path) else "endmodule"
+    if ending not in text[-200:]:
+        fail(f"{path} does not end in {ending}")
     return cells
 
 
@@ -113,12 +119,15 @@ def main():
     synth = instances(args.synth)
     routed = instances(args.routed)
 
-    # Kinds of both netlists
-    synth_kind = {name: cell_kind(master) for name, master in synth.items()}
+    # Kinds of both netlists; a spare cell is of no other kind
+    spare = {name for netlist in (synth, routed) for name in netlist if is_spare(name)}
+    synth_kind = {name: SPARE if name in spare else cell_kind(master) for name, master in synth.items()}
     routed_kind = {}
     unknown = []
     for name, master in routed.items():
-        if name in synth:
+        if name in spare:
+            routed_kind[name] = SPARE
+        elif name in synth:
             routed_kind[name] = cell_kind(master)
         else:
             routed_kind[name] = new_kind(name, master)
@@ -127,7 +136,7 @@ def main():
     if unknown:
         fail(f"{len(unknown)} new instances fit no kind, e.g. {', '.join(unknown[:3])}")
 
-    rows = {kind: Counter() for kind in KINDS}
+    rows = {kind: Counter() for kind in KINDS + (SPARE,)}
     for name, kind in synth_kind.items():
         rows[kind]["synthesized"] += 1
         if name not in routed:
@@ -141,22 +150,22 @@ def main():
     fates = Counter()
     fate_slvt = Counter()
     for name, master in routed.items():
-        if name in synth:
+        if name in synth and name not in spare:
             result = fate(synth[name], master)
             fates[result] += 1
             fate_slvt[result] += threshold(master) == "SLVT"
-    removed = Counter(synth_kind[name] for name in synth if name not in routed)
+    removed = Counter(synth_kind[name] for name in synth if name not in routed and name not in spare)
 
     # Buffers and inverters by family and size, per kind of the routed netlist
     sizes = defaultdict(Counter)
     for name, master in routed.items():
         parts = split_master(master)
-        if parts and cell_class(master) in SIZED and routed_kind[name] not in ("flops", "clock gates"):
+        if parts and cell_class(master) in SIZED and routed_kind[name] not in ("flops", "clock gates", SPARE):
             sizes[parts[0] + parts[1]][routed_kind[name]] += 1
     synth_sizes = Counter()
-    for master in synth.values():
+    for name, master in synth.items():
         parts = split_master(master)
-        if parts and cell_class(master) in SIZED:
+        if parts and cell_class(master) in SIZED and name not in spare:
             synth_sizes[parts[0] + parts[1]] += 1
 
     # Tables
@@ -169,7 +178,10 @@ def main():
         body.append([kind] + [rows[kind][column] for column in columns])
         total.update(rows[kind])
     body.append(["total"] + [total[column] for column in columns])
-    if total["synthesized"] != len(synth) or total["routed"] != len(routed):
+    spares = rows[SPARE]
+    if spare:
+        body.append([SPARE] + [spares[column] for column in columns])
+    if total["synthesized"] + spares["synthesized"] != len(synth) or total["routed"] + spares["routed"] != len(routed):
         fail("the kinds do not add up to the netlists' instance counts")
 
     size_kinds = [kind for kind in KINDS if any(kind in counter for counter in sizes.values())]
@@ -193,7 +205,8 @@ def main():
         for row in fate_body:
             writer.writerow(["fate"] + row)
 
-    print(f"cell_growth: {len(synth)} synthesized, {len(routed)} routed instances (SRAMs included)")
+    print(f"cell_growth: {total['synthesized']} synthesized, {total['routed']} routed instances (SRAMs included)"
+          + (f"; spare cells apart, {spares['synthesized']} synthesized, {spares['routed']} routed" if spare else ""))
     print(f"  {'kind':<22}" + "".join(f"{column:>12}" for column in columns))
     for row in body:
         print(f"  {row[0]:<22}" + "".join(f"{value:>12}" for value in row[1:]))

@@ -10,8 +10,11 @@ Usage: clock_gates.py NETLIST.v [--list]
 A gate's clock is found by following its CLK net back through buffers,
 inverters and other gates to an input port. Its registers are the flops and
 SRAMs that its GCLK reaches through buffers and inverters alone, so a
-register behind two gates counts for the inner one. --list adds a line for
-each gate.
+register behind two gates counts for the inner one. Spare cells (spare_*)
+are neither gates nor registers: a clock passes through a spare buffer or
+inverter as through any other, and the spare clock gates are counted apart
+on a line of their own, printed only where there are any. --list adds a
+line for each gate.
 
 Exit status: 0 counted, 1 no gate, or a gate or clock net that cannot be
 traced, 2 missing input.
@@ -23,7 +26,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from cell_classes import KEYWORDS, cell_class
+from cell_classes import KEYWORDS, cell_class, is_spare
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
@@ -108,6 +111,8 @@ def registers_of(net, cells, loads, aliases):
             kind = kind_of(cell)
             if kind == "buffer":
                 pending.append(pins["Y"])
+            elif is_spare(name):
+                continue
             elif kind in counts:
                 counts[kind] += 1
             else:
@@ -125,7 +130,8 @@ def main():
         return 2
 
     cells, drivers, loads, aliases, ports = read_netlist(args.netlist)
-    gates = sorted(name for name, (cell, _) in cells.items() if kind_of(cell) == "gate")
+    gates = sorted(name for name, (cell, _) in cells.items() if kind_of(cell) == "gate" and not is_spare(name))
+    spare_gates = [name for name, (cell, _) in cells.items() if kind_of(cell) == "gate" and is_spare(name)]
     if not gates:
         print("clock_gates: FAIL no clock gate in the netlist")
         return 1
@@ -141,6 +147,8 @@ def main():
         return 1
 
     print(f"gates {len(gates)}")
+    if spare_gates:
+        print(f"spare_gates {len(spare_gates)}")
     for clock in clocks:
         mine = [counts for _, owner, counts in rows if owner == clock]
         flops = [counts["flop"] for counts in mine]

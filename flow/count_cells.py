@@ -6,12 +6,17 @@
 """Count the cells of a flat netlist, in total and by top-level instance.
 
 Usage: count_cells.py NETLIST.v
+       count_cells.py LAYOUT.def
+
+A DEF is counted as the hand-off netlist written from it, without fill,
+decap and tap cells. SRAMs and spare cells are counted apart and are in no
+other figure; the line of spare cells is printed only where there are any.
 """
 import sys
 from collections import Counter
 from pathlib import Path
 
-from cell_classes import cell_class, netlist_instances, threshold
+from cell_classes import cell_class, is_spare, read_instances, threshold
 
 # Classes counted together as buffers and ties
 BUFFERS_AND_TIES = ("buffer", "delay", "tie")
@@ -21,11 +26,14 @@ def main():
     if len(sys.argv) != 2 or not Path(sys.argv[1]).is_file():
         print(__doc__.strip(), file=sys.stderr)
         return 2
-    text = Path(sys.argv[1]).read_text()
+    _, instances = read_instances(sys.argv[1])
     units = Counter()
     kinds = Counter()
-    for cell, name in netlist_instances(text):
+    for cell, name in instances:
         unit = name.split(".")[0] if "." in name else "(top)"
+        if is_spare(name):
+            kinds["spare"] += 1
+            continue
         kind = cell_class(cell)
         if kind == "sram":
             kinds["sram"] += 1
@@ -48,6 +56,8 @@ def main():
     print(f"flops {kinds['flops']}")
     print(f"clock_gates {kinds['clock gates']}")
     print(f"srams {kinds['sram']}")
+    if kinds["spare"]:
+        print(f"spare_cells {kinds['spare']}")
     print(f"slvt_share_pct {100.0 * kinds['SLVT'] / total:.1f}")
     for unit, count in sorted(units.items(), key=lambda item: -item[1]):
         print(f"unit {unit} {count}")

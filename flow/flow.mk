@@ -58,7 +58,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
         check-place check-floorplan check-floorplan-fault \
-        check-bus early image clean-flow cell-growth cell-growth-fault signoff-ir ir-map ir-map-fault FORCE
+        check-bus early image clean-flow cell-growth cell-growth-fault spare-cells-fault signoff-ir ir-map ir-map-fault FORCE
 
 # ------------------------------------------------------------------------------
 # Stage inputs
@@ -382,6 +382,39 @@ cell-growth-fault:
 	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(GROWTH_DIR)/fault/no_such.v \
 	    --out $(GROWTH_DIR)/fault/none.csv; test $$? -eq 2
 	@echo "cell-growth-fault: the comparison failed on every bad input, as it must"
+
+SPARE_DIR := $(GROWTH_DIR)/spare
+
+# Spare cells (spare_*) are counted apart. A copy of the final DEF with one
+# spare HB1 delay cell in SLVT added must give the cell counts and the growth
+# table of the final DEF, with a line and a row of one spare cell beside
+# them, and the final DEF must count as the final netlist does. A copy of
+# the final netlist with a spare clock gate whose clock hangs on no net must
+# give the same gates, with one spare gate beside them.
+spare-cells-fault: $(FINAL_ODB)
+	mkdir -p $(SPARE_DIR)
+	perl -pe 's/^COMPONENTS (\d+) ;$$/"COMPONENTS " . ($$1 + 1) . " ;\n    - spare_0 HB1xp67_ASAP7_75t_SL + UNPLACED ;"/e' \
+	    $(FINAL_DEF) > $(SPARE_DIR)/spare.def
+	grep -q "^    - spare_0 " $(SPARE_DIR)/spare.def
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(FINAL_DEF) > $(SPARE_DIR)/final_cells.txt
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(ECO_DIR)/fdxec_final.v | cmp - $(SPARE_DIR)/final_cells.txt
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(SPARE_DIR)/spare.def > $(SPARE_DIR)/spare_cells.txt
+	grep -v "^spare_cells " $(SPARE_DIR)/spare_cells.txt | cmp - $(SPARE_DIR)/final_cells.txt
+	grep -x "spare_cells 1" $(SPARE_DIR)/spare_cells.txt
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(FINAL_DEF) \
+	    --out $(SPARE_DIR)/final.csv > $(SPARE_DIR)/final_growth.txt
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(SPARE_DIR)/spare.def \
+	    --out $(SPARE_DIR)/spare.csv > $(SPARE_DIR)/spare_growth.txt
+	grep -v "^kind,spare cells," $(SPARE_DIR)/spare.csv | cmp - $(SPARE_DIR)/final.csv
+	grep -x "kind,spare cells,0,1,0,1,0,1" $(SPARE_DIR)/spare.csv
+	perl -0pe 's/endmodule\s*\z/ ICGx1_ASAP7_75t_R spare_gate_0 (.ENA(spare_tie),\n    .SE(spare_tie),\n    .CLK(spare_tie),\n    .GCLK());\nendmodule\n/' \
+	    $(ECO_DIR)/fdxec_final.v > $(SPARE_DIR)/spare_gate.v
+	grep -q " spare_gate_0 " $(SPARE_DIR)/spare_gate.v
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(ECO_DIR)/fdxec_final.v > $(SPARE_DIR)/final_gates.txt
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(SPARE_DIR)/spare_gate.v > $(SPARE_DIR)/spare_gates.txt
+	grep -v "^spare_gates " $(SPARE_DIR)/spare_gates.txt | cmp - $(SPARE_DIR)/final_gates.txt
+	grep -x "spare_gates 1" $(SPARE_DIR)/spare_gates.txt
+	@echo "spare-cells-fault: the spare cells were counted apart, and every other figure stood"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
