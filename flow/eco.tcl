@@ -15,8 +15,8 @@ foreach name {FDXEC_IN FDXEC_FUNC_SDC} {
 }
 set out          $::env(FDXEC_OUT)
 set setup_margin [expr {[info exists ::env(FDXEC_SETUP_MARGIN)] ? $::env(FDXEC_SETUP_MARGIN) : 10}]
-# Sign-off's extraction read FF hold up to 2.2 ps below this stage's, so
-# hold is repaired to 5 ps here.
+# Sign-off's extraction read FF hold 2.6 ps below this stage's in run r13
+# (+2.6 ps against +5.2 ps), so hold is repaired to 5 ps here.
 set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 5}]
 set platform     $::env(FLOW_HOME)/platforms/asap7
 set rules        $platform/rcx_patterns.rules
