@@ -12,7 +12,9 @@ Mactra-FDXEC receive port: review
 
 The plan of the receive port was reviewed twice before design work, each
 time against the requirements alone, by working concrete cases through it,
-and the routed block once more after its first sign-off.
+and the routed block once more after its first sign-off. Section 5 lists
+the faults that the clock, power-grid and hold-repair plans of release 1.1
+raise, with the run or check that answers each, or open where none does.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run or
 flow run that covers it. Runs named ``test=...`` are runs of the top-level
@@ -134,4 +136,184 @@ cause. The findings are listed in the following table.
                    through one gate and the APB pin mux, with  ``ce_in`` pin has 342.6 ps at SS (run r08)  final run
                    no reading of its slack.                    and no stall path reaches ``we_in`` or
                                                                the address.
+   ====  ========  ==========================================  ==========================================  ==============================
+
+5 Release 1.1 plans
+===================
+
+Release 1.1 changed the clock plan (the SRAM clock lead of
+``flow/sram_clock.tcl``, the scan order of ``flow/scan_order.tcl``, the
+tree settings and the clock gates' place in the tree), the power grid
+(``flow/pdn.tcl`` and ``flow/floorplan.tcl``, with the drop map of
+``scripts/ir_map.py``) and the hold repair (repair at missed ends, margins,
+delay cells and ``flow/vt_recovery.tcl``), each traced from run r11's
+analysis of r08 and laid out in runs r12 and r13. The faults that each plan
+raises are listed below with the test, check or run that answers them.
+Where nothing answers a fault, the row says open.
+
+The findings on the clock plan are listed in the following table.
+
+.. table:: Release 1.1 clock plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   C1    major     Each SRAM's buffer is fed from the tree     None: the net is not chosen again on        ``make clock-report`` (r13),
+                   net chosen on placement wires at the        extracted wires. The lead still does its    which reports the lead and
+                   clock-tree stage, with 30 ps allowed for    work: the SRAM inputs took 61 hold cells,   judges none; sign-off r13's
+                   the buffer, to clock the SRAM at least      against 467 in r08.                         slack group at every SRAM pin.
+                   50 ps before the mean register arrival. On                                              No check holds the lead: open.
+                   the extracted layout the SRAMs lead by
+                   10.1 to 42.2 ps at SS, and at FF one comes
+                   5.8 ps after the mean.
+   C2    major     The lead rests on the SRAM's timing view,   A lead of 50 ps, which the inputs' 121 to   r12 trial 12; sign-off r13's
+                   which is typical only, derated 10% at       190 ps of setup slack carry (run r11); a    slack group, whose worst setup
+                   every corner, and asks about 50 ps of hold  lead of 80 ps made the short paths out of   and hold ends lie at no SRAM.
+                   on every input. A lead takes setup from     the SRAMs miss hold.                        SRAM slacks stay estimates
+                   the paths into the SRAMs and hold from the                                              (integration notes, section
+                   paths out of them.                                                                      11): open.
+   C3    critical  Hung on the tree net directly, each SRAM    Each SRAM clock pin hangs on a BUFx8 of     sign-off r13's clocks group:
+                   clock pin (25 fF with its wire) slowed      its own, which keeps the load off the tree  port skew 22.9 ps against
+                   that net. The registers under it came up    (commit 463e44f).                           44.45 ps
+                   to 67.7 ps after the mean, and run r12
+                   failed on port skew.
+   C4    minor     The step climbs a branch a buffer at a      None. In r13 every SRAM has its buffer.     ``make cell-growth`` (r13):
+                   time and stops at an inverter or at a net                                               718 clock-tree buffers, ten of
+                   without a driver. An SRAM that cannot                                                   them SRAM clock buffers. A
+                   reach the aim is buffered where the climb                                               missed aim fails no check:
+                   stopped, or left on its leaf, and nothing                                               open.
+                   fails.
+   C5    major     Chains are ordered by the mean late         Hold repair at the ends that miss pads      sign-off r13's slack group:
+                   arrival of each clock net on placement      what is left: the scan links took 11 hold   the block's worst hold end,
+                   wires. A link between two nets whose order  cells in r13, against 665 in r08 (run       +2.6 ps at FF, is a scan link
+                   differs at FF or on extracted wires, and    r11).
+                   the links from scan_in and into the last
+                   flop, can still capture later than they
+                   launch.
+   C6    minor     The order rewires every chain after the     ``flow/scan_order.tcl`` stops on a flop     scan shift check
+                   tree. A link lost or doubled breaks the     that feeds two scan inputs, on an           (``make check-scan``), passed
+                   shift, and the equivalence check leaves     inverting link and on chains that miss a    in r13's final checks: 8
+                   the scan outputs out.                       scan flop.                                  chains of 221 to 970 flops
+   C7    minor     Links follow clock nets rather than place,  None.                                       r13's routing: overflow 0, no
+                   so a chain can run longer than one                                                      violation (specification,
+                   stitched by place. The signal wire grew                                                 section 7.6). No run measures
+                   from 508 mm (r08) to 541 mm (r12, r13)                                                  the scan wire before and after
+                   with the other changes of release 1.1.                                                  the order: open.
+   C8    minor     The tree is built to a skew bound of 60 ps  None needed: the bound steers the tree      sign-off r13's clocks group:
+                   on its own estimate. On extracted wires     builder, and the ports have a limit of      port registers within 22.9 ps
+                   the register latencies of core_clk spread   their own.                                  of the mean against 44.45 ps;
+                   over 63.6 ps at SS.                                                                     ``make clock-report`` (r13):
+                                                                                                           within 14.4 ps
+   C9    major     The tree balances the 123 gated branches    None found. Denser placement overflowed     r13 record, section 4;
+                   of core_clk against its free registers, so  global routing (r12 trial 7), and a repair  ``signoff/pending``: 52,340
+                   the gates stand up to 178 ps ahead of       that spends slack on area added cells       routed cells against 52,000:
+                   their registers. Their enables missed by    (trial 8).                                  open
+                   up to 271 ps before repair, the worst from
+                   scan_en into a gate's test enable, and the
+                   repair added most of the 6,277
+                   setup-repair buffers and inverters.
+   C10   minor     The SRAM clocks are not gated, and the      None, by choice (specification, section     r11's enable duty table. The
+                   SRAM view charges every clock edge,         7.5): at full load six SRAMs are enabled    SRAM power is an estimate
+                   enabled or not: 31.5 mW at idle             in every cycle and four in every other      (integration notes, section
+                   (estimate).                                 one, so the saving would be the view's.     7): open.
+   ====  ========  ==========================================  ==========================================  ==============================
+
+The findings on the power-grid plan are listed in the following table.
+
+.. table:: Release 1.1 power-grid plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   G1    major     Straps of one net stand up to 21.3 um       Four straps a channel; both nets at both    sign-off r13's ir group: 1.10%
+                   apart across the bands, channel rails run   edges of the EQ SRAMs, VDD nearer the bus,  on VDD, 0.97% on VSS, against
+                   up to 5.5 um past their last stack, and no  which puts that rail's feeds 14.7 um        the block's 2%;
+                   stack can stand under the through-bus,      apart; three columns of cuts a stack.       ``make ir-map`` of r13:
+                   whose drivers load the top VDD rail of the                                              2.21 mV strap and stack,
+                   south band.                                                                             5.50 mV rail at the worst VDD
+                                                                                                           pin
+   G2    major     The stacks from M9 to the rails cross M3    Three columns of cuts, 0.26 um wide, with   r13's routing (specification,
+                   to M7. As wide as their strap they closed   the M6 pads on the M6 tracks; no strap on   section 7.6): overflow 0, no
+                   a 1.6 um column of M3, M5 and M7 at every   M8, and no stack between the bus tracks.    detailed-route violation, 130
+                   rail and overflowed global routing beside                                               of 130 bus nets straight on M7
+                   the straps, and a stack over the bus strip
+                   would cross the M7 bus wires.
+   G3    major     pdngen's own cut arrays stand too close     Cuts 114 nm apart on every layer: three     sign-off r13's drc group, run
+                   for the kit's V6 and V8 rules, and SRAM     columns to a rail, two to an SRAM pin, one  on 154 of the die's 768
+                   stacks as wide as their strap left M7 pads  on V5.                                      windows. A marker elsewhere is
+                   wider than the kit's 640 nm.                                                            not excluded: open.
+   G4    minor     pdngen left out, without a warning, a       The centres of the EQ SRAMs' straps stand   pin order, section 8: 22
+                   narrow strap 1 um or less from its          2 um apart.                                 straps a net, held to each
+                   neighbour.                                                                              rebuild by sign-off's rebuilt
+                                                                                                           check (r14). No check counts
+                                                                                                           the straps against the plan.
+   G5    major     The drop is analysed static, at the         None in the block. The integration notes    integration notes, section 7.
+                   workload's mean power at TT with 5 mW for   leave the SoC grid 13.3 mV on VDD and       No dynamic drop is analysed,
+                   each SRAM, the value that the project's     14.2 mV on VSS up to the straps.            and the straps' feed is the
+                   limits set. The SRAM power is an estimate,                                              SoC's: open.
+                   and each strap is fed along its whole
+                   length as an ideal source.
+   G6    minor     The drop map splits the drop at a cell pin  None.                                       ``make ir-map-fault`` holds
+                   at the nearest stack foot on its rail, and                                              the map's inputs alone. The
+                   takes the drop of the pins beside the foot                                              split is compared with
+                   as that of the strap and stack: an                                                      nothing: open.
+                   estimate from pin voltages.
+   G7    minor     M8 holds only the pads of the stacks, yet   None; stated to the SoC.                    integration notes, sections 8
+                   the LEF blocks every layer over the die,                                                and 11: open
+                   M8 included, so the SoC routes nothing
+                   across the block.
+   ====  ========  ==========================================  ==========================================  ==============================
+
+The findings on the hold-repair plan are listed in the following table.
+
+.. table:: Release 1.1 hold-repair plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   H1    major     The ECO stage repairs FF hold to 5 ps on    A margin of 5 ps in the ECO stage           sign-off r13's slack group:
+                   laypnr's extraction, which gives 7.3% more  (``flow/eco.tcl``), from the measured       hold +2.6 ps at FF. The
+                   wire capacitance than sign-off's. Sign-off  difference.                                 difference is measured on two
+                   read FF hold 1.6 ps (r12) and 2.6 ps (r13)                                              runs and bounded by no check:
+                   below the stage, and r13 signed off at                                                  open.
+                   +2.6 ps.
+   H2    major     Before routing, the repairs pad only the    The margin is added once, in the ECO        ECO stage of r13: FF hold from
+                   ends that miss on estimated wires (margin   stage, which pads the ends under 5 ps,      -5.6 to +5.2 ps, with 111 hold
+                   0), so ends left near 0 can miss once       routes them again and extracts again.       buffers; sign-off r13's slack
+                   routed: the routed block of r13 missed                                                  group
+                   hold at FF by 5.6 ps.
+   H3    major     Repair at missed ends rests on laypnr's     Every repair hook passes                    r12 trial 4;
+                   ``-hold_missed_only``. Its setup repair     ``-hold_missed_only``, and the flow does    ``tools/README.rst``, section
+                   behind the tree was seen to repair hold as  not rely on ``-setup`` alone.               4. Not reduced to a small
+                   well, with ``-setup`` alone and with a                                                  case: open.
+                   hold margin of -1000 ps.
+   H4    major     Hold cells still stand on ends that do not  None.                                       ``make hold-cells`` of r13.
+                   miss: 61 before SRAM inputs and 231 before                                              The repairs timed on
+                   data registers serve ends that, timed on                                                global-route and extracted
+                   placement wires without the hold cells,                                                 wires, and the two are not
+                   are not under 5 ps.                                                                     reconciled: open.
+   H5    minor     Setup repair is barred from the HB delay    The swap in ``flow/cts.tcl``, after the     ``make cell-growth`` of r13:
+                   cells at placement only. Behind the tree    repair behind the tree; hold repair keeps   of 786 HB cells, 494 are hold
+                   it takes HB1xp67 for its smallest buffer,   the delay cells.                            cells and 286 port buffers; of
+                   and the swap to BUFx2 covers HB1xp67 cells                                              the other six, one is a
+                   named rebuffer alone.                                                                   setup-repair, three
+                                                                                                           design-repair and two scan
+                                                                                                           buffers
+   H6    minor     286 of the 531 port buffers are HB cells,   None; the target on HB cells counts port    ``make cell-growth`` of r13.
+                   although the ports are buffered with BUFx2  buffers apart (500 others, against 1,000).  Which step makes them HB cells
+                   in RVT.                                                                                 is recorded nowhere: open.
+   H7    major     Threshold recovery keeps 15 ps at SS on     The reserve of 5 ps, set from trial 6,      sign-off r13's slack group:
+                   the stage's extraction, the repair's 10 ps  over the repair's margin of 10 ps: 15 ps    setup +9.4 ps at SS; r12's
+                   and a reserve of 5 ps, but sign-off read    in all at the stage.                        sign-off read +4.3 ps. Nothing
+                   setup 5.6 ps (r13), 6.6 ps (r12 trial 6)                                                bounds the difference: open.
+                   and 9.1 ps (r12) below the stage.
+   H8    minor     The recovery's saving was measured at SS.   None. A recovery to 10 ps reached 31.46 mW  r13 record, section 2: 39.07
+                   At TT, where the sign-off workload runs,    at SS (r12 trial 6), where sign-off read    against 39.49 mW at TT;
+                   the higher thresholds cost internal power,  setup +3.4 ps.                              ``signoff/pending``: 31.87 mW
+                   and the cells of r13 draw 1% less than                                                  against 29.9 mW: open
+                   r08's in the full-load window.
+   H9    minor     Recovery judges setup at SS in the          Registers, clock gates and cells on clock   ECO stage of r13: FF hold
+                   functional mode alone, and a higher         nets keep their cells, nets over 200 ps of  +5.2 ps before and after
+                   threshold slows the edges that a cell       slew keep their drivers, and the step       recovery; sign-off r13: setup
+                   drives by up to a third.                    fails on a new slew violation.              +379.9 ps in shift mode
    ====  ========  ==========================================  ==========================================  ==============================
