@@ -8,9 +8,12 @@
 Usage: cell_growth.py --synth SYNTH.v --routed ROUTED.v --out GROWTH.csv [--rst GROWTH.rst]
 
 Instances that keep their name are matched; the layout's new instances are
-sorted by the prefix that the placer, the tree builder and the repairs give
-them. Exit status: 0 done, 1 an instance that fits no kind or an unparsed
-netlist, 2 a missing input.
+sorted by the prefix that the placer, the tree builder (with the SRAM clock
+buffers behind it) and the repairs give them. Spare cells (spare_*) are
+counted in a row of their own below the total and in no other figure. A
+routed DEF (ROUTED.def) is read as the hand-off netlist written from it,
+without fill, decap and tap cells. Exit status: 0 done, 1 an instance that
+fits no kind or an unparsed netlist, 2 a missing input.
 """
 import argparse
 import csv
@@ -19,23 +22,19 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg"}
-MASTER = re.compile(r"^([A-Z][A-Z0-9]*?)(x\d*p?\d+[a-zA-Z]*)_ASAP7_75t_(R|L|SL)$")
-VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+from cell_classes import ORIGINS, cell_class, is_def, is_spare, origin, read_instances, split_master, threshold
 
-# Prefixes of the layout's new instances, in the order they are tried
-NEW_KINDS = (
-    ("clock-tree buffers", re.compile(r"clkbuf_|clkload")),
-    ("port buffers", re.compile(r"(input|output)\d+$")),
-    ("scan buffers", re.compile(r"scan_en_tree_\d+$|scan_out_buffer_\d+$")),
-    ("hold cells", re.compile(r"hold\d+$")),
-    ("setup-repair buffers", re.compile(r"(rebuffer|split)\d+$")),
-    ("cloned gates", re.compile(r"clone\d+$")),
-    ("design-repair buffers", re.compile(r"(load_slew|max_cap|max_length|wire)\d+$")),
-    ("rebuilt logic", re.compile(r"remap\d+$")),
-)
-KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in NEW_KINDS) + (
+# Kind of an instance by its cell's class
+CLASS_KINDS = {"sram": "SRAMs", "flop": "flops", "clock gate": "clock gates", "tie": "tie cells",
+               "inverter": "inverters", "buffer": "buffers", "delay": "buffers", "logic": "other logic"}
+# Classes of the cells tabled by size: buffers, delay cells and inverters
+SIZED = ("buffer", "delay", "inverter")
+# Rows of the kind table: the kinds by cell, then the layout's new instances
+# by origin, then the kept cells by class
+KINDS = ("flops", "clock gates", "SRAMs") + tuple(kind for kind, _ in ORIGINS) + (
     "inverters", "buffers", "tie cells", "other logic")
+# The row of the spare cells, below the total
+SPARE = "spare cells"
 
 
 def fail(message, status=1):
@@ -44,64 +43,37 @@ def fail(message, status=1):
 
 
 def instances(path):
-    """{instance: master} of a flat netlist."""
+    """{instance: master} of a flat netlist or DEF."""
     try:
-        text = Path(path).read_text()
+        text, found = read_instances(path)
     except (OSError, UnicodeDecodeError) as error:
         fail(f"cannot read {path}: {error}", 2)
     cells = {}
-    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\(", text, re.M):
-        master, name = match.groups()
-        if master in KEYWORDS:
-            continue
-        name = name.lstrip("\\")
+    for master, name in found:
         if name in cells:
             fail(f"instance {name} twice in {path}")
         cells[name] = master
     if not cells:
         fail(f"no instances in {path}")
-    if "endmodule" not in text[-200:]:
-        fail(f"{path} does not end in endmodule")
+    ending = "END DESIGN" if is_def(path) else "endmodule"
+    if ending not in text[-200:]:
+        fail(f"{path} does not end in {ending}")
     return cells
-
-
-def split_master(master):
-    """Family, size and threshold of a kit cell; None for a macro."""
-    match = MASTER.match(master)
-    if not match:
-        return None
-    return match.group(1), match.group(2), VT_NAMES[match.group(3)]
 
 
 def cell_kind(master):
     """Kind of an instance by its cell alone."""
-    if master.startswith("fakeram"):
-        return "SRAMs"
-    parts = split_master(master)
-    if parts is None:
+    kind = cell_class(master)
+    if kind != "sram" and split_master(master) is None:
         fail(f"cell {master} is no kit cell and no SRAM")
-    family = parts[0]
-    if re.match(r"DFF|SDF", family):
-        return "flops"
-    if family.startswith("ICG"):
-        return "clock gates"
-    if family.startswith("TIE"):
-        return "tie cells"
-    if re.match(r"(CK)?INV", family):
-        return "inverters"
-    if re.match(r"BUF|HB\d", family):
-        return "buffers"
-    return "other logic"
+    return CLASS_KINDS[kind]
 
 
 def new_kind(name, master):
     kind = cell_kind(master)
     if kind in ("flops", "clock gates", "SRAMs", "tie cells"):
         return kind
-    for candidate, pattern in NEW_KINDS:
-        if pattern.match(name):
-            return candidate
-    return None
+    return origin(name)
 
 
 def fate(before, after):
@@ -147,12 +119,15 @@ def main():
     synth = instances(args.synth)
     routed = instances(args.routed)
 
-    # Kinds of both netlists
-    synth_kind = {name: cell_kind(master) for name, master in synth.items()}
+    # Kinds of both netlists; a spare cell is of no other kind
+    spare = {name for netlist in (synth, routed) for name in netlist if is_spare(name)}
+    synth_kind = {name: SPARE if name in spare else cell_kind(master) for name, master in synth.items()}
     routed_kind = {}
     unknown = []
     for name, master in routed.items():
-        if name in synth:
+        if name in spare:
+            routed_kind[name] = SPARE
+        elif name in synth:
             routed_kind[name] = cell_kind(master)
         else:
             routed_kind[name] = new_kind(name, master)
@@ -161,7 +136,7 @@ def main():
     if unknown:
         fail(f"{len(unknown)} new instances fit no kind, e.g. {', '.join(unknown[:3])}")
 
-    rows = {kind: Counter() for kind in KINDS}
+    rows = {kind: Counter() for kind in KINDS + (SPARE,)}
     for name, kind in synth_kind.items():
         rows[kind]["synthesized"] += 1
         if name not in routed:
@@ -169,30 +144,28 @@ def main():
     for name, kind in routed_kind.items():
         rows[kind]["routed"] += 1
         rows[kind]["added" if name not in synth else "kept"] += 1
-        parts = split_master(routed[name])
-        if parts and parts[2] == "SLVT":
+        if threshold(routed[name]) == "SLVT":
             rows[kind]["slvt"] += 1
 
     fates = Counter()
     fate_slvt = Counter()
     for name, master in routed.items():
-        if name in synth:
+        if name in synth and name not in spare:
             result = fate(synth[name], master)
             fates[result] += 1
-            parts = split_master(master)
-            fate_slvt[result] += bool(parts and parts[2] == "SLVT")
-    removed = Counter(synth_kind[name] for name in synth if name not in routed)
+            fate_slvt[result] += threshold(master) == "SLVT"
+    removed = Counter(synth_kind[name] for name in synth if name not in routed and name not in spare)
 
     # Buffers and inverters by family and size, per kind of the routed netlist
     sizes = defaultdict(Counter)
     for name, master in routed.items():
         parts = split_master(master)
-        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]) and routed_kind[name] not in ("flops", "clock gates"):
+        if parts and cell_class(master) in SIZED and routed_kind[name] not in ("flops", "clock gates", SPARE):
             sizes[parts[0] + parts[1]][routed_kind[name]] += 1
     synth_sizes = Counter()
-    for master in synth.values():
+    for name, master in synth.items():
         parts = split_master(master)
-        if parts and re.match(r"HB\d|BUF|(CK)?INV", parts[0]):
+        if parts and cell_class(master) in SIZED and name not in spare:
             synth_sizes[parts[0] + parts[1]] += 1
 
     # Tables
@@ -205,7 +178,10 @@ def main():
         body.append([kind] + [rows[kind][column] for column in columns])
         total.update(rows[kind])
     body.append(["total"] + [total[column] for column in columns])
-    if total["synthesized"] != len(synth) or total["routed"] != len(routed):
+    spares = rows[SPARE]
+    if spare:
+        body.append([SPARE] + [spares[column] for column in columns])
+    if total["synthesized"] + spares["synthesized"] != len(synth) or total["routed"] + spares["routed"] != len(routed):
         fail("the kinds do not add up to the netlists' instance counts")
 
     size_kinds = [kind for kind in KINDS if any(kind in counter for counter in sizes.values())]
@@ -229,7 +205,8 @@ def main():
         for row in fate_body:
             writer.writerow(["fate"] + row)
 
-    print(f"cell_growth: {len(synth)} synthesized, {len(routed)} routed instances (SRAMs included)")
+    print(f"cell_growth: {total['synthesized']} synthesized, {total['routed']} routed instances (SRAMs included)"
+          + (f"; spare cells apart, {spares['synthesized']} synthesized, {spares['routed']} routed" if spare else ""))
     print(f"  {'kind':<22}" + "".join(f"{column:>12}" for column in columns))
     for row in body:
         print(f"  {row[0]:<22}" + "".join(f"{value:>12}" for value in row[1:]))

@@ -10,8 +10,11 @@ Usage: clock_gates.py NETLIST.v [--list]
 A gate's clock is found by following its CLK net back through buffers,
 inverters and other gates to an input port. Its registers are the flops and
 SRAMs that its GCLK reaches through buffers and inverters alone, so a
-register behind two gates counts for the inner one. --list adds a line for
-each gate.
+register behind two gates counts for the inner one. Spare cells (spare_*)
+are neither gates nor registers: a clock passes through a spare buffer or
+inverter as through any other, and the spare clock gates are counted apart
+on a line of their own, printed only where there are any. --list adds a
+line for each gate.
 
 Exit status: 0 counted, 1 no gate, or a gate or clock net that cannot be
 traced, 2 missing input.
@@ -23,11 +26,17 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from cell_classes import KEYWORDS, cell_class, is_spare
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)?\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[^;\s]+)\s*;", re.M)
 PORT = re.compile(r"^\s*input\s+(?:\[[^\]]*\]\s*)?(\w+)\s*;", re.M)
-KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+
+# What a clock passes through or ends at, by the class of the cell: a clock
+# is traced through buffers, delay cells and inverters alike
+CLASS_KINDS = {"clock gate": "gate", "buffer": "buffer", "delay": "buffer", "inverter": "buffer",
+               "flop": "flop", "sram": "sram"}
 
 
 class TraceError(Exception):
@@ -35,15 +44,7 @@ class TraceError(Exception):
 
 
 def kind_of(cell):
-    if cell.startswith("ICG"):
-        return "gate"
-    if re.match(r"(BUF|INV|HB)", cell):
-        return "buffer"
-    if re.match(r"(DFF|SDF)", cell):
-        return "flop"
-    if cell.startswith("fakeram"):
-        return "sram"
-    return "logic"
+    return CLASS_KINDS.get(cell_class(cell), "logic")
 
 
 def read_netlist(path):
@@ -53,7 +54,7 @@ def read_netlist(path):
     loads = defaultdict(list)
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
-        if cell in KEYWORDS or cell == "endmodule":
+        if cell in KEYWORDS:
             continue
         pins = {pin: net for pin, net in CONNECTION.findall(body) if net}
         name = name.lstrip("\\")
@@ -110,6 +111,8 @@ def registers_of(net, cells, loads, aliases):
             kind = kind_of(cell)
             if kind == "buffer":
                 pending.append(pins["Y"])
+            elif is_spare(name):
+                continue
             elif kind in counts:
                 counts[kind] += 1
             else:
@@ -127,7 +130,8 @@ def main():
         return 2
 
     cells, drivers, loads, aliases, ports = read_netlist(args.netlist)
-    gates = sorted(name for name, (cell, _) in cells.items() if kind_of(cell) == "gate")
+    gates = sorted(name for name, (cell, _) in cells.items() if kind_of(cell) == "gate" and not is_spare(name))
+    spare_gates = [name for name, (cell, _) in cells.items() if kind_of(cell) == "gate" and is_spare(name)]
     if not gates:
         print("clock_gates: FAIL no clock gate in the netlist")
         return 1
@@ -143,6 +147,8 @@ def main():
         return 1
 
     print(f"gates {len(gates)}")
+    if spare_gates:
+        print(f"spare_gates {len(spare_gates)}")
     for clock in clocks:
         mine = [counts for _, owner, counts in rows if owner == clock]
         flops = [counts["flop"] for counts in mine]
