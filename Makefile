@@ -14,6 +14,7 @@ include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/flow/change.mk
+include $(ROOT)/tools/abandon.mk
 
 .PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
 
