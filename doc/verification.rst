@@ -162,6 +162,91 @@ rotator's stage 5 gate held open on bubbles (24,981 wrong cycles in the
 random run). Sign-off cannot run this testbench, because its bench may not
 look inside the design and its mutants run on a flattened copy.
 
+2.5 Abandoned transfers
+-----------------------
+
+A testbench of its own (``tb/fdxec_abandon_tb.sv``, top
+``fdxec_abandon_tb``) checks the rule for abandoned transfers (interface
+section 4.1). It is written from the interface specification alone, without
+reference to the APB block's RTL or to its change. It drives the APB port
+directly, keeps the tone streams idle, and abandons transfers by driving
+``apb_psel`` low before the edge at which ``apb_psel``, ``apb_penable`` and
+``apb_pready`` are all high. The transfers are abandoned in each state of
+the rule, as follows.
+
+- Before the core takes them. ``CONFIG``, ``SLIP_STEP`` and ``MEM_CMD``
+  writes are dropped in their setup phase, on the edge right after a
+  completed core write whose handshake is still falling. ``CONFIG``,
+  ``MEM_CMD`` and ``SLIP_STEP`` writes are also held for up to 40 access
+  cycles behind an abandoned fill, and dropped before the fill ends. Each
+  must be dropped.
+- While they wait on the core. ``CONFIG``, ``SLIP_STEP`` and ``MEM_CMD``
+  read, write and fill commands are dropped 0 to 2 access cycles after their
+  setup edge. At 2 cycles, ``apb_psel`` falls on the edge at which the answer
+  would rise. Each operation must be carried out.
+- With their answer raised. The testbench drops reads, writes of
+  ``MEM_ADDR`` and ``MEM_WDATA``, and transfers that end with
+  ``apb_pslverr``: an unmapped read, a write of ``ID``, an unknown command,
+  and a read of tone 3,900. It also drops ``CONFIG``, ``SLIP_STEP`` and
+  ``MEM_CMD`` writes whose acknowledge has arrived. A local write must not
+  be made, and a core operation must be carried out.
+
+A register and memory scoreboard holds each outcome that the rule
+prescribes. Each transfer that keeps APB's rule is compared with it, bit for
+bit. These transfers include the first transfer after each abandon, so the
+checks cover that transfer's ``apb_pslverr``, its read data and its own
+write. The checks are the following.
+
+- ``apb_pready`` and ``apb_pslverr`` are low in every cycle after an edge at
+  which ``apb_psel`` is low. No transfer completes but the kept ones.
+- ``CONFIG`` and ``SLIP_STEP`` are read back. ``MEM_RDATA0`` and
+  ``MEM_RDATA1`` are read after each abandoned read. After each abandoned
+  write or fill, the words are read back. ``MEM_ADDR`` and ``MEM_WDATA`` are
+  read after each abandoned write to them.
+- A fill that the testbench abandons is then cut by a core reset.
+  ``STATUS[1]`` must read set after it. It must read clear after an abandoned
+  ``CONFIG`` write that follows, and so must ``cfg_lost``.
+- The first kept transfer after an abandoned fill ends no sooner than 2,048
+  core cycles after the fill's setup edge, so it has waited for the fill.
+- Each abandon reaches its state. ``apb_pready`` is sampled when
+  ``apb_psel`` falls, and a case that misses its state fails.
+
+Kept transfers are also checked alone. They include reads and writes of
+every register, back-to-back transfers with ``apb_psel`` held high, a fill
+held to its end, and the ``apb_pslverr`` cases.
+
+The testbench samples the port half a nanosecond before each rising edge of
+``apb_pclk`` and drives it at the falling edge. The same run therefore holds
+in RTL and in a netlist without delays. It has two runs, ``+seed=1`` and
+``+seed=2``:
+
+- ``+seed=1`` has tight spacing. Each transfer follows the one before it on
+  the next edge, except where a case needs idle edges, such as before a
+  write that must wait on the core.
+- ``+seed=2`` draws the spacing (0 to 5 idle edges), the hold times and the
+  values.
+
+Each run ends with 48 random transfers, kept and abandoned, checked against
+the scoreboard. Each run takes under half a second in Verilator and in
+poppy. ``tools/abandon.mk`` provides three targets:
+
+- ``make check-abandon-rtl`` runs the case in poppy and in Verilator, on the
+  RTL of ``RTL_DIR`` (by default the patched copy of ``make change-rtl``).
+- ``make check-abandon-netlist`` runs it in poppy, on the gate netlist of
+  ``NETLIST`` with the kit's cell models (by default that of
+  ``make change-synth``).
+- ``make check-abandon-fault`` requires the case to fail, with a
+  ``MISMATCH`` line, on the released RTL in ``rtl/``.
+
+On the released RTL, both runs fail at the first abandon, a read of ``ID``:
+
+``MISMATCH [A1] apb_pready in a cycle after an edge with apb_psel low: expected 0 seen 1 (pclk 375, 3755.7 ns)``
+
+The next read then gets the abandoned read's data
+(``MISMATCH [A1] read CONFIG read data: expected 000000c3 seen 00000043``).
+Sign-off runs the RTL in ``rtl/``, so the case is not listed as its
+``[[extra_bench]]``.
+
 3 Figures
 =========
 
@@ -207,8 +292,32 @@ The following weaknesses are known.
   covers the chains on the netlist, and the four-state reset check shows
   every ``scan_out`` known after reset on the routed netlist of runs r06 and r08,
   where each core chain ends on a flop that the core reset forces.
-- An APB master that drops ``apb_psel`` before ``apb_pready`` is not
-  handled, except when the APB reset cuts the access.
+- The RTL in ``rtl/`` does not handle an APB master that drops
+  ``apb_psel`` before ``apb_pready``, except when the APB reset cuts the
+  access. The abandoned-transfer case (section 2.5) fails on that RTL. No
+  sign-off run includes the case, so it counts neither for coverage nor
+  for mutants.
+- The abandoned-transfer case leaves out the following.
+
+  - The specification does not say on which edge a held-off core write
+    raises its request. The case drops such writes either in their setup
+    phase, right behind a completion, or far from that edge, behind a fill.
+    A drop on that very edge is not tried.
+  - Local transfers are answered on their setup edge, so they are dropped
+    only in their setup phase.
+  - ``apb_penable`` always falls with ``apb_psel``. No transfer changes its
+    address, direction or data while ``apb_psel`` stays high.
+  - There is no tone traffic. An abandoned type write that waits for its
+    tone, and an abandoned access that meets the pipeline, are not tried.
+  - An APB reset during an abandoned access is not tried. The only core
+    reset cuts an abandoned fill: no abandoned write is seen in the core's
+    first cycle after a reset.
+  - The case does not predict ``STATUS[1]`` after a ``MEM_CMD`` that ends
+    with ``apb_pslverr``: the specification does not say whether such a
+    command reaches the core. Nor does it predict ``CONFIG`` and
+    ``SLIP_STEP`` after the core reset.
+  - The case runs on RTL and on the synthesized netlist, not on the routed
+    one. No mutants of the APB block were run against it.
 - The stale acknowledge sweep relies on the same prediction of the crossing
   as the release sweep, and on the APB side seeing the core's reset through
   two APB flops.
