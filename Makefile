@@ -15,6 +15,7 @@ include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/flow/change.mk
 include $(ROOT)/eco/proof/proof.mk
+include $(ROOT)/tools/abandon.mk
 
 .PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
 
