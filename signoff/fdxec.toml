@@ -44,7 +44,7 @@ max    = 0
 [[extra_bench]]
 top      = "fdxec_abandon_tb"
 files    = ["tb/fakeram7_2048x39_model.sv", "tb/fdxec_abandon_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # ------------------------------------------------------------------------------
 # Committed views
