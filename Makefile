@@ -57,7 +57,9 @@ cases-check:
 CI_STEPS = model-test cases-check signoff-function place check-floorplan \
            check-floorplan-fault eq-place early check-reset-x check-slvt \
            check-scan check-layers-placed check-gating check-reset-x-fault check-scan-fault \
-           check-slvt-fault check-layers-fault check-gating-fault clock-report-fault
+           check-slvt-fault check-layers-fault check-gating-fault clock-report-fault \
+           spare-placed spare-placed-fault prove-apb-rule prove-apb-rule-fault \
+           check-abandon-rtl check-abandon-fault
 
 ci:
 	scripts/ci.sh $(CI_STEPS)

@@ -4,10 +4,9 @@
 # ------------------------------------------------------------------------------
 
 # Each group stands fixed on legal sites, inputs on its own tie cell and
-# outputs open. Logic cells are dont_touch, so no repair, resizing or
-# threshold recovery takes them. The flop hangs on the clock tree of its
-# area (apb_pclk in the APB region, core_clk elsewhere) and is left free of
-# dont_touch, because the tree builder stops on a dont_touch sink.
+# outputs open. Every cell is dont_touch, so no repair, resizing or
+# threshold recovery takes it. The flop's clock pin waits on the tie cell
+# until the tree stands (spare_clock.tcl).
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -103,15 +102,6 @@ proc spare_row_near {x y} {
 # Groups
 # ------------------------------------------------------------------------------
 
-set apb_region ""
-foreach region [$block getRegions] {
-    if {[$region getName] eq "apb_north"} { set apb_region $region }
-}
-if {$apb_region eq ""} { error "spares: no apb_north region" }
-set apb_box [lindex [$apb_region getBoundaries] 0]
-
-set core_net [[$block findBTerm core_clk] getNet]
-set apb_net  [[$block findBTerm apb_pclk] getNet]
 set db [ord::get_db]
 
 set group 0
@@ -190,16 +180,9 @@ foreach centre $centres {
             }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
-                if {[[$iterm getMTerm] getName] eq "CLK"} {
-                    set loc [$inst getLocation]
-                    set in_apb [expr {[lindex $loc 0] >= [$apb_box xMin] && [lindex $loc 0] < [$apb_box xMax] \
-                                   && [lindex $loc 1] >= [$apb_box yMin] && [lindex $loc 1] < [$apb_box yMax]}]
-                    $iterm connect [expr {$in_apb ? $apb_net : $core_net}]
-                } else {
-                    $iterm connect $low
-                }
+                $iterm connect $low
             }
-            if {$master_name ne "SDFHx1"} { $inst setDoNotTouch 1 }
+            $inst setDoNotTouch 1
         }
     }
     $low setDoNotTouch 1

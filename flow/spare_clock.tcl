@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------------------
+# spare_clock.tcl
+# Spare flops onto the nearest leaf of the built tree
+# ------------------------------------------------------------------------------
+
+# Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
+# cell through clock tree synthesis, since 45 scattered sinks made the tree
+# builder add about 290 buffers and two levels. Each now joins the leaf net
+# of its clock whose nearest register lies closest, as one more load.
+
+set spare_block [ord::get_db_block]
+set spare_leaves [dict create]
+foreach inst [$spare_block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set clock [get_full_name [get_property [get_pins "[$inst getName]/CLK"] clocks]]
+    lassign [$inst getLocation] x y
+    dict lappend spare_leaves $clock [list $x $y $net]
+}
+
+set spare_apb_box ""
+foreach region [$spare_block getRegions] {
+    if {[$region getName] eq "apb_north"} { set spare_apb_box [lindex [$region getBoundaries] 0] }
+}
+if {$spare_apb_box eq ""} { error "spare clock: no apb_north region" }
+
+set spare_joined 0
+foreach inst [$spare_block getInsts] {
+    if {![regexp {^spare_g[0-9]+_sdfh_} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set in_apb [expr {$x >= [$spare_apb_box xMin] && $x < [$spare_apb_box xMax] \
+                   && $y >= [$spare_apb_box yMin] && $y < [$spare_apb_box yMax]}]
+    set clock [expr {$in_apb ? "apb_pclk" : "core_clk"}]
+    set best ""
+    set distance 1e18
+    foreach sink [dict get $spare_leaves $clock] {
+        lassign $sink sx sy net
+        set d [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$d < $distance} { set distance $d; set best $net }
+    }
+    if {$best eq ""} { error "spare clock: no $clock register for [$inst getName]" }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $best
+    $inst setDoNotTouch $held
+    incr spare_joined
+}
+puts "Spare clock: $spare_joined spare flops on the leaves of their clocks"
