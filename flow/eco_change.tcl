@@ -135,6 +135,11 @@ proc join_pin {inst pin net} {
 }
 
 set touched [list $pready_d $pslverr_d $waiting_d $psel $tie_net]
+set spares [list $flop $nand $and2 $inv_r $inv_e $nor_r $nor_e]
+
+# The spares and their tie net are dont_touch, which also bars edits here.
+$tie_net setDoNotTouch 0
+foreach inst $spares { $inst setDoNotTouch 0 }
 
 set abandoned_n [new_net eco_abandoned_n]
 set open_n      [new_net eco_open_n]
@@ -169,6 +174,9 @@ join_pin $nor_e B  $open_n
 join_pin $nor_e Y  $pslverr_new
 join_pin $pslverr D $pslverr_new
 
+foreach inst $spares { $inst setDoNotTouch 1 }
+$tie_net setDoNotTouch 1
+
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -187,7 +195,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/e
 # ------------------------------------------------------------------------------
 
 puts "Change: group $group, [format %.1f [expr {$best / double($dbu)}]] um from pready_reg"
-foreach inst [list $flop $nand $and2 $inv_r $inv_e $nor_r $nor_e] {
+foreach inst $spares {
     lassign [$inst getLocation] x y
     set far 0
     foreach iterm [$inst getITerms] {
