@@ -5,17 +5,41 @@
 
 # Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
 # cell through clock tree synthesis, since 45 scattered sinks made the tree
-# builder add about 290 buffers and two levels. Each now joins the leaf net
-# of its clock whose nearest register lies closest, as one more load.
+# builder add about 290 buffers and two levels. Each now joins the
+# free-running leaf net of its clock whose nearest register lies closest,
+# as one more load.
 
 set spare_block [ord::get_db_block]
+
+# Clock port of a tree net, up through buffers and inverters; empty behind
+# a clock gate, whose branch runs only while the gate is enabled
+proc spare_clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Free-running leaf nets of each clock, with the places of their registers
 set spare_leaves [dict create]
+set spare_nets [dict create]
 foreach inst [$spare_block getInsts] {
     if {[string match spare_* [$inst getName]]} continue
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL"} continue
-    set clock [get_full_name [get_property [get_pins "[$inst getName]/CLK"] clocks]]
+    if {![dict exists $spare_nets [$net getName]]} {
+        dict set spare_nets [$net getName] [spare_clock_port $net]
+    }
+    set clock [dict get $spare_nets [$net getName]]
+    if {$clock eq ""} continue
     lassign [$inst getLocation] x y
     dict lappend spare_leaves $clock [list $x $y $net]
 }
@@ -27,6 +51,7 @@ foreach region [$spare_block getRegions] {
 if {$spare_apb_box eq ""} { error "spare clock: no apb_north region" }
 
 set spare_joined 0
+set spare_far 0
 foreach inst [$spare_block getInsts] {
     if {![regexp {^spare_g[0-9]+_sdfh_} [$inst getName]]} continue
     lassign [$inst getLocation] x y
@@ -40,7 +65,8 @@ foreach inst [$spare_block getInsts] {
         set d [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$d < $distance} { set distance $d; set best $net }
     }
-    if {$best eq ""} { error "spare clock: no $clock register for [$inst getName]" }
+    if {$best eq ""} { error "spare clock: no free $clock register for [$inst getName]" }
+    set spare_far [expr {max($spare_far, $distance)}]
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set pin [$inst findITerm CLK]
@@ -49,4 +75,5 @@ foreach inst [$spare_block getInsts] {
     $inst setDoNotTouch $held
     incr spare_joined
 }
-puts "Spare clock: $spare_joined spare flops on the leaves of their clocks"
+puts [format "Spare clock: %d spare flops on free leaves of their clocks, the farthest %.1f um from a register of its leaf" \
+    $spare_joined [expr {$spare_far / double([$spare_block getDbUnitsPerMicron])}]]
