@@ -10,8 +10,8 @@ read_sdc $::env(FDXEC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] sram_clock.tcl]
 source [file join [file dirname [info script]] spare_clock.tcl]
+source [file join [file dirname [info script]] sram_clock.tcl]
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_order.tcl]
