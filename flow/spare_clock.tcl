@@ -67,12 +67,14 @@ foreach inst [$spare_block getInsts] {
     }
     if {$best eq ""} { error "spare clock: no free $clock register for [$inst getName]" }
     set spare_far [expr {max($spare_far, $distance)}]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
     set pin [$inst findITerm CLK]
+    set tie [$pin getNet]
+    $inst setDoNotTouch 0
+    $tie setDoNotTouch 0
     $pin disconnect
     $pin connect $best
-    $inst setDoNotTouch $held
+    $tie setDoNotTouch 1
+    $inst setDoNotTouch 1
     incr spare_joined
 }
 puts [format "Spare clock: %d spare flops on free leaves of their clocks, the farthest %.1f um from a register of its leaf" \
