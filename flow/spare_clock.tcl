@@ -4,10 +4,9 @@
 # ------------------------------------------------------------------------------
 
 # Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
-# cell through clock tree synthesis, since 45 scattered sinks made the tree
-# builder add about 290 buffers and two levels. Each now joins the
-# free-running leaf net of its clock whose nearest register lies closest,
-# as one more load.
+# cell through clock tree synthesis, since as sinks the 45 scattered flops
+# took about 115 buffers more. Each now joins the free-running leaf net of
+# its clock whose nearest register lies closest, as one more load.
 
 set spare_block [ord::get_db_block]
 
