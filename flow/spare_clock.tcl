@@ -5,8 +5,8 @@
 
 # Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
 # cell through clock tree synthesis, since as sinks the 45 scattered flops
-# took about 115 buffers more. Each now joins the free-running leaf net of
-# its clock whose nearest register lies closest, as one more load.
+# took about 115 buffers more. Each now joins the free-running tree net of
+# its clock with the nearest pin, as one more load.
 
 set spare_block [ord::get_db_block]
 
@@ -26,21 +26,25 @@ proc spare_clock_port {net} {
     return ""
 }
 
-# Free-running leaf nets of each clock, with the places of their registers
-set spare_leaves [dict create]
+# Free-running tree nets of each clock, with the places of their pins. A net
+# takes one spare flop at most, so that no leaf's slew grows by more than
+# one clock pin and its wire.
+set spare_points [dict create]
 set spare_nets [dict create]
-foreach inst [$spare_block getInsts] {
-    if {[string match spare_* [$inst getName]]} continue
-    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} continue
-    if {![dict exists $spare_nets [$net getName]]} {
-        dict set spare_nets [$net getName] [spare_clock_port $net]
-    }
-    set clock [dict get $spare_nets [$net getName]]
+foreach net [$spare_block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set clock [spare_clock_port $net]
     if {$clock eq ""} continue
-    lassign [$inst getLocation] x y
-    dict lappend spare_leaves $clock [list $x $y $net]
+    # SRAM clock nets keep their own lead
+    set sram 0
+    foreach iterm [$net getITerms] {
+        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} { set sram 1 }
+    }
+    if {$sram} continue
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { dict lappend spare_points $clock [list $x $y $net] }
+    }
 }
 
 set spare_apb_box ""
@@ -59,12 +63,14 @@ foreach inst [$spare_block getInsts] {
     set clock [expr {$in_apb ? "apb_pclk" : "core_clk"}]
     set best ""
     set distance 1e18
-    foreach sink [dict get $spare_leaves $clock] {
-        lassign $sink sx sy net
-        set d [expr {abs($sx - $x) + abs($sy - $y)}]
+    foreach point [dict get $spare_points $clock] {
+        lassign $point px py net
+        if {[dict exists $spare_nets [$net getName]]} continue
+        set d [expr {abs($px - $x) + abs($py - $y)}]
         if {$d < $distance} { set distance $d; set best $net }
     }
-    if {$best eq ""} { error "spare clock: no free $clock register for [$inst getName]" }
+    if {$best eq ""} { error "spare clock: no free $clock net for [$inst getName]" }
+    dict set spare_nets [$best getName] 1
     set spare_far [expr {max($spare_far, $distance)}]
     set pin [$inst findITerm CLK]
     set tie [$pin getNet]
@@ -76,5 +82,5 @@ foreach inst [$spare_block getInsts] {
     $inst setDoNotTouch 1
     incr spare_joined
 }
-puts [format "Spare clock: %d spare flops on free leaves of their clocks, the farthest %.1f um from a register of its leaf" \
+puts [format "Spare clock: %d spare flops on free-running tree nets, the farthest %.1f um from a pin of its net" \
     $spare_joined [expr {$spare_far / double([$spare_block getDbUnitsPerMicron])}]]
