@@ -66,7 +66,7 @@ $(RELEASE_GDS): $(RELEASE_ODB)
 # Spare cells of the base
 # ------------------------------------------------------------------------------
 
-.PHONY: spare-report spare-report-fault spare-placed spare-placed-fault
+.PHONY: spare-report spare-report-fault spare-placed spare-placed-fault spare-map
 
 SPARE_DIR  := $(CHANGE_ROOT)/build/flow/spares
 SPARE_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -99,3 +99,10 @@ spare-placed:
 
 spare-placed-fault:
 	$(MAKE) --no-print-directory spare-report-fault SPARE_DEF=$(PLACED_DEF)
+
+# Map of the groups on the base's layout
+SPARE_MAP_PNG ?= $(SPARE_DIR)/spare_map.png
+
+spare-map: $(FINAL_DEF)
+	mkdir -p $(SPARE_DIR)
+	python3 $(CHANGE_ROOT)/scripts/spare_map.py $(FINAL_DEF) --png $(SPARE_MAP_PNG)
