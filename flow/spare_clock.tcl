@@ -6,9 +6,43 @@
 # Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
 # cell through clock tree synthesis, since as sinks the 45 scattered flops
 # took about 115 buffers more. Each now joins the free-running tree net of
-# its clock with the nearest pin, as one more load.
+# its clock with the nearest pin in reach, as one more load.
 
+source [file join [file dirname [info script]] floorplan.tcl]
 set spare_block [ord::get_db_block]
+
+# Area of a place: the south or north band, or the channel between two SRAM
+# pairs. A spare joins only a net with a pin in its own area, or, from a
+# channel, in a band below or above it, so that its clock wire never
+# crosses an SRAM.
+set spare_geometry [::fdxec::geometry]
+set spare_dbu [$spare_block getDbUnitsPerMicron]
+proc spare_area {x y} {
+    global spare_geometry spare_dbu
+    set ux [expr {$x / double($spare_dbu)}]
+    set uy [expr {$y / double($spare_dbu)}]
+    if {$uy < [dict get $spare_geometry sram_y]} { return south }
+    if {$uy > [dict get $spare_geometry sram_top]} { return north }
+    set index 0
+    foreach channel [dict get $spare_geometry channels] {
+        lassign $channel west east
+        if {$ux >= $west && $ux <= $east} { return channel$index }
+        incr index
+    }
+    return sram
+}
+
+proc spare_reach {from x y} {
+    global spare_geometry spare_dbu
+    set to [spare_area $x $y]
+    if {$to eq $from} { return 1 }
+    if {[string match channel* $from] && $to in {south north}} {
+        lassign [lindex [dict get $spare_geometry channels] [string range $from 7 end]] west east
+        set ux [expr {$x / double($spare_dbu)}]
+        return [expr {$ux >= $west && $ux <= $east}]
+    }
+    return 0
+}
 
 # Clock port of a tree net, up through buffers and inverters; empty behind
 # a clock gate, whose branch runs only while the gate is enabled
@@ -63,9 +97,11 @@ foreach inst [$spare_block getInsts] {
     set clock [expr {$in_apb ? "apb_pclk" : "core_clk"}]
     set best ""
     set distance 1e18
+    set from [spare_area $x $y]
     foreach point [dict get $spare_points $clock] {
         lassign $point px py net
         if {[dict exists $spare_nets [$net getName]]} continue
+        if {![spare_reach $from $px $py]} continue
         set d [expr {abs($px - $x) + abs($py - $y)}]
         if {$d < $distance} { set distance $d; set best $net }
     }
