@@ -9,6 +9,9 @@
 # its clock with the nearest pin in reach, as one more load.
 
 source [file join [file dirname [info script]] floorplan.tcl]
+
+# Hooks are sourced inside a procedure, so the shared names are global.
+global spare_geometry spare_dbu
 set spare_block [ord::get_db_block]
 
 # Area of a place: the south or north band, or the channel between two SRAM
