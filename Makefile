@@ -91,4 +91,5 @@ checks-final:
 	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
 	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef
 	$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/fdxec.v
+	$(MAKE) --no-print-directory check-abandon-netlist NETLIST=$(VIEWS_DIR)/fdxec.v
 

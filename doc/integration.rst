@@ -457,3 +457,54 @@ extraction rules.
   derates can therefore show small hold misses inside it.
 * Sign-off's DRC is sampled. In run r13 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
+
+12 Spare cells
+==============
+
+The layout of release 1.2 is a base with spare cells and one metal-only
+change on it. The base carries 47 groups of 20 spare cells (940 cells,
+109.6 um2), placed after the first global placement and fixed, with their
+inputs on the group's own tie cell and their outputs open (Mactra-FDXEC
+receive port: design specification, section 7.9). The groups stand as the
+following picture shows (run r15): nine across each of the two rows of the
+south band and the row of the north band, and four along each channel
+between the SRAM pairs. Every register lies within 28.9 um of a group.
+
+.. image:: ../runs/images/r15_spares.png
+
+Each group holds the cells listed in the following table, all RVT.
+
+.. table:: Cells of a spare group
+
+   ========================  =====
+   Cell                      Count
+   ========================  =====
+   INVx2                     3
+   BUFx2                     1
+   NAND2x1, NOR2x1           2 each
+   NAND3x1, NOR3x1           1 each
+   AND2x2, OR2x2             1 each
+   AOI21x1, OAI21x1          1 each
+   AOI22x1, OAI22x1          1 each
+   XOR2x1, AO22x1            1 each
+   SDFHx1                    1
+   TIELOx1                   1
+   ========================  =====
+
+The spare flop's clock pin joins a free-running net of the tree of its
+area, apb_pclk in the two groups of the APB region and core_clk elsewhere,
+so that a change only connects its data pins. Spare cells are dont_touch,
+stand on no scan chain, and are counted apart from the cell figures.
+
+A metal change is made as release 1.2's was. The RTL change is a patch on a
+copy of the released RTL (``eco/``), and the changed RTL is synthesized
+for the equivalence check. A script on the base's final database
+(``flow/eco_change.tcl``) finds the nets it needs by the registers' names,
+takes unused cells of the nearest group on the right clock, moves their
+pins from the tie net to the new nets, destroys the wires of every net
+whose pins changed, and routes those nets again incrementally. No cell is
+added, removed, moved or resized. Sign-off's frozen check compares the
+result with the base (base layers, pins, pin order and outline), and its
+equivalence check compares the netlist with the changed RTL's synthesis.
+Release 1.2 used seven cells of group ``spare_g20`` in the APB region,
+which keeps 13, and left the other 46 groups whole.
