@@ -10,13 +10,15 @@
 # extracted again. The functional mode binds: scan shift has ten times the
 # period and the same scan links.
 
-foreach name {FDXEC_IN FDXEC_SDC} {
+foreach name {FDXEC_IN FDXEC_SDC FDXEC_EXTRACT} {
     if {![file exists $::env($name)]} { error "missing input $::env($name)" }
 }
 set out          $::env(FDXEC_OUT)
 set setup_margin [expr {[info exists ::env(FDXEC_SETUP_MARGIN)] ? $::env(FDXEC_SETUP_MARGIN) : 10}]
-# Sign-off's extraction read FF hold 2.6 ps below this stage's in run r13
-# (+2.6 ps against +5.2 ps), so hold is repaired to 5 ps here.
+# On the router's extraction sign-off read FF hold 2.6 ps below this stage
+# in run r13 (+2.6 ps against +5.2 ps). The stage now times on sign-off's
+# extraction, and the 5 ps of hold stay for sign-off's own sessions, one
+# corner each, in which a port path of the base read 3.9 ps lower (run r15).
 set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 5}]
 set platform     $::env(FLOW_HOME)/platforms/asap7
 set rules        $platform/rcx_patterns.rules
@@ -33,10 +35,16 @@ source $platform/setRC.tcl
 # Timing on extracted wires
 # ------------------------------------------------------------------------------
 
+# The stage is judged on wires extracted as sign-off extracts them, by
+# OpenROAD from a DEF of the current layout (handoff_spef.tcl). The router's
+# own extraction, which its repair uses, read one long net of the base 4 fF
+# light and its path 28 ps early (run r15).
+set ::fdxec_flow [file dirname [info script]]
 proc extract {spef} {
-    global rules
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    global out
+    write_def $out/extract.def
+    exec env FDXEC_DEF=$out/extract.def FDXEC_SPEF=$spef FLOW_HOME=$::env(FLOW_HOME) \
+        $::env(FDXEC_EXTRACT) -threads 4 -exit $::fdxec_flow/handoff_spef.tcl > $out/extract.log 2>@1
     read_spef $spef
 }
 
@@ -54,32 +62,45 @@ proc figures {label} {
     foreach corner {slow fast} {
         dict set figures $corner setup [worst max $corner]
         dict set figures $corner hold [worst min $corner]
-        puts [format "ECO: %-6s %-4s setup %7.1f ps  hold %7.1f ps" $label $corner \
+        puts [format "ECO: %-9s %-4s setup %7.1f ps  hold %7.1f ps" $label $corner \
             [dict get $figures $corner setup] [dict get $figures $corner hold]]
     }
     return $figures
 }
 
+proc worst_of {figures} {
+    list [expr {min([dict get $figures slow setup], [dict get $figures fast setup])}] \
+         [expr {min([dict get $figures slow hold], [dict get $figures fast hold])}]
+}
+
 extract $out/fdxec_before.spef
-set before [figures before]
-set setup [expr {min([dict get $before slow setup], [dict get $before fast setup])}]
-set hold  [expr {min([dict get $before slow hold], [dict get $before fast hold])}]
+lassign [worst_of [figures before]] setup hold
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+# The router repairs on its own extraction. Where a round leaves an end
+# under the margins on sign-off's extraction, the next round's margins grow
+# by the shortfall and 2 ps, for at most three rounds.
 set count [llength [[ord::get_db_block] getInsts]]
-if {$setup < $setup_margin || $hold < $hold_margin} {
-    puts "ECO: repairing, setup margin $setup_margin ps, hold margin $hold_margin ps"
+set router_setup $setup_margin
+set router_hold  $hold_margin
+set round 0
+while {($setup < $setup_margin || $hold < $hold_margin) && $round < 3} {
+    incr round
+    if {$round > 1 && $setup < $setup_margin} { set router_setup [expr {$router_setup + $setup_margin - $setup + 2}] }
+    if {$round > 1 && $hold < $hold_margin}   { set router_hold  [expr {$router_hold + $hold_margin - $hold + 2}] }
+    puts [format "ECO: round %d, router margins setup %.1f ps, hold %.1f ps" $round $router_setup $router_hold]
     remove_fillers
-    fdxec_routed_repair $setup_margin $hold_margin $rules
+    fdxec_routed_repair $router_setup $router_hold $rules
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
     extract $out/fdxec.spef
-    figures after
-} else {
+    lassign [worst_of [figures "round $round"]] setup hold
+}
+if {$round == 0} {
     puts "ECO: nothing to repair, setup margin $setup_margin ps, hold margin $hold_margin ps"
     file copy -force $out/fdxec_before.spef $out/fdxec.spef
 }
@@ -89,8 +110,9 @@ puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] instances 
 # Threshold recovery
 # ------------------------------------------------------------------------------
 
-# Sign-off read setup 6.6 ps below this stage on a trial layout recovered
-# to 10 ps, so recovery keeps 5 ps more than the repair.
+# Recovery keeps 5 ps more than the repair. On the router's extraction,
+# sign-off read setup 6.6 ps below a trial layout recovered to 10 ps (run
+# r12); the step now judges on sign-off's extraction too.
 set vt_margin [expr {$setup_margin + 5}]
 source [file join [file dirname [info script]] vt_recovery.tcl]
 figures recovered

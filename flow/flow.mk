@@ -74,6 +74,7 @@ cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLO
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
                 $(PNR_HOOKS)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
+                $(FLOW_ROOT)/flow/handoff_spef.tcl \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
                   liberty_arcs.py pin_order.py rst_table.py) $(FUNC_SDC) $(SHIFT_SDC)
@@ -231,6 +232,7 @@ $(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
 	mkdir -p $(ECO_DIR)
 	cd $(ECO_DIR) && FDXEC_IN=$(FLOW_RESULTS)/6_final.odb FDXEC_OUT=$(ECO_DIR) \
 	    FDXEC_FUNC_SDC=$(FUNC_SDC) FDXEC_SDC=$(LAYOUT_SDC) FDXEC_DEF=$(FINAL_DEF) FILL_CELLS="$(FILL_CELLS)" \
+	    FDXEC_EXTRACT=$$(command -v $(OPENROAD)) \
 	    $(call TIMED,eco) $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	    || (tail -30 $(ECO_DIR)/eco.log; exit 1)
 	grep "^ECO:" $(ECO_DIR)/eco.log
