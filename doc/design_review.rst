@@ -14,7 +14,8 @@ The plan of the receive port was reviewed twice before design work, each
 time against the requirements alone, by working concrete cases through it,
 and the routed block once more after its first sign-off. Section 5 lists
 the faults that the clock, power-grid and hold-repair plans of release 1.1
-raise, with the run or check that answers each, or open where none does.
+raise, with the run or check that answers each, or open where none does,
+and section 6 those of the spare-cell plan of release 1.2.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run or
 flow run that covers it. Runs named ``test=...`` are runs of the top-level
@@ -316,4 +317,47 @@ The findings on the hold-repair plan are listed in the following table.
                    functional mode alone, and a higher         nets keep their cells, nets over 200 ps of  +5.2 ps before and after
                    threshold slows the edges that a cell       slew keep their drivers, and the step       recovery; sign-off r13: setup
                    drives by up to a third.                    fails on a new slew violation.              +379.9 ps in shift mode
+   ====  ========  ==========================================  ==========================================  ==============================
+
+6 Spare-cell plan
+=================
+
+The spare-cell plan of release 1.2 (design specification, section 7.9) was
+laid out in the trials of run r15 and used by the change of run r16. The
+faults that it raises are listed in the following table.
+
+.. table:: Spare-cell plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   S1    major     Spare flops hung on the clock tree as       They wait on their tie cell through the     r15 trial A: 978 core_clk tree
+                   sinks before the tree is built: 45          tree and join a free-running tree net       buffers with the sinks, 863
+                   scattered sinks on core_clk.                after it (flow/spare_clock.tcl).            without them (trial D)
+   S2    critical  Joined to the nearest free-running leaf,    One spare flop to a net at most, and none   r15 trial B (slews read on the
+                   seven spare flops shared one leaf, whose    on an SRAM clock net.                       routed layout); sign-off r15's
+                   slew reached 86 ps at TT against 60 ps.                                                 clocks group
+   S3    major     A spare clock wire that crosses an SRAM     A spare joins only a net with a pin in its  r15 trial C; r15's global
+                   takes M6 over the EQ SRAM's pin edge,       own band or channel, or in the band at the  route, overflow 0
+                   where global routing overflowed by one.     end of its channel.
+   S4    major     Tied clock pins would draw no clock power,  Not taken; the flops join the tree          sign-off r15's constrained
+                   but leave 47 registers without a clock in   (specification, section 7.9).               check
+                   every timing check of the base, and a
+                   change would load a leaf by hand.
+   S5    major     A spare flop joined to a net behind a       Only nets reached from the clock port       r16: the change's flop, on a
+                   clock gate is clocked only while the gate   through buffers and inverters are taken.    free apb_pclk net, passes its
+                   is enabled.                                                                             case on the netlist
+   S6    major     Only the two APB groups hold apb_pclk       None.                                       r16 used one of the two: open
+                   flops, one each, so a change that needs                                                 for a larger APB change
+                   three new APB registers cannot be made in
+                   metal.
+   S7    minor     Spare flops stay off the scan chains, so a  None; the scan shift check leaves spares    make check-scan: chains of
+                   register that a change makes from one is    out.                                        7,005 flops; open for r16's
+                   not scan-tested.                                                                        new register
+   S8    minor     Fixed spare groups change placement, and    None.                                       r15 trials t1 and t2, at the
+                   the tree builder made 25 more core_clk                                                  clock-tree stage
+                   buffers than without them at the same
+                   constraints (801 against 776).
+   S9    minor     Spares counted in the cell figures would    Counted apart by name                       make cell-growth and make
+                   hide a change in the design's own cells.    (flow/cell_classes.py, make spare-report).  spare-report of r15
    ====  ========  ==========================================  ==========================================  ==============================
