@@ -78,9 +78,13 @@ foreach net [$spare_block getNets] {
         if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} { set sram 1 }
     }
     if {$sram} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+    }
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
-        if {$found} { dict lappend spare_points $clock [list $x $y $net] }
+        if {$found} { dict lappend spare_points $clock [list $x $y $net $leaf] }
     }
 }
 
@@ -98,16 +102,22 @@ foreach inst [$spare_block getInsts] {
     set in_apb [expr {$x >= [$spare_apb_box xMin] && $x < [$spare_apb_box xMax] \
                    && $y >= [$spare_apb_box yMin] && $y < [$spare_apb_box yMax]}]
     set clock [expr {$in_apb ? "apb_pclk" : "core_clk"}]
+    # A net higher in the tree counts 40 um farther than a leaf, so that the
+    # flop is clocked about as late as the registers that it will feed: hung
+    # near the root, the change's flop came 58 ps before its register and
+    # left 3.6 ps of hold.
     set best ""
     set distance 1e18
     set from [spare_area $x $y]
+    set penalty [expr {40 * $spare_dbu}]
     foreach point [dict get $spare_points $clock] {
-        lassign $point px py net
+        lassign $point px py net leaf
         if {[dict exists $spare_nets [$net getName]]} continue
         if {![spare_reach $from $px $py]} continue
-        set d [expr {abs($px - $x) + abs($py - $y)}]
-        if {$d < $distance} { set distance $d; set best $net }
+        set d [expr {abs($px - $x) + abs($py - $y) + ($leaf ? 0 : $penalty)}]
+        if {$d < $distance} { set distance $d; set best $net; set best_leaf $leaf }
     }
+    if {$best ne "" && !$best_leaf} { set distance [expr {$distance - $penalty}] }
     if {$best eq ""} { error "spare clock: no free $clock net for [$inst getName]" }
     dict set spare_nets [$best getName] 1
     set spare_far [expr {max($spare_far, $distance)}]
