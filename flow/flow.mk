@@ -28,7 +28,8 @@ FLOW_WORK    := $(FLOW_BUILD)/orfs
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/fdxec/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/fdxec/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/fdxec/base
-FLOW_CORES   ?= 8
+# Runs repeat exactly at one thread count; release 1.2 was laid out at six.
+FLOW_CORES   ?= 6
 STAMPS       := $(FLOW_BUILD)/stamps
 
 STAMP   = python3 $(FLOW_ROOT)/scripts/stamp.py
