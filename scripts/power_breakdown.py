@@ -321,6 +321,10 @@ def groups(args):
                 if any(not same(values[k], other[k]) for k in (2, 3)):
                     fail(f"{instance}: switching or leakage differs without clock-pin power")
                 clock_pins[instance] = values[1] - other[1]
+            elif classes[instance] == "spare cells" and REGISTER.match(values[0]):
+                # A spare flop's clock pin stays with the spare cells.
+                if any(not same(values[k], other[k]) for k in (2, 3)):
+                    fail(f"{instance}: switching or leakage differs without clock-pin power")
             elif any(not same(values[k], other[k]) for k in (1, 2, 3, 4)):
                 fail(f"{instance} ({values[0]}) changes without clock-pin power, but is no register")
 
