@@ -63,6 +63,24 @@ set setup_file $reports/check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $setup_file
 set text [string trim [read [set in [open $setup_file]]]]
 close $in
+
+# The spare flops wait on their tie cell until the tree stands
+# (spare_clock.tcl), so their clock pins are left out of the unclocked ones.
+set lines {}
+set spare_pins 0
+foreach line [split $text \n] {
+    if {[regexp {^\s+spare_g[0-9]+_sdfh_[0-9]+/CLK$} $line]} { incr spare_pins; continue }
+    lappend lines $line
+}
+set kept {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    set next [lindex $lines [expr {$index + 1}]]
+    if {[string match "*unclocked register/latch pins*" $line] && ![regexp {^\s} $next]} continue
+    lappend kept $line
+}
+set text [string trim [join $kept \n]]
+puts "Place checks: $spare_pins spare flop clock pins not yet on the tree"
 if {$text ne ""} { lappend faults "check_setup: [lindex [split $text \n] 0] (see $setup_file)" }
 
 # ------------------------------------------------------------------------------
