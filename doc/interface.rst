@@ -3,9 +3,9 @@
 .. Ports, registers and their ordering rules
 .. ===========================================================================
 
-==============================================
+==================================================
 Mactra-FDXEC receive port: interface specification
-==============================================
+==================================================
 
 1 Ports
 =======

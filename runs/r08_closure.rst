@@ -76,18 +76,18 @@ SPEF are listed in the following table.
 
 .. table:: Own checks of r08
 
-   ====================  ==============================================  ========
-   Check                 Result                                          Verdict
-   ====================  ==============================================  ========
-   Four-state reset      every output known after reset, scan_out too    pass
-   Scan shift            8 chains, 7,005 flops, every chain in order     pass
-   Layers                signals on M2 to M7, straps and pins on M9      pass
-   SLVT share            21.3% of the routed netlist (limit 35%)         pass
-   Idle-power ratio      3.806 mW idle over 33.223 mW, 11.5% (limit 18%) pass
-   Clock report          port registers within 15.4 ps of the mean at    pass
+   ====================  ===============================================  ========
+   Check                 Result                                           Verdict
+   ====================  ===============================================  ========
+   Four-state reset      every output known after reset, scan_out too     pass
+   Scan shift            8 chains, 7,005 flops, every chain in order      pass
+   Layers                signals on M2 to M7, straps and pins on M9       pass
+   SLVT share            21.3% of the routed netlist (limit 35%)          pass
+   Idle-power ratio      3.806 mW idle over 33.223 mW, 11.5% (limit 18%)  pass
+   Clock report          port registers within 15.4 ps of the mean at     pass
                          SS, 9.9 ps at FF
-   Stall to SRAM         worst +342.6 ps at SS                           pass
-   ====================  ==============================================  ========
+   Stall to SRAM         worst +342.6 ps at SS                            pass
+   ====================  ===============================================  ========
 
 .. image:: images/r08_routed.png
 
