@@ -272,21 +272,21 @@ The findings on the hold-repair plan are listed in the following table.
    ====  ========  ==========================================  ==========================================  ==============================
    No.   Severity  Failing case                                Fix                                         Covered by
    ====  ========  ==========================================  ==========================================  ==============================
-   H1    major     The ECO stage repairs FF hold to 5 ps on    A margin of 5 ps in the ECO stage           sign-off r13's slack group:
-                   laypnr's extraction, which gives 7.3% more  (``flow/eco.tcl``), from the measured       hold +2.6 ps at FF. The
-                   wire capacitance than sign-off's. Sign-off  difference.                                 difference is measured on two
-                   read FF hold 1.6 ps (r12) and 2.6 ps (r13)                                              runs and bounded by no check:
-                   below the stage, and r13 signed off at                                                  open.
-                   +2.6 ps.
+   H1    major     The ECO stage repaired FF hold to 5 ps on   A margin of 5 ps in the ECO stage           sign-off r15's slack group:
+                   the router's extraction, which gives 7.3%   (flow/eco.tcl), which from release 1.2      hold +2.0 ps at FF on an input
+                   more wire capacitance than sign-off's.      judges its repair on sign-off's extraction  port, where the stage read
+                   Sign-off read FF hold 1.6 ps (r12) and 2.6  (r15, trial D).                             +6.1 ps with both corners
+                   ps (r13) below the stage, and r13 signed                                                loaded
+                   off at +2.6 ps.
    H2    major     Before routing, the repairs pad only the    The margin is added once, in the ECO        ECO stage of r13: FF hold from
                    ends that miss on estimated wires (margin   stage, which pads the ends under 5 ps,      -5.6 to +5.2 ps, with 111 hold
                    0), so ends left near 0 can miss once       routes them again and extracts again.       buffers; sign-off r13's slack
                    routed: the routed block of r13 missed                                                  group
                    hold at FF by 5.6 ps.
-   H3    major     Repair at missed ends rests on laypnr's     Every repair hook passes                    r12 trial 4;
-                   ``-hold_missed_only``. Its setup repair     ``-hold_missed_only``, and the flow does    ``tools/README.rst``, section
-                   behind the tree was seen to repair hold as  not rely on ``-setup`` alone.               4. Not reduced to a small
-                   well, with ``-setup`` alone and with a                                                  case: open.
+   H3    major     Repair at missed ends rests on an option    Every repair hook passes the option, and    r12 trial 4. Not reduced to a
+                   of the router's hold repair. Its setup      the flow does not rely on a setup-only      small case: open.
+                   repair behind the tree was seen to repair   repair (tool set-up, section 4).
+                   hold as well, with setup alone asked and a
                    hold margin of -1000 ps.
    H4    major     Hold cells still stand on ends that do not  None.                                       ``make hold-cells`` of r13.
                    miss: 61 before SRAM inputs and 231 before                                              The repairs timed on

@@ -262,11 +262,12 @@ in RTL and in a netlist without delays. It has two runs, ``+seed=1`` and
 
 Each run ends with 48 random transfers, kept and abandoned, checked against
 the scoreboard. Each run takes under half a second in Verilator and in
-poppy. ``tools/abandon.mk`` provides three targets:
+the simulator of the team's tool set. Three make targets run it:
 
-- ``make check-abandon-rtl`` runs the case in poppy and in Verilator, on the
-  RTL of ``RTL_DIR`` (by default the patched copy of ``make change-rtl``).
-- ``make check-abandon-netlist`` runs it in poppy, on the gate netlist of
+- ``make check-abandon-rtl`` runs the case in the simulator and in
+  Verilator, on the RTL of ``RTL_DIR`` (by default the patched copy of
+  ``make change-rtl``).
+- ``make check-abandon-netlist`` runs it in the simulator, on the gate netlist of
   ``NETLIST`` with the kit's cell models (by default that of
   ``make change-synth``).
 - ``make check-abandon-fault`` requires the case to fail, with a
