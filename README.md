@@ -9,50 +9,54 @@ gradients that update both coefficient sets every eighth symbol. A 130-bit
 downstream bus crosses the block from south to north. It is a flat hard
 macro on ASAP7 at 1.125 GHz with ten 2048x39 SRAMs.
 
-![routed layout, run r13](runs/images/r13_routed.png)
+![routed layout of release 1.2, run r16](runs/images/r16_routed.png)
 
-**Status: signed off, release 1.1.** Release 1.1 recovers cells, delay
-cells, thresholds and power on the outline, RTL, testbench and interfaces
-of release 1.0, and widens the supply margin left to the SoC. `make
-signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 463e44f,
-with an empty `build/`, passed every step and ended in `SIGNOFF PASS` (28
-checks passed; not applicable: lock, since no locked files lay beside that
-clone, frozen, antenna, levels, faults, and record, which that run wrote),
-with the project's own checks of the final layout passing (run r13).
+**Status: signed off, release 1.2.** Release 1.2 is release 1.1's RTL laid
+out as a base with 940 spare cells (run r15), and one change made in the
+metal layers alone on that base: a master that abandons an APB transfer
+(interface specification, section 4.1) no longer leaves a stale answer for
+the next transfer. `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit d0b62cb, with an empty `build/`, rebuilt the base
+byte for byte, made the change, and ended in `SIGNOFF PASS` (30 checks
+passed, the frozen check against the base among them; not applicable:
+antenna, levels, faults, and record, which that run wrote), with the
+project's own checks of the release layout passing (run r16).
 `signoff run signoff/fdxec.toml --release` on that build ended in
-`SIGNOFF PASS` with 30 checks passed, lock and record among them (run
-r14). Two targets of release 1.1 are not met and stand in the pending list
-(below).
+`SIGNOFF PASS` (run r17). The base alone passed its own sign-off
+(`signoff/fdxec_base.toml`, run r15). The two targets of release 1.1
+that were missed are still missed and stand in the pending list (below).
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
 utilization of the synthesized netlist. The block is one flat level, so its
-flat timing is its sign-off timing. The RTL, the testbench and the
-constraints are those of release 1.0.
+flat timing is its sign-off timing. The base's RTL and testbench are those
+of release 1.0; the release's RTL is the base's with the change of
+`eco/fdxec_apb.patch`, which make applies to a copy.
 
 ## Targets
 
 The following table holds the specification's targets against the measured
-results of release 1.0 (run r08, commit 14010f1) and release 1.1 (run r13).
-Each figure names its run (`runs/`).
+results of release 1.0 (run r08, commit 14010f1), release 1.1 (run r13)
+and release 1.2 (run r16, with the base's figure of run r15 in brackets
+where it differs). Each figure names its run (`runs/`).
 
-| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | State |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | met |
-| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met |
-| Tone in to tone out, no stall | 17 cycles | 14 | 14 | met |
-| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | met |
-| Size | about 50,000 cells | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | -- |
-| Outline | near 4:3 from 54% | die_area_um2 75,537 | die_area_um2 75,537, unchanged | frozen |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | met |
-| Static IR drop at 5 mW per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | met |
-| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | met |
-| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | met |
-| No exception on the stall or operands | none | none | none | met |
-| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | met |
-| Four-state reset | no output unknown | every output known after reset | every output known after reset | met |
-| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | met |
+| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | Release 1.2, r16 (base r15) | State |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | +15.4 ps (func), +397.6 ps (shift); the same in r15 | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | +2.0 ps at FF, +14.0 ps at SS; the same in r15 | met |
+| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps (func, 705 port registers), 25.6 ps (shift, limit 500 ps); clock skew @@SKEW@@ | met |
+| Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | met |
+| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | met |
+| Size | about 50,000 cells | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | 44,742 synthesized (changed RTL 44,691), 52,043 routed and 940 spare cells, 7 of them used | -- |
+| Outline | near 4:3 from 54% | die_area_um2 75,537 | die_area_um2 75,537, unchanged | die_area_um2 75,537, unchanged, frozen against the base | frozen |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | met |
+| Static IR drop at 5 mW per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03%; the same in r15 | met |
+| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares (9.5% without them, r15) | met |
+| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | @@IDLE@@ | met |
+| No exception on the stall or operands | none | none | none | none | met |
+| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | met |
+| Four-state reset | no output unknown | every output known after reset | every output known after reset | @@RESETX@@ | met |
+| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20, on the changed RTL with the new case | met |
 
 The targets of release 1.1 are measured against r08 in the following table.
 
