@@ -61,10 +61,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macro_pins [get_pins [get_full_name [get_cells [$inst getName]]]/clk] }
 }
 
+# Spare flops hang where the tree had a net near them, and are counted apart.
 set registers {}
+set spares {}
 foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_macro]} continue
+    if {[string match spare_* [get_full_name $cell]]} { lappend spares $pin; continue }
     lappend registers [get_full_name $cell] $pin
 }
 if {![llength $registers]} { fail 1 "no register is clocked by $clock" }
@@ -129,6 +132,11 @@ foreach corner {slow fast} {
             lassign $item value name
             puts $out [format "%-6s   %+7.1f  %s" $corner [expr {$value - $mean}] $name]
         }
+    }
+    if {[llength $spares]} {
+        lassign [stats [lmap pin $spares { expr {[latency $pin $corner] - $mean} }]] count low spare_mean high
+        puts $out [format "%-6s %-15s %6d %+9.1f %+9.1f %+9.1f   (from the register mean)" \
+            $corner "spare flops" $count $low $spare_mean $high]
     }
     set macros {}
     foreach pin $macro_pins {
