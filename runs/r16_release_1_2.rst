@@ -152,4 +152,42 @@ touch; the change's own ends keep more.
 4 Own checks
 ============
 
-@@OWN@@
+The steps of ``make signoff`` after the sign-off, each passing (``signoff-steps:
+11 passed, 0 failed``), are listed in the following table.
+
+.. table:: Own checks of run r16
+
+   ======================  ==================================================
+   Step                    Result
+   ======================  ==================================================
+   views-readback          8 of 8 slacks within 3 ps of sign-off; func SS
+                           setup 15.4 against 15.4 ps, func FF hold 1.0
+                           against 2.0 ps
+   views-readback-fault    the read-back fails without the insertion delays
+   pin-order-fault         the pin check fails on a moved bus pin
+   check-scan              8 chains of 221 to 970 flops, 7,005 flops, the
+                           spare flops left out; shift simulation passes
+   check-layers            signals on M2 to M7, straps and pins on M9
+   check-slvt              9.3% of 52,983 cells, spare cells included
+   check-idle-power        3.413 over 33.001 mW, 10.3%
+   check-reset-x           every output known after reset, RTL and netlist
+   check-abandon-netlist   both runs of the abandoned-transfer case pass on
+                           the release netlist
+   clock-report            port registers within 16.1 ps of the mean at SS
+   ======================  ==================================================
+
+The clock report of this run counted the 45 spare flops of core_clk among
+the registers. Rerun on r16's layout with the spares counted apart (commit
+after d0b62cb), it gives the registers a spread of 67.1 ps at SS, from
+41.9 ps before the mean to 25.2 ps after it, and the spare flops from
+272.1 ps before the mean to 27.3 ps after it: ``spare_g04_sdfh_18`` hangs
+on the root net of core_clk and ``spare_g16_sdfh_18`` on a net two levels
+below it, which sign-off's clock skew of 299.5 ps reflects. A change that
+uses either must mind its hold.
+
+5 Not checked
+=============
+
+DRC is sampled (154 of 768 windows). The spare cells are never exercised
+beyond the seven that the change uses. The abandoned-transfer case runs on
+the netlist in the project's own check, not in sign-off's gate-level runs.
