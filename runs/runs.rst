@@ -32,6 +32,9 @@ repair. The runs are listed in the following table.
    r12  10a264f           sign-off    19        +4.3           0          +3.4      0      0            44,742
    r13  463e44f           clean run   19        +9.4           0          +2.6      0      0            44,742
    r14  0c0af07           release     19        +9.4           0          +2.6      0      0            44,742
+   r15  109410a           base        19        +15.4          0          +2.0      0      0            44,742
+   r16  d0b62cb           clean run   19        +15.4          0          +2.0      0      0            44,691
+   r17  d0b62cb           release     19        +15.4          0          +2.0      0      0            44,691
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -44,3 +47,12 @@ Run r11 analyses a rebuild of r08's layout, and its slacks are r08's. Run
 r12 failed sign-off on port skew (67.7 ps against 44.45 ps at SS); its
 trials are listed in its record. Run r13 is release 1.1's layout, built and
 signed off from a clean checkout, and r14 the release run on its build.
+
+Run r15 is the base of release 1.2, with its spare cells, signed off on its
+own configuration; its record lists the trials that led to it, among them
+a sign-off that failed by 7.9 ps of setup (trial D). Run r16 rebuilt that
+base from a clean checkout, made the metal change of release 1.2 on it and
+signed off the release, and r17 is the release run on r16's build. The
+cell count of r16 and r17 is the changed RTL's synthesis, which the
+equivalence check compares with the layout; the layout's logic is the
+base's, 44,742 cells before scan.
