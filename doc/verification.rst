@@ -327,11 +327,21 @@ The following weaknesses are known.
   covers the chains on the netlist, and the four-state reset check shows
   every ``scan_out`` known after reset on the routed netlist of runs r06 and r08,
   where each core chain ends on a flop that the core reset forces.
-- The RTL in ``rtl/`` does not handle an APB master that drops
-  ``apb_psel`` before ``apb_pready``, except when the APB reset cuts the
-  access. The abandoned-transfer case (section 2.6) fails on that RTL. No
-  sign-off run includes the case, so it counts neither for coverage nor
-  for mutants.
+- The RTL in ``rtl/``, the base of release 1.2, does not handle an APB
+  master that drops ``apb_psel`` before ``apb_pready``, except when the APB
+  reset cuts the access; release 1.2's change does (interface
+  specification, section 4.1). The abandoned-transfer case (section 2.6)
+  fails on the base's RTL. The release's sign-off runs it on the changed
+  RTL as an extra bench, which counts for coverage and mutants (100% of
+  lines, 99.2% of branches, 30 of 30 and 20 of 20 mutants, run r16) but not
+  at a release, and its gate-level runs take the design's own bench alone,
+  so the case runs on the release netlist in the project's own check
+  (``make check-abandon-netlist``, run r16).
+- With Verilator's random start values, an assertion in the equalizer's
+  field unit fails at time 0 for some start seeds, in the locked bench
+  (memory run, start seeds 4 to 6) and in the abandoned-transfer case
+  (start seed 3). Sign-off starts the RTL from zeros and does not see it.
+  It was not looked into.
 - The abandoned-transfer case leaves out the following.
 
   - The specification does not say on which edge a held-off core write
