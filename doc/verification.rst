@@ -337,8 +337,8 @@ The following weaknesses are known.
   at a release, and its gate-level runs take the design's own bench alone,
   so the case runs on the release netlist in the project's own check
   (``make check-abandon-netlist``, run r16).
-- With Verilator's random start values, an assertion in the equalizer's
-  field unit fails at time 0 for some start seeds, in the locked bench
+- With Verilator's random start values, an assertion in the SRAM field
+  unit (``fdxec_field``) fails at time 0 for some start seeds, in the locked bench
   (memory run, start seeds 4 to 6) and in the abandoned-transfer case
   (start seed 3). Sign-off starts the RTL from zeros and does not see it.
   It was not looked into.
