@@ -19,14 +19,22 @@ sample-clock loop on the south edge and to the APB fabric on the north
 edge. The ports and their protocol are given in the interface
 specification, section 1.
 
+The APB slave keeps APB's protocol, and from release 1.2 it also survives a
+master that abandons a transfer by driving ``apb_psel`` low before the
+transfer completes. The abandoned transfer gets no answer, a core operation
+whose request had already risen is still carried out, and the next transfer
+waits until the core has acknowledged that operation and then runs as any
+other (interface specification, section 4.1). A master that keeps to APB's
+rule sees the behaviour of release 1.1.
+
 The port takes one tone a cycle. The workload of the testbench carries
 update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
 figures of sign-off's bench are compared with the specification's limits in
-the following table (run r13).
+the following table (run r16).
 
-.. table:: Throughput and latency (run r13)
+.. table:: Throughput and latency (run r16)
 
    ==========================  ================  ==========  ===============
    Figure                      Limit             Measured    At 1.125 GHz
@@ -39,45 +47,50 @@ The 22.5 us upstream symbol lasts 25,312.5 core cycles, so a burst takes
 15.2% of the symbol period.
 
 Every figure below names the layout run that produced it. Unless a figure
-names run r08, it is from run r13, the final layout of release 1.1, which
-was built and signed off from a clean clone of commit 463e44f. The views of
-section 10 are rebuilt by ``make views`` from the final layout, so their own
-figures follow it.
+names another run, it is from run r16, the final layout of release 1.2,
+which was built and signed off from a clean clone of commit d0b62cb. That
+layout is the base of run r15 (release 1.1's RTL laid out with spare cells)
+with one change in the metal layers (section 12). The views of section 10
+are rebuilt by ``make views`` from the final layout, so their own figures
+follow it.
 
 2 Clocks
 ========
 
 ``core_clk`` runs at 1.125 GHz (889 ps) and ``apb_pclk`` at 100 MHz. The
 two are asynchronous to each other, and every crossing between them is
-synchronized inside. In scan shift both run at 10 ns with ``scan_en`` high.
-``core_clk`` enters on the south edge in the middle of the block and
-``apb_pclk`` on the north edge beside the APB pins.
+synchronized inside. In scan test both run at 10 ns. ``scan_en`` is high
+while the chains shift, changes only with the shift clock and is held at 0
+in functional operation. ``core_clk`` enters on the south edge in the
+middle of the block and ``apb_pclk`` on the north edge beside the APB pins.
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. The SoC clock tree must therefore deliver the
 clock to the macro pin earlier than to the neighbours' registers, by the
 block's own insertion delay, so that the neighbours are clocked together
-with the block's mean register. The insertion delays of run r13 are given
+with the block's mean register. The insertion delays of run r16 are given
 in the following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r13)
+.. table:: Insertion delay at the clock pins (run r16)
 
    ==========  ======  =============  =============  ================  ==================
    Clock       Corner  Mean register  Mean register  Reference         Liberty clock-tree
                        arrival,       arrival, pin   register, early   path, min to max
                        sign-off       undriven       to late (SDC)
    ==========  ======  =============  =============  ================  ==================
-   core_clk    SS      276.9          251.8          255.8 to 298.0    208.7 to 284.5
-   core_clk    FF      163.1          153.6          151.2 to 175.0    133.2 to 178.1
-   apb_pclk    SS      128.2          101.4          117.9 to 137.8    95.3 to 115.3
-   apb_pclk    FF      70.7           60.4           65.0 to 76.4      55.7 to 68.4
+   core_clk    SS      300.2          290.5          274.9 to 325.3    22.9 to 329.4
+   core_clk    FF      178.6          174.2          165.4 to 191.8    14.8 to 202.0
+   apb_pclk    SS      132.9          107.3          121.2 to 144.4    100.1 to 126.8
+   apb_pclk    FF      72.5           62.9           66.7 to 78.3      58.5 to 76.4
    ==========  ======  =============  =============  ================  ==================
 
 The mean register arrival is taken midway between the early and late
 arrival of each register, with the 5% derates, and averaged over the
-clock's registers. Clock gates and SRAMs are not counted. The reference
-register is the register nearest sign-off's mean, whose early and late
-arrivals the hand-off SDC adds to the budgets (section 4).
+clock's registers. Clock gates and SRAMs are not counted. The spare flops
+are counted (45 on ``core_clk`` and 2 on ``apb_pclk``), and leaving them
+out would move the mean by less than 0.3 ps. The reference register is the
+register nearest sign-off's mean, whose early and late arrivals the
+hand-off SDC adds to the budgets (section 4).
 
 Sign-off and the hand-off SDC time the block with its functional SDC, which
 drives every input with a BUFx4, the clock pins included. Their arrivals
@@ -91,33 +104,46 @@ transition of 15 ps. The mean with the pin undriven is printed by
 ``make views`` in the session of each view, and it lies inside the Liberty
 range for both clocks.
 
-The root buffer of ``core_clk`` stands about 59 um north of its pin, and
-that of ``apb_pclk`` about 65 um from its pin along the wire (final DEF of
-run r13). The pins then carry 9.1 fF and 9.9 fF, and the buffer adds
-25.1 ps to the mean at SS on ``core_clk`` and 26.8 ps on ``apb_pclk``. For
-``apb_pclk`` the Liberty range therefore lies below sign-off's mean, and for
-``core_clk`` sign-off's mean lies near the top of the range. Timed with the
-Liberty views, the SoC's own driver takes the place of the BUFx4 and loads
-the pin capacitance that the views give.
+The minimum of ``core_clk`` is not that of a working register. The spare
+flop of group ``spare_g04`` hangs on the output net of the root buffer, so
+it is clocked far ahead of every register, and the views take its arrival
+as the minimum (section 11).
+
+The root buffer of ``core_clk`` stands at its pin, on less than 2 um of
+wire, and that of ``apb_pclk`` about 65 um from its pin along the wire
+(final DEF of run r16). The pins then carry 2.4 fF and 9.6 fF at SS, and
+the BUFx4 adds 9.7 ps to the mean at SS on ``core_clk`` and 25.6 ps on
+``apb_pclk``. For ``apb_pclk`` at SS the Liberty range therefore lies below
+sign-off's mean, and for ``core_clk`` sign-off's mean lies near the top of
+the range at both corners. Timed with the Liberty views, the SoC's own
+driver takes the place of the BUFx4 and loads the pin capacitance that the
+views give.
 
 The SRAM clock pins are clocked ahead of the registers. Each hangs on a
 buffer of its own, fed from the point of the tree that was chosen to clock
 it at least 50 ps before the mean register arrival (specification,
 section 7.5). On the extracted wires of the final layout the SRAMs arrive
-10.1 to 42.2 ps before the mean at SS, and from 21.4 ps before to 5.8 ps
-after it at FF. The registers of ``core_clk`` themselves spread over
-63.6 ps at SS, from 42.3 ps before the mean to 21.3 ps after it, so at SS
-the Liberty range of ``core_clk`` reaches further below the mean than above
-it. The spread over all sinks is far wider than that of the registers at
-the ports, which span 26.0 ps at SS (``make clock-report``, run r13).
-Sign-off gives a clock skew of 41.0 ps, and the registers at the ports lie
-within 22.9 ps of its mean at SS, against a limit of 44.45 ps (run r13).
+16.3 to 41.7 ps before the mean at SS, and 7.2 to 16.6 ps before it at FF.
+Counted with the spare flops, the registers of ``core_clk`` spread over
+299.4 ps at SS, from 271.9 ps before the mean to 27.5 ps after it. The
+registers at the data ports span 30.3 ps at SS (``make clock-report``, run
+r16). Without the spare flops, the 6,784 registers of ``core_clk`` spread
+over 43.4 ps at SS, from 17.8 ps before sign-off's mean to 25.6 ps after
+it (sign-off's arrivals, run r16).
 
-The views give a minimum period of 881.1 ps for ``core_clk`` at SS, which is
-the 889 ps period less the worst setup slack of 7.9 ps in the session that
-wrote them, at the enable of a clock gate in the staging unit. Sign-off's
-worst setup slack is 9.4 ps, from ``scan_en`` to a scan enable in the
-equalizer (run r13).
+Sign-off gives a clock skew of 299.5 ps, which is the spread of every
+``core_clk`` sink with the spare flops, from ``spare_g04_sdfh_18``
+(28.2 ps) to ``spare_g41_sdfh_18`` (327.7 ps). The 705 registers at the
+data ports lie within 16.0 ps of sign-off's mean at SS, against a limit of
+44.45 ps. In shift mode, where every register that ``scan_en`` reaches
+counts as a port register, the 6,784 registers lie within 25.6 ps of it,
+against a limit of 500 ps (run r16).
+
+The views give a minimum period of 874.0 ps for ``core_clk`` at SS, which
+is the 889 ps period less the worst setup slack of 15.0 ps in the session
+that wrote them, at a register of the rotator (``u_rotator.sin_s4[7]``).
+Sign-off's worst setup slack is 15.4 ps, on a path inside the gradient unit
+that ends at ``u_gradient.u_tap_gradient.re_sum_q[25]`` (run r16).
 
 3 Resets
 ========
