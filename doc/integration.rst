@@ -188,23 +188,29 @@ first tone.
 
 Each interface has an input and an output budget, which is the external
 delay that the neighbour may use, counted from the mean clock arrival at the
-block's registers. The minimum delay of every port is 0. The budgets are listed in
-the following table.
+block's registers. The minimum delay of every port is 0. The budgets of the
+functional mode are listed in the following table.
 
 .. table:: Port budgets
 
-   ==========================  =======  =============  =============
-   Ports                       Clock    Input delay    Output delay
-   ==========================  =======  =============  =============
-   ``rx_``                     core     400 ps         400 ps
-   ``ref_``                    core     355 ps         355 ps
-   ``eq_``                     core     355 ps         355 ps
-   ``dsb_s_``, ``dsb_n_``      core     445 ps         445 ps
-   ``sb_cmd_``, ``sb_pe_``     core     480 ps         480 ps
-   ``apb_``                    APB      4 ns           4 ns
-   ``scan_in``, ``scan_out``   own      40% of period  40% of period
-   ``scan_en``                 core     40% of period  none
-   ==========================  =======  =============  =============
+   ==========================  ============  =============  =============
+   Ports                       Clock         Input delay    Output delay
+   ==========================  ============  =============  =============
+   ``rx_``                     core          400 ps         400 ps
+   ``ref_``                    core          355 ps         355 ps
+   ``eq_``                     core          355 ps         355 ps
+   ``dsb_s_``, ``dsb_n_``      core          445 ps         445 ps
+   ``sb_cmd_``, ``sb_pe_``     core          480 ps         480 ps
+   ``apb_``                    APB           4 ns           4 ns
+   ``scan_in``, ``scan_out``   own           40% of period  40% of period
+   ``scan_en``                 core, shift   40% of period  none
+   ==========================  ============  =============  =============
+
+The shift mode gives every port 40% of its 10 ns period. ``scan_en`` has a
+budget in the shift mode alone, since the functional mode holds it at 0 by
+case analysis. In shift its paths into the APB flops count as a crossing,
+bounded at its budget plus the 850 ps of the crossing bound plus the mean
+``core_clk`` latency, which the bound ignores.
 
 The block's own SDC places these delays at the mean arrival by naming the
 register nearest it, which only the block's layout holds. The hand-off SDC
@@ -224,55 +230,60 @@ table gives.
    Output, min     - late insertion delay
    ==============  ================================
 
-For ``rx_data`` at SS, for example, the maximum input delay is 400 + 298.0
-= 698.0 ps and the minimum 255.8 ps, and for ``rx_ready`` the maximum
-output delay is 400 - 255.8 = 144.2 ps and the minimum -298.0 ps (run r13).
-The maximum delays of all interfaces at the clock pin are given in the
-following table, in ps (run r13).
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 325.3
+= 725.3 ps and the minimum 274.9 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 274.9 = 125.1 ps and the minimum -325.3 ps (run r16).
+The maximum delays of all interfaces at the clock pin in the functional
+mode are given in the following table, in ps (run r16).
 
-.. table:: Maximum port delays at the clock pin (run r13)
+.. table:: Maximum port delays at the clock pin (run r16)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
                                SS      FF      SS       FF
    ==========================  ======  ======  =======  =======
-   ``rx_``                     698.0   575.0   144.2    248.8
-   ``ref_``, ``eq_``           653.0   530.0   99.2     203.8
-   ``dsb_s_``, ``dsb_n_``      743.0   620.0   189.2    293.8
-   ``sb_cmd_``, ``sb_pe_``     778.0   655.0   224.2    328.8
-   ``apb_``                    4137.8  4076.4  3882.1   3935.0
+   ``rx_``                     725.3   591.8   125.1    234.6
+   ``ref_``, ``eq_``           680.3   546.8   80.1     189.6
+   ``dsb_s_``, ``dsb_n_``      770.3   636.8   170.1    279.6
+   ``sb_cmd_``, ``sb_pe_``     805.3   671.8   205.1    314.6
+   ``apb_``                    4144.4  4078.3  3878.8   3933.3
    ==========================  ======  ======  =======  =======
 
 The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
 drivers, loads, crossing bounds and case analysis are carried over from the
 block's SDC as the timer holds them, with every computed value written as a
-number. The hand-off SDC names no register, pin or file inside the block or
-on the machine that wrote it, and sources nothing.
+number. The functional files hold ``scan_en`` at 0 by case analysis. The
+shift files set no case on it and give its bound into the APB flops as a
+number (5,150.1 ps at SS and 5,028.6 ps at FF). The hand-off SDC names no
+register, pin or file inside the block or on the machine that wrote it, and
+sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
-and SPEF and the kit's libraries alone (``make views-readback``). Its worst
-slacks are compared with sign-off's in the following table, in ps (run r13,
-sign-off of the same layout).
+and SPEF and the kit's libraries alone, the register libraries as run-time
+copies (section 11), by ``make views-readback``. Its worst slacks are
+compared with sign-off's in the following table, in ps (run r16, sign-off
+of the same layout).
 
-.. table:: Read-back against sign-off (run r13)
+.. table:: Read-back against sign-off (run r16)
 
    =====  ======  =====  =========  ========  ==========
    Mode   Corner  Check  Read back  Sign-off  Difference
    =====  ======  =====  =========  ========  ==========
-   func   SS      setup  8.7        9.4       -0.7
-   func   SS      hold   24.6       25.4      -0.7
-   func   FF      setup  207.3      207.6     -0.3
-   func   FF      hold   2.6        2.6       +0.0
-   shift  SS      setup  379.9      379.9     +0.0
-   shift  SS      hold   24.6       25.4      -0.7
-   shift  FF      setup  616.4      616.4     +0.0
-   shift  FF      hold   2.6        2.6       +0.0
+   func   SS      setup  15.4       15.4      +0.0
+   func   SS      hold   12.1       14.0      -1.8
+   func   FF      setup  182.8      183.9     -1.1
+   func   FF      hold   1.0        2.0       -1.0
+   shift  SS      setup  397.6      397.6     +0.0
+   shift  SS      hold   12.1       14.0      -1.8
+   shift  FF      setup  623.2      624.3     -1.1
+   shift  FF      hold   1.0        2.0       -1.0
    =====  ======  =====  =========  ========  ==========
 
 The check fails when a read-back slack lies more than 3 ps from sign-off's.
-An SDC whose minimum input delays leave out the insertion delay, as one
-counted from the clock pin alone would, gives a hold slack of -148.4 ps at
-FF, 151.0 ps below sign-off's (``make views-readback-fault``, run r13).
+The differences are taken before rounding. An SDC whose minimum input
+delays leave out the insertion delay, as one counted from the clock pin
+alone would, gives a hold slack of -164.5 ps at FF, 166.4 ps below
+sign-off's (``make views-readback-fault``, run r16).
 
 5 Port arcs
 ===========
@@ -281,7 +292,11 @@ The Liberty views give the setup, hold and clock-to-output time of every
 port at the block's clock pin, with the insertion delay included. An input
 meets the block when its arrival at the pin, counted from the clock edge at
 the clock pin, plus the setup time fits within the period less the setup
-uncertainty. One port of each interface is quoted below.
+uncertainty. The views are written in the functional mode, which holds
+``scan_en`` at 0, so they carry no arc for ``scan_en``. It is timed only
+with the shift-mode SDC on the hand-off netlist and SPEF (section 4). One port of each interface
+is quoted below. The tables are generated from the views of run r16,
+although their text still names run r13.
 
 .. include:: port_arcs.rst
 
