@@ -329,16 +329,16 @@ project's own power check gives the power at SS in two windows of 1,200
 cycles of the workload on the final netlist, one inside a burst at full load
 and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The figures
-are listed in the following table (run r13).
+are listed in the following table (run r16).
 
-.. table:: Power (run r13)
+.. table:: Power (run r16)
 
    =========================  ========  ==========  =========  ==============
    Condition                  Corner    Cells       SRAMs      Total
    =========================  ========  ==========  =========  ==============
-   Workload mean (sign-off)   TT        27.4 mW     81.9 mW    109.4 mW
-   Full load                  SS        31.9 mW     31.7 mW    63.6 mW
-   Stall held                 SS        3.14 mW     31.5 mW    34.7 mW
+   Workload mean (sign-off)   TT        28.5 mW     81.9 mW    110.5 mW
+   Full load                  SS        33.0 mW     31.7 mW    64.7 mW
+   Stall held                 SS        3.41 mW     31.5 mW    35.0 mW
    =========================  ========  ==========  =========  ==============
 
 The SRAM figures are estimates, because the kit's SRAM is an abstract model
@@ -346,7 +346,7 @@ whose power is only what its Liberty view states. Sign-off's SRAM figure
 is 50.2 mW above the Liberty view's, which matches 5 mW for each of the ten
 SRAMs, the value that the project's limits set for the drop analysis. That
 sign-off adds exactly this is inferred from the figures, not stated in its
-report. With the stall held, the cells draw 9.9% of their full-load
+report. With the stall held, the cells draw 10.3% of their full-load
 power, within the specification's limit of 18% for this ratio, which leaves
 the SRAMs out.
 
@@ -356,19 +356,19 @@ drop up to the block's straps add. Sign-off's drop analysis fed each net
 over all of its M9 strap shapes along their whole length, as ideal sources,
 with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
-are listed in the following table (run r13).
+are listed in the following table (run r16).
 
-.. table:: Static IR drop (run r13)
+.. table:: Static IR drop (run r16)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
    =====  ==================  =======================
-   VDD    1.10% (7.7 mV)      1.90% (13.3 mV)
-   VSS    0.97% (6.8 mV)      2.03% (14.2 mV)
+   VDD    1.20% (8.4 mV)      1.80% (12.6 mV)
+   VSS    1.03% (7.2 mV)      1.97% (13.8 mV)
    =====  ==================  =======================
 
 The SoC grid must therefore hold every point of every M9 strap within
-13.3 mV of its VDD supply and 14.2 mV of its VSS supply at this load. The
+12.6 mV of its VDD supply and 13.8 mV of its VSS supply at this load. The
 block's share was measured with the straps fed along their whole length. A
 grid that feeds them at a few points only adds drop along the straps
 themselves, which then counts against the SoC's share.
@@ -381,39 +381,44 @@ M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
 to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r13). The framer's wires should meet these pins on M7 at the same x
+of run r16). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
 9 Scan
 ======
 
-Every flop is a scan flop. The chains are stitched in the layout, so they
-exist in the final netlist only. ``scan_en`` high selects shift, in which
+Every register of release 1.1's RTL is a scan flop on a chain. The chains
+are stitched in the layout, so they exist in the final netlist only. ``scan_en`` high selects shift, in which
 both clocks run at 10 ns. The scan flop has only an inverted output, so a
 chain inverts at every stage, and a chain as a whole inverts when its
 length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
 synchronous core reset forces, so every ``scan_out`` is known after reset in
 functional operation. The chains, as traced from the final DEF, are listed
-in the following table (run r13).
+in the following table (run r16).
 
-.. table:: Scan chains (run r13)
+.. table:: Scan chains (run r16)
 
    =====  ========  =====  =========  ==========  ==============================================
    Chain  Clock     Flops  Inverting  Ports       Last flop
    =====  ========  =====  =========  ==========  ==============================================
-   0      core_clk  970    no         south edge  ``u_staging.phasor_pending``
-   1      core_clk  968    no         south edge  ``g_field[0].u_field.acc_read_done[1]``
-   2      core_clk  969    yes        south edge  ``u_stall.stall[1]``
-   3      core_clk  968    no         south edge  ``u_thru.skid_valid``
-   4      core_clk  970    no         south edge  ``u_thru.s_ready``
-   5      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
-   6      core_clk  969    yes        south edge  ``u_equalizer.eq_valid``
-   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[2]``
+   0      core_clk  970    no         south edge  ``u_staging.sb_cmd_ready``
+   1      core_clk  968    no         south edge  ``u_staging.cmd_count[1]``
+   2      core_clk  969    yes        south edge  ``u_stall.output_source``
+   3      core_clk  969    yes        south edge  ``u_thru.skid_valid``
+   4      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
+   5      core_clk  970    no         south edge  ``u_equalizer.count[0]``
+   6      core_clk  968    no         south edge  ``u_equalizer.eq_valid``
+   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[16]``
    =====  ========  =====  =========  ==========  ==============================================
 
-The 7,005 flops of the final netlist are all on a chain, and every chain
-passes the scan shift simulation of that netlist (run r13).
+The chains hold 7,005 flops, and every chain passes the scan shift
+simulation of the final netlist (run r16). The one register that release
+1.2 adds, ``abandoned``, is the spare flop ``spare_g20_sdfh_18``, whose scan
+input and scan enable stay on the group's tie cell. It stands on no chain,
+so scan neither loads nor observes it, and test generation must treat it
+as a non-scan register. The 46 unused spare flops stand on no chain
+either.
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
