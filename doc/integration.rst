@@ -477,31 +477,54 @@ extraction rules.
   by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
   to 25.9 ps and 11.4 ps at FF, and all stayed positive (worst output
   setup 121.0 ps at SS, worst output hold 26.7 ps at FF). Input paths
-  agreed within 1 ps. These differences were not measured again on run
-  r13, whose sign-off gives a worst output setup slack of 90.8 ps at SS and
-  a worst output hold slack of 52.8 ps at FF.
+  agreed within 1 ps. These differences were not measured again on runs
+  r13 and r16. The sign-off of run r16 gives a worst output setup slack of
+  99.7 ps at SS and a worst output hold slack of 62.5 ps at FF.
+* The views carry the spare flops as registers of the tree, and several
+  hang high in it. That of ``spare_g04`` is on the output of the
+  ``core_clk`` root buffer and sets the minimum clock-tree path of
+  ``core_clk`` (section 2). An SoC flow that balances or checks the clock
+  on ``min_clock_tree_path`` therefore sees a range that no working
+  register spans, and should take the register arrivals of section 2
+  instead. Of the 45 spare flops of ``core_clk``, 16 are clocked before the
+  earliest working register, nine of them more than 100 ps before the mean
+  at SS (sign-off's arrivals, run r16). A metal change that uses one of
+  those flops takes its early clock with it.
+* The register ``abandoned`` stands on no scan chain (section 9).
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
-  condition on ``ENA`` and ``SE``, and leaves the registers behind every
-  gate untimed in shift mode. The read-back therefore uses run-time copies
-  of the kit's register libraries without that condition. An SoC timing run
-  of the shift mode with the kit's own libraries misses those registers.
-* The router's own extraction gives 7.3% more wire capacitance than
-  sign-off's (74.8 pF against 69.7 pF, run r13), so the hand-off SPEF is
-  extracted as sign-off extracts it (section 10), and the ECO stage's SPEF
-  is not handed off.
+  condition on ``ENA`` and ``SE``, and it leaves the registers behind
+  every gate untimed. From release 1.2 the shift mode no longer holds
+  ``scan_en`` at 1. Timed at SS with the kit's own libraries, the hand-off
+  views of run r16 give the same worst slacks in both modes as the
+  read-back and leave no endpoint unconstrained, while the same shift
+  session with ``scan_en`` held at 1 leaves 11,875 endpoints unconstrained.
+  These sessions were run on the views outside ``make``, at SS alone. The
+  read-back still uses run-time copies of the kit's register libraries
+  without that condition. An SoC timing run that holds ``scan_en`` at 1
+  with the kit's own libraries misses the gated registers.
+* The router's own extraction differs from sign-off's. In run r13 it gave
+  7.3% more wire capacitance in total (74.8 pF against 69.7 pF), and on the
+  base of run r15 it read one long net 4 fF light (12.2 against 16.3 fF)
+  and a setup path 28 ps early. The hand-off SPEF is therefore extracted
+  as sign-off extracts it (section 10), and from release 1.2 the ECO stage
+  times on that extraction too. Run r16 keeps no total of the router's
+  extraction, so the comparison of run r13 was not repeated. The ECO
+  stage's SPEF is of the base and is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* Each clock pin reaches its root buffer over about 60 um of wire, so the
-  insertion delay of both clocks depends on the SoC's driver. A BUFx4 at
-  the pin adds 25.1 ps to the mean register arrival of ``core_clk`` at SS
-  and 26.8 ps to that of ``apb_pclk`` (section 2).
-* Hold at FF has only a few ps of slack inside the block (2.6 ps at
-  sign-off, on a scan link, run r13). The layout repairs hold to 5 ps on
-  its own extraction, which reads FF hold above sign-off's. A timing run
-  of the SoC that flattens the block's netlist with other extraction or
-  derates can therefore show small hold misses inside it.
-* Sign-off's DRC is sampled. In run r13 its deck ran on 154 of the die's
+* ``apb_pclk`` reaches its root buffer over about 65 um of wire, so its
+  insertion delay depends on the SoC's driver far more than that of
+  ``core_clk``, whose root buffer stands at its pin (section 2).
+* Hold at FF has only a few ps of slack (run r16). Sign-off's worst is
+  2.0 ps, on the path from the input port ``rx_data[22]``, which rests on
+  the minimum input delay of section 4, and the worst path inside the block
+  keeps 6.1 ps. The ECO stage repairs hold to 5 ps on sign-off's
+  extraction, but with both corners loaded, which reads the input paths
+  higher than sign-off does (run r15). A timing run of the SoC that
+  flattens the block's netlist with other extraction or derates can
+  therefore show small hold misses inside it.
+* Sign-off's DRC is sampled. In run r16 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
 
 12 Spare cells
@@ -539,7 +562,8 @@ Each group holds the cells listed in the following table, all RVT.
 
 The spare flop's clock pin joins a free-running net of the tree of its
 area, apb_pclk in the two groups of the APB region and core_clk elsewhere,
-so that a change only connects its data pins. Spare cells are dont_touch,
+so that a change only connects its data pins. The net that a spare flop
+joins can lie high in the tree (section 11). Spare cells are dont_touch,
 stand on no scan chain, and are counted apart from the cell figures.
 
 A metal change is made as release 1.2's was. The RTL change is a patch on a
