@@ -206,7 +206,7 @@ functional mode are listed in the following table.
    ``scan_en``                 core, shift   40% of period  none
    ==========================  ============  =============  =============
 
-The shift mode gives every port 40% of its 10 ns period. ``scan_en`` has a
+The shift mode gives every data and scan port 40% of its 10 ns period. ``scan_en`` has a
 budget in the shift mode alone, since the functional mode holds it at 0 by
 case analysis. In shift its paths into the APB flops count as a crossing,
 bounded at its budget plus the 850 ps of the crossing bound plus the mean
@@ -259,10 +259,10 @@ register, pin or file inside the block or on the machine that wrote it, and
 sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
-and SPEF and the kit's libraries alone, the register libraries as run-time
-copies (section 11), by ``make views-readback``. Its worst slacks are
-compared with sign-off's in the following table, in ps (run r16, sign-off
-of the same layout).
+and SPEF and the kit's libraries alone (``make views-readback``), the
+register libraries in run-time copies without the clock gate's condition
+(section 11). Its worst slacks are compared with sign-off's in the
+following table, in ps (run r16, sign-off of the same layout).
 
 .. table:: Read-back against sign-off (run r16)
 
@@ -294,9 +294,9 @@ meets the block when its arrival at the pin, counted from the clock edge at
 the clock pin, plus the setup time fits within the period less the setup
 uncertainty. The views are written in the functional mode, which holds
 ``scan_en`` at 0, so they carry no arc for ``scan_en``. It is timed only
-with the shift-mode SDC on the hand-off netlist and SPEF (section 4). One port of each interface
-is quoted below. The tables are generated from the views of run r16,
-although their text still names run r13.
+with the shift-mode SDC on the hand-off netlist and SPEF (section 4). One
+port of each interface is quoted below. The tables are generated from the
+views of run r16, although their text still names run r13.
 
 .. include:: port_arcs.rst
 
@@ -305,7 +305,8 @@ although their text still names run r13.
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF. Signal pins lie on M4 on the
+pin order. It is generated from the final DEF of run r16, although its text
+still names run r13. Signal pins lie on M4 on the
 west and east edges and on M5 on the south and north edges, except the
 through-bus data on M7. Bit i of ``dsb_s_data`` lies at exactly the offset
 and layer of bit i of ``dsb_n_data``, and ``dsb_s_valid`` and
@@ -389,10 +390,10 @@ the two edges.
 ======
 
 Every register of release 1.1's RTL is a scan flop on a chain. The chains
-are stitched in the layout, so they exist in the final netlist only. ``scan_en`` high selects shift, in which
-both clocks run at 10 ns. The scan flop has only an inverted output, so a
-chain inverts at every stage, and a chain as a whole inverts when its
-length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
+are stitched in the layout, so they exist in the final netlist only.
+``scan_en`` high selects shift, in which both clocks run at 10 ns. The scan
+flop has only an inverted output, so a chain inverts at every stage, and a
+chain as a whole inverts when its length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
 synchronous core reset forces, so every ``scan_out`` is known after reset in
 functional operation. The chains, as traced from the final DEF, are listed
 in the following table (run r16).
@@ -504,11 +505,11 @@ extraction rules.
   without that condition. An SoC timing run that holds ``scan_en`` at 1
   with the kit's own libraries misses the gated registers.
 * The router's own extraction differs from sign-off's. In run r13 it gave
-  7.3% more wire capacitance in total (74.8 pF against 69.7 pF), and on the
-  base of run r15 it read one long net 4 fF light (12.2 against 16.3 fF)
-  and a setup path 28 ps early. The hand-off SPEF is therefore extracted
-  as sign-off extracts it (section 10), and from release 1.2 the ECO stage
-  times on that extraction too. Run r16 keeps no total of the router's
+  7.3% more wire capacitance in total (74.8 pF against 69.7 pF), and on a
+  trial base of run r15 it read one long net 4 fF light (12.2 against
+  16.3 fF) and a setup path 28 ps early. The hand-off SPEF is therefore
+  extracted as sign-off extracts it (section 10), and from release 1.2 the
+  ECO stage times on that extraction too. Run r16 keeps no total of the router's
   extraction, so the comparison of run r13 was not repeated. The ECO
   stage's SPEF is of the base and is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
