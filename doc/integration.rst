@@ -19,14 +19,22 @@ sample-clock loop on the south edge and to the APB fabric on the north
 edge. The ports and their protocol are given in the interface
 specification, section 1.
 
+The APB slave keeps APB's protocol, and from release 1.2 it also survives a
+master that abandons a transfer by driving ``apb_psel`` low before the
+transfer completes. The abandoned transfer gets no answer, a core operation
+whose request had already risen is still carried out, and the next transfer
+waits until the core has acknowledged that operation and then runs as any
+other (interface specification, section 4.1). A master that keeps to APB's
+rule sees the behaviour of release 1.1.
+
 The port takes one tone a cycle. The workload of the testbench carries
 update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
 figures of sign-off's bench are compared with the specification's limits in
-the following table (run r13).
+the following table (run r16).
 
-.. table:: Throughput and latency (run r13)
+.. table:: Throughput and latency (run r16)
 
    ==========================  ================  ==========  ===============
    Figure                      Limit             Measured    At 1.125 GHz
@@ -39,45 +47,50 @@ The 22.5 us upstream symbol lasts 25,312.5 core cycles, so a burst takes
 15.2% of the symbol period.
 
 Every figure below names the layout run that produced it. Unless a figure
-names run r08, it is from run r13, the final layout of release 1.1, which
-was built and signed off from a clean clone of commit 463e44f. The views of
-section 10 are rebuilt by ``make views`` from the final layout, so their own
-figures follow it.
+names another run, it is from run r16, the final layout of release 1.2,
+which was built and signed off from a clean clone of commit d0b62cb. That
+layout is the base of run r15 (release 1.1's RTL laid out with spare cells)
+with one change in the metal layers (section 12). The views of section 10
+are rebuilt by ``make views`` from the final layout, so their own figures
+follow it.
 
 2 Clocks
 ========
 
 ``core_clk`` runs at 1.125 GHz (889 ps) and ``apb_pclk`` at 100 MHz. The
 two are asynchronous to each other, and every crossing between them is
-synchronized inside. In scan shift both run at 10 ns with ``scan_en`` high.
-``core_clk`` enters on the south edge in the middle of the block and
-``apb_pclk`` on the north edge beside the APB pins.
+synchronized inside. In scan test both run at 10 ns. ``scan_en`` is high
+while the chains shift, changes only with the shift clock and is held at 0
+in functional operation. ``core_clk`` enters on the south edge in the
+middle of the block and ``apb_pclk`` on the north edge beside the APB pins.
 
 The port budgets count from the mean arrival of the clock at the block's
 registers, not from its pin. The SoC clock tree must therefore deliver the
 clock to the macro pin earlier than to the neighbours' registers, by the
 block's own insertion delay, so that the neighbours are clocked together
-with the block's mean register. The insertion delays of run r13 are given
+with the block's mean register. The insertion delays of run r16 are given
 in the following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r13)
+.. table:: Insertion delay at the clock pins (run r16)
 
    ==========  ======  =============  =============  ================  ==================
    Clock       Corner  Mean register  Mean register  Reference         Liberty clock-tree
                        arrival,       arrival, pin   register, early   path, min to max
                        sign-off       undriven       to late (SDC)
    ==========  ======  =============  =============  ================  ==================
-   core_clk    SS      276.9          251.8          255.8 to 298.0    208.7 to 284.5
-   core_clk    FF      163.1          153.6          151.2 to 175.0    133.2 to 178.1
-   apb_pclk    SS      128.2          101.4          117.9 to 137.8    95.3 to 115.3
-   apb_pclk    FF      70.7           60.4           65.0 to 76.4      55.7 to 68.4
+   core_clk    SS      300.2          290.5          274.9 to 325.3    22.9 to 329.4
+   core_clk    FF      178.6          174.2          165.4 to 191.8    14.8 to 202.0
+   apb_pclk    SS      132.9          107.3          121.2 to 144.4    100.1 to 126.8
+   apb_pclk    FF      72.5           62.9           66.7 to 78.3      58.5 to 76.4
    ==========  ======  =============  =============  ================  ==================
 
 The mean register arrival is taken midway between the early and late
 arrival of each register, with the 5% derates, and averaged over the
-clock's registers. Clock gates and SRAMs are not counted. The reference
-register is the register nearest sign-off's mean, whose early and late
-arrivals the hand-off SDC adds to the budgets (section 4).
+clock's registers. Clock gates and SRAMs are not counted. The spare flops
+are counted (45 on ``core_clk`` and 2 on ``apb_pclk``), and leaving them
+out would move the mean by less than 0.3 ps. The reference register is the
+register nearest sign-off's mean, whose early and late arrivals the
+hand-off SDC adds to the budgets (section 4).
 
 Sign-off and the hand-off SDC time the block with its functional SDC, which
 drives every input with a BUFx4, the clock pins included. Their arrivals
@@ -91,33 +104,46 @@ transition of 15 ps. The mean with the pin undriven is printed by
 ``make views`` in the session of each view, and it lies inside the Liberty
 range for both clocks.
 
-The root buffer of ``core_clk`` stands about 59 um north of its pin, and
-that of ``apb_pclk`` about 65 um from its pin along the wire (final DEF of
-run r13). The pins then carry 9.1 fF and 9.9 fF, and the buffer adds
-25.1 ps to the mean at SS on ``core_clk`` and 26.8 ps on ``apb_pclk``. For
-``apb_pclk`` the Liberty range therefore lies below sign-off's mean, and for
-``core_clk`` sign-off's mean lies near the top of the range. Timed with the
-Liberty views, the SoC's own driver takes the place of the BUFx4 and loads
-the pin capacitance that the views give.
+The minimum of ``core_clk`` is not that of a working register. The spare
+flop of group ``spare_g04`` hangs on the output net of the root buffer, so
+it is clocked far ahead of every register, and the views take its arrival
+as the minimum (section 11).
+
+The root buffer of ``core_clk`` stands at its pin, on less than 2 um of
+wire, and that of ``apb_pclk`` about 65 um from its pin along the wire
+(final DEF of run r16). The pins then carry 2.4 fF and 9.6 fF at SS, and
+the BUFx4 adds 9.7 ps to the mean at SS on ``core_clk`` and 25.6 ps on
+``apb_pclk``. For ``apb_pclk`` at SS the Liberty range therefore lies below
+sign-off's mean, and for ``core_clk`` sign-off's mean lies near the top of
+the range at both corners. Timed with the Liberty views, the SoC's own
+driver takes the place of the BUFx4 and loads the pin capacitance that the
+views give.
 
 The SRAM clock pins are clocked ahead of the registers. Each hangs on a
 buffer of its own, fed from the point of the tree that was chosen to clock
 it at least 50 ps before the mean register arrival (specification,
 section 7.5). On the extracted wires of the final layout the SRAMs arrive
-10.1 to 42.2 ps before the mean at SS, and from 21.4 ps before to 5.8 ps
-after it at FF. The registers of ``core_clk`` themselves spread over
-63.6 ps at SS, from 42.3 ps before the mean to 21.3 ps after it, so at SS
-the Liberty range of ``core_clk`` reaches further below the mean than above
-it. The spread over all sinks is far wider than that of the registers at
-the ports, which span 26.0 ps at SS (``make clock-report``, run r13).
-Sign-off gives a clock skew of 41.0 ps, and the registers at the ports lie
-within 22.9 ps of its mean at SS, against a limit of 44.45 ps (run r13).
+16.3 to 41.7 ps before the mean at SS, and 7.2 to 16.6 ps before it at FF.
+Counted with the spare flops, the registers of ``core_clk`` spread over
+299.4 ps at SS, from 271.9 ps before the mean to 27.5 ps after it. The
+registers at the data ports span 30.3 ps at SS (``make clock-report``, run
+r16). Without the spare flops, the 6,784 registers of ``core_clk`` spread
+over 43.4 ps at SS, from 17.8 ps before sign-off's mean to 25.6 ps after
+it (sign-off's arrivals, run r16).
 
-The views give a minimum period of 881.1 ps for ``core_clk`` at SS, which is
-the 889 ps period less the worst setup slack of 7.9 ps in the session that
-wrote them, at the enable of a clock gate in the staging unit. Sign-off's
-worst setup slack is 9.4 ps, from ``scan_en`` to a scan enable in the
-equalizer (run r13).
+Sign-off gives a clock skew of 299.5 ps, which is the spread of every
+``core_clk`` sink with the spare flops, from ``spare_g04_sdfh_18``
+(28.2 ps) to ``spare_g41_sdfh_18`` (327.7 ps). The 705 registers at the
+data ports lie within 16.0 ps of sign-off's mean at SS, against a limit of
+44.45 ps. In shift mode, where every register that ``scan_en`` reaches
+counts as a port register, the 6,784 registers lie within 25.6 ps of it,
+against a limit of 500 ps (run r16).
+
+The views give a minimum period of 874.0 ps for ``core_clk`` at SS, which
+is the 889 ps period less the worst setup slack of 15.0 ps in the session
+that wrote them, at a register of the rotator (``u_rotator.sin_s4[7]``).
+Sign-off's worst setup slack is 15.4 ps, on a path inside the gradient unit
+that ends at ``u_gradient.u_tap_gradient.re_sum_q[25]`` (run r16).
 
 3 Resets
 ========
@@ -162,23 +188,29 @@ first tone.
 
 Each interface has an input and an output budget, which is the external
 delay that the neighbour may use, counted from the mean clock arrival at the
-block's registers. The minimum delay of every port is 0. The budgets are listed in
-the following table.
+block's registers. The minimum delay of every port is 0. The budgets of the
+functional mode are listed in the following table.
 
 .. table:: Port budgets
 
-   ==========================  =======  =============  =============
-   Ports                       Clock    Input delay    Output delay
-   ==========================  =======  =============  =============
-   ``rx_``                     core     400 ps         400 ps
-   ``ref_``                    core     355 ps         355 ps
-   ``eq_``                     core     355 ps         355 ps
-   ``dsb_s_``, ``dsb_n_``      core     445 ps         445 ps
-   ``sb_cmd_``, ``sb_pe_``     core     480 ps         480 ps
-   ``apb_``                    APB      4 ns           4 ns
-   ``scan_in``, ``scan_out``   own      40% of period  40% of period
-   ``scan_en``                 core     40% of period  none
-   ==========================  =======  =============  =============
+   ==========================  ============  =============  =============
+   Ports                       Clock         Input delay    Output delay
+   ==========================  ============  =============  =============
+   ``rx_``                     core          400 ps         400 ps
+   ``ref_``                    core          355 ps         355 ps
+   ``eq_``                     core          355 ps         355 ps
+   ``dsb_s_``, ``dsb_n_``      core          445 ps         445 ps
+   ``sb_cmd_``, ``sb_pe_``     core          480 ps         480 ps
+   ``apb_``                    APB           4 ns           4 ns
+   ``scan_in``, ``scan_out``   own           40% of period  40% of period
+   ``scan_en``                 core, shift   40% of period  none
+   ==========================  ============  =============  =============
+
+The shift mode gives every data and scan port 40% of its 10 ns period. ``scan_en`` has a
+budget in the shift mode alone, since the functional mode holds it at 0 by
+case analysis. In shift its paths into the APB flops count as a crossing,
+bounded at its budget plus the 850 ps of the crossing bound plus the mean
+``core_clk`` latency, which the bound ignores.
 
 The block's own SDC places these delays at the mean arrival by naming the
 register nearest it, which only the block's layout holds. The hand-off SDC
@@ -198,55 +230,60 @@ table gives.
    Output, min     - late insertion delay
    ==============  ================================
 
-For ``rx_data`` at SS, for example, the maximum input delay is 400 + 298.0
-= 698.0 ps and the minimum 255.8 ps, and for ``rx_ready`` the maximum
-output delay is 400 - 255.8 = 144.2 ps and the minimum -298.0 ps (run r13).
-The maximum delays of all interfaces at the clock pin are given in the
-following table, in ps (run r13).
+For ``rx_data`` at SS, for example, the maximum input delay is 400 + 325.3
+= 725.3 ps and the minimum 274.9 ps, and for ``rx_ready`` the maximum
+output delay is 400 - 274.9 = 125.1 ps and the minimum -325.3 ps (run r16).
+The maximum delays of all interfaces at the clock pin in the functional
+mode are given in the following table, in ps (run r16).
 
-.. table:: Maximum port delays at the clock pin (run r13)
+.. table:: Maximum port delays at the clock pin (run r16)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
                                SS      FF      SS       FF
    ==========================  ======  ======  =======  =======
-   ``rx_``                     698.0   575.0   144.2    248.8
-   ``ref_``, ``eq_``           653.0   530.0   99.2     203.8
-   ``dsb_s_``, ``dsb_n_``      743.0   620.0   189.2    293.8
-   ``sb_cmd_``, ``sb_pe_``     778.0   655.0   224.2    328.8
-   ``apb_``                    4137.8  4076.4  3882.1   3935.0
+   ``rx_``                     725.3   591.8   125.1    234.6
+   ``ref_``, ``eq_``           680.3   546.8   80.1     189.6
+   ``dsb_s_``, ``dsb_n_``      770.3   636.8   170.1    279.6
+   ``sb_cmd_``, ``sb_pe_``     805.3   671.8   205.1    314.6
+   ``apb_``                    4144.4  4078.3  3878.8   3933.3
    ==========================  ======  ======  =======  =======
 
 The clock definitions, uncertainties (27 ps setup, 8 ps hold), derates,
 drivers, loads, crossing bounds and case analysis are carried over from the
 block's SDC as the timer holds them, with every computed value written as a
-number. The hand-off SDC names no register, pin or file inside the block or
-on the machine that wrote it, and sources nothing.
+number. The functional files hold ``scan_en`` at 0 by case analysis. The
+shift files set no case on it and give its bound into the APB flops as a
+number (5,150.1 ps at SS and 5,028.6 ps at FF). The hand-off SDC names no
+register, pin or file inside the block or on the machine that wrote it, and
+sources nothing.
 
 The hand-off SDC was read back in plain OpenSTA with the hand-off netlist
-and SPEF and the kit's libraries alone (``make views-readback``). Its worst
-slacks are compared with sign-off's in the following table, in ps (run r13,
-sign-off of the same layout).
+and SPEF and the kit's libraries alone (``make views-readback``), the
+register libraries in run-time copies without the clock gate's condition
+(section 11). Its worst slacks are compared with sign-off's in the
+following table, in ps (run r16, sign-off of the same layout).
 
-.. table:: Read-back against sign-off (run r13)
+.. table:: Read-back against sign-off (run r16)
 
    =====  ======  =====  =========  ========  ==========
    Mode   Corner  Check  Read back  Sign-off  Difference
    =====  ======  =====  =========  ========  ==========
-   func   SS      setup  8.7        9.4       -0.7
-   func   SS      hold   24.6       25.4      -0.7
-   func   FF      setup  207.3      207.6     -0.3
-   func   FF      hold   2.6        2.6       +0.0
-   shift  SS      setup  379.9      379.9     +0.0
-   shift  SS      hold   24.6       25.4      -0.7
-   shift  FF      setup  616.4      616.4     +0.0
-   shift  FF      hold   2.6        2.6       +0.0
+   func   SS      setup  15.4       15.4      +0.0
+   func   SS      hold   12.1       14.0      -1.8
+   func   FF      setup  182.8      183.9     -1.1
+   func   FF      hold   1.0        2.0       -1.0
+   shift  SS      setup  397.6      397.6     +0.0
+   shift  SS      hold   12.1       14.0      -1.8
+   shift  FF      setup  623.2      624.3     -1.1
+   shift  FF      hold   1.0        2.0       -1.0
    =====  ======  =====  =========  ========  ==========
 
 The check fails when a read-back slack lies more than 3 ps from sign-off's.
-An SDC whose minimum input delays leave out the insertion delay, as one
-counted from the clock pin alone would, gives a hold slack of -148.4 ps at
-FF, 151.0 ps below sign-off's (``make views-readback-fault``, run r13).
+The differences are taken before rounding. An SDC whose minimum input
+delays leave out the insertion delay, as one counted from the clock pin
+alone would, gives a hold slack of -164.5 ps at FF, 166.4 ps below
+sign-off's (``make views-readback-fault``, run r16).
 
 5 Port arcs
 ===========
@@ -255,7 +292,11 @@ The Liberty views give the setup, hold and clock-to-output time of every
 port at the block's clock pin, with the insertion delay included. An input
 meets the block when its arrival at the pin, counted from the clock edge at
 the clock pin, plus the setup time fits within the period less the setup
-uncertainty. One port of each interface is quoted below.
+uncertainty. The views are written in the functional mode, which holds
+``scan_en`` at 0, so they carry no arc for ``scan_en``. It is timed only
+with the shift-mode SDC on the hand-off netlist and SPEF (section 4). One
+port of each interface is quoted below. The tables are generated from the
+views of run r16, although their text still names run r13.
 
 .. include:: port_arcs.rst
 
@@ -264,7 +305,8 @@ uncertainty. One port of each interface is quoted below.
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF. Signal pins lie on M4 on the
+pin order. It is generated from the final DEF of run r16, although its text
+still names run r13. Signal pins lie on M4 on the
 west and east edges and on M5 on the south and north edges, except the
 through-bus data on M7. Bit i of ``dsb_s_data`` lies at exactly the offset
 and layer of bit i of ``dsb_n_data``, and ``dsb_s_valid`` and
@@ -288,16 +330,16 @@ project's own power check gives the power at SS in two windows of 1,200
 cycles of the workload on the final netlist, one inside a burst at full load
 and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The figures
-are listed in the following table (run r13).
+are listed in the following table (run r16).
 
-.. table:: Power (run r13)
+.. table:: Power (run r16)
 
    =========================  ========  ==========  =========  ==============
    Condition                  Corner    Cells       SRAMs      Total
    =========================  ========  ==========  =========  ==============
-   Workload mean (sign-off)   TT        27.4 mW     81.9 mW    109.4 mW
-   Full load                  SS        31.9 mW     31.7 mW    63.6 mW
-   Stall held                 SS        3.14 mW     31.5 mW    34.7 mW
+   Workload mean (sign-off)   TT        28.5 mW     81.9 mW    110.5 mW
+   Full load                  SS        33.0 mW     31.7 mW    64.7 mW
+   Stall held                 SS        3.41 mW     31.5 mW    35.0 mW
    =========================  ========  ==========  =========  ==============
 
 The SRAM figures are estimates, because the kit's SRAM is an abstract model
@@ -305,7 +347,7 @@ whose power is only what its Liberty view states. Sign-off's SRAM figure
 is 50.2 mW above the Liberty view's, which matches 5 mW for each of the ten
 SRAMs, the value that the project's limits set for the drop analysis. That
 sign-off adds exactly this is inferred from the figures, not stated in its
-report. With the stall held, the cells draw 9.9% of their full-load
+report. With the stall held, the cells draw 10.3% of their full-load
 power, within the specification's limit of 18% for this ratio, which leaves
 the SRAMs out.
 
@@ -315,19 +357,19 @@ drop up to the block's straps add. Sign-off's drop analysis fed each net
 over all of its M9 strap shapes along their whole length, as ideal sources,
 with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
-are listed in the following table (run r13).
+are listed in the following table (run r16).
 
-.. table:: Static IR drop (run r13)
+.. table:: Static IR drop (run r16)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
    =====  ==================  =======================
-   VDD    1.10% (7.7 mV)      1.90% (13.3 mV)
-   VSS    0.97% (6.8 mV)      2.03% (14.2 mV)
+   VDD    1.20% (8.4 mV)      1.80% (12.6 mV)
+   VSS    1.03% (7.2 mV)      1.97% (13.8 mV)
    =====  ==================  =======================
 
 The SoC grid must therefore hold every point of every M9 strap within
-13.3 mV of its VDD supply and 14.2 mV of its VSS supply at this load. The
+12.6 mV of its VDD supply and 13.8 mV of its VSS supply at this load. The
 block's share was measured with the straps fed along their whole length. A
 grid that feeds them at a few points only adds drop along the straps
 themselves, which then counts against the SoC's share.
@@ -340,39 +382,44 @@ M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
 to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r13). The framer's wires should meet these pins on M7 at the same x
+of run r16). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
 9 Scan
 ======
 
-Every flop is a scan flop. The chains are stitched in the layout, so they
-exist in the final netlist only. ``scan_en`` high selects shift, in which
-both clocks run at 10 ns. The scan flop has only an inverted output, so a
-chain inverts at every stage, and a chain as a whole inverts when its
-length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
+Every register of release 1.1's RTL is a scan flop on a chain. The chains
+are stitched in the layout, so they exist in the final netlist only.
+``scan_en`` high selects shift, in which both clocks run at 10 ns. The scan
+flop has only an inverted output, so a chain inverts at every stage, and a
+chain as a whole inverts when its length is odd. Each chain of ``core_clk`` ends on a flop whose D input the
 synchronous core reset forces, so every ``scan_out`` is known after reset in
 functional operation. The chains, as traced from the final DEF, are listed
-in the following table (run r13).
+in the following table (run r16).
 
-.. table:: Scan chains (run r13)
+.. table:: Scan chains (run r16)
 
    =====  ========  =====  =========  ==========  ==============================================
    Chain  Clock     Flops  Inverting  Ports       Last flop
    =====  ========  =====  =========  ==========  ==============================================
-   0      core_clk  970    no         south edge  ``u_staging.phasor_pending``
-   1      core_clk  968    no         south edge  ``g_field[0].u_field.acc_read_done[1]``
-   2      core_clk  969    yes        south edge  ``u_stall.stall[1]``
-   3      core_clk  968    no         south edge  ``u_thru.skid_valid``
-   4      core_clk  970    no         south edge  ``u_thru.s_ready``
-   5      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
-   6      core_clk  969    yes        south edge  ``u_equalizer.eq_valid``
-   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[2]``
+   0      core_clk  970    no         south edge  ``u_staging.sb_cmd_ready``
+   1      core_clk  968    no         south edge  ``u_staging.cmd_count[1]``
+   2      core_clk  969    yes        south edge  ``u_stall.output_source``
+   3      core_clk  969    yes        south edge  ``u_thru.skid_valid``
+   4      core_clk  970    no         south edge  ``u_equalizer.sb_pe_valid``
+   5      core_clk  970    no         south edge  ``u_equalizer.count[0]``
+   6      core_clk  968    no         south edge  ``u_equalizer.eq_valid``
+   7      apb_pclk  221    yes        north edge  ``u_apb.rdata_reg[16]``
    =====  ========  =====  =========  ==========  ==============================================
 
-The 7,005 flops of the final netlist are all on a chain, and every chain
-passes the scan shift simulation of that netlist (run r13).
+The chains hold 7,005 flops, and every chain passes the scan shift
+simulation of the final netlist (run r16). The one register that release
+1.2 adds, ``abandoned``, is the spare flop ``spare_g20_sdfh_18``, whose scan
+input and scan enable stay on the group's tie cell. It stands on no chain,
+so scan neither loads nor observes it, and test generation must treat it
+as a non-scan register. The 46 unused spare flops stand on no chain
+either.
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
@@ -431,31 +478,54 @@ extraction rules.
   by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
   to 25.9 ps and 11.4 ps at FF, and all stayed positive (worst output
   setup 121.0 ps at SS, worst output hold 26.7 ps at FF). Input paths
-  agreed within 1 ps. These differences were not measured again on run
-  r13, whose sign-off gives a worst output setup slack of 90.8 ps at SS and
-  a worst output hold slack of 52.8 ps at FF.
+  agreed within 1 ps. These differences were not measured again on runs
+  r13 and r16. The sign-off of run r16 gives a worst output setup slack of
+  99.7 ps at SS and a worst output hold slack of 62.5 ps at FF.
+* The views carry the spare flops as registers of the tree, and several
+  hang high in it. That of ``spare_g04`` is on the output of the
+  ``core_clk`` root buffer and sets the minimum clock-tree path of
+  ``core_clk`` (section 2). An SoC flow that balances or checks the clock
+  on ``min_clock_tree_path`` therefore sees a range that no working
+  register spans, and should take the register arrivals of section 2
+  instead. Of the 45 spare flops of ``core_clk``, 16 are clocked before the
+  earliest working register, nine of them more than 100 ps before the mean
+  at SS (sign-off's arrivals, run r16). A metal change that uses one of
+  those flops takes its early clock with it.
+* The register ``abandoned`` stands on no scan chain (section 9).
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
-  condition on ``ENA`` and ``SE``, and leaves the registers behind every
-  gate untimed in shift mode. The read-back therefore uses run-time copies
-  of the kit's register libraries without that condition. An SoC timing run
-  of the shift mode with the kit's own libraries misses those registers.
-* The router's own extraction gives 7.3% more wire capacitance than
-  sign-off's (74.8 pF against 69.7 pF, run r13), so the hand-off SPEF is
-  extracted as sign-off extracts it (section 10), and the ECO stage's SPEF
-  is not handed off.
+  condition on ``ENA`` and ``SE``, and it leaves the registers behind
+  every gate untimed. From release 1.2 the shift mode no longer holds
+  ``scan_en`` at 1. Timed at SS with the kit's own libraries, the hand-off
+  views of run r16 give the same worst slacks in both modes as the
+  read-back and leave no endpoint unconstrained, while the same shift
+  session with ``scan_en`` held at 1 leaves 11,875 endpoints unconstrained.
+  These sessions were run on the views outside ``make``, at SS alone. The
+  read-back still uses run-time copies of the kit's register libraries
+  without that condition. An SoC timing run that holds ``scan_en`` at 1
+  with the kit's own libraries misses the gated registers.
+* The router's own extraction differs from sign-off's. In run r13 it gave
+  7.3% more wire capacitance in total (74.8 pF against 69.7 pF), and on a
+  trial base of run r15 it read one long net 4 fF light (12.2 against
+  16.3 fF) and a setup path 28 ps early. The hand-off SPEF is therefore
+  extracted as sign-off extracts it (section 10), and from release 1.2 the
+  ECO stage times on that extraction too. Run r16 keeps no total of the router's
+  extraction, so the comparison of run r13 was not repeated. The ECO
+  stage's SPEF is of the base and is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
-* Each clock pin reaches its root buffer over about 60 um of wire, so the
-  insertion delay of both clocks depends on the SoC's driver. A BUFx4 at
-  the pin adds 25.1 ps to the mean register arrival of ``core_clk`` at SS
-  and 26.8 ps to that of ``apb_pclk`` (section 2).
-* Hold at FF has only a few ps of slack inside the block (2.6 ps at
-  sign-off, on a scan link, run r13). The layout repairs hold to 5 ps on
-  its own extraction, which reads FF hold above sign-off's. A timing run
-  of the SoC that flattens the block's netlist with other extraction or
-  derates can therefore show small hold misses inside it.
-* Sign-off's DRC is sampled. In run r13 its deck ran on 154 of the die's
+* ``apb_pclk`` reaches its root buffer over about 65 um of wire, so its
+  insertion delay depends on the SoC's driver far more than that of
+  ``core_clk``, whose root buffer stands at its pin (section 2).
+* Hold at FF has only a few ps of slack (run r16). Sign-off's worst is
+  2.0 ps, on the path from the input port ``rx_data[22]``, which rests on
+  the minimum input delay of section 4, and the worst path inside the block
+  keeps 6.1 ps. The ECO stage repairs hold to 5 ps on sign-off's
+  extraction, but with both corners loaded, which reads the input paths
+  higher than sign-off does (run r15). A timing run of the SoC that
+  flattens the block's netlist with other extraction or derates can
+  therefore show small hold misses inside it.
+* Sign-off's DRC is sampled. In run r16 its deck ran on 154 of the die's
   768 windows and found no marker in the rules that it judges.
 
 12 Spare cells
@@ -493,7 +563,8 @@ Each group holds the cells listed in the following table, all RVT.
 
 The spare flop's clock pin joins a free-running net of the tree of its
 area, apb_pclk in the two groups of the APB region and core_clk elsewhere,
-so that a change only connects its data pins. Spare cells are dont_touch,
+so that a change only connects its data pins. The net that a spare flop
+joins can lie high in the tree (section 11). Spare cells are dont_touch,
 stand on no scan chain, and are counted apart from the cell figures.
 
 A metal change is made as release 1.2's was. The RTL change is a patch on a
