@@ -296,7 +296,7 @@ uncertainty. The views are written in the functional mode, which holds
 ``scan_en`` at 0, so they carry no arc for ``scan_en``. It is timed only
 with the shift-mode SDC on the hand-off netlist and SPEF (section 4). One
 port of each interface is quoted below. The tables are generated from the
-views of run r16, although their text still names run r13.
+views of run r16.
 
 .. include:: port_arcs.rst
 
@@ -305,9 +305,8 @@ views of run r16, although their text still names run r13.
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF of run r16, although its text
-still names run r13. Signal pins lie on M4 on the
-west and east edges and on M5 on the south and north edges, except the
+pin order. It is generated from the final DEF of run r16. Signal pins lie
+on M4 on the west and east edges and on M5 on the south and north edges, except the
 through-bus data on M7. Bit i of ``dsb_s_data`` lies at exactly the offset
 and layer of bit i of ``dsb_n_data``, and ``dsb_s_valid`` and
 ``dsb_s_ready`` at those of ``dsb_n_valid`` and ``dsb_n_ready``, so the

@@ -432,7 +432,7 @@ spare-cells-fault: $(FINAL_ODB)
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEWS_RUN     ?= r13
+VIEWS_RUN     ?= r16
 OPENROAD      ?= openroad
 STA           ?= sta
 HANDOFF_MODES := func shift
@@ -495,7 +495,8 @@ KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Run-time copies of the register libraries in which the clock gates' CLK to
 # GCLK arc has no condition on ENA and SE, so that the timer passes edges
-# through a gate whose scan enable is held at 1 in shift mode.
+# through a gate whose scan enable is held at 1, as shift mode held it
+# through release 1.1; the shift mode now leaves scan_en switching.
 $(READBACK_DIR)/lib/done: | $(VIEWS_DIR)/fdxec_pins.csv
 	mkdir -p $(READBACK_DIR)/lib
 	for vt in R L SL; do for kind in SS FF; do \

@@ -23,8 +23,9 @@ set kind   [dict get {slow SS fast FF} $corner]
 # ------------------------------------------------------------------------------
 
 # The register libraries come from FDXEC_SEQ_DIR, where the clock gates'
-# CLK to GCLK arc has no condition: with scan_en held at 1 the timer would
-# otherwise pass no edge through a gate and leave its registers untimed.
+# CLK to GCLK arc has no condition: with scan_en held at 1, as the shift
+# mode held it through release 1.1, the timer would otherwise pass no edge
+# through a gate and leave its registers untimed.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {R L SL} {
     foreach file [list AO_${vt}VT_${kind}_nldm_211120.lib.gz INVBUF_${vt}VT_${kind}_nldm_220122.lib.gz \
