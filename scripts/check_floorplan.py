@@ -399,8 +399,12 @@ def check_scan(design, lefs, report):
     nets = design["nets"]
     pins = design["pins"]
     scan = {n for n, c in comps.items() if c["master"].startswith("SDFH")}
+    # Spare flops stay off the chains and join the clock tree only after it
+    # is built, so they are counted apart.
+    spares = {n for n in scan if n.startswith("spare_")}
+    scan -= spares
     plain = [n for n, c in comps.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
-    report.check(len(scan) > 0, f"{len(scan)} scan flops")
+    report.check(len(scan) > 0, f"{len(scan)} scan flops, {len(spares)} spare flops apart")
     report.check(not plain, f"no flop without scan ({len(plain)}" + (f", such as {plain[0]})" if plain else ")"))
 
     pin_net = {}
