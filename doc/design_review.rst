@@ -360,4 +360,12 @@ faults that it raises are listed in the following table.
                    constraints (801 against 776).
    S9    minor     Spares counted in the cell figures would    Counted apart by name                       make cell-growth and make
                    hide a change in the design's own cells.    (flow/cell_classes.py, make spare-report).  spare-report of r15
+   S10   major     Where no leaf lies near, a spare flop       None in release 1.2; the change used an     make clock-report of r16
+                   joins a net high in the tree: spare_g04     APB flop on a leaf.                         (spare flops counted apart):
+                   hangs on the root net of core_clk, 272 ps                                               open
+                   before the register mean at SS, and
+                   spare_g16 two levels below it. A change
+                   that feeds a register from either meets a
+                   hold risk, and sign-off's clock skew reads
+                   299.5 ps.
    ====  ========  ==========================================  ==========================================  ==============================
