@@ -10,8 +10,9 @@ What is proved
 --------------
 
 ``eco/fdxec_apb.patch`` lets the APB block survive a master that abandons a
-transfer (``doc/interface.rst`` section 4.1). The proof shows that where
-``psel`` keeps APB's rule, the changed block behaves exactly as release 1.1's:
+transfer (Mactra-FDXEC receive port: interface specification, section
+4.1). The proof shows that where ``psel`` keeps APB's rule, the changed
+block behaves exactly as release 1.1's:
 
   For every sequence of inputs that meets assumptions 1 to 3 below, every
   output of the changed block (``prdata``, ``pready``, ``pslverr``,
