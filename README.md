@@ -105,8 +105,8 @@ metal layers alone, each from its own run record (`runs/`):
   notes, section 12).
 - **scan_en at the shift clock (run r15).** The functional mode holds
   scan_en at 0 and the shift mode times it at 10 ns, as the test protocol
-  uses it (design specification, section 7.5). It saved about 800 setup-
-  repair cells but lengthened the clock tree (above).
+  uses it (design specification, section 7.5). It saved about 800
+  setup-repair cells but lengthened the clock tree (above).
 - **The ECO stage judges on sign-off's extraction (run r15).** The router's
   own extraction read one long net 4 fF light, and the first base failed
   sign-off by 7.9 ps of setup where the stage read +13.0 ps.
