@@ -274,10 +274,12 @@ timing: $(FINAL_ODB)
 
 CLOCK_DIR := $(FLOW_BUILD)/clock
 
-clock-report: $(RELEASE_ODB)
+# The release layout is timed on its hand-off SPEF, extracted as sign-off
+# extracts it; the ECO stage's SPEF is the base's.
+clock-report: $(RELEASE_ODB) $(FLOW_BUILD)/views/fdxec_pins.csv
 	mkdir -p $(CLOCK_DIR)
 	CLOCK_DB=$(RELEASE_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
-	    CLOCK_SPEF_SLOW=$(ECO_DIR)/fdxec.spef CLOCK_SPEF_FAST=$(ECO_DIR)/fdxec.spef \
+	    CLOCK_SPEF_SLOW=$(VIEWS_DIR)/fdxec.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/fdxec.spef \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
 	    || (tail -5 $(CLOCK_DIR)/clock_report.log; exit 1)
 	cat $(CLOCK_DIR)/clock_report.txt
@@ -394,7 +396,7 @@ cell-growth-fault:
 	    --out $(GROWTH_DIR)/fault/none.csv; test $$? -eq 2
 	@echo "cell-growth-fault: the comparison failed on every bad input, as it must"
 
-SPARE_DIR := $(GROWTH_DIR)/spare
+SPARE_COUNT_DIR := $(GROWTH_DIR)/spare
 
 # Spare cells (spare_*) are counted apart. A copy of the final DEF with one
 # spare HB1 delay cell in SLVT added must give the cell counts and the growth
@@ -403,28 +405,28 @@ SPARE_DIR := $(GROWTH_DIR)/spare
 # the final netlist with a spare clock gate whose clock hangs on no net must
 # give the same gates, with one spare gate beside them.
 spare-cells-fault: $(FINAL_ODB)
-	mkdir -p $(SPARE_DIR)
+	mkdir -p $(SPARE_COUNT_DIR)
 	perl -pe 's/^COMPONENTS (\d+) ;$$/"COMPONENTS " . ($$1 + 1) . " ;\n    - spare_0 HB1xp67_ASAP7_75t_SL + UNPLACED ;"/e' \
-	    $(FINAL_DEF) > $(SPARE_DIR)/spare.def
-	grep -q "^    - spare_0 " $(SPARE_DIR)/spare.def
-	python3 $(FLOW_ROOT)/flow/count_cells.py $(FINAL_DEF) > $(SPARE_DIR)/final_cells.txt
-	python3 $(FLOW_ROOT)/flow/count_cells.py $(ECO_DIR)/fdxec_final.v | cmp - $(SPARE_DIR)/final_cells.txt
-	python3 $(FLOW_ROOT)/flow/count_cells.py $(SPARE_DIR)/spare.def > $(SPARE_DIR)/spare_cells.txt
-	grep -v "^spare_cells " $(SPARE_DIR)/spare_cells.txt | cmp - $(SPARE_DIR)/final_cells.txt
-	grep -x "spare_cells 1" $(SPARE_DIR)/spare_cells.txt
+	    $(FINAL_DEF) > $(SPARE_COUNT_DIR)/spare.def
+	grep -q "^    - spare_0 " $(SPARE_COUNT_DIR)/spare.def
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(FINAL_DEF) > $(SPARE_COUNT_DIR)/final_cells.txt
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(ECO_DIR)/fdxec_final.v | cmp - $(SPARE_COUNT_DIR)/final_cells.txt
+	python3 $(FLOW_ROOT)/flow/count_cells.py $(SPARE_COUNT_DIR)/spare.def > $(SPARE_COUNT_DIR)/spare_cells.txt
+	grep -v "^spare_cells " $(SPARE_COUNT_DIR)/spare_cells.txt | cmp - $(SPARE_COUNT_DIR)/final_cells.txt
+	grep -x "spare_cells 1" $(SPARE_COUNT_DIR)/spare_cells.txt
 	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(FINAL_DEF) \
-	    --out $(SPARE_DIR)/final.csv > $(SPARE_DIR)/final_growth.txt
-	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(SPARE_DIR)/spare.def \
-	    --out $(SPARE_DIR)/spare.csv > $(SPARE_DIR)/spare_growth.txt
-	grep -v "^kind,spare cells," $(SPARE_DIR)/spare.csv | cmp - $(SPARE_DIR)/final.csv
-	grep -x "kind,spare cells,0,1,0,1,0,1" $(SPARE_DIR)/spare.csv
+	    --out $(SPARE_COUNT_DIR)/final.csv > $(SPARE_COUNT_DIR)/final_growth.txt
+	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(SPARE_COUNT_DIR)/spare.def \
+	    --out $(SPARE_COUNT_DIR)/spare.csv > $(SPARE_COUNT_DIR)/spare_growth.txt
+	grep -v "^kind,spare cells," $(SPARE_COUNT_DIR)/spare.csv | cmp - $(SPARE_COUNT_DIR)/final.csv
+	grep -x "kind,spare cells,0,1,0,1,0,1" $(SPARE_COUNT_DIR)/spare.csv
 	perl -0pe 's/endmodule\s*\z/ ICGx1_ASAP7_75t_R spare_gate_0 (.ENA(spare_tie),\n    .SE(spare_tie),\n    .CLK(spare_tie),\n    .GCLK());\nendmodule\n/' \
-	    $(ECO_DIR)/fdxec_final.v > $(SPARE_DIR)/spare_gate.v
-	grep -q " spare_gate_0 " $(SPARE_DIR)/spare_gate.v
-	python3 $(FLOW_ROOT)/flow/clock_gates.py $(ECO_DIR)/fdxec_final.v > $(SPARE_DIR)/final_gates.txt
-	python3 $(FLOW_ROOT)/flow/clock_gates.py $(SPARE_DIR)/spare_gate.v > $(SPARE_DIR)/spare_gates.txt
-	grep -v "^spare_gates " $(SPARE_DIR)/spare_gates.txt | cmp - $(SPARE_DIR)/final_gates.txt
-	grep -x "spare_gates 1" $(SPARE_DIR)/spare_gates.txt
+	    $(ECO_DIR)/fdxec_final.v > $(SPARE_COUNT_DIR)/spare_gate.v
+	grep -q " spare_gate_0 " $(SPARE_COUNT_DIR)/spare_gate.v
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(ECO_DIR)/fdxec_final.v > $(SPARE_COUNT_DIR)/final_gates.txt
+	python3 $(FLOW_ROOT)/flow/clock_gates.py $(SPARE_COUNT_DIR)/spare_gate.v > $(SPARE_COUNT_DIR)/spare_gates.txt
+	grep -v "^spare_gates " $(SPARE_COUNT_DIR)/spare_gates.txt | cmp - $(SPARE_COUNT_DIR)/final_gates.txt
+	grep -x "spare_gates 1" $(SPARE_COUNT_DIR)/spare_gates.txt
 	@echo "spare-cells-fault: the spare cells were counted apart, and every other figure stood"
 
 # ------------------------------------------------------------------------------

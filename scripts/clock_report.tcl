@@ -57,8 +57,13 @@ foreach pin [get_pins -of_objects $port_net] {
 }
 
 set macro_pins {}
+set macro_cells [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend macro_pins [get_pins [get_full_name [get_cells [$inst getName]]]/clk] }
+    if {[[$inst getMaster] isBlock]} {
+        set cell [get_full_name [get_cells [$inst getName]]]
+        lappend macro_pins [get_pins $cell/clk]
+        dict set macro_cells $cell 1
+    }
 }
 
 # Spare flops hang where the tree had a net near them, and are counted apart.
@@ -66,7 +71,8 @@ set registers {}
 set spares {}
 foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    # The SRAMs are reported apart; is_macro does not mark them.
+    if {[get_property $cell is_macro] || [dict exists $macro_cells [get_full_name $cell]]} continue
     if {[string match spare_* [get_full_name $cell]]} { lappend spares $pin; continue }
     lappend registers [get_full_name $cell] $pin
 }
