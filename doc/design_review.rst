@@ -203,8 +203,8 @@ The findings on the clock plan are listed in the following table.
    C8    minor     The tree is built to a skew bound of 60 ps  None needed: the bound steers the tree      sign-off r13's clocks group:
                    on its own estimate. On extracted wires     builder, and the ports have a limit of      port registers within 22.9 ps
                    the register latencies of core_clk spread   their own.                                  of the mean against 44.45 ps;
-                   over 63.6 ps at SS.                                                                     ``make clock-report`` (r13):
-                                                                                                           within 14.4 ps
+                   over 63.6 ps at SS in r13, the SRAMs                                                    ``make clock-report`` (r13):
+                   counted; 43.3 ps without them in r16.                                                   within 14.4 ps
    C9    major     The tree balances the 123 gated branches    None found. Denser placement overflowed     r13 record, section 4;
                    of core_clk against its free registers, so  global routing (r12 trial 7), and a repair  ``signoff/pending``: 52,340
                    the gates stand up to 178 ps ahead of       that spends slack on area added cells       routed cells against 52,000:

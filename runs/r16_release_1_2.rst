@@ -176,14 +176,17 @@ The steps of ``make signoff`` after the sign-off, each passing (``signoff-steps:
    clock-report            port registers within 16.1 ps of the mean at SS
    ======================  ==================================================
 
-The clock report of this run counted the 45 spare flops of core_clk among
-the registers. Rerun on r16's layout with the spares counted apart (commit
-after d0b62cb), it gives the registers a spread of 67.1 ps at SS, from
-41.9 ps before the mean to 25.2 ps after it, and the spare flops from
-272.1 ps before the mean to 27.3 ps after it: ``spare_g04_sdfh_18`` hangs
-on the root net of core_clk and ``spare_g16_sdfh_18`` on a net two levels
-below it, which sign-off's clock skew of 299.5 ps reflects. A change that
-uses either must mind its hold.
+The clock report of this run counted the 45 spare flops of core_clk and,
+as it had since release 1.0, the ten SRAMs among the registers, and timed
+the release layout on the base's SPEF. Rerun on r16's layout after d0b62cb
+with the spares and SRAMs counted apart and the release's hand-off SPEF
+(make clock-report), it gives the 6,784 registers a spread of 43.3 ps at
+SS, from 18.1 ps before the mean to 25.2 ps after it, which agrees with
+sign-off's arrivals (43.4 ps), and the spare flops from 272.2 ps before the
+mean to 27.2 ps after it: ``spare_g04_sdfh_18`` hangs on the root net of
+core_clk and ``spare_g16_sdfh_18`` on a net two levels below it, which
+sign-off's clock skew of 299.5 ps reflects. A change that uses either must
+mind its hold.
 
 5 Not checked
 =============

@@ -44,7 +44,7 @@ where it differs). Each figure names its run (`runs/`).
 |---|---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | +15.4 ps (func), +397.6 ps (shift); the same in r15 | met |
 | Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | +2.0 ps at FF, +14.0 ps at SS; the same in r15 | met |
-| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps (func, 705 port registers), 25.6 ps (shift, limit 500 ps); sign-off clock skew 299.5 ps, set by spare flops near the root; registers without the spares spread over 67.1 ps at SS (make clock-report) | met |
+| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps (func, 705 port registers), 25.6 ps (shift, limit 500 ps); sign-off clock skew 299.5 ps, set by spare flops near the root; registers without the spares spread over 43.3 ps at SS (make clock-report) | met |
 | Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | met |
 | Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | met |
 | Size | about 50,000 cells | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | 44,742 synthesized (changed RTL 44,691), 52,043 routed and 940 spare cells, 7 of them used | -- |
