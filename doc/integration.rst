@@ -124,12 +124,11 @@ buffer of its own, fed from the point of the tree that was chosen to clock
 it at least 50 ps before the mean register arrival (specification,
 section 7.5). On the extracted wires of the final layout the SRAMs arrive
 16.3 to 41.7 ps before the mean at SS, and 7.2 to 16.6 ps before it at FF.
-Counted with the spare flops, the registers of ``core_clk`` spread over
-299.4 ps at SS, from 271.9 ps before the mean to 27.5 ps after it. The
-registers at the data ports span 30.3 ps at SS (``make clock-report``, run
-r16). Without the spare flops, the 6,784 registers of ``core_clk`` spread
-over 43.4 ps at SS, from 17.8 ps before sign-off's mean to 25.6 ps after
-it (sign-off's arrivals, run r16).
+The 6,784 registers of ``core_clk`` spread over 43.3 ps at SS, from
+18.1 ps before the mean to 25.2 ps after it, and the registers at the data
+ports span 30.3 ps (``make clock-report``, run r16; sign-off's arrivals
+give 43.4 ps). The 45 spare flops of ``core_clk`` lie from 272.2 ps before
+the mean to 27.2 ps after it.
 
 Sign-off gives a clock skew of 299.5 ps, which is the spread of every
 ``core_clk`` sink with the spare flops, from ``spare_g04_sdfh_18``
