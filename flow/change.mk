@@ -20,14 +20,20 @@ change-rtl: $(CHANGE_SRC)/done
 $(CHANGE_STAMP): FORCE
 	@mkdir -p $(dir $@)
 	@python3 $(CHANGE_ROOT)/scripts/stamp.py $@ $(wildcard $(CHANGE_ROOT)/rtl/*.sv) \
-	    $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_ROOT)/eco/fdxec_apb.patch
+	    $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_ROOT)/eco/fdxec_apb.patch $(CHANGE_ROOT)/design.json
 
+# The changed design's description is the base's with its sources in the
+# copy, so that sign-off's design and bench checks read the changed RTL.
 $(CHANGE_SRC)/done: $(CHANGE_STAMP)
 	rm -rf $(CHANGE_SRC)
 	mkdir -p $(CHANGE_SRC)/rtl $(CHANGE_SRC)/constraints
 	cp $(CHANGE_ROOT)/rtl/*.sv $(CHANGE_SRC)/rtl/
 	cp $(CHANGE_ROOT)/constraints/fdxec_func.sdc $(CHANGE_SRC)/constraints/
 	patch -s -p1 -d $(CHANGE_SRC) < $(CHANGE_ROOT)/eco/fdxec_apb.patch
+	cd $(CHANGE_ROOT) && python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[2] + f[len("rtl/"):] for f in d["files"]]; \
+	    json.dump(d, open(sys.argv[1], "w"), indent=2)' $(CHANGE_BUILD)/design.json build/eco/src/rtl/
+	grep -q '"build/eco/src/rtl/fdxec_apb.sv"' $(CHANGE_BUILD)/design.json
 	touch $@
 
 # ------------------------------------------------------------------------------

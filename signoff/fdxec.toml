@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/fdxec.limits.toml", "signoff/fdxec_common.toml"]
-design  = "eco/design.json"
+design  = "build/eco/design.json"
 
 # The changed RTL's netlist, and the layout of make -f flow/flow.mk change
 [files]

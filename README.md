@@ -211,7 +211,7 @@ and `make signoff` from a clean clone of that commit ended in
 |---|---|
 | doc/ | specification (`spec.rst`), interface (`interface.rst`), review (`design_review.rst`), verification (`verification.rst`), integration notes (`integration.rst`) with the generated pin order (`pin_order.rst`) and port arcs (`port_arcs.rst`) |
 | rtl/ | SystemVerilog RTL of the base (release 1.1), one module per file |
-| eco/ | the change of release 1.2 as a patch on a copy of the RTL (`fdxec_apb.patch`), the changed design's `design.json`, and the proof that the change keeps release 1.1's behaviour under APB's rule (`proof/`) |
+| eco/ | the change of release 1.2 as a patch on a copy of the RTL (`fdxec_apb.patch`), and the proof that the change keeps release 1.1's behaviour under APB's rule (`proof/`) |
 | model/ | bit-exact reference model, its unit tests, the phase-table generator |
 | tests/ | vector generator and the generated cases |
 | tb/ | top-level testbench, SRAM model, reset and scan benches, and the abandoned-transfer case (`fdxec_abandon_tb.sv`) |
