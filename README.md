@@ -167,8 +167,10 @@ block are listed in the integration notes, section 11.
 
 Release 1.2 is tagged `v1.2`. Its design files are those of commit
 d0b62cb, which run r16 built; the commits after it change records,
-documents, the project's report and check scripts, and the run that the
-generated port-arc and pin tables name. The base rebuilds with `make eco`
+documents, the project's report and check scripts, the run that the
+generated port-arc and pin tables name, and the changed design's
+description, which make now writes from `design.json` with the same
+content. The base rebuilds with `make eco`
 and the release with `make change` from those files.
 
 ## Release 1.1
