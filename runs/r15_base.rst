@@ -141,7 +141,7 @@ Each trial below decided something for the next.
   track, 92 nets, the overflow was 0, and all 130 bus nets still crossed
   on M7. The tree had 978 core_clk buffers and 11 levels.
 - **B, spare flops joined after the tree to the nearest free-running
-  leaf** (commit 2f5db05). The few free leaves drew many spares: seven
+  leaf** (commits 2f5db05 to d1d775d). The few free leaves drew many spares: seven
   shared ``clknet_leaf_104_core_clk``, whose slew at their pins was 77.7 to
   86.3 ps at TT on the routed layout, against the limit of 60 ps.
 - **C, one spare flop to a free-running net** (commit b334f3c). A spare

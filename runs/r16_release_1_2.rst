@@ -144,10 +144,11 @@ too), ``pins``, ``pin_order`` and ``outline``, with nothing listed under
 
 The setup and hold slacks at sign-off equal the base's (run r15): +15.4
 ps at SS on a path in the gradient unit and +2.0 ps at FF on the input port
-``rx_data[22]``, neither touched by the change. Timed on the hand-off
-extraction with both corners loaded, the worst hold end of ``apb_pclk`` at
-FF is +6.8 ps, at ``u_apb.wdata_low_reg[19]``, which the change does not
-touch; the change's own ends keep more.
+``rx_data[22]``, neither touched by the change. In a timing session of
+its own, outside make, on the same layout and its hand-off extraction with
+both corners loaded, the worst hold end of ``apb_pclk`` at FF is +6.8 ps,
+at ``u_apb.wdata_low_reg[19]``, which the change does not touch, and the
+change's own ends keep more.
 
 4 Own checks
 ============
