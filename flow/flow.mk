@@ -400,10 +400,10 @@ SPARE_COUNT_DIR := $(GROWTH_DIR)/spare
 
 # Spare cells (spare_*) are counted apart. A copy of the final DEF with one
 # spare HB1 delay cell in SLVT added must give the cell counts and the growth
-# table of the final DEF, with a line and a row of one spare cell beside
-# them, and the final DEF must count as the final netlist does. A copy of
-# the final netlist with a spare clock gate whose clock hangs on no net must
-# give the same gates, with one spare gate beside them.
+# table of the final DEF, with one more spare cell beside them, and the final
+# DEF must count as the final netlist does. A copy of the final netlist with
+# a spare clock gate whose clock hangs on no net must give the same gates,
+# with one more spare gate beside them.
 spare-cells-fault: $(FINAL_ODB)
 	mkdir -p $(SPARE_COUNT_DIR)
 	perl -pe 's/^COMPONENTS (\d+) ;$$/"COMPONENTS " . ($$1 + 1) . " ;\n    - spare_0 HB1xp67_ASAP7_75t_SL + UNPLACED ;"/e' \
@@ -412,21 +412,27 @@ spare-cells-fault: $(FINAL_ODB)
 	python3 $(FLOW_ROOT)/flow/count_cells.py $(FINAL_DEF) > $(SPARE_COUNT_DIR)/final_cells.txt
 	python3 $(FLOW_ROOT)/flow/count_cells.py $(ECO_DIR)/fdxec_final.v | cmp - $(SPARE_COUNT_DIR)/final_cells.txt
 	python3 $(FLOW_ROOT)/flow/count_cells.py $(SPARE_COUNT_DIR)/spare.def > $(SPARE_COUNT_DIR)/spare_cells.txt
-	grep -v "^spare_cells " $(SPARE_COUNT_DIR)/spare_cells.txt | cmp - $(SPARE_COUNT_DIR)/final_cells.txt
-	grep -x "spare_cells 1" $(SPARE_COUNT_DIR)/spare_cells.txt
+	grep -v "^spare_cells " $(SPARE_COUNT_DIR)/final_cells.txt > $(SPARE_COUNT_DIR)/final_rest.txt
+	grep -v "^spare_cells " $(SPARE_COUNT_DIR)/spare_cells.txt | cmp - $(SPARE_COUNT_DIR)/final_rest.txt
+	test "$$(awk '/^spare_cells /{n = $$2} END {print n + 1}' $(SPARE_COUNT_DIR)/final_cells.txt)" = \
+	    "$$(awk '/^spare_cells /{print $$2}' $(SPARE_COUNT_DIR)/spare_cells.txt)"
 	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(FINAL_DEF) \
 	    --out $(SPARE_COUNT_DIR)/final.csv > $(SPARE_COUNT_DIR)/final_growth.txt
 	python3 $(FLOW_ROOT)/flow/cell_growth.py --synth $(GROWTH_SYNTH) --routed $(SPARE_COUNT_DIR)/spare.def \
 	    --out $(SPARE_COUNT_DIR)/spare.csv > $(SPARE_COUNT_DIR)/spare_growth.txt
-	grep -v "^kind,spare cells," $(SPARE_COUNT_DIR)/spare.csv | cmp - $(SPARE_COUNT_DIR)/final.csv
-	grep -x "kind,spare cells,0,1,0,1,0,1" $(SPARE_COUNT_DIR)/spare.csv
+	grep -v "^kind,spare cells," $(SPARE_COUNT_DIR)/final.csv > $(SPARE_COUNT_DIR)/final_rest.csv
+	grep -v "^kind,spare cells," $(SPARE_COUNT_DIR)/spare.csv | cmp - $(SPARE_COUNT_DIR)/final_rest.csv
+	test "$$(awk -F, '$$2 == "spare cells" {r = $$4; a = $$6; v = $$8} END {print r + 1 "," a + 1 "," v + 1}' $(SPARE_COUNT_DIR)/final.csv)" = \
+	    "$$(awk -F, '$$2 == "spare cells" {print $$4 "," $$6 "," $$8}' $(SPARE_COUNT_DIR)/spare.csv)"
 	perl -0pe 's/endmodule\s*\z/ ICGx1_ASAP7_75t_R spare_gate_0 (.ENA(spare_tie),\n    .SE(spare_tie),\n    .CLK(spare_tie),\n    .GCLK());\nendmodule\n/' \
 	    $(ECO_DIR)/fdxec_final.v > $(SPARE_COUNT_DIR)/spare_gate.v
 	grep -q " spare_gate_0 " $(SPARE_COUNT_DIR)/spare_gate.v
 	python3 $(FLOW_ROOT)/flow/clock_gates.py $(ECO_DIR)/fdxec_final.v > $(SPARE_COUNT_DIR)/final_gates.txt
 	python3 $(FLOW_ROOT)/flow/clock_gates.py $(SPARE_COUNT_DIR)/spare_gate.v > $(SPARE_COUNT_DIR)/spare_gates.txt
-	grep -v "^spare_gates " $(SPARE_COUNT_DIR)/spare_gates.txt | cmp - $(SPARE_COUNT_DIR)/final_gates.txt
-	grep -x "spare_gates 1" $(SPARE_COUNT_DIR)/spare_gates.txt
+	grep -v "^spare_gates " $(SPARE_COUNT_DIR)/final_gates.txt > $(SPARE_COUNT_DIR)/final_gates_rest.txt
+	grep -v "^spare_gates " $(SPARE_COUNT_DIR)/spare_gates.txt | cmp - $(SPARE_COUNT_DIR)/final_gates_rest.txt
+	test "$$(awk '/^spare_gates /{n = $$2} END {print n + 1}' $(SPARE_COUNT_DIR)/final_gates.txt)" = \
+	    "$$(awk '/^spare_gates /{print $$2}' $(SPARE_COUNT_DIR)/spare_gates.txt)"
 	@echo "spare-cells-fault: the spare cells were counted apart, and every other figure stood"
 
 # ------------------------------------------------------------------------------
