@@ -16,8 +16,9 @@ the whole sign-off of the release configuration (``signoff/fdxec.toml``,
 which names the changed RTL and its synthesis and holds the layout to the
 base through its ``[frozen]`` table), read the hand-off views back, and
 ran the project's own checks on the release layout. The base's final DEF
-and the release's are byte-identical to those of run r15's build, and the
-views equal the committed ones.
+and the release's are byte-identical to those of run r15's build (SHA-1
+compared by hand, 865414ed3dac and 4c98b181dab1), and the views equal the
+committed ones.
 
 .. image:: images/r16_routed.png
 
