@@ -189,7 +189,8 @@ without the rule for ``psel`` (a master that abandons a transfer at the
 next edge, where release 1.1 keeps or raises ``apb_pready`` and the change
 keeps it low) and on a copy of the change with one polarity inverted (a
 ``MEM_CMD`` write with ``psel`` held, whose ``apb_pready`` the wrong copy
-never raises). ``eco/proof/NOTE.rst`` gives the exact statement.
+never raises). The note Proof of the APB change under APB's rule, beside
+the proof, gives the exact statement.
 
 The proof covers the RTL in a zero-delay model, from the first APB reset
 on. It does not cover the netlist, timing, metastability, the top level or
