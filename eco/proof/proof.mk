@@ -11,7 +11,8 @@
 #
 # Included from the Makefile after flow/change.mk, whose change-rtl writes the
 # patched copy of the RTL. Copies of the blocks, renamed, are made here in
-# build/proof/src at each run and never committed. See eco/proof/NOTE.rst.
+# build/proof/src at each run and never committed. The note beside this file,
+# Proof of the APB change under APB's rule, gives the statement.
 
 PROOF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 PROOF_DIR   := $(PROOF_ROOT)/eco/proof
