@@ -9,8 +9,21 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-set core_period 889
+# The layout and the 1.25 GHz grade run the core at 800 ps. The 1.125 GHz
+# grade's sign-off sets FDXEC_CORE_PERIOD to 889 and times the same layout
+# against its own period.
+if {[info exists ::env(FDXEC_CORE_PERIOD)]} {
+    set core_period $::env(FDXEC_CORE_PERIOD)
+} else {
+    set core_period 800
+}
 set apb_period  10000
+
+# Bound of the clock-domain crossings and the raw resets (below): one core
+# period less the 27 ps setup uncertainty and a 12 ps margin, so that a word
+# or a reset edge settles before the first core edge that can take it
+# (761 ps at 800 ps, 850 ps at 889 ps).
+set cross_bound [expr {$core_period - 27 - 12}]
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_pclk -period $apb_period  [get_ports apb_pclk]
@@ -108,14 +121,14 @@ set_output_delay {*}$apb -min 0         [get_ports {scan_out[7]}]
 
 # Requests, acknowledges and flags cross through two-stage synchronizers, and
 # the words beside them are held until the synchronized request is seen, at
-# least one full core period after the request reaches the first stage. A
-# bound of 850 ps, the 889 ps core period less the setup uncertainty and a
-# margin, lets each word settle before the first core edge that can take it.
-set_max_delay -ignore_clock_latency 850 -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# least one full core period after the request reaches the first stage. The
+# bound derived from the period above (cross_bound) lets each word settle
+# before the first core edge that can take it.
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Same bound from the APB side to the core.
-set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
@@ -132,10 +145,10 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 
 # Raw core reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 850 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_ports core_rst_n]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports core_rst_n]
 # Raw APB reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 850 -from [get_ports apb_presetn]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_ports apb_presetn]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports apb_presetn]

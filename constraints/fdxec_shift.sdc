@@ -82,12 +82,20 @@ set_output_delay {*}$apb -min 0           $apb_outputs
 
 # Requests, acknowledges and flags cross through two-stage synchronizers, and
 # the words beside them are held until the synchronized request is seen. The
-# functional bound of 850 ps is kept, well under the 10 ns shift period.
-set_max_delay -ignore_clock_latency 850 -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# functional bound is kept, well under the 10 ns shift period: one functional
+# core period (800 ps, or FDXEC_CORE_PERIOD in the 1.125 GHz grade's
+# sign-off) less the 27 ps setup uncertainty and a 12 ps margin.
+if {[info exists ::env(FDXEC_CORE_PERIOD)]} {
+    set func_period $::env(FDXEC_CORE_PERIOD)
+} else {
+    set func_period 800
+}
+set cross_bound [expr {$func_period - 27 - 12}]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Same bound from the APB side to the core.
-set_max_delay -ignore_clock_latency 850 -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 # No hold check between asynchronous clocks; the bound above covers the crossing.
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 
@@ -100,7 +108,7 @@ set scan_latency 0.0
 foreach corner {{} slow fast} {
     catch { set scan_latency [expr {max($scan_latency, [mean_clock_arrival core_clk {*}$corner])}] }
 }
-set_max_delay -ignore_clock_latency [expr {$core_budget + 850 + $scan_latency}] \
+set_max_delay -ignore_clock_latency [expr {$core_budget + $cross_bound + $scan_latency}] \
     -from [get_ports scan_en] -to [get_clocks apb_pclk]
 
 # ------------------------------------------------------------------------------
@@ -115,10 +123,10 @@ set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 
 # Raw core reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 850 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_ports core_rst_n]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports core_rst_n]
 # Raw APB reset into its synchronizer, bounded like a crossing
-set_max_delay -ignore_clock_latency 850 -from [get_ports apb_presetn]
+set_max_delay -ignore_clock_latency $cross_bound -from [get_ports apb_presetn]
 # The reset is asynchronous to the clock, so there is no hold check to make.
 set_false_path -hold -from [get_ports apb_presetn]
