@@ -4,11 +4,11 @@
 # ------------------------------------------------------------------------------
 
 # make check-abandon-rtl [RTL_DIR=dir]      the case on RTL, in poppy and in Verilator;
-#                                           default: the changed RTL of make change-rtl
+#                                           default: rtl/
 # make check-abandon-netlist [NETLIST=file] the case on a gate netlist, in poppy with the
-#                                           kit's cell models; default: make change-synth's
-# make check-abandon-fault                  the case must fail, with a MISMATCH line, on the
-#                                           released RTL (rtl/, release 1.1)
+#                                           kit's cell models; default: the synthesized netlist
+# make check-abandon-fault                  the case must fail, with a MISMATCH line, on
+#                                           release 1.1's APB unit (eco/proof/proof.mk)
 #
 # Each run passes when its log ends in BENCH PASS, Verilator's closing report
 # aside, and no line says BENCH FAIL or MISMATCH.
@@ -22,8 +22,8 @@ ABANDON_PERIOD  := 0.889
 ABANDON_THREADS ?= 4
 
 # Defaults of RTL_DIR and NETLIST, which are read in the recipes alone
-ABANDON_RTL_DEFAULT     := $(ABANDON_ROOT)/build/eco/src/rtl
-ABANDON_NETLIST_DEFAULT := $(ABANDON_ROOT)/build/eco/synth/fdxec.v
+ABANDON_RTL_DEFAULT     := $(ABANDON_ROOT)/rtl
+ABANDON_NETLIST_DEFAULT := $(ABANDON_ROOT)/build/flow/synth/fdxec.v
 ABANDON_RTL_DIR          = $(abspath $(or $(RTL_DIR),$(ABANDON_RTL_DEFAULT)))
 ABANDON_NETLIST          = $(abspath $(or $(NETLIST),$(ABANDON_NETLIST_DEFAULT)))
 
@@ -86,8 +86,6 @@ check-abandon: check-abandon-rtl check-abandon-netlist check-abandon-fault
 # ------------------------------------------------------------------------------
 
 check-abandon-rtl:
-	@if [ -z "$(RTL_DIR)" ] && [ ! -f $(ABANDON_ROOT)/build/eco/src/done ]; then \
-	    echo "check-abandon-rtl: no RTL_DIR given and no changed RTL: run make change-rtl"; exit 2; fi
 	rm -rf $(ABANDON_BUILD)/rtl
 	$(call abandon_files,$(ABANDON_BUILD)/rtl,$(ABANDON_RTL_DIR))
 	@echo "check-abandon-rtl: $(ABANDON_RTL_DIR)"
@@ -123,20 +121,20 @@ check-abandon-netlist:
 	@echo "check-abandon-netlist: the case passed on the netlist"
 
 # ------------------------------------------------------------------------------
-# Failing case: the released RTL
+# Failing case: release 1.1's APB unit
 # ------------------------------------------------------------------------------
 
 # Release 1.1 does not survive an abandoned transfer (interface section 4.1):
 # every run must fail, and with a MISMATCH line.
-check-abandon-fault:
+check-abandon-fault: $(REL11_DONE)
 	rm -rf $(ABANDON_BUILD)/fault
-	$(call abandon_files,$(ABANDON_BUILD)/fault,$(ABANDON_ROOT)/rtl)
+	$(call abandon_files,$(ABANDON_BUILD)/fault,$(REL11_RTL))
 	@status=0; for seed in $(ABANDON_SEEDS); do \
 	    ($(call abandon_poppy,$(ABANDON_BUILD)/fault,-f $(ABANDON_BUILD)/fault/files.f $(ABANDON_SIM_RTL),$$seed)) \
 	        > $(ABANDON_BUILD)/fault/verdict_seed$$seed.txt; \
 	    run=$$?; cat $(ABANDON_BUILD)/fault/verdict_seed$$seed.txt; \
-	    if [ $$run -eq 0 ]; then echo "check-abandon-fault: seed $$seed passed on the released RTL"; status=1; \
+	    if [ $$run -eq 0 ]; then echo "check-abandon-fault: seed $$seed passed on release 1.1's APB unit"; status=1; \
 	    elif ! grep -q "^MISMATCH" $(ABANDON_BUILD)/fault/poppy_seed$$seed.log; then \
 	        echo "check-abandon-fault: seed $$seed failed without a MISMATCH line"; status=1; fi; \
 	done; exit $$status
-	@echo "check-abandon-fault: the case failed on the released RTL, as it must"
+	@echo "check-abandon-fault: the case failed on release 1.1's APB unit, as it must"

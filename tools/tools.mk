@@ -41,16 +41,3 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 
 .PHONY: FORCE
 FORCE:
-
-# ------------------------------------------------------------------------------
-# Synthesis of the changed RTL
-# ------------------------------------------------------------------------------
-
-# The same script, run in the patched copy of the sources (make change-rtl)
-CHANGE_SYNTH_DIR     := $(TOOLS_ROOT)/build/eco/synth
-CHANGE_SYNTH_NETLIST := $(CHANGE_SYNTH_DIR)/fdxec.v
-
-$(CHANGE_SYNTH_NETLIST): $(TOOLS_ROOT)/build/eco/src/done $(TOOLS_ROOT)/tools/synth.tcl
-	mkdir -p $(CHANGE_SYNTH_DIR)
-	cd $(TOOLS_ROOT)/build/eco/src && $(GATESYN) $(TOOLS_ROOT)/tools/synth.tcl $(CHANGE_SYNTH_DIR) $(SYNTH_THREADS) \
-	    > $(CHANGE_SYNTH_DIR)/synth.log 2>&1 || (tail -40 $(CHANGE_SYNTH_DIR)/synth.log; exit 1)
