@@ -6,14 +6,15 @@
 ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-CONFIG  := signoff/fdxec.toml
+CONFIG  := signoff/fdxec_1250.toml
 
 .DEFAULT_GOAL := help
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
-include $(ROOT)/flow/change.mk
+include $(ROOT)/flow/spares.mk
+include $(ROOT)/flow/previous.mk
 include $(ROOT)/eco/proof/proof.mk
 include $(ROOT)/tools/abandon.mk
 
@@ -68,25 +69,25 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-bench-signoff: change-rtl
+bench-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # Lock, design, bench, coverage and mutants: the function group that needs no layout
-signoff-function: change-rtl
+signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j 6
 
-# Every stage to GDS and the ECO, the views, the whole sign-off, then the
-# read-back of the views against it and the project's own checks on the
-# final layout; each step is counted
-SIGNOFF_STEPS = route eco change views image signoff-run views-readback views-readback-fault \
+# Every stage to GDS and the ECO, the views, the whole sign-off of each
+# grade, then the read-back of the views against the 1.25 GHz one and the
+# project's own checks on the final layout; each step is counted
+SIGNOFF_STEPS = route eco previous-layout views image signoff-run signoff-1125-run views-readback views-readback-fault \
                 pin-order-fault checks-final clock-report
 
 signoff:
 	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
 
 checks-final:
-	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(RELEASE_DEF)
-	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(RELEASE_DEF)
+	$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(VIEWS_DIR)/fdxec.v
 	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
 	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef

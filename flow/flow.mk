@@ -56,7 +56,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # One session of the router on a script of the project, pinned to the cores
 PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads $(FLOW_CORES) -exit
 
-.PHONY: signoff-base-run synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
+.PHONY: signoff-1125-run synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
         clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
         check-place check-floorplan check-floorplan-fault \
@@ -71,7 +71,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                   scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(LAYOUT_SDC) $(FLOW_ROOT)/flow/spares.tcl $(PNR_HOOKS)
-cts_INPUTS   := $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(PNR_HOOKS)
+cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(PNR_HOOKS)
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
                 $(PNR_HOOKS)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
@@ -220,13 +220,6 @@ FINAL_ODB := $(ECO_DIR)/fdxec_final.odb
 FINAL_DEF := $(FLOW_BUILD)/fdxec_final.def
 FINAL_GDS := $(FLOW_BUILD)/fdxec_final.gds
 
-# The release is the base with its metal-only change (flow/change.mk); the
-# views, the release checks and sign-off read it.
-RELEASE_DIR := $(FLOW_ROOT)/build/eco/layout
-RELEASE_ODB := $(RELEASE_DIR)/fdxec_final.odb
-RELEASE_DEF := $(RELEASE_DIR)/fdxec_final.def
-RELEASE_GDS := $(RELEASE_DIR)/fdxec_final.gds
-
 eco: $(FINAL_GDS)
 
 $(FINAL_ODB): $(FLOW_RESULTS)/6_final.gds $(BUS_CHECKED) $(STAMPS)/eco.stamp
@@ -274,11 +267,11 @@ timing: $(FINAL_ODB)
 
 CLOCK_DIR := $(FLOW_BUILD)/clock
 
-# The release layout is timed on its hand-off SPEF, extracted as sign-off
-# extracts it; the ECO stage's SPEF is the base's.
-clock-report: $(RELEASE_ODB) $(FLOW_BUILD)/views/fdxec_pins.csv
+# The final layout is timed on its hand-off SPEF, extracted as sign-off
+# extracts it.
+clock-report: $(FINAL_ODB) $(FLOW_BUILD)/views/fdxec_pins.csv
 	mkdir -p $(CLOCK_DIR)
-	CLOCK_DB=$(RELEASE_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
+	CLOCK_DB=$(FINAL_ODB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CLOCK_DIR)/clock_report.txt \
 	    CLOCK_SPEF_SLOW=$(VIEWS_DIR)/fdxec.spef CLOCK_SPEF_FAST=$(VIEWS_DIR)/fdxec.spef \
 	    $(PNR_RUN) $(ROOT_SCRIPTS)/clock_report.tcl > $(CLOCK_DIR)/clock_report.log 2>&1 \
 	    || (tail -5 $(CLOCK_DIR)/clock_report.log; exit 1)
@@ -451,36 +444,36 @@ views: $(VIEWS_DIR)/fdxec_pins.csv
 # Every view is rebuilt from the final layout in a fresh folder. Each Liberty
 # view and hand-off SDC is written in a session of its own with one corner
 # loaded. The pin table comes last, since its check can fail the target.
-$(VIEWS_DIR)/fdxec_pins.csv: $(RELEASE_ODB) $(RELEASE_GDS) $(STAMPS)/views.stamp
+$(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	FDXEC_DEF=$(RELEASE_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
+	FDXEC_DEF=$(FINAL_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -threads $(FLOW_CORES) -exit $(FLOW_ROOT)/flow/handoff_spef.tcl \
 	    > $(VIEWS_DIR)/spef.log 2>&1 || (tail -20 $(VIEWS_DIR)/spef.log; exit 1)
 	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(VIEWS_DIR)/liberty.sdc
 	! grep -q set_driving_cell $(VIEWS_DIR)/liberty.sdc
 	for corner in $(CORNERS); do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(VIEWS_DIR)/liberty.sdc \
 	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_VIEWS=$(VIEWS_DIR) FDXEC_VIEW=lib \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lib_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lib_$$corner.log; exit 1); \
 	    grep "^views:" $(VIEWS_DIR)/lib_$$corner.log; \
 	done
-	FDXEC_CORNERS=slow FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
+	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
 	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(RELEASE_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
+	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
 	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc \
 	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1); \
 	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; \
 	done; done
-	cp $(RELEASE_GDS) $(VIEWS_DIR)/fdxec.gds
-	cp $(RELEASE_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
+	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
+	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
 	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
 	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
-	python3 $(FLOW_ROOT)/flow/pin_order.py $(RELEASE_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
+	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
 	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
@@ -566,25 +559,26 @@ pin-order-fault: $(FINAL_DEF)
 # Sign-off, early, and pictures
 # ------------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/fdxec_whole
+# The whole sign-off of each grade, one at a time, at four jobs: it takes
+# most of the memory at this size. Logs and reports are kept beside the flow.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv with the run's figures.
+SIGNOFF_CONFIG ?= signoff/fdxec_1250.toml
 
-# The whole sign-off, one at a time, at four jobs: it takes most of the
-# memory at this size. The log and report are kept beside the flow.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv with this run's figures
-SIGNOFF_CONFIG ?= signoff/fdxec.toml
+# $(1) configuration, $(2) output folder, $(3) name of the kept log and report
+define signoff_whole
+	cd $(FLOW_ROOT) && signoff run $(1) -j 4 $(SIGNOFF_ARGS) --out $(2) \
+	    > $(FLOW_BUILD)/$(3).log 2>&1; status=$$$$?; \
+	    cp $(2)/report.json $(FLOW_BUILD)/$(3)_report.json; \
+	    tail -3 $(FLOW_BUILD)/$(3).log; exit $$$$status
+endef
 
-signoff-run: $(RELEASE_GDS) $(CHANGE_SYNTH_NETLIST) $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
-	    > $(FLOW_BUILD)/signoff.log 2>&1; status=$$?; \
-	    cp $(SIGNOFF_OUT)/report.json $(FLOW_BUILD)/signoff_report.json; \
-	    tail -3 $(FLOW_BUILD)/signoff.log; exit $$status
+# 1.25 GHz grade
+signoff-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(call signoff_whole,signoff/fdxec_1250.toml,build/signoff/fdxec_1250_whole,signoff)
 
-# The base alone, with its spare cells, before the metal change
-signoff-base-run: $(FINAL_GDS) $(SYNTH_NETLIST)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec_base.toml -j 4 $(SIGNOFF_ARGS) --out build/signoff/fdxec_base \
-	    > $(FLOW_BUILD)/signoff_base.log 2>&1; status=$$?; \
-	    cp build/signoff/fdxec_base/report.json $(FLOW_BUILD)/signoff_base_report.json; \
-	    tail -3 $(FLOW_BUILD)/signoff_base.log; exit $$status
+# 1.125 GHz grade, on the same layout
+signoff-1125-run: $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(call signoff_whole,signoff/fdxec.toml,build/signoff/fdxec_whole,signoff_1125)
 
 # Slack and electrical checks alone, between layouts
 signoff-quick: $(FINAL_GDS) $(SYNTH_NETLIST)
@@ -643,7 +637,7 @@ ir-map-fault:
 	@echo "ir-map-fault: the map failed on every bad input, as it must"
 
 early: $(PLACED_DEF)
-	cd $(FLOW_ROOT) && signoff run signoff/fdxec.toml --early $(PLACED_DEF)
+	cd $(FLOW_ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 image: $(PLACED_IMAGE) $(ROUTED_IMAGE)
 

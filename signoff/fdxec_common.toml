@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # fdxec_common.toml
-# Sign-off settings shared by the base and the release
+# Sign-off settings shared by both speed grades
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -11,18 +11,6 @@
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39_model.sv"]
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/fdxec_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/fdxec_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Scan

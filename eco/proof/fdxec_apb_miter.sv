@@ -3,8 +3,9 @@
 // Release 1.1's APB block against the changed one, on the same inputs
 // -----------------------------------------------------------------------------
 
-// fdxec_apb_rel is rtl/fdxec_apb.sv and fdxec_apb_chg the patched copy of
-// build/eco/src/rtl/, each renamed by a text copy made at build time
+// fdxec_apb_rel is release 1.1's block (rtl/fdxec_apb.sv with the change
+// reversed) and fdxec_apb_chg rtl/fdxec_apb.sv, each renamed by a text copy
+// made at build time
 // (eco/proof/proof.mk). Every input is free and shared, both clocks
 // included (SymbiYosys multiclock on). The assumptions are:
 //

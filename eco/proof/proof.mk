@@ -9,10 +9,11 @@
 #                            rule (a master that abandons) and on a wrong copy
 #                            of the change; passes only if both fail
 #
-# Included from the Makefile after flow/change.mk, whose change-rtl writes the
-# patched copy of the RTL. Copies of the blocks, renamed, are made here in
-# build/proof/src at each run and never committed. The note beside this file,
-# Proof of the APB change under APB's rule, gives the statement.
+# The RTL carries the change; release 1.1's unit is rtl/ with the change
+# (eco/fdxec_apb.patch) taken back out. Copies of the blocks, renamed, are
+# made here in build/proof/src at each run and never committed. The note
+# beside this file, Proof of the APB change under APB's rule, gives the
+# statement.
 
 PROOF_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 PROOF_DIR   := $(PROOF_ROOT)/eco/proof
@@ -20,8 +21,21 @@ PROOF_BUILD := $(PROOF_ROOT)/build/proof
 PROOF_SRC   := $(PROOF_BUILD)/src
 SBY         ?= sby
 
-# The changed block's patched copy (flow/change.mk)
-PROOF_CHANGED := $(PROOF_ROOT)/build/eco/src/rtl
+# The changed block is the RTL's
+PROOF_CHANGED := $(PROOF_ROOT)/rtl
+
+# Release 1.1's RTL: the change reversed on a copy
+REL11_BUILD := $(PROOF_ROOT)/build/rel11
+REL11_RTL   := $(REL11_BUILD)/rtl
+REL11_DONE  := $(REL11_BUILD)/done
+
+$(REL11_DONE): $(wildcard $(PROOF_ROOT)/rtl/*.sv) $(PROOF_ROOT)/eco/fdxec_apb.patch
+	rm -rf $(REL11_BUILD)
+	mkdir -p $(REL11_RTL)
+	cp $(PROOF_ROOT)/rtl/*.sv $(REL11_RTL)/
+	patch -s -R -p1 -d $(REL11_BUILD) < $(PROOF_ROOT)/eco/fdxec_apb.patch
+	! grep -q abandoned $(REL11_RTL)/fdxec_apb.sv
+	touch $@
 
 # The wrong copy of the change: abandoned is marked while psel is high, not low
 PROOF_WRONG_FROM := (abandoned | ~psel);
@@ -29,19 +43,18 @@ PROOF_WRONG_TO   := (abandoned | psel);
 
 .PHONY: prove-apb-rule prove-apb-rule-fault proof-sources
 
-# Sources of the proof: the released block renamed fdxec_apb_rel, the changed
-# one and its wrong copy renamed fdxec_apb_chg. The changed copy's other
-# modules must be the released ones, which both blocks use here.
-proof-sources: change-rtl
+# Sources of the proof: release 1.1's block renamed fdxec_apb_rel, the changed
+# one and its wrong copy renamed fdxec_apb_chg. Both share the other modules.
+proof-sources: $(REL11_DONE)
 	rm -rf $(PROOF_SRC)
 	mkdir -p $(PROOF_SRC)
 	for name in fdxec_sync.sv fdxec_clock_gate.sv; do \
-	    cmp -s $(PROOF_ROOT)/rtl/$$name $(PROOF_CHANGED)/$$name || \
+	    cmp -s $(REL11_RTL)/$$name $(PROOF_CHANGED)/$$name || \
 	        { echo "proof-sources: the change alters $$name, which the proof shares"; exit 1; }; \
 	    cp $(PROOF_ROOT)/rtl/$$name $(PROOF_SRC)/; \
 	done
 	cp $(PROOF_DIR)/icg_model.sv $(PROOF_DIR)/fdxec_apb_miter.sv $(PROOF_SRC)/
-	sed 's/^module fdxec_apb (/module fdxec_apb_rel (/' $(PROOF_ROOT)/rtl/fdxec_apb.sv \
+	sed 's/^module fdxec_apb (/module fdxec_apb_rel (/' $(REL11_RTL)/fdxec_apb.sv \
 	    > $(PROOF_SRC)/fdxec_apb_rel.sv
 	sed 's/^module fdxec_apb (/module fdxec_apb_chg (/' $(PROOF_CHANGED)/fdxec_apb.sv \
 	    > $(PROOF_SRC)/fdxec_apb_chg.sv
