@@ -215,8 +215,6 @@ module fdxec_staging
   logic [1:0]       cmd_count_next;
   logic [CMD_W-1:0] cmd_head;
   logic [CMD_W-1:0] cmd_tail;
-  logic             cmd_head_gclk;
-  logic             cmd_tail_gclk;
   logic             cmd_head_load;
   logic             cmd_tail_load;
   logic             phasor_pending;
@@ -246,26 +244,19 @@ module fdxec_staging
                        | (cmd_pop & cmd_count == 2'd2);
   assign cmd_tail_load = cmd_push & (cmd_count == 2'd1) & ~cmd_pop;
 
-  fdxec_clock_gate u_cmd_head_gate (
-    .clk         (clk),
-    .enable      (cmd_head_load),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_head_gclk)
-  );
-
-  fdxec_clock_gate u_cmd_tail_gate (
-    .clk         (clk),
-    .enable      (cmd_tail_load),
-    .test_enable (scan_en),
-    .gated_clk   (cmd_tail_gclk)
-  );
-
-  always_ff @(posedge cmd_head_gclk) begin
-    cmd_head <= (cmd_count == 2'd2) ? cmd_tail : sb_cmd_data[PHASE_W+SLIP_W-1:PHASE_W-10];
+  // The command queue's registers sit by their pins along one edge, so they
+  // load by enable on the free clock: a clock gate for them would lead them
+  // by the tree that spans the edge, and sb_cmd_valid reaches its enable.
+  always_ff @(posedge clk) begin
+    if (cmd_head_load) begin
+      cmd_head <= (cmd_count == 2'd2) ? cmd_tail : sb_cmd_data[PHASE_W+SLIP_W-1:PHASE_W-10];
+    end
   end
 
-  always_ff @(posedge cmd_tail_gclk) begin
-    cmd_tail <= sb_cmd_data[PHASE_W+SLIP_W-1:PHASE_W-10];
+  always_ff @(posedge clk) begin
+    if (cmd_tail_load) begin
+      cmd_tail <= sb_cmd_data[PHASE_W+SLIP_W-1:PHASE_W-10];
+    end
   end
 
   // Common-phase phasor of the queued command, looked up once per symbol

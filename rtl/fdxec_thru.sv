@@ -28,17 +28,25 @@ module fdxec_thru (
   logic second_free;
   logic first_free;
   logic second_load;
-  logic first_load;
   logic skid_load;
   logic skid_valid_next;
+  logic first_enable;
+  logic skid_enable;
 
   assign s_fire = s_valid & s_ready;
   assign second_free = ~second_valid | n_ready;
   assign first_free = ~first_valid | second_free;
   assign second_load = first_valid & second_free;
-  assign first_load = first_free & (skid_valid | s_fire);
   assign skid_load = s_fire & ~first_free;
   assign skid_valid_next = ~second_free & (skid_valid | skid_load);
+
+  // The clock gates' enables keep n_ready and s_valid one gate from the
+  // pins, since the gates are clocked ahead of the registers. s_ready always
+  // equals ~skid_valid, so the first stage's enable drops s_ready, and the
+  // skid stage loads on every offer while it is empty; its data is read only
+  // once skid_valid is set, on the cycle that the offer was held.
+  assign first_enable = first_free & (skid_valid | s_valid);
+  assign skid_enable = s_valid & s_ready;
 
   assign n_valid = second_valid;
 
@@ -65,14 +73,14 @@ module fdxec_thru (
 
   fdxec_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (first_load),
+    .enable      (first_enable),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   fdxec_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (skid_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
