@@ -79,6 +79,7 @@ export TNS_END_PERCENT      = 100
 # Clock tree
 # ------------------------------------------------------------------------------
 
+export PRE_CTS_TCL          = $(FDXEC_ROOT)/flow/gate_clone.tcl
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # The skew bound leaves the tree its own balance of about 25 ps and a reserve
