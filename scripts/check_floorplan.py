@@ -16,6 +16,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from cell_classes import is_spare
+
 FIELDS = ["xh", "ec", "eq", "eg", "qg"]
 SRAM = "fakeram7_2048x39"
 MIN_ROWS_UM = 14.0
@@ -401,7 +404,7 @@ def check_scan(design, lefs, report):
     scan = {n for n, c in comps.items() if c["master"].startswith("SDFH")}
     # Spare flops stay off the chains and join the clock tree only after it
     # is built, so they are counted apart.
-    spares = {n for n in scan if n.startswith("spare_")}
+    spares = {n for n in scan if is_spare(n)}
     scan -= spares
     plain = [n for n, c in comps.items() if re.match(r"(DFF|DHL|DLL)", c["master"])]
     report.check(len(scan) > 0, f"{len(scan)} scan flops, {len(spares)} spare flops apart")

@@ -37,6 +37,9 @@ import check_common
 from check_common import verilog_statements
 from scan_shift_check import parse_netlist
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from cell_classes import is_spare
+
 fail_input = partial(check_common.fail_input, "power_breakdown")
 read_text = partial(check_common.read_text, "power_breakdown", errors="replace")
 
@@ -186,7 +189,7 @@ def classify(netlist_path, clock_ports):
     other_ports = 0
     for instance, master in netlist.cells.items():
         pins = netlist.pins[instance]
-        if instance.startswith("spare_"):
+        if is_spare(instance):
             group = "spare cells"
         elif SRAM.match(master):
             group = "SRAMs"

@@ -28,6 +28,9 @@ from functools import partial
 import check_common
 from check_common import verilog_statements
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from cell_classes import is_spare
+
 fail_input = partial(check_common.fail_input, "scan_shift_check")
 read_text = partial(check_common.read_text, "scan_shift_check")
 
@@ -35,7 +38,6 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 MAX_DEPTH = 12
-SPARE_PREFIX = "spare_"
 
 
 # -----------------------------------------------------------------------------
@@ -231,7 +233,7 @@ def trace(args):
     netlist = parse_netlist(args.netlist)
     # Spare flops stay off the chains until a metal change uses them.
     scan_flops = {name for name, master in netlist.cells.items()
-                  if SCAN_FLOP.match(master) and not name.startswith(SPARE_PREFIX)}
+                  if SCAN_FLOP.match(master) and not is_spare(name)}
     chains, problems = [], []
     for index in range(args.chains):
         result, problem = trace_chain(netlist, index)

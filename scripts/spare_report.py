@@ -7,16 +7,16 @@
 
 Usage: spare_report.py DEF --lef LEF... [--power LABEL=TSV...] [--groups N]
 
-Spare cells are the instances named spare_gNN_KIND_I. The report gives
-their count by kind, their area, the farthest register from its nearest
-group (Manhattan distance between cell origins, in um), and, for each
-power TSV (by instance) of make power-breakdown, the spares' share. Exits 1 when the
+The DEF is read, and its spare cells (by group and kind) and registers are
+known, as cell_classes reads and knows them. The report gives their count
+by kind, their area, the farthest register from its nearest group
+(Manhattan distance between cell origins, in um), and, for each power TSV
+(by instance) of make power-breakdown, the spares' share. Exits 1 when the
 layout holds no spare or not the expected number of groups, 2 on an input
 that cannot be read or parsed.
 """
 import argparse
 import csv
-import re
 import sys
 from collections import Counter, defaultdict
 from functools import partial
@@ -24,12 +24,11 @@ from pathlib import Path
 
 import check_common
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from cell_classes import cell_class, def_placements, def_units, is_spare, spare_group
+
 fail_input = partial(check_common.fail_input, "spare_report")
 read_text = partial(check_common.read_text, "spare_report")
-
-COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_\d+$")
-REGISTER = re.compile(r"^(SDFH|DFF)")
 
 
 def lef_sizes(paths):
@@ -47,16 +46,9 @@ def lef_sizes(paths):
 
 def read_def(path):
     text = read_text(path)
-    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
-    if not units or "COMPONENTS" not in text:
+    if def_units(text) is None or "COMPONENTS" not in text:
         fail_input(f"{path} has no units or components")
-    scale = float(units.group(1))
-    cells = []
-    for line in text.splitlines():
-        match = COMPONENT.match(line)
-        if match:
-            name = match.group(1).replace("\\", "")
-            cells.append((name, match.group(2), int(match.group(3)) / scale, int(match.group(4)) / scale))
+    cells = def_placements(text)
     if not cells:
         fail_input(f"{path} has no placed components")
     return cells
@@ -76,15 +68,17 @@ def main():
     groups = defaultdict(list)
     area = 0.0
     registers = []
-    for name, master, x, y in cells:
-        spare = SPARE.match(name)
-        if spare:
+    for master, name, x, y in cells:
+        if is_spare(name):
+            spare = spare_group(name)
+            if not spare:
+                fail_input(f"spare cell {name} names no group and kind")
             if master not in sizes:
                 fail_input(f"no LEF size for {master}")
-            kinds[spare.group(2)] += 1
-            groups[int(spare.group(1))].append((x, y))
+            kinds[spare[1]] += 1
+            groups[spare[0]].append((x, y))
             area += sizes[master]
-        elif REGISTER.match(master):
+        elif cell_class(master) == "flop":
             registers.append((name, x, y))
 
     if not groups:
@@ -111,7 +105,7 @@ def main():
                 for row in csv.DictReader(handle, delimiter="\t"):
                     power = 1e3 * float(row["total_w"])
                     total_mw += power
-                    if SPARE.match(row["instance"].replace("\\", "")):
+                    if is_spare(row["instance"].replace("\\", "")):
                         spare_mw += power
         except (OSError, KeyError, ValueError) as error:
             fail_input(f"cannot read power from {path}: {error}")
