@@ -9,6 +9,7 @@ set def_file $::env(FDXEC_DEF)
 set reports  $::env(FDXEC_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set faults {}
+eval [exec python3 [file join [file dirname [file normalize [info script]]] cell_classes.py] --tcl]
 
 foreach file [list $db_file $sdc_file] {
     if {![file exists $file]} { error "missing input $file" }
@@ -69,7 +70,7 @@ close $in
 set lines {}
 set spare_pins 0
 foreach line [split $text \n] {
-    if {[regexp {^\s+spare_g[0-9]+_sdfh_[0-9]+/CLK$} $line]} { incr spare_pins; continue }
+    if {[regexp {^\s+(\S+)/CLK$} $line -> cell] && [cell_classes::is_spare $cell]} { incr spare_pins; continue }
     lappend lines $line
 }
 set kept {}

@@ -14,6 +14,7 @@
 global block scan_order_dropped
 
 set block [ord::get_db_block]
+eval [exec python3 [file join [file dirname [info script]] cell_classes.py] --tcl]
 
 proc scan_order_driver {net} {
     if {$net eq "NULL" || $net eq ""} { return "" }
@@ -77,7 +78,7 @@ set old_cells {}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match spare_* [$inst getName]]} continue
+    if {[cell_classes::is_spare [$inst getName]]} continue
     lappend scan_flops $inst
 }
 foreach inst $scan_flops {

@@ -26,6 +26,7 @@ foreach name {CLOCK_DB CLOCK_SDC CLOCK_SPEF_SLOW CLOCK_SPEF_FAST} {
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/corners.tcl
+eval [exec python3 $root/flow/cell_classes.py --tcl]
 if {[catch {read_db $::env(CLOCK_DB)} message]} { fail 2 "unreadable database: $message" }
 
 set ::clock_tree_built 1
@@ -73,7 +74,7 @@ foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -cloc
     set cell [get_cells -of_objects $pin]
     # The SRAMs are reported apart; is_macro does not mark them.
     if {[get_property $cell is_macro] || [dict exists $macro_cells [get_full_name $cell]]} continue
-    if {[string match spare_* [get_full_name $cell]]} { lappend spares $pin; continue }
+    if {[cell_classes::is_spare [get_full_name $cell]]} { lappend spares $pin; continue }
     lappend registers [get_full_name $cell] $pin
 }
 if {![llength $registers]} { fail 1 "no register is clocked by $clock" }
