@@ -180,10 +180,23 @@ module fdxec_field
   // Checks
   // ===========================================================================
 
+  // The checks wait for the first reset. From a random start the reset
+  // synchronizer can hold rst_n high on the first edges, before the port's
+  // reset reaches it, while every register still holds its start value.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // The reset is sampled with the other terms rather than given as disable
+  // iff, which reads current values. At an edge where rst_n rises, the
+  // sampled terms still hold the values from before it.
+
   // A read and a write never meet in one bank, by the slot parity rule
-  assert property (@(posedge clk) disable iff (!rst_n) advance |-> ((rd_bank & wr_bank) == '0));
+  assert property (@(posedge clk) (rst_n && reset_seen && advance) |-> ((rd_bank & wr_bank) == '0));
 
   // The access engine takes the pins only when no pipeline access waits
-  assert property (@(posedge clk) disable iff (!rst_n) (acc_own && !stall) |-> (access_q == '0));
+  assert property (@(posedge clk) (rst_n && reset_seen && acc_own && !stall) |-> (access_q == '0));
 
 endmodule
