@@ -338,11 +338,14 @@ The following weaknesses are known.
   at a release, and its gate-level runs take the design's own bench alone,
   so the case runs on the release netlist in the project's own check
   (``make check-abandon-netlist``, run r16).
-- With Verilator's random start values, an assertion in the SRAM field
-  unit (``fdxec_field``) fails at time 0 for some start seeds, in the locked bench
-  (memory run, start seeds 4 to 6) and in the abandoned-transfer case
-  (start seed 3). Sign-off starts the RTL from zeros and does not see it.
-  It was not looked into.
+- Sign-off starts the RTL from zeros, and no make target runs the
+  testbench from random start values. From such a start the reset
+  synchronizer can raise ``rst_n`` on the first edge, before the port's
+  reset reaches it, while every register still holds its start value. The
+  checks of the SRAM field unit (``fdxec_field``) therefore wait for the
+  first reset and sample ``rst_n`` with their other terms. Before that, one
+  of them failed on the first edge in Verilator for some start seeds, in
+  every run of the testbench and in the abandoned-transfer case.
 - The abandoned-transfer case leaves out the following.
 
   - The specification does not say on which edge a held-off core write
