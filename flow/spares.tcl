@@ -128,7 +128,6 @@ foreach centre $centres {
     set low [odb::dbNet_create $block ${name}_low]
     $low setSigType SIGNAL
     set index 0
-    set flop ""
     foreach entry $rows {
         lassign $entry row row_masters
         set row_box [$row getBBox]
