@@ -62,6 +62,7 @@ proc scan_clock_of {net} {
 
 # Source of a data net through buffers and inverters: a flop or a port
 proc scan_source_of {net} {
+    # Eight, since placement left four cells between the core reset synchronizer's stages in run r15
     for {set depth 0} {$depth < 8} {incr depth} {
         set port [scan_port_of $net]
         if {$port ne ""} { return [list port $port] }
