@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------------------
 # spare_clock.tcl
-# Spare flops onto the nearest leaf of the built tree
+# Spare flops onto tree nets inside the registers' spread
 # ------------------------------------------------------------------------------
 
-# Sourced by cts.tcl once the tree stands. The spare flops wait on their tie
-# cell through clock tree synthesis, since as sinks the 45 scattered flops
-# took about 115 buffers more. Each now joins the free-running tree net of
-# its clock with the nearest pin in reach, as one more load.
+# Sourced by cts.tcl once the tree stands, with the clocks propagated. The
+# spare flops wait on their tie cell through clock tree synthesis, since as
+# sinks the 45 scattered flops took about 115 buffers more. Each now joins a
+# free-running tree net of its clock as one more load.
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
 # Hooks are sourced inside a procedure, so the shared names are global.
-global spare_geometry spare_dbu
+global spare_geometry spare_dbu spare_spread spare_net_arrival
 set spare_block [ord::get_db_block]
 
 # Area of a place: the south or north band, or the channel between two SRAM
@@ -63,24 +63,78 @@ proc spare_clock_port {net} {
     return ""
 }
 
-# Free-running tree nets of each clock, with the places of their pins. A net
-# takes one spare flop at most, so that no leaf's slew grows by more than
-# one clock pin and its wire.
+# Rising-edge arrival at a pin in one corner, midway between early and late
+proc spare_arrival {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "spare clock: no $clock arrival at [get_full_name $pin] in $corner"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# True where rank a comes before rank b, element by element
+proc spare_before {a b} {
+    foreach x $a y $b {
+        if {$x < $y} { return 1 }
+        if {$x > $y} { return 0 }
+    }
+    return 0
+}
+
+proc spare_mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# ------------------------------------------------------------------------------
+# Registers' spread
+# ------------------------------------------------------------------------------
+
+# Every register of each clock but the SRAMs, at SS and FF. The spares are
+# still on their tie cells, so none is counted.
+set spare_corners {slow fast}
+set spare_spread [dict create]
+foreach clock {core_clk apb_pclk} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        lappend pins $pin
+    }
+    if {![llength $pins]} { error "spare clock: no register clocked by $clock" }
+    foreach corner $spare_corners {
+        set values [lmap pin $pins { spare_arrival $pin $clock $corner }]
+        dict set spare_spread $clock $corner [list [tcl::mathfunc::min {*}$values] [spare_mean $values] \
+                                                  [tcl::mathfunc::max {*}$values]]
+    }
+    lassign [dict get $spare_spread $clock slow] low mean high
+    puts [format "Spare clock: %d %s registers from %.1f to %.1f ps at SS, mean %.1f ps" \
+        [llength $pins] $clock $low $high $mean]
+}
+
+# ------------------------------------------------------------------------------
+# Free-running tree nets
+# ------------------------------------------------------------------------------
+
+# A net takes one spare flop at most, so that no leaf's slew grows by more
+# than one clock pin and its wire. SRAM clock nets keep their own lead.
 set spare_points [dict create]
-set spare_nets [dict create]
+set spare_net_arrival [dict create]
 foreach net [$spare_block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set clock [spare_clock_port $net]
     if {$clock eq ""} continue
-    # SRAM clock nets keep their own lead
     set sram 0
-    foreach iterm [$net getITerms] {
-        if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} { set sram 1 }
-    }
-    if {$sram} continue
     set leaf 0
     foreach iterm [$net getITerms] {
-        if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match fakeram* $master]} { set sram 1 }
+        if {[regexp {^(SDFH|DFF)} $master]} { set leaf 1 }
+    }
+    if {$sram} continue
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    if {![llength $loads]} continue
+    foreach corner $spare_corners {
+        dict set spare_net_arrival [$net getName] $corner \
+            [spare_mean [lmap pin $loads { spare_arrival $pin $clock $corner }]]
     }
     foreach iterm [$net getITerms] {
         lassign [$iterm getAvgXY] found x y
@@ -88,39 +142,81 @@ foreach net [$spare_block getNets] {
     }
 }
 
+# Ps that a net's arrival at SS lies outside the registers' spread less a
+# tenth of it at each end, which the spare's own pin and wire take up
+proc spare_outside {clock net} {
+    global spare_spread spare_net_arrival
+    lassign [dict get $spare_spread $clock slow] low mean high
+    set margin [expr {($high - $low) / 10.0}]
+    set arrival [dict get $spare_net_arrival [$net getName] slow]
+    expr {max(0.0, $low + $margin - $arrival, $arrival - $high + $margin)}
+}
+
+# ------------------------------------------------------------------------------
+# Joins
+# ------------------------------------------------------------------------------
+
 set spare_apb_box ""
 foreach region [$spare_block getRegions] {
     if {[$region getName] eq "apb_north"} { set spare_apb_box [lindex [$region getBoundaries] 0] }
 }
 if {$spare_apb_box eq ""} { error "spare clock: no apb_north region" }
 
-set spare_joined 0
-set spare_far 0
+# A net whose arrival lies inside the spread is taken, so that a change may
+# feed any register from a spare flop without a hold study of its own. Of
+# those within 40 um a leaf wins ahead of a net higher up, then the nearest,
+# since a longer wire delays the whole net. Where none lies inside, the net
+# nearest the spread in time is taken, and where none lies within 40 um, the
+# nearest net; both are named in the log. Flops with the fewest nets inside
+# the spread choose first.
+set spare_reach_limit [expr {40 * $spare_dbu}]
+set spare_penalty [expr {40 * $spare_dbu}]
+set spare_queue {}
 foreach inst [$spare_block getInsts] {
     if {![regexp {^spare_g[0-9]+_sdfh_} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     set in_apb [expr {$x >= [$spare_apb_box xMin] && $x < [$spare_apb_box xMax] \
                    && $y >= [$spare_apb_box yMin] && $y < [$spare_apb_box yMax]}]
     set clock [expr {$in_apb ? "apb_pclk" : "core_clk"}]
-    # A net higher in the tree counts 40 um farther than a leaf, so that the
-    # flop is clocked about as late as the registers that it will feed: hung
-    # near the root, the change's flop came 58 ps before its register and
-    # left 3.6 ps of hold.
-    set best ""
-    set distance 1e18
     set from [spare_area $x $y]
-    set penalty [expr {40 * $spare_dbu}]
+    set candidates {}
+    set inside [dict create]
     foreach point [dict get $spare_points $clock] {
         lassign $point px py net leaf
-        if {[dict exists $spare_nets [$net getName]]} continue
         if {![spare_reach $from $px $py]} continue
-        set d [expr {abs($px - $x) + abs($py - $y) + ($leaf ? 0 : $penalty)}]
-        if {$d < $distance} { set distance $d; set best $net; set best_leaf $leaf }
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        set outside [spare_outside $clock $net]
+        if {$distance <= $spare_reach_limit && $outside == 0} { dict set inside [$net getName] 1 }
+        lappend candidates [list $net $distance $outside [expr {$distance + ($leaf ? 0 : $spare_penalty)}]]
     }
-    if {$best ne "" && !$best_leaf} { set distance [expr {$distance - $penalty}] }
+    lappend spare_queue [list $inst $clock [dict size $inside] $candidates]
+}
+
+set spare_nets [dict create]
+set spare_flops {}
+set spare_far 0
+foreach entry [lsort -integer -index 2 $spare_queue] {
+    lassign $entry inst clock inside candidates
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net distance outside cost
+        if {[dict exists $spare_nets [$net getName]]} continue
+        set far [expr {$distance > $spare_reach_limit}]
+        set rank [list $far [expr {$far ? $distance : $outside}] $cost]
+        if {$best eq "" || [spare_before $rank $best_rank]} {
+            set best $net
+            set best_rank $rank
+            set best_distance $distance
+            set best_outside $outside
+        }
+    }
     if {$best eq ""} { error "spare clock: no free $clock net for [$inst getName]" }
+    if {$best_outside > 0 || $best_distance > $spare_reach_limit} {
+        puts [format "Spare clock: %s on %s, %.1f um away, %.1f ps outside the %s registers' spread less its margin" \
+            [$inst getName] [$best getName] [expr {$best_distance / double($spare_dbu)}] $best_outside $clock]
+    }
     dict set spare_nets [$best getName] 1
-    set spare_far [expr {max($spare_far, $distance)}]
+    set spare_far [expr {max($spare_far, $best_distance)}]
     set pin [$inst findITerm CLK]
     set tie [$pin getNet]
     $inst setDoNotTouch 0
@@ -129,7 +225,33 @@ foreach inst [$spare_block getInsts] {
     $pin connect $best
     $tie setDoNotTouch 1
     $inst setDoNotTouch 1
-    incr spare_joined
+    lappend spare_flops [list [$inst getName] $clock]
 }
 puts [format "Spare clock: %d spare flops on free-running tree nets, the farthest %.1f um from a pin of its net" \
-    $spare_joined [expr {$spare_far / double([$spare_block getDbUnitsPerMicron])}]]
+    [llength $spare_flops] [expr {$spare_far / double($spare_dbu)}]]
+
+# ------------------------------------------------------------------------------
+# Arrivals after the joins
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+foreach corner $spare_corners {
+    set inside 0
+    set low_offset 1e9
+    set high_offset -1e9
+    foreach flop $spare_flops {
+        lassign $flop name clock
+        lassign [dict get $spare_spread $clock $corner] low mean high
+        set arrival [spare_arrival [get_pins $name/CLK] $clock $corner]
+        if {$arrival >= $low && $arrival <= $high} {
+            incr inside
+        } else {
+            puts [format "Spare clock: %s at %.1f ps in %s, outside the %s registers' %.1f to %.1f ps" \
+                $name $arrival $corner $clock $low $high]
+        }
+        set low_offset [expr {min($low_offset, $arrival - $mean)}]
+        set high_offset [expr {max($high_offset, $arrival - $mean)}]
+    }
+    puts [format "Spare clock: %d of %d spare flops inside the registers' spread in %s, from %+.1f to %+.1f ps of their clock's register mean" \
+        $inside [llength $spare_flops] $corner $low_offset $high_offset]
+}
