@@ -104,6 +104,14 @@ proc spare_row_near {x y} {
 
 set db [ord::get_db]
 
+# The groups in the APB region carry a second flop, for a change that adds a
+# register with its synchronizer there (specification, section 7.9).
+set apb_box ""
+foreach region [$block getRegions] {
+    if {[$region getName] eq "apb_north"} { set apb_box [lindex [$region getBoundaries] 0] }
+}
+if {$apb_box eq ""} { error "spares: no apb_north region" }
+
 set group 0
 set placed 0
 foreach centre $centres {
@@ -121,6 +129,9 @@ foreach centre $centres {
         set second_row [spare_row_near $x0 [expr {[$first_box yMin] - $row_height / 2}]]
     }
     set masters [concat $spare_cells TIELOx1]
+    if {$x0 >= [$apb_box xMin] && $x0 < [$apb_box xMax] && $y0 >= [$apb_box yMin] && $y0 < [$apb_box yMax]} {
+        set masters [concat $spare_cells SDFHx1 TIELOx1]
+    }
     set half [expr {([llength $masters] + 1) / 2}]
     set rows [list [list $first_row [lrange $masters 0 [expr {$half - 1}]]] \
                    [list $second_row [lrange $masters $half end]]]
