@@ -71,7 +71,8 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                   scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(LAYOUT_SDC) $(FLOW_ROOT)/flow/spares.tcl $(PNR_HOOKS)
-cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl $(PNR_HOOKS)
+cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl \
+                $(FLOW_ROOT)/flow/cell_classes.py $(PNR_HOOKS)
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
                 $(PNR_HOOKS)
 eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \

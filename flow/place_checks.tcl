@@ -9,7 +9,6 @@ set def_file $::env(FDXEC_DEF)
 set reports  $::env(FDXEC_REPORTS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set faults {}
-eval [exec python3 [file join [file dirname [file normalize [info script]]] cell_classes.py] --tcl]
 
 foreach file [list $db_file $sdc_file] {
     if {![file exists $file]} { error "missing input $file" }
@@ -65,23 +64,6 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set text [string trim [read [set in [open $setup_file]]]]
 close $in
 
-# The spare flops wait on their tie cell until the tree stands
-# (spare_clock.tcl), so their clock pins are left out of the unclocked ones.
-set lines {}
-set spare_pins 0
-foreach line [split $text \n] {
-    if {[regexp {^\s+(\S+)/CLK$} $line -> cell] && [cell_classes::is_spare $cell]} { incr spare_pins; continue }
-    lappend lines $line
-}
-set kept {}
-for {set index 0} {$index < [llength $lines]} {incr index} {
-    set line [lindex $lines $index]
-    set next [lindex $lines [expr {$index + 1}]]
-    if {[string match "*unclocked register/latch pins*" $line] && ![regexp {^\s} $next]} continue
-    lappend kept $line
-}
-set text [string trim [join $kept \n]]
-puts "Place checks: $spare_pins spare flop clock pins not yet on the tree"
 if {$text ne ""} { lappend faults "check_setup: [lindex [split $text \n] 0] (see $setup_file)" }
 
 # ------------------------------------------------------------------------------

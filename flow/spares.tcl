@@ -4,9 +4,11 @@
 # ------------------------------------------------------------------------------
 
 # Each group stands fixed on legal sites, inputs on its own tie cell and
-# outputs open. Every cell is dont_touch, so no repair, resizing or
-# threshold recovery takes it. The flop's clock pin waits on the tie cell
-# until the tree stands (spare_clock.tcl).
+# outputs open. The gates are dont_touch, so no repair, resizing or
+# threshold recovery takes them. The flops join their clock here, core_clk
+# or apb_pclk in the APB region, so that the tree builder balances them
+# with the registers; dont_touch would stop it, so they take it once the
+# tree stands (spare_clock.tcl).
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -112,6 +114,9 @@ foreach region [$block getRegions] {
 }
 if {$apb_box eq ""} { error "spares: no apb_north region" }
 
+set core_clock [[$block findBTerm core_clk] getNet]
+set apb_clock  [[$block findBTerm apb_pclk] getNet]
+
 set group 0
 set placed 0
 foreach centre $centres {
@@ -129,7 +134,8 @@ foreach centre $centres {
         set second_row [spare_row_near $x0 [expr {[$first_box yMin] - $row_height / 2}]]
     }
     set masters [concat $spare_cells TIELOx1]
-    if {$x0 >= [$apb_box xMin] && $x0 < [$apb_box xMax] && $y0 >= [$apb_box yMin] && $y0 < [$apb_box yMax]} {
+    set in_apb [expr {$x0 >= [$apb_box xMin] && $x0 < [$apb_box xMax] && $y0 >= [$apb_box yMin] && $y0 < [$apb_box yMax]}]
+    if {$in_apb} {
         set masters [concat $spare_cells SDFHx1 TIELOx1]
     }
     set half [expr {([llength $masters] + 1) / 2}]
@@ -190,9 +196,13 @@ foreach centre $centres {
             }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
-                $iterm connect $low
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    $iterm connect [expr {$in_apb ? $apb_clock : $core_clock}]
+                } else {
+                    $iterm connect $low
+                }
             }
-            $inst setDoNotTouch 1
+            if {![$master isSequential]} { $inst setDoNotTouch 1 }
         }
     }
     $low setDoNotTouch 1
