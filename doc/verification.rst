@@ -266,22 +266,22 @@ the scoreboard. Each run takes under half a second in Verilator and in
 the simulator of the team's tool set. Three make targets run it:
 
 - ``make check-abandon-rtl`` runs the case in the simulator and in
-  Verilator, on the RTL of ``RTL_DIR`` (by default the patched copy of
-  ``make change-rtl``).
+  Verilator, on the RTL of ``RTL_DIR`` (by default ``rtl/``).
 - ``make check-abandon-netlist`` runs it in the simulator, on the gate netlist of
-  ``NETLIST`` with the kit's cell models (by default that of
-  ``make change-synth``).
+  ``NETLIST`` with the kit's cell models (by default the synthesized
+  netlist).
 - ``make check-abandon-fault`` requires the case to fail, with a
-  ``MISMATCH`` line, on the released RTL in ``rtl/``.
+  ``MISMATCH`` line, on release 1.1's RTL (``rtl/`` with the change of
+  ``eco/fdxec_apb.patch`` reversed).
 
-On the released RTL, both runs fail at the first abandon, a read of ``ID``:
+On release 1.1's RTL, both runs fail at the first abandon, a read of ``ID``:
 
 ``MISMATCH [A1] apb_pready in a cycle after an edge with apb_psel low: expected 0 seen 1 (pclk 375, 3755.7 ns)``
 
 The next read then gets the abandoned read's data
 (``MISMATCH [A1] read CONFIG read data: expected 000000c3 seen 00000043``).
-Sign-off runs the RTL in ``rtl/``, so the case is not listed as its
-``[[extra_bench]]``.
+Since release 1.3 the RTL in ``rtl/`` carries the change, and sign-off
+runs the case as its ``[[extra_bench]]`` at both grades.
 
 3 Figures
 =========
