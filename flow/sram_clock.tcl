@@ -16,6 +16,7 @@
 
 set sram_clock_lead 50
 set sram_buffer_delay 30
+set sram_wire_delay 0.7
 set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_block [ord::get_db_block]
 
@@ -45,23 +46,29 @@ foreach inst [$sram_block getInsts] {
     set name  [$inst getName]
     set clock [$inst findITerm clk]
     set start [get_property [get_pins "$name/clk"] arrival_max_rise]
+    lassign [$clock getAvgXY] found sram_x sram_y
     set net   [$clock getNet]
-    set arrival $start
+    set estimate $start
     set levels 0
-    while {$arrival + $sram_buffer_delay > $sram_target} {
+    while {$estimate > $sram_target} {
         set driver [sram_clock_driver $net]
         if {$driver eq ""} break
         set buffer [$driver getInst]
-        if {![regexp {^(BUF|CKINV|INV)} [[$buffer getMaster] getName]]} break
-        if {[regexp {^(CKINV|INV)} [[$buffer getMaster] getName]]} break
+        if {![regexp {^BUF} [[$buffer getMaster] getName]]} break
         set input [$buffer findITerm A]
         set arrival [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]
         set net [$input getNet]
+        lassign [$buffer getLocation] x y
+        set distance [expr {(abs($x - $sram_x) + abs($y - $sram_y)) / double([$sram_block getDbUnitsPerMicron])}]
+        set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
         incr levels
     }
     if {$levels == 0} continue
 
-    # The buffer stands at the clock pin; legalization moves it beside the SRAM
+    # The buffer stands beside the tree buffer that it taps past, where the
+    # tapped net already runs, and drives the long wire to the SRAM itself.
+    # Standing at the SRAM, it hung that wire on a net high in the tree, and
+    # every register below that net came up to 90 ps late.
     set buffer [odb::dbInst_create $sram_block $sram_buffer_master "sram_clock_buffer_$sram_buffers"]
     set output [odb::dbNet_create $sram_block "sram_clock_net_$sram_buffers"]
     $output setSigType CLOCK
@@ -69,11 +76,18 @@ foreach inst [$sram_block getInsts] {
     [$buffer findITerm Y] connect $output
     $clock disconnect
     $clock connect $output
-    lassign [$clock getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr sram_buffers
-    puts [format "SRAM clock: %s fed from %s, %d buffers up, %.1f ps to about %.1f ps" \
-        $name [$net getName] $levels $start [expr {$arrival + $sram_buffer_delay}]]
+    puts [format "SRAM clock: %s fed from %s, %d buffers up, %.0f um, %.1f ps to about %.1f ps" \
+        $name [$net getName] $levels $distance $start $estimate]
 }
 global_connect
+
+estimate_parasitics -placement
+foreach inst [$sram_block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise]
+    puts [format "SRAM clock: %s at %.1f ps, %.1f ps before the mean" [$inst getName] $arrival \
+        [expr {$sram_target + $sram_clock_lead - $arrival}]]
+}
