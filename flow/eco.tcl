@@ -4,22 +4,25 @@
 # ------------------------------------------------------------------------------
 
 # Inputs by environment: FDXEC_IN (routed database), FDXEC_OUT (folder),
-# FDXEC_SDC (layout constraints), FDXEC_DEF (final DEF), and FDXEC_SETUP_MARGIN and
+# FDXEC_SDC (layout constraints), FDXEC_FUNC_SDC (functional constraints),
+# FDXEC_DEF (final DEF), FDXEC_EXTRACT (OpenROAD), and FDXEC_SETUP_MARGIN and
 # FDXEC_HOLD_MARGIN in ps. The block is timed at SS and FF on extracted
 # wires, and only when an end misses its margin is it repaired, routed and
 # extracted again. The functional mode binds: scan shift has ten times the
 # period and the same scan links.
 
-foreach name {FDXEC_IN FDXEC_SDC FDXEC_EXTRACT} {
+foreach name {FDXEC_IN FDXEC_SDC FDXEC_FUNC_SDC FDXEC_EXTRACT} {
     if {![file exists $::env($name)]} { error "missing input $::env($name)" }
 }
 set out          $::env(FDXEC_OUT)
 set setup_margin [expr {[info exists ::env(FDXEC_SETUP_MARGIN)] ? $::env(FDXEC_SETUP_MARGIN) : 10}]
-# On the router's extraction sign-off read FF hold 2.6 ps below this stage
-# in run r13 (+2.6 ps against +5.2 ps). The stage now times on sign-off's
-# extraction, and the 5 ps of hold stay for sign-off's own sessions, one
-# corner each, in which a port path of the base read 3.9 ps lower (run r15).
-set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 5}]
+# Sign-off's sessions, one corner each, read FF hold on the input port path
+# rx_data[22] 6.7 ps lower than one session with both corners loaded and the
+# constraints read before the SPEF (+2.0 against +8.7 ps, run r16's layout).
+# Timed in sign-off's way, release 1.2's routed block read FF hold +2.25 ps
+# here and +2.251 ps at sign-off. The 1 ps kept covers the extraction, which
+# the stage runs on its own DEF.
+set hold_margin  [expr {[info exists ::env(FDXEC_HOLD_MARGIN)] ? $::env(FDXEC_HOLD_MARGIN) : 1}]
 set platform     $::env(FLOW_HOME)/platforms/asap7
 set rules        $platform/rcx_patterns.rules
 
@@ -27,8 +30,6 @@ source [file join [file dirname [info script]] corners.tcl]
 source $::env(PNR_HOOKS)
 read_db $::env(FDXEC_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FDXEC_SDC)
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # ------------------------------------------------------------------------------
@@ -48,22 +49,43 @@ proc extract {spef} {
     read_spef $spef
 }
 
-# Worst setup at SS and hold at FF, each over all path groups
-proc worst {delay corner} {
-    set worst 1e9
-    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-        set worst [expr {min($worst, [get_property $path slack])}]
+# Figures as sign-off reads them: one OpenROAD session for each corner, the
+# two side by side, on a DEF of the current layout, the functional
+# constraints and the given SPEF. The port delays count from the register
+# nearest the mean clock arrival, which the SDC picks as it is read. In this
+# session, with both corners loaded and no SPEF read yet, it picked one
+# whose early arrival put the port paths' hold 6.7 ps too high at FF.
+proc figures {label spef} {
+    global out
+    write_def $out/timing.def
+    set sessions {}
+    foreach corner {slow fast} {
+        file delete $out/timing_$corner.txt
+        lappend sessions [open |[list env FDXEC_DEF=$out/timing.def FDXEC_SPEF=$spef \
+            FDXEC_SDC=$::env(FDXEC_FUNC_SDC) FDXEC_CORNERS=$corner FDXEC_REPORT=$out/timing_$corner.txt \
+            FLOW_HOME=$::env(FLOW_HOME) $::env(FDXEC_EXTRACT) -threads 2 -exit \
+            $::fdxec_flow/corner_timing.tcl > $out/timing_$corner.log 2>@1] w]
     }
-    return $worst
-}
+    set failed {}
+    foreach session $sessions corner {slow fast} {
+        if {[catch { close $session }]} { lappend failed $out/timing_$corner.log }
+    }
+    if {[llength $failed]} { error "timing session failed, see [join $failed { and }]" }
 
-proc figures {label} {
     set figures [dict create]
     foreach corner {slow fast} {
-        dict set figures $corner setup [worst max $corner]
-        dict set figures $corner hold [worst min $corner]
-        puts [format "ECO: %-9s %-4s setup %7.1f ps  hold %7.1f ps" $label $corner \
-            [dict get $figures $corner setup] [dict get $figures $corner hold]]
+        set report [open $out/timing_$corner.txt]
+        foreach line [split [string trim [read $report]] \n] {
+            lassign $line - side slack end
+            dict set figures $corner [dict get {max setup min hold} $side] $slack
+            dict set figures $corner [dict get {max setup_end min hold_end} $side] $end
+        }
+        close $report
+        if {![dict exists $figures $corner setup] || ![dict exists $figures $corner hold]} {
+            error "no setup or hold figure in $out/timing_$corner.txt"
+        }
+        puts [format "ECO: %-9s %-4s setup %7.1f ps  hold %7.1f ps at %s" $label $corner \
+            [dict get $figures $corner setup] [dict get $figures $corner hold] [dict get $figures $corner hold_end]]
     }
     return $figures
 }
@@ -73,8 +95,15 @@ proc worst_of {figures} {
          [expr {min([dict get $figures slow hold], [dict get $figures fast hold])}]
 }
 
+# The router's session also reads the constraints after the first SPEF, and
+# the SPEF again after them. Its port delays then count from a register near
+# sign-off's: with both corners loaded it read FF hold at rx_data[22] +1.4
+# ps on run r16's layout, against sign-off's +2.0 ps.
 extract $out/fdxec_before.spef
-lassign [worst_of [figures before]] setup hold
+read_sdc $::env(FDXEC_SDC)
+set_propagated_clock [all_clocks]
+read_spef $out/fdxec_before.spef
+lassign [worst_of [figures before $out/fdxec_before.spef]] setup hold
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -98,7 +127,7 @@ while {($setup < $setup_margin || $hold < $hold_margin) && $round < 3} {
     global_connect
     check_placement -verbose
     extract $out/fdxec.spef
-    lassign [worst_of [figures "round $round"]] setup hold
+    lassign [worst_of [figures "round $round" $out/fdxec.spef]] setup hold
 }
 if {$round == 0} {
     puts "ECO: nothing to repair, setup margin $setup_margin ps, hold margin $hold_margin ps"
@@ -115,7 +144,7 @@ puts "ECO: [expr {[llength [[ord::get_db_block] getInsts]] - $count}] instances 
 # r12); the step now judges on sign-off's extraction too.
 set vt_margin [expr {$setup_margin + 5}]
 source [file join [file dirname [info script]] vt_recovery.tcl]
-figures recovered
+figures recovered $out/fdxec.spef
 
 # ------------------------------------------------------------------------------
 # Final files
