@@ -256,17 +256,23 @@ check-layers-fault:
 # Idle power
 # ------------------------------------------------------------------------------
 
-POWER_DIR := $(CHECKS_BUILD)/power
-POWER_TOP := $(CHECKS_ROOT)/tests/power/fdxec_power_top.sv
-BENCH_TB  := $(CHECKS_ROOT)/tb/fdxec_tb.sv
-POWER_ARGS = +test=workload +period_ns=0.889
+# POWER_GRADE=1250 (800 ps, cell power at full load at most 40.0 mW) or
+# 1125 (889 ps, reported against release 1.1's 29.9 mW, not held to it)
+POWER_GRADE ?= 1250
+POWER_1125  := $(filter 1125,$(POWER_GRADE))
+POWER_DIR   := $(CHECKS_BUILD)/power$(if $(POWER_1125),_1125)
+POWER_TOP   := $(CHECKS_ROOT)/tests/power/fdxec_power_top.sv
+BENCH_TB    := $(CHECKS_ROOT)/tb/fdxec_tb.sv
+POWER_PS    := $(if $(POWER_1125),889,800)
+POWER_LIMIT := $(if $(POWER_1125),,--full-limit-mw 40.0)
+POWER_ARGS   = +test=workload +period_ns=0.$(POWER_PS)
 
 # $(1) window. A warning of the activity reader (a clock period that differs
 # from the SDC's, a clock without transitions, a zero span) fails the run.
 define power_window
 	rm -f $(POWER_DIR)/$(1).rpt
 	FDXEC_NETLIST=$(POWER_DIR)/fdxec.v FDXEC_VCD=$(POWER_DIR)/$(1).vcd FDXEC_SCOPE=fdxec_power_top/bench/dut \
-	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_SPEF=$(POWER_SPEF) \
+	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_CORE_PERIOD=$(POWER_PS) FDXEC_SPEF=$(POWER_SPEF) \
 	    FDXEC_REPORT=$(POWER_DIR)/$(1).rpt FLOW_HOME=$(FLOW_HOME) \
 	    $(STA) -no_init -exit $(CHECKS_ROOT)/scripts/idle_power.tcl > $(POWER_DIR)/$(1).log 2>&1 \
 	    || { tail -20 $(POWER_DIR)/$(1).log; exit 1; }
@@ -296,7 +302,8 @@ check-idle-power:
 	    --log $(POWER_DIR)/netlist.log --reference $(POWER_DIR)/rtl.log --out-dir $(POWER_DIR)
 	$(call power_window,full)
 	$(call power_window,idle)
-	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt \
+	    $(POWER_LIMIT)
 
 # The windows' reports swapped must go over the limit, a cut report must fail
 # as unparsed, a missing one as missing, and a dump that stops short of the
@@ -317,6 +324,10 @@ check-idle-power-fault:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/idle.rpt --idle $(POWER_DIR)/full.rpt \
 	    > $(POWER_FAULT)/swapped.txt; status=$$?; cat $(POWER_FAULT)/swapped.txt; test $$status -eq 1
 	grep -q "^idle_power: FAIL idle power is .* over the limit" $(POWER_FAULT)/swapped.txt
+	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_DIR)/idle.rpt \
+	    --full-limit-mw 1.0 > $(POWER_FAULT)/full_limit.txt; status=$$?; cat $(POWER_FAULT)/full_limit.txt; \
+	    test $$status -eq 1
+	grep -q "^idle_power: FAIL cell power at full load is .* over the limit of 1 mW" $(POWER_FAULT)/full_limit.txt
 	grep -v "^Total" $(POWER_DIR)/idle.rpt > $(POWER_FAULT)/cut.rpt
 	$(PYTHON) $(CHECKS_ROOT)/scripts/idle_power.py ratio --full $(POWER_DIR)/full.rpt --idle $(POWER_FAULT)/cut.rpt; \
 	    test $$? -eq 1
@@ -337,7 +348,7 @@ KIT_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 # $(1) window, $(2) corner, $(3) outputs, $(4) register library folder
 define breakdown_sta
 	FDXEC_NETLIST=$(POWER_DIR)/fdxec.v FDXEC_VCD=$(1) FDXEC_SCOPE=fdxec_power_top/bench/dut \
-	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_SPEF=$(POWER_SPEF) FDXEC_CORNER=$(2) \
+	    FDXEC_SDC=$(CHECKS_ROOT)/constraints/fdxec_func.sdc FDXEC_CORE_PERIOD=$(POWER_PS) FDXEC_SPEF=$(POWER_SPEF) FDXEC_CORNER=$(2) \
 	    FDXEC_SEQ_DIR=$(4) FDXEC_REPORT=$(3).rpt FDXEC_INSTANCES=$(3).tsv FLOW_HOME=$(FLOW_HOME) \
 	    $(STA) -no_init -exit $(CHECKS_ROOT)/scripts/power_breakdown.tcl > $(3).log 2>&1
 endef
