@@ -90,7 +90,9 @@ checks-final:
 	$(MAKE) --no-print-directory check-layers LAYERS_DEF=$(FINAL_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(VIEWS_DIR)/fdxec.v
 	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
-	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef
+	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef POWER_GRADE=1250
+	$(MAKE) --no-print-directory check-idle-power POWER_NETLIST=$(VIEWS_DIR)/fdxec.v \
+	    POWER_SPEF=$(VIEWS_DIR)/fdxec.spef POWER_GRADE=1125
 	$(MAKE) --no-print-directory check-reset-x RESET_X_NETLIST=$(VIEWS_DIR)/fdxec.v
 	$(MAKE) --no-print-directory check-abandon-netlist NETLIST=$(VIEWS_DIR)/fdxec.v
 

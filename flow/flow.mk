@@ -440,6 +440,10 @@ STA           ?= sta
 HANDOFF_MODES := func shift
 CORNERS       := slow fast
 
+# A hand-off SDC for each grade, named by it, with the core period that
+# FDXEC_CORE_PERIOD sets
+GRADES        := 1250 1125
+
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
 # Every view is rebuilt from the final layout in a fresh folder. Each Liberty
@@ -463,13 +467,15 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	FDXEC_CORNERS=slow FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FUNC_SDC) FDXEC_VIEWS=$(VIEWS_DIR) \
 	    FDXEC_VIEW=lef $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_DIR)/lef.log 2>&1 \
 	    || (tail -20 $(VIEWS_DIR)/lef.log; exit 1)
-	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
-	    FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc \
-	    FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc \
-	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$${mode}_$$corner.log 2>&1 \
-	    || (tail -20 $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; exit 1); \
-	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$${mode}_$$corner.log; \
-	done; done
+	for grade in $(GRADES); do for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    name=$${grade}_$${mode}_$$corner; period=$$([ $$grade = 1125 ] && echo 889 || echo 800); \
+	    FDXEC_CORE_PERIOD=$$period FDXEC_CORNERS=$$corner FDXEC_DB=$(FINAL_ODB) \
+	    FDXEC_SDC=$(FLOW_ROOT)/constraints/fdxec_$$mode.sdc FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef \
+	    FDXEC_MODE=$$mode FDXEC_OUT=$(VIEWS_DIR)/fdxec_$$name.sdc \
+	    $(PNR_RUN) $(FLOW_ROOT)/flow/handoff_sdc.tcl > $(VIEWS_DIR)/sdc_$$name.log 2>&1 \
+	    || (tail -20 $(VIEWS_DIR)/sdc_$$name.log; exit 1); \
+	    grep "^handoff_sdc:" $(VIEWS_DIR)/sdc_$$name.log; \
+	done; done; done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/fdxec.gds
 	cp $(ECO_DIR)/fdxec_final.v $(VIEWS_DIR)/fdxec.v
 	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
@@ -483,6 +489,8 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 # sign-off holds each equal to the one rebuilt ([[rebuilt]]).
 views-update: $(VIEWS_DIR)/fdxec_pins.csv
 	cp $(VIEWS_DIR)/fdxec.lef $(VIEWS_DIR)/fdxec_slow.lib $(VIEWS_DIR)/fdxec_fast.lib $(FLOW_ROOT)/views/
+	mkdir -p $(FLOW_ROOT)/views/sdc
+	cp $(VIEWS_DIR)/fdxec_1250_*.sdc $(VIEWS_DIR)/fdxec_1125_*.sdc $(FLOW_ROOT)/views/sdc/
 	cp $(VIEWS_DIR)/pin_order.rst $(VIEWS_DIR)/port_arcs.rst $(FLOW_ROOT)/doc/
 	cd $(FLOW_ROOT) && git status --short views doc
 
@@ -515,23 +523,30 @@ READBACK = FDXEC_NETLIST=$(VIEWS_DIR)/fdxec.v FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef
     FDXEC_SEQ_DIR=$(READBACK_DIR)/lib FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(FLOW_CORES) -exit \
     $(FLOW_ROOT)/flow/handoff_readback.tcl
 
+# Each grade's SDCs against that grade's sign-off report.
+SIGNOFF_1125_REPORT ?= $(FLOW_BUILD)/signoff_1125_report.json
+
 views-readback: $(READBACK_DIR)/lib/done
-	rm -f $(READBACK_DIR)/*.fig
-	for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
-	    FDXEC_SDC=$(VIEWS_DIR)/fdxec_$${mode}_$$corner.sdc FDXEC_MODE=$$mode FDXEC_CORNER=$$corner \
-	    FDXEC_REPORT=$(READBACK_DIR)/$${mode}_$$corner.fig $(READBACK) \
-	    > $(READBACK_DIR)/$${mode}_$$corner.log 2>&1 || (tail -20 $(READBACK_DIR)/$${mode}_$$corner.log; exit 1); \
-	done; done
-	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
-	    $(READBACK_DIR)/*.fig > $(READBACK_DIR)/readback.txt; status=$$?; cat $(READBACK_DIR)/readback.txt; \
-	    exit $$status
+	rm -rf $(READBACK_DIR)/1250 $(READBACK_DIR)/1125
+	for grade in $(GRADES); do mkdir -p $(READBACK_DIR)/$$grade; \
+	    for mode in $(HANDOFF_MODES); do for corner in $(CORNERS); do \
+	    FDXEC_SDC=$(VIEWS_DIR)/fdxec_$${grade}_$${mode}_$$corner.sdc FDXEC_MODE=$$mode FDXEC_CORNER=$$corner \
+	    FDXEC_REPORT=$(READBACK_DIR)/$$grade/$${mode}_$$corner.fig $(READBACK) \
+	    > $(READBACK_DIR)/$$grade/$${mode}_$$corner.log 2>&1 || (tail -20 $(READBACK_DIR)/$$grade/$${mode}_$$corner.log; exit 1); \
+	done; done; done
+	status=0; \
+	for pair in 1250:$(SIGNOFF_REPORT) 1125:$(SIGNOFF_1125_REPORT); do grade=$${pair%%:*}; \
+	    python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $${pair#*:} --tolerance $(READBACK_PS) \
+	        $(READBACK_DIR)/$$grade/*.fig > $(READBACK_DIR)/readback_$$grade.txt || status=1; \
+	    echo "grade $$grade:"; cat $(READBACK_DIR)/readback_$$grade.txt; \
+	done; exit $$status
 
 # The comparison must fail on an SDC whose input delays leave out the clock's
 # insertion delay, as one counted from the clock pin alone would.
 views-readback-fault: $(READBACK_DIR)/lib/done
 	sed -E 's/^(set_input_delay) [-0-9.]+ (.* -min .*)$$/\1 0.0000 \2/' \
-	    $(VIEWS_DIR)/fdxec_func_fast.sdc > $(READBACK_DIR)/no_insertion.sdc
-	! cmp -s $(VIEWS_DIR)/fdxec_func_fast.sdc $(READBACK_DIR)/no_insertion.sdc
+	    $(VIEWS_DIR)/fdxec_1250_func_fast.sdc > $(READBACK_DIR)/no_insertion.sdc
+	! cmp -s $(VIEWS_DIR)/fdxec_1250_func_fast.sdc $(READBACK_DIR)/no_insertion.sdc
 	FDXEC_SDC=$(READBACK_DIR)/no_insertion.sdc FDXEC_MODE=func FDXEC_CORNER=fast \
 	    FDXEC_REPORT=$(READBACK_DIR)/no_insertion.txt $(READBACK) > $(READBACK_DIR)/no_insertion.log 2>&1
 	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \

@@ -7,7 +7,7 @@
 
   idle_power.py span  --log RTL.log [--margin-ns 20]
   idle_power.py split --vcd FILE --netlist FILE.v --log NETLIST.log --reference RTL.log --out-dir DIR
-  idle_power.py ratio --full FULL.rpt --idle IDLE.rpt [--limit 18]
+  idle_power.py ratio --full FULL.rpt --idle IDLE.rpt [--limit 18] [--full-limit-mw MW]
 
 span prints the dump span around the workload's two power windows, read
 from the FIGURE lines of a run. split checks that the netlist run passed
@@ -332,7 +332,13 @@ def ratio(args):
     value = 100.0 * results["idle"] / results["full"]
     if value > args.limit:
         fail(f"idle power is {value:.1f}% of full-load power, over the limit of {args.limit:g}%")
+    full_mw = results["full"] * 1e3
+    if args.full_limit_mw is not None and full_mw > args.full_limit_mw:
+        fail(f"cell power at full load is {full_mw:.2f} mW, over the limit of {args.full_limit_mw:g} mW")
     print(f"idle_power: PASS idle power is {value:.1f}% of full-load power, within the limit of {args.limit:g}%")
+    if args.full_limit_mw is not None:
+        print(f"idle_power: PASS cell power at full load is {full_mw:.2f} mW, within the limit of "
+              f"{args.full_limit_mw:g} mW")
     return 0
 
 
@@ -357,6 +363,7 @@ def main():
     rater.add_argument("--idle", required=True)
     rater.add_argument("--limit", type=float, default=18.0)
     rater.add_argument("--min-annotated", type=float, default=95.0)
+    rater.add_argument("--full-limit-mw", type=float)
 
     args = parser.parse_args()
     sys.exit({"span": span, "split": split, "ratio": ratio}[args.command](args))

@@ -51,3 +51,36 @@ built     = "build/flow/views/pin_order.rst"
 [[rebuilt]]
 committed = "doc/port_arcs.rst"
 built     = "build/flow/views/port_arcs.rst"
+
+# Hand-off SDC of each grade, mode and corner
+[[rebuilt]]
+committed = "views/sdc/fdxec_1250_func_slow.sdc"
+built     = "build/flow/views/fdxec_1250_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1250_func_fast.sdc"
+built     = "build/flow/views/fdxec_1250_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1250_shift_slow.sdc"
+built     = "build/flow/views/fdxec_1250_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1250_shift_fast.sdc"
+built     = "build/flow/views/fdxec_1250_shift_fast.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1125_func_slow.sdc"
+built     = "build/flow/views/fdxec_1125_func_slow.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1125_func_fast.sdc"
+built     = "build/flow/views/fdxec_1125_func_fast.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1125_shift_slow.sdc"
+built     = "build/flow/views/fdxec_1125_shift_slow.sdc"
+
+[[rebuilt]]
+committed = "views/sdc/fdxec_1125_shift_fast.sdc"
+built     = "build/flow/views/fdxec_1125_shift_fast.sdc"
