@@ -15,7 +15,8 @@ time against the requirements alone, by working concrete cases through it,
 and the routed block once more after its first sign-off. Section 5 lists
 the faults that the clock, power-grid and hold-repair plans of release 1.1
 raise, with the run or check that answers each, or open where none does,
-and section 6 those of the spare-cell plan of release 1.2.
+section 6 those of the spare-cell plan of release 1.2, and section 7 those
+of the speed-grade plan of release 1.3.
 Each finding below gives the failing case, its severity, the fix that the
 specification now carries (or the reason for none), and the testbench run or
 flow run that covers it. Runs named ``test=...`` are runs of the top-level
@@ -368,4 +369,66 @@ faults that it raises are listed in the following table.
                    that feeds a register from either meets a
                    hold risk, and sign-off's clock skew reads
                    299.5 ps.
+   ====  ========  ==========================================  ==========================================  ==============================
+
+7 Speed-grade plan
+==================
+
+The plan of release 1.3 signs one layout off at 1.25 GHz (800 ps) and at
+1.125 GHz (889 ps). Rows G1 to G3 are the faults found in the plan before
+work began; the rest were found on the way, in the runs named. The rows
+of the spare-cell plan that release 1.3 answers are repeated at the end.
+
+.. table:: Speed-grade plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   G1    major     The crossing and raw-reset bounds stood at  Both SDCs derive the bound from the core    The grade's sign-off
+                   850 ps, from the 889 ps period. At 800 ps   period, less the setup uncertainty and a    (crossings, slack) in the
+                   a request word that takes 780 ps passes     12 ps margin: 761 ps at 800 ps, 850 ps at   record of run r22
+                   sign-off yet settles after the first core   889 ps (``cross_bound``).
+                   edge that can take it.
+   G2    major     At 1.25 GHz the drop analysis carries       M8 straps below the frozen M9 pins          The grade's ir figures in run
+                   about 11% more current, so the drop would   (section 7.4).                              r22 against release 1.2's
+                   rise past release 1.2's 1.20% on VDD and
+                   the SoC's published share of the 3%.
+   G3    major     A cell-power target of 38.5 mW leaves       The target is 40.0 mW at full load at SS,   make check-idle-power
+                   1.8 mW over release 1.2's energy scaled to  held by the idle-power check at 800 ps      POWER_GRADE=1250 in run r22
+                   1.25 GHz.                                   (``--full-limit-mw 40.0``).
+   T1    critical  Behind the tree, enables of clock gates     Gates are cloned beside their registers     Run r18, change C: -4.7 ps at
+                   from input ports missed by up to 115 ps:    before the tree, port-driven gates take    the tree stage; sign-off slack
+                   a gate whose registers spread along an      at most 16 registers a copy and the SLVT    of run r22
+                   edge led them by 160 ps.                    cell, and two enables are shortened in the
+                                                               RTL (section 7.5).
+   T2    major     The tree's growth of release 1.2 (896       The SRAM clock buffer stands beside the     Run r19, build C
+                   buffers) was put down to scan_en's budget;  tree buffer that it taps past; gate copies
+                   it came from wider gated groups and from    keep each gated group within 40 um.
+                   the SRAM clock step, whose long wires on
+                   high nets made registers up to 90 ps late.
+   T3    major     The ECO stage read port-path hold 6.7 ps    The stage times each corner in a session    Release 1.2's layout timed
+                   above sign-off: with the SDC read before    of its own, in OpenROAD, reading the SPEF   again: 2.25 against sign-off's
+                   any SPEF, the register nearest the mean     before and after the SDC; hold margin       2.251 ps (run r20)
+                   arrival, from which the port budgets        1 ps (section 7.7).
+                   count, was another one.
+   T4    major     Sign-off's frozen check reads a netlist     Release 1.2's final layout is rebuilt by    Sign-off's frozen check in
+                   from its start DEF, and an outline and pin  make from its commit (``make                run r22
+                   table alone holds no cell.                  previous-layout``).
+   T5    minor     The field unit's assertion fired at the     The checks wait for a first reset and       Runs from random starts
+                   first edge from random register values:     read rst_n with their other terms.          (doc/verification.rst)
+                   ``disable iff`` read the reset after the
+                   edge.
+   T6    minor     The scan stitcher needs a search eight      None: the two stages stand about 200 um     Open
+                   cells deep, since placement puts four       apart, pulled by the reset pin and by the
+                   cells between the core reset                APB unit's loads; the depth stays with its
+                   synchronizer's stages.                      reason.
+   S6    major     Only two apb_pclk spare flops.              The two APB groups hold two flops each      Run r22's spare report
+                                                               (specification, section 7.9).
+   S7    minor     The abandoned-transfer register was made    The change is in the RTL, so the register   make check-scan of run r22
+                   from a spare flop, off the scan chains.     is an ordinary scan flop.
+   S8    minor     25 more tree buffers with spares placed.    Superseded by T2; the spare flops are now   Run r19, builds B and C
+                                                               sinks of the tree builder.
+   S10   major     Spare flops hung near the root, up to       The spare flops join their clock before     Run r19, build B: 49 of 49
+                   272 ps before the register mean.            the tree, so the tree builder balances      inside the spread; sign-off's
+                                                               them.                                       clock skew of run r22
    ====  ========  ==========================================  ==========================================  ==============================
