@@ -31,8 +31,10 @@ PIN_DATATYPE = 251
 def technology(objects, results, work):
     text = (Path(objects) / "klayout.lyt").read_text()
 
+    # The flow counts the LEF paths from the results folder as the file
+    # system holds it, so the link that build/ may be is resolved first.
     def absolute(match):
-        path = os.path.abspath(os.path.join(results, match.group(1)))
+        path = os.path.abspath(os.path.join(os.path.realpath(results), match.group(1)))
         if not Path(path).is_file():
             sys.exit(f"stream: LEF {path} of the technology is missing")
         return f"<lef-files>{path}</lef-files>"
