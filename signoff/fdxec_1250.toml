@@ -14,3 +14,7 @@ sdc  = ["constraints/fdxec_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/fdxec_shift.sdc"]
+
+# The workload for power and drop runs at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8"
