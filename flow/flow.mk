@@ -81,11 +81,13 @@ eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corner_timing.tcl $(
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
                   liberty_arcs.py pin_order.py rst_table.py) $(FUNC_SDC) $(SHIFT_SDC)
 
+# The thread count is an input too, since a run repeats only at its own.
 $(STAMPS)/%.stamp: FORCE
 	@mkdir -p $(STAMPS)
 	@if [ -n "$(filter $*,place cts route)" ]; then \
 	    $(SECTION) $* $(FLOW_ROOT)/flow/config.mk > $(STAMPS)/$*.config; \
 	else : > $(STAMPS)/$*.config; fi
+	@echo "threads $(FLOW_CORES)" >> $(STAMPS)/$*.config
 	@$(STAMP) $@ $(STAMPS)/$*.config $($*_INPUTS)
 
 FORCE:
