@@ -51,8 +51,8 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3 -ongr
 # ------------------------------------------------------------------------------
 
 # A rail of the bands that runs more than 12 um between two straps of its
-# net, or past the last strap to the core edge, gets a second feed from a
-# narrow M7 strap: at the middle of the gap, or a third of the way in from
+# net, or past the last strap to the core edge, and every channel rail, gets
+# a further feed from a narrow M7 strap: at the middle of the gap, or a third of the way in from
 # the edge. The M7 straps are fed from the M9 straps over M8 straps that lie
 # half a row off the rails, so that they cross no stack from M9 to a rail.
 # An M8 strap over a rail takes the place of that rail's stacks at every M9
@@ -80,7 +80,7 @@ foreach {net start} [list VDD 0 VSS [expr {$band_every / 2}]] {
     }
 }
 
-# M7 at each long gap
+# M7 at each long gap, and near the channel rails' far ends
 set band_bus    [::fdxec::bus_tracks $fdxec_geometry]
 set band_straps [::fdxec::straps $fdxec_geometry]
 set band_feeds  {}
@@ -100,6 +100,15 @@ foreach net {VDD VSS} {
             lappend band_feeds $net [expr {($west + $east) / 2.0}]
         }
     }
+}
+
+# A channel rail ends 2 um short of the SRAM and 5.5 um past the VDD strap
+# at its west end and the VSS strap at its east end, where the SRAM clock
+# buffers stand. The feed stands 2 um clear of the other net's strap there:
+# at 1 um, pdngen left out that strap's stacks to the top channel rails.
+foreach channel [dict get $fdxec_geometry channels] {
+    lassign $channel west east
+    lappend band_feeds VDD [expr {$west + 5.0}] VSS [expr {$east - 5.0}]
 }
 
 foreach {net x} $band_feeds {
