@@ -52,13 +52,14 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 3 -ongr
 
 # A rail of the bands that runs more than 12 um between two straps of its
 # net, or past the last strap to the core edge, and every channel rail, gets
-# a further feed from a narrow M7 strap: at the middle of the gap, or a third of the way in from
-# the edge. The M7 straps are fed from the M9 straps over M8 straps that lie
-# half a row off the rails, so that they cross no stack from M9 to a rail.
-# An M8 strap over a rail takes the place of that rail's stacks at every M9
-# strap it crosses, and pdngen joins it to the rail at one point only.
-# pdngen trims the M7 straps to the rows they feed, so none crosses an SRAM,
-# and none stands among the through-bus tracks.
+# a further feed from a narrow M7 strap: at the middle of the gap, a third
+# of the way in from the core edge, or 3 um inside the channel's rail end.
+# The M7 straps are fed from the M9 straps over M8 straps that lie half a
+# row off the rails, so that they cross no stack from M9 to a rail. An M8
+# strap over a rail takes the place of that rail's stacks at every M9 strap
+# it crosses, and pdngen joins it to the rail at one point only. pdngen
+# trims the M7 straps to the rows they feed, so none crosses an SRAM, and
+# none stands among the through-bus tracks.
 set band_row    0.27
 set band_every  4
 set band_m8     0.12
