@@ -55,7 +55,6 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export FDXEC_NORTH_BAND     = 24
 export PDN_TCL              = $(FDXEC_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL         = $(FDXEC_ROOT)/flow/pdn_feeds.tcl
 
 # ------------------------------------------------------------------------------
 # Placement

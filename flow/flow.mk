@@ -68,7 +68,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 
 # A stage is redone when the content of its inputs changes, never for a date
 # alone: each depends on a stamp that is rewritten only on a new digest.
-place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_feeds.tcl \
+place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
                   scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(LAYOUT_SDC) $(FLOW_ROOT)/flow/spares.tcl $(PNR_HOOKS)
 cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl \
