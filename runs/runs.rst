@@ -35,6 +35,10 @@ repair. The runs are listed in the following table.
    r15  109410a           base        19        +15.4          0          +2.0      0      0            44,742
    r16  d0b62cb           clean run   19        +15.4          0          +2.0      0      0            44,691
    r17  d0b62cb           release     19        +15.4          0          +2.0      0      0            44,691
+   r18  0397b8f           clock tree  19        -115.3         --         not run   --     --           --
+   r19  60b33c3           timing      19        +14.7          0          +7.6      0      --           47,122
+   r20  3c7b225           analysis    19        +15.2          0          +2.3      0      --           44,691
+   r21  555b965           layout      19        +13.3          0          +3.5      0      --           47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -56,3 +60,14 @@ signed off the release, and r17 is the release run on r16's build. The
 cell count of r16 and r17 is the changed RTL's synthesis, which the
 equivalence check compares with the layout; the layout's logic is the
 base's, 44,742 cells before scan.
+
+Release 1.3 runs at 800 ps from r18 on; r20 alone times release 1.2's
+layout at 889 ps. Run r18 is a trial of the released RTL at placement and
+behind the tree, whose worst slack is that of the paths from input ports
+into clock gates' enables before the changes of its record; its cell count
+was not kept. Run r19 routes the RTL and flow of r18's last change, with
+sign-off's timing groups alone. Run r20 runs the changed ECO stage on run
+r16's routed base and times its result by sign-off. Run r21 is the layout
+of release 1.3, whose sign-off figures are those of an earlier build of
+the same design files (its record).
+
