@@ -422,8 +422,8 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
                    cells deep, since placement puts four       apart, pulled by the reset pin and by the
                    cells between the core reset                APB unit's loads; the depth stays with its
                    synchronizer's stages.                      reason.
-   S6    major     Only two apb_pclk spare flops.              The two APB groups hold two flops each      Run r22's spare report
-                                                               (specification, section 7.9).
+   S6    major     Only two apb_pclk spare flops.              The two APB groups hold two flops each      make spare-report of run r21:
+                                                               (specification, section 7.9).               49 spare flops, 4 on apb_pclk
    S7    minor     The abandoned-transfer register was made    The change is in the RTL, so the register   make check-scan of run r22
                    from a spare flop, off the scan chains.     is an ordinary scan flop.
    S8    minor     25 more tree buffers with spares placed.    Superseded by T2; the spare flops are now   Run r19, builds B and C
