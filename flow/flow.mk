@@ -585,9 +585,9 @@ SIGNOFF_CONFIG ?= signoff/fdxec_1250.toml
 # $(1) configuration, $(2) output folder, $(3) name of the kept log and report
 define signoff_whole
 	cd $(FLOW_ROOT) && signoff run $(1) -j 4 $(SIGNOFF_ARGS) --out $(2) \
-	    > $(FLOW_BUILD)/$(3).log 2>&1; status=$$$$?; \
+	    > $(FLOW_BUILD)/$(3).log 2>&1; status=$$?; \
 	    cp $(2)/report.json $(FLOW_BUILD)/$(3)_report.json; \
-	    tail -3 $(FLOW_BUILD)/$(3).log; exit $$$$status
+	    tail -3 $(FLOW_BUILD)/$(3).log; exit $$status
 endef
 
 # 1.25 GHz grade
