@@ -328,16 +328,16 @@ The following weaknesses are known.
   covers the chains on the netlist, and the four-state reset check shows
   every ``scan_out`` known after reset on the routed netlist of runs r06 and r08,
   where each core chain ends on a flop that the core reset forces.
-- The RTL in ``rtl/``, the base of release 1.2, does not handle an APB
-  master that drops ``apb_psel`` before ``apb_pready``, except when the APB
-  reset cuts the access; release 1.2's change does (interface
-  specification, section 4.1). The abandoned-transfer case (section 2.6)
-  fails on the base's RTL. The release's sign-off runs it on the changed
-  RTL as an extra bench, which counts for coverage and mutants (100% of
-  lines, 99.2% of branches, 30 of 30 and 20 of 20 mutants, run r16) but not
-  at a release, and its gate-level runs take the design's own bench alone,
-  so the case runs on the release netlist in the project's own check
-  (``make check-abandon-netlist``, run r16).
+- Release 1.1's RTL does not handle an APB master that drops
+  ``apb_psel`` before ``apb_pready``, except when the APB reset cuts the
+  access; the change that the RTL carries since release 1.3 does
+  (interface specification, section 4.1). The abandoned-transfer case
+  (section 2.6) fails on release 1.1's RTL. Sign-off runs it at both grades
+  as an extra bench, which counts for coverage and mutants (100% of lines,
+  99.2% of branches, 30 of 30 and 20 of 20 mutants, run r22) but not at a
+  release, and its gate-level runs take the design's own bench alone, so
+  the case runs on the final netlist in the project's own check
+  (``make check-abandon-netlist``, run r22).
 - Sign-off starts the RTL from zeros, and no make target runs the
   testbench from random start values. From such a start the reset
   synchronizer can raise ``rst_n`` on the first edge, before the port's
