@@ -389,10 +389,11 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
                    a request word that takes 780 ps passes     12 ps margin: 761 ps at 800 ps, 850 ps at   record of run r22
                    sign-off yet settles after the first core   889 ps (``cross_bound``).
                    edge that can take it.
-   G2    major     At 1.25 GHz the drop analysis carries       M8 straps below the frozen M9 pins          The grade's ir figures in run
-                   about 11% more current, so the drop would   (section 7.4).                              r22 against release 1.2's
-                   rise past release 1.2's 1.20% on VDD and
-                   the SoC's published share of the 3%.
+   G2    major     At 1.25 GHz the drop analysis carries       None that the layer rule allows: feeds on   Run r21's grid trial; run r22:
+                   about 11% more current, so the drop would   M6 and M7 met VDD but not VSS and break     VDD 2.36%, VSS 1.38% at
+                   rise past release 1.2's 1.20% on VDD and    the rule, and M8 straps reach the rails     1.25 GHz, 2.17% on VDD at
+                   the SoC's published share of the 3%.        only through the M9 straps (specification,  1.125 GHz: open, pending list
+                                                               section 7.4).
    G3    major     A cell-power target of 38.5 mW leaves       The target is 40.0 mW at full load at SS,   make check-idle-power
                    1.8 mW over release 1.2's energy scaled to  held by the idle-power check at 800 ps      POWER_GRADE=1250 in run r22
                    1.25 GHz.                                   (``--full-limit-mw 40.0``).
