@@ -5,35 +5,35 @@ fdxec,bench_idle_end_ns,76222.4
 fdxec,bench_idle_start_ns,75155.6
 fdxec,bench_latency_cycles,14
 fdxec,bench_symbol_cycles,3859
-fdxec,cell_area_um2,7656.48
+fdxec,cell_area_um2,7978.51
 fdxec,core_area_um2,74291.2
 fdxec,die_area_um2,75536.6
-fdxec,excepted_endpoints,1252
+fdxec,excepted_endpoints,1289
 fdxec,exceptions,18
-fdxec,hold_slack_ns,0.001975
-fdxec,max_delays_ns,6.00016
+fdxec,hold_slack_ns,0.003511
+fdxec,max_delays_ns,5.963
 fdxec,period_ns,0.889
-fdxec,power_mw,110.452
-fdxec,setup_slack_ns,0.015396
-fdxec,synth_cells,44691
-fdxec,timed_endpoints,36895
-fdxec,wire_length_um,578898
-fdxec_base,bench_full_end_ns,73179.4
-fdxec_base,bench_full_start_ns,72112.6
-fdxec_base,bench_idle_end_ns,76222.4
-fdxec_base,bench_idle_start_ns,75155.6
-fdxec_base,bench_latency_cycles,14
-fdxec_base,bench_symbol_cycles,3859
-fdxec_base,cell_area_um2,7656.48
-fdxec_base,core_area_um2,74291.2
-fdxec_base,die_area_um2,75536.6
-fdxec_base,excepted_endpoints,1252
-fdxec_base,exceptions,18
-fdxec_base,hold_slack_ns,0.001975
-fdxec_base,max_delays_ns,6.00016
-fdxec_base,period_ns,0.889
-fdxec_base,power_mw,110.452
-fdxec_base,setup_slack_ns,0.015396
-fdxec_base,synth_cells,44742
-fdxec_base,timed_endpoints,36893
-fdxec_base,wire_length_um,578802
+fdxec,power_mw,111.192
+fdxec,setup_slack_ns,0.102348
+fdxec,synth_cells,47122
+fdxec,timed_endpoints,37840
+fdxec,wire_length_um,573848
+fdxec_1250,bench_full_end_ns,73179.4
+fdxec_1250,bench_full_start_ns,72112.6
+fdxec_1250,bench_idle_end_ns,76222.4
+fdxec_1250,bench_idle_start_ns,75155.6
+fdxec_1250,bench_latency_cycles,14
+fdxec_1250,bench_symbol_cycles,3859
+fdxec_1250,cell_area_um2,7978.51
+fdxec_1250,core_area_um2,74291.2
+fdxec_1250,die_area_um2,75536.6
+fdxec_1250,excepted_endpoints,1289
+fdxec_1250,exceptions,18
+fdxec_1250,hold_slack_ns,0.003511
+fdxec_1250,max_delays_ns,5.785
+fdxec_1250,period_ns,0.8
+fdxec_1250,power_mw,123.27
+fdxec_1250,setup_slack_ns,0.013348
+fdxec_1250,synth_cells,47122
+fdxec_1250,timed_endpoints,37840
+fdxec_1250,wire_length_um,573848
