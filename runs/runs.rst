@@ -39,6 +39,7 @@ repair. The runs are listed in the following table.
    r19  60b33c3           timing      19        +14.7          0          +7.6      0      --           47,122
    r20  3c7b225           analysis    19        +15.2          0          +2.3      0      --           44,691
    r21  555b965           layout      19        +13.3          0          +3.5      0      --           47,122
+   r22  2aa6666           clean run   19        +13.3          0          +3.5      0      0            47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -70,4 +71,7 @@ sign-off's timing groups alone. Run r20 runs the changed ECO stage on run
 r16's routed base and times its result by sign-off. Run r21 is the layout
 of release 1.3, whose sign-off figures are those of an earlier build of
 the same design files (its record).
+Run r22 is release 1.3's layout built and signed off at both grades from
+a clean checkout; its row gives the 1.25 GHz grade, and at 1.125 GHz the
+same layout has +102.4 ps of setup and the same hold.
 
