@@ -11,7 +11,7 @@ Run r19 routes the RTL and flow of run r18's change C at 800 ps, through
 the ECO stage, in three builds: A at six threads with the spare flops
 joined after the tree as in release 1.2 (commit 60b33c3), B at four threads
 with the spare flops joined before it (commit 1e25b69, the change kept),
-and C, the clock-tree stage alone in two helper builds at four threads,
+and C, the clock-tree stage alone in two separate build folders at four threads,
 where the tree's growth and the spare flops' join rule were studied. A was
 timed by sign-off (``signoff run signoff/fdxec_1250.toml --only
 slack,clocks,electrical,sdc,constrained,exceptions``).
@@ -50,7 +50,7 @@ multipliers' stages included. Global routing had no overflow in A or B.
 
 In A the 47 spare flops joined free-running tree nets after the tree, and
 sign-off's clock skew read 231.8 ps against the registers' own spread. In
-the first helper build (C), a join rule that took only nets whose arrival
+the first build folder of C, a join rule that took only nets whose arrival
 lay inside the registers' spread still left 16 of 45 core_clk spare flops
 outside it, since the tree held only 33 free-running core_clk leaves, and
 the spares' wires slowed their leaves, so that the registers' spread at the
@@ -67,7 +67,7 @@ so the 49 sinks' own share is not separated from placement's.
 3 The tree's growth
 ===================
 
-The second helper build (C) reran the tree stage alone on run r15's
+The second build folder of C reran the tree stage alone on run r15's
 placement with one input changed at a time. Giving scan_en back its setup
 budget, or holding it at 0, left the tree builder's output unchanged at
 863 core_clk buffers, so the growth of release 1.2 did not come from

@@ -45,7 +45,7 @@ following table.
 
 Reading the SDC before the SPEF makes about 7.3 ps, and the corners mixed
 in one session about 0.6 ps. Extraction and derates make nothing. In the
-router's session the sign-off helper that computes the mean arrival counts
+router's session sign-off's SDC procedure that computes the mean arrival counts
 the ten SRAM clock pins as well, which reads about 1.1 ps low.
 
 2 Change and check
