@@ -123,6 +123,21 @@ mean lies in the upper half of the range at both corners. Timed with the
 Liberty views, the SoC's own driver takes the place of the BUFx4 and loads
 the pin capacitance that the views give.
 
+The minimum of ``core_clk`` is not that of a register. It agrees with the
+earliest SRAM clock pin, which the tree clocks ahead of the registers on
+purpose, and the earliest register arrives over 50 ps later.
+
+The SRAM clock pins are clocked ahead of the registers. Each hangs on a
+buffer of its own, fed from the point of the tree that was chosen to clock
+it at least 50 ps before the mean register arrival (specification,
+section 7.5). On the extracted wires of the final layout the SRAMs arrive
+17.9 to 69.3 ps before the mean at SS, and 3.2 to 36.5 ps before it at FF.
+The 6,784 registers of ``core_clk`` spread over 42.8 ps at SS, from
+21.2 ps before the mean to 21.7 ps after it, and the registers at the data
+ports span 38.7 ps. The 45 spare flops of ``core_clk`` lie from 11.4 ps
+before the mean to 21.3 ps after it, inside the registers' spread (``make
+clock-report``, run r21).
+
 Sign-off gives a clock skew of 42.8 ps, the spread of every ``core_clk``
 sink, the spare flops among them (run r21a; 299.5 ps in release 1.2, where
 two spare flops hung near the root). The 702 registers at the data ports
@@ -310,15 +325,17 @@ and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The
 figures are listed in the following table.
 
-.. table:: Power at 1.25 GHz (runs r21 and r21b)
+.. table:: Power (runs r21 and r21b)
 
-   =========================  ========  ==========  =========  ==============
-   Condition                  Corner    Cells       SRAMs      Total
-   =========================  ========  ==========  =========  ==============
-   Workload mean (sign-off)   TT        31.9 mW     91.3 mW    123.3 mW
-   Full load                  SS        37.6 mW     35.1 mW    72.7 mW
-   Stall held                 SS        5.04 mW     34.9 mW    40.0 mW
-   =========================  ========  ==========  =========  ==============
+   =========================  =========  ======  ========  ========  ========
+   Condition                  Grade      Corner  Cells     SRAMs     Total
+   =========================  =========  ======  ========  ========  ========
+   Workload mean (sign-off)   1.25 GHz   TT      31.9 mW   91.3 mW   123.3 mW
+   Full load                  1.25 GHz   SS      37.6 mW   35.1 mW   72.7 mW
+   Full load                  1.125 GHz  SS      33.9 mW   31.7 mW   65.6 mW
+   Stall held                 1.25 GHz   SS      5.04 mW   34.9 mW   40.0 mW
+   Stall held                 1.125 GHz  SS      4.64 mW   31.5 mW   36.2 mW
+   =========================  =========  ======  ========  ========  ========
 
 The workload mean is sign-off's (run r21b) and the two windows are the
 power check's (run r21). The SRAM figures are estimates, because the kit's
@@ -328,8 +345,9 @@ for each SRAM in the drop analysis, 5.6 mW at 1.25 GHz (5 mW at 1.125 GHz,
 scaled with the clock), so its SRAM figure is 56 mW above the view's. That
 sign-off adds exactly this is inferred from the figures, not stated in its
 report. With the stall held, the cells draw 13.4% of their full-load power
-at 1.25 GHz, within the specification's limit of 18% for this ratio, which
-leaves the SRAMs out.
+at 1.25 GHz and 13.7% at 1.125 GHz, within the specification's limit of
+18% for this ratio, which leaves the SRAMs out. At 1.25 GHz the power
+check also holds the cells at full load to 40.0 mW.
 
 The specification allows a static IR drop of 3% on each rail, counted from
 the SoC's supply to the cells, so the block's own drop and the SoC grid's
@@ -599,3 +617,6 @@ block at 1.25 GHz are given in the following table (section 7).
    Cells, full load at SS              37.6 mW
    Total, full load at SS              72.7 mW
    ==================================  ==================
+
+At 1.125 GHz the cells draw 33.9 mW at full load at SS, of 65.6 mW in
+total (run r21).
