@@ -17,8 +17,8 @@ reference on the west edge, to its demapper on the east edge, to the
 downstream framer's through-bus on the south and north edges, to the
 sample-clock loop on the south edge and to the APB fabric on the north
 edge. The ports and their protocol are given in the interface
-specification, section 1. Release 1.3 fits the slot of release 1.2: the
-outline, the pins and their order are unchanged.
+specification, section 1. Release 1.3 fits the slot of release 1.2, with
+the same outline, pins and pin order.
 
 The layout of release 1.3 is signed off in two speed grades, with
 ``core_clk`` at 1.25 GHz (800 ps) or at 1.125 GHz (889 ps). The grades
@@ -58,8 +58,9 @@ Every figure below names the layout run that produced it. Run r21 built the
 final layout of release 1.3 from release 1.3's RTL, which carries the
 abandoned-transfer change of release 1.2 as ordinary logic. Its partial
 sign-off runs r21a (timing) and r21b (power and drop) judged that layout at
-800 ps, on a final DEF of the same SHA-256. The views of section 10 are rebuilt by ``make views`` from the final
-layout, so their own figures follow it.
+800 ps, on a final DEF of the same SHA-256. The views of section 10 are
+rebuilt by ``make views`` from the final layout, so their own figures
+follow it.
 
 2 Clocks
 ========
@@ -118,25 +119,25 @@ wire, and that of ``apb_pclk`` about 68 um from its pin along the wire
 (final DEF of run r21). The pins then carry 2.4 fF and 10.1 fF at SS, and
 the BUFx4 adds 9.6 ps to the mean at SS on ``core_clk`` and 27.0 ps on
 ``apb_pclk``. For ``apb_pclk`` the Liberty range therefore lies below
-sign-off's mean at SS and ends at it at FF, and for ``core_clk`` sign-off's
+sign-off's mean at SS and reaches it at FF, and for ``core_clk`` sign-off's
 mean lies in the upper half of the range at both corners. Timed with the
 Liberty views, the SoC's own driver takes the place of the BUFx4 and loads
 the pin capacitance that the views give.
-
-The minimum of ``core_clk`` is not that of a register. It agrees with the
-earliest SRAM clock pin, which the tree clocks ahead of the registers on
-purpose, and the earliest register arrives over 50 ps later.
 
 The SRAM clock pins are clocked ahead of the registers. Each hangs on a
 buffer of its own, fed from the point of the tree that was chosen to clock
 it at least 50 ps before the mean register arrival (specification,
 section 7.5). On the extracted wires of the final layout the SRAMs arrive
 17.9 to 69.3 ps before the mean at SS, and 3.2 to 36.5 ps before it at FF.
-The 6,784 registers of ``core_clk`` spread over 42.8 ps at SS, from
-21.2 ps before the mean to 21.7 ps after it, and the registers at the data
-ports span 38.7 ps. The 45 spare flops of ``core_clk`` lie from 11.4 ps
-before the mean to 21.3 ps after it, inside the registers' spread (``make
+The 6,784 registers of ``core_clk`` spread over 42.8 ps at SS, none more
+than 21.7 ps from the mean, and the registers at the data ports span
+38.7 ps. The 45 spare flops of ``core_clk`` lie from 11.4 ps before the
+mean to 21.3 ps after it, inside the registers' spread (``make
 clock-report``, run r21).
+
+The minimum of the Liberty range of ``core_clk`` is therefore not that of a
+register. It agrees with the earliest SRAM clock pin, and the earliest
+register arrives about 48 ps later at SS.
 
 Sign-off gives a clock skew of 42.8 ps, the spread of every ``core_clk``
 sink, the spare flops among them (run r21a; 299.5 ps in release 1.2, where
@@ -341,10 +342,8 @@ The workload mean is sign-off's (run r21b) and the two windows are the
 power check's (run r21). The SRAM figures are estimates, because the kit's
 SRAM is an abstract model whose power is only what its Liberty view
 states. Sign-off adds to that view the power that the project's limits set
-for each SRAM in the drop analysis, 5.6 mW at 1.25 GHz (5 mW at 1.125 GHz,
-scaled with the clock), so its SRAM figure is 56 mW above the view's. That
-sign-off adds exactly this is inferred from the figures, not stated in its
-report. With the stall held, the cells draw 13.4% of their full-load power
+for each SRAM, as its report notes, 5.6 mW at 1.25 GHz and 5 mW at
+1.125 GHz, so 56 mW and 50 mW of its SRAM figures are that addition. With the stall held, the cells draw 13.4% of their full-load power
 at 1.25 GHz and 13.7% at 1.125 GHz, within the specification's limit of
 18% for this ratio, which leaves the SRAMs out. At 1.25 GHz the power
 check also holds the cells at full load to 40.0 mW.
@@ -369,11 +368,12 @@ are listed in the following table.
 At 1.25 GHz the SoC grid must therefore hold every point of every M9 strap
 within 4.5 mV of its VDD supply and 11.3 mV of its VSS supply at this load.
 That is far less than release 1.2 left to the SoC (12.6 mV on VDD and
-13.8 mV on VSS, from a block drop of 1.20% and 1.03%). The block's grid is
-unchanged from release 1.2 while its current at 1.25 GHz is higher, and
-the VDD drop is also over the 2% that the specification's grid plan keeps
-for the block (Mactra-FDXEC receive port: design specification, section
-7.4). Both are listed misses of release 1.3. The block's share was measured
+13.8 mV on VSS, from a block drop of 1.20% and 1.03%). The grid is
+unchanged from release 1.2 while the block draws more current at
+1.25 GHz, and the rise over release 1.2's drop is a listed miss of release
+1.3. The VDD drop is also over the 2% that the specification's grid plan
+keeps for the block (Mactra-FDXEC receive port: design specification,
+section 7.4). The block's share was measured
 with the straps fed along their whole length. A grid that feeds them at a
 few points only adds drop along the straps themselves, which then counts
 against the SoC's share.
