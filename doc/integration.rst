@@ -38,10 +38,10 @@ The port takes one tone a cycle. The workload of the testbench carries
 update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
-figures of the bench are compared with the specification's limits in the
-following table (run r21, the bench of the idle-power check at 800 ps).
+figures of sign-off's bench are compared with the specification's limits
+in the following table (run r22).
 
-.. table:: Throughput and latency (run r21)
+.. table:: Throughput and latency (run r22)
 
    ==========================  ============  ========  ============  ============
    Figure                      Limit         Measured  At 1.25 GHz   At 1.125 GHz
@@ -54,11 +54,15 @@ The 22.5 us upstream symbol lasts 28,125 core cycles at 1.25 GHz and
 25,312.5 at 1.125 GHz, so a burst takes 13.7% or 15.2% of the symbol
 period.
 
-Every figure below names the layout run that produced it. Run r21 built the
-final layout of release 1.3 from release 1.3's RTL, which carries the
-abandoned-transfer change of release 1.2 as ordinary logic. Its partial
-sign-off runs r21a (timing) and r21b (power and drop) judged that layout at
-800 ps, on a final DEF of the same SHA-256. The views of section 10 are
+Every figure below names the layout run that produced it. Unless a figure
+names another run, it is from run r22, which built the final layout of
+release 1.3 from a clean clone of commit 2aa6666 and signed it off in both
+grades. Release 1.3's RTL carries the abandoned-transfer change of release
+1.2 as ordinary logic, and the whole block is laid out anew from it
+(section 12). Run r21 built the same layout from the same design files
+earlier, and r22 rebuilt it byte for byte: the final DEFs have the same
+SHA-256, and the views differ only in their time stamps. A figure of run
+r21 therefore holds for the layout of run r22. The views of section 10 are
 rebuilt by ``make views`` from the final layout, so their own figures
 follow it.
 
@@ -81,7 +85,7 @@ with the block's mean register. The insertion delays do not depend on the
 grade, since both grades time the same tree. They are given in the
 following table, in ps, at the rising edge.
 
-.. table:: Insertion delay at the clock pins (run r21)
+.. table:: Insertion delay at the clock pins (run r22)
 
    ==========  ======  =============  =============  ================  ==================
    Clock       Corner  Mean register  Mean register  Reference         Liberty clock-tree
@@ -99,8 +103,7 @@ arrival of each register, with the 5% derates, and averaged over the
 clock's registers. Clock gates and SRAMs are not counted. The spare flops
 are sinks of the tree like any register (section 12). The reference
 register is the register nearest sign-off's mean, whose early and late
-arrivals the hand-off SDC adds to the budgets (section 4). The sign-off
-column is from run r21a.
+arrivals the hand-off SDC adds to the budgets (section 4).
 
 Sign-off and the hand-off SDC time the block with its functional SDC, which
 drives every input with a BUFx4, the clock pins included. Their arrivals
@@ -116,7 +119,7 @@ range for both clocks.
 
 The root buffer of ``core_clk`` stands at its pin, on less than 2 um of
 wire, and that of ``apb_pclk`` about 68 um from its pin along the wire
-(final DEF of run r21). The pins then carry 2.4 fF and 10.1 fF at SS, and
+(final DEF of run r22). The pins then carry 2.4 fF and 10.1 fF at SS, and
 the BUFx4 adds 9.6 ps to the mean at SS on ``core_clk`` and 27.0 ps on
 ``apb_pclk``. For ``apb_pclk`` the Liberty range therefore lies below
 sign-off's mean at SS and reaches it at FF, and for ``core_clk`` sign-off's
@@ -140,19 +143,19 @@ register. It agrees with the earliest SRAM clock pin, and the earliest
 register arrives about 48 ps later at SS.
 
 Sign-off gives a clock skew of 42.8 ps, the spread of every ``core_clk``
-sink, the spare flops among them (run r21a; 299.5 ps in release 1.2, where
-two spare flops hung near the root). The 702 registers at the data ports
+sink, the spare flops among them (299.5 ps in release 1.2, where two spare
+flops hung near the root). The 702 registers at the data ports
 lie within 21.6 ps of sign-off's mean at SS, against a limit of 40 ps at
 1.25 GHz and 44.45 ps at 1.125 GHz. In shift mode, where every register
 that ``scan_en`` reaches counts as a port register, the 6,784 registers lie
-within 21.6 ps of it, against a limit of 500 ps (run r21a).
+within 21.6 ps of it, against a limit of 500 ps (run r22).
 
 The views give a minimum period of 786.7 ps for ``core_clk`` at SS, which
 is the 800 ps period less the worst setup slack of 13.3 ps in the session
 that wrote them, at a register of the gradient unit
 (``u_gradient.u_tap_gradient.im_sum_q[23]``). Sign-off's worst setup slack
 at 800 ps is also 13.3 ps, on a path inside the equalizer that ends at
-``u_equalizer.u_equalize.re_sum_q[33]`` (run r21a).
+``u_equalizer.u_equalize.re_sum_q[33]`` (run r22).
 
 3 Resets
 ========
@@ -249,9 +252,9 @@ For ``rx_data`` at SS, for example, the maximum input delay is 400 + 285.1
 output delay is 400 - 240.8 = 159.2 ps and the minimum -285.1 ps. The
 maximum delays of all interfaces at the clock pin in the functional mode
 are given in the following table, in ps. They are the same in both grades
-(hand-off SDC, run r21).
+(run r22).
 
-.. table:: Maximum port delays at the clock pin (run r21)
+.. table:: Maximum port delays at the clock pin (run r22)
 
    ==========================  ======  ======  =======  =======
    Ports                       Input   Input   Output   Output
@@ -288,7 +291,8 @@ views serves both grades. The views are written in the functional mode,
 which holds ``scan_en`` at 0, so they carry no arc for ``scan_en``. It is
 timed only with the shift-mode SDC on the hand-off netlist and SPEF
 (section 4). One port of each interface is quoted below. The tables are
-generated from the views of the final layout (run r21).
+generated from the views of run r22, which sign-off's ``rebuilt`` check
+held equal to the committed ones.
 
 .. include:: port_arcs.rst
 
@@ -297,8 +301,9 @@ generated from the views of the final layout (run r21).
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF (run r21), and the pins are
-those of release 1.2. Signal pins lie on M4 on the west and east edges and
+pin order. It is generated from the final DEF of run r22, and the pins are
+those of release 1.2, which sign-off's ``frozen`` check holds to release
+1.2's final layout with its pin order and outline (run r22). Signal pins lie on M4 on the west and east edges and
 on M5 on the south and north edges, except the through-bus data on M7. Bit
 i of ``dsb_s_data`` lies at exactly the offset and layer of bit i of
 ``dsb_n_data``, and ``dsb_s_valid`` and ``dsb_s_ready`` at those of
@@ -326,7 +331,7 @@ and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The
 figures are listed in the following table.
 
-.. table:: Power (runs r21 and r21b)
+.. table:: Power (runs r21 and r22)
 
    =========================  =========  ======  ========  ========  ========
    Condition                  Grade      Corner  Cells     SRAMs     Total
@@ -338,7 +343,7 @@ figures are listed in the following table.
    Stall held                 1.125 GHz  SS      4.64 mW   31.5 mW   36.2 mW
    =========================  =========  ======  ========  ========  ========
 
-The workload mean is sign-off's (run r21b) and the two windows are the
+The workload mean is sign-off's (run r22) and the two windows are the
 power check's (run r21). The SRAM figures are estimates, because the kit's
 SRAM is an abstract model whose power is only what its Liberty view
 states. Sign-off adds to that view the power that the project's limits set
@@ -356,7 +361,7 @@ with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
 are listed in the following table.
 
-.. table:: Static IR drop at 1.25 GHz (run r21b)
+.. table:: Static IR drop at 1.25 GHz (run r22)
 
    =====  ==================  =======================
    Net    Drop in the block   Left to the SoC grid
@@ -386,7 +391,7 @@ M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
 to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r21). The framer's wires should meet these pins on M7 at the same x
+of run r22). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
@@ -485,7 +490,7 @@ serve both grades. The LEF is unchanged from release 1.2.
   by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
   to 25.9 ps and 11.4 ps at FF, and all stayed positive. Input paths
   agreed within 1 ps. These differences were not measured again on later
-  runs. The sign-off of run r21a at 1.25 GHz gives a worst output setup
+  runs. The sign-off of run r22 at 1.25 GHz gives a worst output setup
   slack of 69.7 ps at SS and a worst output hold slack of 53.2 ps at FF.
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
@@ -505,8 +510,8 @@ serve both grades. The LEF is unchanged from release 1.2.
   16.3 fF) and a setup path 28 ps early. The hand-off SPEF is therefore
   extracted as sign-off extracts it (section 10), and the ECO stage times
   each corner on that extraction in a session of its own, as sign-off
-  does. In run r21 its final slacks matched sign-off's (run r21a) to
-  0.01 ps. The ECO stage's SPEF is not handed off.
+  does. Its final slacks matched sign-off's to 0.01 ps at 1.25 GHz
+  (run r22). The ECO stage's SPEF is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
 * ``apb_pclk`` reaches its root buffer over about 68 um of wire, so its
@@ -515,10 +520,14 @@ serve both grades. The LEF is unchanged from release 1.2.
 * Hold at FF has only a few ps of slack. At 1.25 GHz sign-off's worst is
   3.5 ps, on the path from the input port ``dsb_s_data[128]`` to the
   through-bus first stage, which rests on the minimum input delay of
-  section 4 (run r21a). The ECO stage repairs hold to a margin of 1 ps on
+  section 4 (run r22). The ECO stage repairs hold to a margin of 1 ps on
   sign-off's extraction. A timing run of the SoC that flattens the block's
   netlist with other extraction or derates can therefore show small hold
   misses inside it.
+* Sign-off's DRC is sampled. In run r22 its deck ran on 154 of the die's
+  768 windows and found no marker in the rules that it judges. It left
+  63,423 markers in 13 rules that stock blocks break too, which it does
+  not judge.
 
 12 Spare cells
 ==============
@@ -605,7 +614,7 @@ following table.
 The SoC's share of the 3% static drop on each rail and the power of the
 block at 1.25 GHz are given in the following table (section 7).
 
-.. table:: Drop and power at 1.25 GHz (runs r21 and r21b)
+.. table:: Drop and power at 1.25 GHz (runs r21 and r22)
 
    ==================================  ==================
    Figure                              1.25 GHz
