@@ -154,8 +154,8 @@ The views give a minimum period of 786.7 ps for ``core_clk`` at SS, which
 is the 800 ps period less the worst setup slack of 13.3 ps in the session
 that wrote them, at a register of the gradient unit
 (``u_gradient.u_tap_gradient.im_sum_q[23]``). Sign-off's worst setup slack
-at 800 ps is also 13.3 ps, on a path inside the equalizer that ends at
-``u_equalizer.u_equalize.re_sum_q[33]`` (run r22).
+is also 13.3 ps at 800 ps, and 102.3 ps at 889 ps, on one path inside the
+equalizer that ends at ``u_equalizer.u_equalize.re_sum_q[33]`` (run r22).
 
 3 Resets
 ========
@@ -337,14 +337,15 @@ figures are listed in the following table.
    Condition                  Grade      Corner  Cells     SRAMs     Total
    =========================  =========  ======  ========  ========  ========
    Workload mean (sign-off)   1.25 GHz   TT      31.9 mW   91.3 mW   123.3 mW
+   Workload mean (sign-off)   1.125 GHz  TT      29.3 mW   81.9 mW   111.2 mW
    Full load                  1.25 GHz   SS      37.6 mW   35.1 mW   72.7 mW
    Full load                  1.125 GHz  SS      33.9 mW   31.7 mW   65.6 mW
    Stall held                 1.25 GHz   SS      5.04 mW   34.9 mW   40.0 mW
    Stall held                 1.125 GHz  SS      4.64 mW   31.5 mW   36.2 mW
    =========================  =========  ======  ========  ========  ========
 
-The workload mean is sign-off's (run r22) and the two windows are the
-power check's (run r21). The SRAM figures are estimates, because the kit's
+The workload means are those of each grade's sign-off (run r22), and the
+two windows are the power check's (run r21). The SRAM figures are estimates, because the kit's
 SRAM is an abstract model whose power is only what its Liberty view
 states. Sign-off adds to that view the power that the project's limits set
 for each SRAM, as its report notes, 5.6 mW at 1.25 GHz and 5 mW at
@@ -361,24 +362,27 @@ with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
 are listed in the following table.
 
-.. table:: Static IR drop at 1.25 GHz (run r22)
+.. table:: Static IR drop (run r22)
 
-   =====  ==================  =======================
-   Net    Drop in the block   Left to the SoC grid
-   =====  ==================  =======================
-   VDD    2.36% (16.5 mV)     0.64% (4.5 mV)
-   VSS    1.38% (9.7 mV)      1.62% (11.3 mV)
-   =====  ==================  =======================
+   =====  =========  ==================  =======================
+   Net    Grade      Drop in the block   Left to the SoC grid
+   =====  =========  ==================  =======================
+   VDD    1.25 GHz   2.36% (16.5 mV)     0.64% (4.5 mV)
+   VSS    1.25 GHz   1.38% (9.7 mV)      1.62% (11.3 mV)
+   VDD    1.125 GHz  2.17% (15.2 mV)     0.83% (5.8 mV)
+   VSS    1.125 GHz  1.25% (8.7 mV)      1.75% (12.3 mV)
+   =====  =========  ==================  =======================
 
-At 1.25 GHz the SoC grid must therefore hold every point of every M9 strap
-within 4.5 mV of its VDD supply and 11.3 mV of its VSS supply at this load.
-That is far less than release 1.2 left to the SoC (12.6 mV on VDD and
-13.8 mV on VSS, from a block drop of 1.20% and 1.03%). The grid is
-unchanged from release 1.2 while the block draws more current at
-1.25 GHz, and the rise over release 1.2's drop is a listed miss of release
-1.3. The VDD drop is also over the 2% that the specification's grid plan
-keeps for the block (Mactra-FDXEC receive port: design specification,
-section 7.4). The block's share was measured
+The SoC grid must therefore hold every point of every M9 strap within
+4.5 mV of its VDD supply and 11.3 mV of its VSS supply at 1.25 GHz, and
+within 5.8 mV and 12.3 mV at 1.125 GHz. Both are far less than release 1.2
+left to the SoC (12.6 mV on VDD and 13.8 mV on VSS, from a block drop of
+1.20% and 1.03%). The grid is unchanged from release 1.2, and the block's
+drop over release 1.2's is a listed miss of release 1.3. In both grades
+the VDD drop is also over the 2% that the specification's grid plan keeps
+for the block (Mactra-FDXEC receive port: design specification, section
+7.4). The worst points lie at the west edge of the south band on VDD and
+at a clock buffer in the EC channel on VSS. The block's share was measured
 with the straps fed along their whole length. A grid that feeds them at a
 few points only adds drop along the straps themselves, which then counts
 against the SoC's share.
@@ -476,8 +480,8 @@ serve both grades. The LEF is unchanged from release 1.2.
 11 Known limitations
 ====================
 
-* The static drop at 1.25 GHz leaves the SoC 0.64% of the supply on VDD,
-  against 1.80% in release 1.2 (section 7).
+* The static drop leaves the SoC 0.64% of the supply on VDD at 1.25 GHz
+  and 0.83% at 1.125 GHz, against 1.80% in release 1.2 (section 7).
 * The SRAM has only a typical timing view. Its arcs are derated by 10% at
   every corner, and the slacks of paths that start or end at an SRAM are
   estimates (section 5). No port arc passes an SRAM.
@@ -490,8 +494,9 @@ serve both grades. The LEF is unchanged from release 1.2.
   by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
   to 25.9 ps and 11.4 ps at FF, and all stayed positive. Input paths
   agreed within 1 ps. These differences were not measured again on later
-  runs. The sign-off of run r22 at 1.25 GHz gives a worst output setup
-  slack of 69.7 ps at SS and a worst output hold slack of 53.2 ps at FF.
+  runs. The sign-off of run r22 gives a worst output setup slack at SS of
+  69.7 ps at 1.25 GHz and 158.7 ps at 1.125 GHz, and a worst output hold
+  slack at FF of 53.2 ps in both grades.
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and it leaves the registers behind
@@ -510,15 +515,15 @@ serve both grades. The LEF is unchanged from release 1.2.
   16.3 fF) and a setup path 28 ps early. The hand-off SPEF is therefore
   extracted as sign-off extracts it (section 10), and the ECO stage times
   each corner on that extraction in a session of its own, as sign-off
-  does. Its final slacks matched sign-off's to 0.01 ps at 1.25 GHz
-  (run r22). The ECO stage's SPEF is not handed off.
+  does. Its final slacks matched those of sign-off at 1.25 GHz to
+  0.01 ps (run r22). The ECO stage's SPEF is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
 * ``apb_pclk`` reaches its root buffer over about 68 um of wire, so its
   insertion delay depends on the SoC's driver far more than that of
   ``core_clk``, whose root buffer stands at its pin (section 2).
-* Hold at FF has only a few ps of slack. At 1.25 GHz sign-off's worst is
-  3.5 ps, on the path from the input port ``dsb_s_data[128]`` to the
+* Hold at FF has only a few ps of slack. Sign-off's worst is 3.5 ps in
+  both grades, on the path from the input port ``dsb_s_data[128]`` to the
   through-bus first stage, which rests on the minimum input delay of
   section 4 (run r22). The ECO stage repairs hold to a margin of 1 ps on
   sign-off's extraction. A timing run of the SoC that flattens the block's
@@ -579,10 +584,10 @@ flow of release 1.2 is retired, and release 1.2 rebuilds from its tag
 ===============
 
 The one layout of release 1.3 is signed off in the two grades given in the
-following table. The hand-off SDC of each grade carries its period and its
-bounds (section 4).
+following table, each with a configuration of its own. The hand-off SDC of
+each grade carries its period and its bounds (section 4).
 
-.. table:: Speed grades
+.. table:: Speed grades (run r22)
 
    ==========================  ==================  ==================
    Figure                      1.25 GHz            1.125 GHz
@@ -592,12 +597,16 @@ bounds (section 4).
    Crossing and reset bound    761 ps              850 ps
    Port register skew limit    40 ps               44.45 ps
    Hand-off SDC                ``fdxec_1250_*``    ``fdxec_1125_*``
+   Sign-off                    SIGNOFF PASS        SIGNOFF PASS
+   Worst setup slack at SS     13.3 ps             102.3 ps
+   Worst hold slack at FF      3.5 ps              3.5 ps
    ==========================  ==================  ==================
 
-The outside delays at the ports are the same in ps in both grades, so the
-block's own share of each ``core_clk`` port path, the period less the
-budget, is 89 ps shorter at 1.25 GHz. The shares are listed in the
-following table.
+Each sign-off passed 30 checks, with antenna, levels, faults and record not
+applicable. The outside delays at the ports are the same in ps in both
+grades, so the block's own share of each ``core_clk`` port path, the period
+less the budget, is 89 ps shorter at 1.25 GHz. The shares are listed in
+the following table.
 
 .. table:: Block's share of each port path
 
@@ -612,20 +621,19 @@ following table.
    ==========================  ======  ===================  ====================
 
 The SoC's share of the 3% static drop on each rail and the power of the
-block at 1.25 GHz are given in the following table (section 7).
+block at each grade are given in the following table (section 7). At
+1.25 GHz the SoC keeps less than a third of the share on VDD that release
+1.2's notes gave it (1.80%).
 
-.. table:: Drop and power at 1.25 GHz (runs r21 and r22)
+.. table:: Drop and power by grade (runs r21 and r22)
 
-   ==================================  ==================
-   Figure                              1.25 GHz
-   ==================================  ==================
-   SoC's share of the drop, VDD        0.64% (4.5 mV)
-   SoC's share of the drop, VSS        1.62% (11.3 mV)
-   Cells, workload mean at TT          31.9 mW
-   Total, workload mean at TT          123.3 mW
-   Cells, full load at SS              37.6 mW
-   Total, full load at SS              72.7 mW
-   ==================================  ==================
-
-At 1.125 GHz the cells draw 33.9 mW at full load at SS, of 65.6 mW in
-total (run r21).
+   ==================================  ==================  ==================
+   Figure                              1.25 GHz            1.125 GHz
+   ==================================  ==================  ==================
+   SoC's share of the drop, VDD        0.64% (4.5 mV)      0.83% (5.8 mV)
+   SoC's share of the drop, VSS        1.62% (11.3 mV)     1.75% (12.3 mV)
+   Cells, workload mean at TT          31.9 mW             29.3 mW
+   Total, workload mean at TT          123.3 mW            111.2 mW
+   Cells, full load at SS              37.6 mW             33.9 mW
+   Total, full load at SS              72.7 mW             65.6 mW
+   ==================================  ==================  ==================
