@@ -622,8 +622,8 @@ the following table.
 
 The SoC's share of the 3% static drop on each rail and the power of the
 block at each grade are given in the following table (section 7). At
-1.25 GHz the SoC keeps less than a third of the share on VDD that release
-1.2's notes gave it (1.80%).
+1.25 GHz the SoC keeps about a third of the VDD share that release 1.2's
+notes gave it (1.80%).
 
 .. table:: Drop and power by grade (runs r21 and r22)
 
