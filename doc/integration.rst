@@ -279,6 +279,38 @@ budgets of the scan ports, which are 40% of the core period, and in that
 bound of ``scan_en``. The hand-off SDC names no register, pin or file
 inside the block or on the machine that wrote it, and sources nothing.
 
+The hand-off SDC of each grade was read back in plain OpenSTA with the
+hand-off netlist and SPEF and the kit's libraries alone (``make
+views-readback``), the register libraries in run-time copies without the
+clock gate's condition (section 11). Its worst slacks are compared with
+those of the same grade's sign-off in the following table, in ps (run r22).
+
+.. table:: Read-back against sign-off (run r22)
+
+   =====  ======  =====  =========  ========  =========  =========  ==========
+   Mode   Corner  Check  1.25 GHz   1.25 GHz  1.125 GHz  1.125 GHz  Difference
+                         read back  sign-off  read back  sign-off
+   =====  ======  =====  =========  ========  =========  =========  ==========
+   func   SS      setup  13.3       13.3      102.3      102.3      +0.0
+   func   SS      hold   21.4       21.4      21.4       21.4       -0.0
+   func   FF      setup  140.6      139.2     229.6      228.2      +1.4
+   func   FF      hold   5.0        3.5       5.0        3.5        +1.4
+   shift  SS      setup  271.2      271.2     360.2      360.2      -0.0
+   shift  SS      hold   21.4       21.4      21.4       21.4       -0.0
+   shift  FF      setup  533.3      533.3     622.3      622.3      -0.0
+   shift  FF      hold   5.0        3.5       5.0        3.5        +1.4
+   =====  ======  =====  =========  ========  =========  =========  ==========
+
+The difference is the same in both grades. The check fails when a
+read-back slack lies more than 3 ps from sign-off's, and the differences
+are taken before rounding. At FF the read-back reads the hold of the input
+port ``dsb_s_data[128]`` 1.4 ps above sign-off, so an SoC run on the
+hand-off files sees that path slightly optimistic. An SDC whose minimum
+input delays leave out the insertion delay, as one counted from the clock
+pin alone would, gives a hold slack of -142.8 ps at FF, 146.3 ps below
+sign-off's (``make views-readback-fault``, run r22, on the 1.25 GHz
+files).
+
 5 Port arcs
 ===========
 
@@ -525,7 +557,8 @@ serve both grades. The LEF is unchanged from release 1.2.
 * Hold at FF has only a few ps of slack. Sign-off's worst is 3.5 ps in
   both grades, on the path from the input port ``dsb_s_data[128]`` to the
   through-bus first stage, which rests on the minimum input delay of
-  section 4 (run r22). The ECO stage repairs hold to a margin of 1 ps on
+  section 4 (run r22), and the hand-off SDC reads it 1.4 ps higher
+  (section 4). The ECO stage repairs hold to a margin of 1 ps on
   sign-off's extraction. A timing run of the SoC that flattens the block's
   netlist with other extraction or derates can therefore show small hold
   misses inside it.
