@@ -422,7 +422,8 @@ against the SoC's share.
 8 Routing over the block
 ========================
 
-Signals inside the block use M2 to M7. The LEF blocks every layer from M1 to
+Signals inside the block use M2 to M7, and the straps M9 alone
+(``make check-layers``, run r22). The LEF blocks every layer from M1 to
 M9 over the whole die, so the SoC routes nothing across the macro and
 reaches it only at its pins and straps. The through-bus crosses the block on
 M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
@@ -442,9 +443,9 @@ inverted output, so a chain inverts at every stage, and a chain as a whole
 inverts when its length is odd. Each chain of ``core_clk`` ends on a flop
 whose D input the synchronous core reset forces, so every ``scan_out`` is
 known after reset in functional operation. The chains, as traced from the
-final netlist, are listed in the following table (run r21).
+final netlist, are listed in the following table (run r22).
 
-.. table:: Scan chains (run r21)
+.. table:: Scan chains (run r22)
 
    =====  ========  =====  =========  ==========  ==============================================
    Chain  Clock     Flops  Inverting  Ports       Last flop
@@ -459,7 +460,8 @@ final netlist, are listed in the following table (run r21).
    7      apb_pclk  222    no         north edge  ``u_apb.rdata_reg[27]``
    =====  ========  =====  =========  ==========  ==============================================
 
-The chains hold 7,006 flops. The register ``abandoned``, which release 1.2
+The chains hold 7,006 flops, and every chain passes the scan shift
+simulation of the final netlist (run r22). The register ``abandoned``, which release 1.2
 made from a spare flop off the chains, is now flop 181 of chain 7, so scan
 loads and observes it like any other register. The 49 spare flops stand on
 no chain.
