@@ -38,8 +38,9 @@ The port takes one tone a cycle. The workload of the testbench carries
 update symbols and window slips, and in it a 3,840-tone symbol passes from
 its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
-figures of sign-off's bench are compared with the specification's limits
-in the following table (run r22).
+figures of sign-off's bench, which runs the core at 889 ps, are compared
+with the specification's limits in the following table (run r22). The
+power check's bench, at 800 ps, counts the same cycles (run r21).
 
 .. table:: Throughput and latency (run r22)
 
@@ -101,7 +102,8 @@ following table, in ps, at the rising edge.
 The mean register arrival is taken midway between the early and late
 arrival of each register, with the 5% derates, and averaged over the
 clock's registers. Clock gates and SRAMs are not counted. The spare flops
-are sinks of the tree like any register (section 12). The reference
+are sinks of the tree like any register (section 12), and counting them or
+not moves the mean of ``core_clk`` by less than 0.1 ps. The reference
 register is the register nearest sign-off's mean, whose early and late
 arrivals the hand-off SDC adds to the budgets (section 4).
 
@@ -144,8 +146,8 @@ register arrives about 48 ps later at SS.
 
 Sign-off gives a clock skew of 42.8 ps, the spread of every ``core_clk``
 sink, the spare flops among them (299.5 ps in release 1.2, where two spare
-flops hung near the root). The 702 registers at the data ports
-lie within 21.6 ps of sign-off's mean at SS, against a limit of 40 ps at
+flops hung near the root). The 702 registers at the data ports lie
+within 21.6 ps of sign-off's mean at SS, against a limit of 40 ps at
 1.25 GHz and 44.45 ps at 1.125 GHz. In shift mode, where every register
 that ``scan_en`` reaches counts as a port register, the 6,784 registers lie
 within 21.6 ps of it, against a limit of 500 ps (run r22).
@@ -335,14 +337,14 @@ The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
 pin order. It is generated from the final DEF of run r22, and the pins are
 those of release 1.2, which sign-off's ``frozen`` check holds to release
-1.2's final layout with its pin order and outline (run r22). Signal pins lie on M4 on the west and east edges and
-on M5 on the south and north edges, except the through-bus data on M7. Bit
-i of ``dsb_s_data`` lies at exactly the offset and layer of bit i of
-``dsb_n_data``, and ``dsb_s_valid`` and ``dsb_s_ready`` at those of
-``dsb_n_valid`` and ``dsb_n_ready``, so the framer's bus passes the macro
-straight. The generator fails when a bit is out of line (``make
-pin-order-fault`` shows it fail on a DEF with one north pin moved by one
-track).
+1.2's final layout with its pin order and outline (run r22). Signal pins
+lie on M4 on the west and east edges and on M5 on the south and north
+edges, except the through-bus data on M7. Bit i of ``dsb_s_data`` lies at
+exactly the offset and layer of bit i of ``dsb_n_data``, and
+``dsb_s_valid`` and ``dsb_s_ready`` at those of ``dsb_n_valid`` and
+``dsb_n_ready``, so the framer's bus passes the macro straight. The
+generator fails when a bit is out of line (``make pin-order-fault`` shows
+it fail on a DEF with one north pin moved by one track).
 
 7 Power
 =======
@@ -377,13 +379,14 @@ figures are listed in the following table.
    =========================  =========  ======  ========  ========  ========
 
 The workload means are those of each grade's sign-off (run r22), and the
-two windows are the power check's (run r21). The SRAM figures are estimates, because the kit's
-SRAM is an abstract model whose power is only what its Liberty view
-states. Sign-off adds to that view the power that the project's limits set
-for each SRAM, as its report notes, 5.6 mW at 1.25 GHz and 5 mW at
-1.125 GHz, so 56 mW and 50 mW of its SRAM figures are that addition. With the stall held, the cells draw 13.4% of their full-load power
-at 1.25 GHz and 13.7% at 1.125 GHz, within the specification's limit of
-18% for this ratio, which leaves the SRAMs out. At 1.25 GHz the power
+two windows are the power check's (run r21). The SRAM figures are
+estimates, because the kit's SRAM is an abstract model whose power is only
+what its Liberty view states. Sign-off adds to that view the power that the
+project's limits set for each SRAM, as its report notes, 5.6 mW at 1.25 GHz
+and 5 mW at 1.125 GHz, so 56 mW and 50 mW of its SRAM figures are that
+addition. With the stall held, the cells draw 13.4% of their full-load
+power at 1.25 GHz and 13.7% at 1.125 GHz, within the specification's limit
+of 18% for this ratio, which leaves the SRAMs out. At 1.25 GHz the power
 check also holds the cells at full load to 40.0 mW.
 
 The specification allows a static IR drop of 3% on each rail, counted from
@@ -407,9 +410,9 @@ are listed in the following table.
 
 The SoC grid must therefore hold every point of every M9 strap within
 4.5 mV of its VDD supply and 11.3 mV of its VSS supply at 1.25 GHz, and
-within 5.8 mV and 12.3 mV at 1.125 GHz. Both are far less than release 1.2
-left to the SoC (12.6 mV on VDD and 13.8 mV on VSS, from a block drop of
-1.20% and 1.03%). The grid is unchanged from release 1.2, and the block's
+within 5.8 mV and 12.3 mV at 1.125 GHz. Both grades leave the SoC less
+than release 1.2 did (12.6 mV on VDD and 13.8 mV on VSS, from a block drop
+of 1.20% and 1.03%), and on VDD far less. The grid is unchanged from release 1.2, and the block's
 drop over release 1.2's is a listed miss of release 1.3. In both grades
 the VDD drop is also over the 2% that the specification's grid plan keeps
 for the block (Mactra-FDXEC receive port: design specification, section
