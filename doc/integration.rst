@@ -425,13 +425,13 @@ against the SoC's share.
 8 Routing over the block
 ========================
 
-Signals inside the block use M2 to M7, and the straps M9 alone
-(``make check-layers``, run r22). The LEF blocks every layer from M1 to
-M9 over the whole die, so the SoC routes nothing across the macro and
-reaches it only at its pins and straps. The through-bus crosses the block on
-M7 in two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65
-to 129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF
-of run r22). The framer's wires should meet these pins on M7 at the same x
+Signals inside the block use M2 to M7, and the supply straps M9 alone
+(``make check-layers``, run r22). The LEF blocks every layer from M1 to M9
+over the whole die, so the SoC routes nothing across the macro and reaches
+it only at its pins and straps. The through-bus crosses the block on M7 in
+two bands, bits 0 to 64 from x = 130.256 um to 142.544 um and bits 65 to
+129 from x = 172.880 um to 185.168 um, one bit every 0.192 um (final DEF of
+run r22). The framer's wires should meet these pins on M7 at the same x
 from the south and the north, so the SoC keeps M7 free in both bands beside
 the two edges.
 
@@ -464,10 +464,10 @@ final netlist, are listed in the following table (run r22).
    =====  ========  =====  =========  ==========  ==============================================
 
 The chains hold 7,006 flops, and every chain passes the scan shift
-simulation of the final netlist (run r22). The register ``abandoned``, which release 1.2
-made from a spare flop off the chains, is now flop 181 of chain 7, so scan
-loads and observes it like any other register. The 49 spare flops stand on
-no chain.
+simulation of the final netlist (run r22). The register ``abandoned``,
+which release 1.2 made from a spare flop off the chains, is now flop 181 of
+chain 7, so scan loads and observes it like any other register. The 49
+spare flops stand on no chain.
 
 ``scan_in[i]`` and ``scan_out[i]`` of chains 0 to 6 lie in the middle of
 each seventh of the south edge, and those of chain 7 on the north edge west
