@@ -40,7 +40,7 @@ its first tone at ``rx_`` to its last tone at ``eq_`` in at most 3,859 core
 cycles, and a tone takes at most 14 cycles when nothing stalls it. These
 figures of sign-off's bench, which runs the core at 889 ps, are compared
 with the specification's limits in the following table (run r22). The
-power check's bench, at 800 ps, counts the same cycles (run r21).
+power check's bench, at 800 ps, counts the same cycles.
 
 .. table:: Throughput and latency (run r22)
 
@@ -60,12 +60,11 @@ names another run, it is from run r22, which built the final layout of
 release 1.3 from a clean clone of commit 2aa6666 and signed it off in both
 grades. Release 1.3's RTL carries the abandoned-transfer change of release
 1.2 as ordinary logic, and the whole block is laid out anew from it
-(section 12). Run r21 built the same layout from the same design files
-earlier, and r22 rebuilt it byte for byte: the final DEFs have the same
-SHA-256, and the views differ only in their time stamps. A figure of run
-r21 therefore holds for the layout of run r22. The views of section 10 are
-rebuilt by ``make views`` from the final layout, so their own figures
-follow it.
+(section 12). Run r21 had built the same layout from the same design files,
+and r22 rebuilt it byte for byte. The final DEFs of the two runs have the
+same SHA-256, and their views differ only in their time stamps. The views
+of section 10 are rebuilt by ``make views`` from the final layout, so
+their own figures follow it.
 
 2 Clocks
 ========
@@ -138,7 +137,7 @@ The 6,784 registers of ``core_clk`` spread over 42.8 ps at SS, none more
 than 21.7 ps from the mean, and the registers at the data ports span
 38.7 ps. The 45 spare flops of ``core_clk`` lie from 11.4 ps before the
 mean to 21.3 ps after it, inside the registers' spread (``make
-clock-report``, run r21).
+clock-report``, run r22).
 
 The minimum of the Liberty range of ``core_clk`` is therefore not that of a
 register. It agrees with the earliest SRAM clock pin, and the earliest
@@ -365,7 +364,7 @@ and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The
 figures are listed in the following table.
 
-.. table:: Power (runs r21 and r22)
+.. table:: Power (run r22)
 
    =========================  =========  ======  ========  ========  ========
    Condition                  Grade      Corner  Cells     SRAMs     Total
@@ -378,8 +377,8 @@ figures are listed in the following table.
    Stall held                 1.125 GHz  SS      4.64 mW   31.5 mW   36.2 mW
    =========================  =========  ======  ========  ========  ========
 
-The workload means are those of each grade's sign-off (run r22), and the
-two windows are the power check's (run r21). The SRAM figures are
+The workload means are those of each grade's sign-off, and the two windows
+are the power check's. The SRAM figures are
 estimates, because the kit's SRAM is an abstract model whose power is only
 what its Liberty view states. Sign-off adds to that view the power that the
 project's limits set for each SRAM, as its report notes, 5.6 mW at 1.25 GHz
@@ -582,9 +581,10 @@ design specification, section 7.9). The groups stand where those of
 release 1.2 stood, as the following picture of run r15 shows: nine across
 each of the two rows of the south band and the row of the north band, and
 four along each channel between the SRAM pairs. On the final DEF of run
-r21, 45 groups lie exactly at release 1.2's places, the two groups of the
+r22, 45 groups lie exactly at release 1.2's places, the two groups of the
 APB region, which now hold a second flop, within 0.1 um of them, and every
-register lies within 28.9 um of a group (``make spare-report``).
+register lies within 28.9 um of a group (the script of ``make
+spare-report``).
 
 .. image:: ../runs/images/r15_spares.png
 
@@ -663,7 +663,7 @@ block at each grade are given in the following table (section 7). At
 1.25 GHz the SoC keeps about a third of the VDD share that release 1.2's
 notes gave it (1.80%).
 
-.. table:: Drop and power by grade (runs r21 and r22)
+.. table:: Drop and power by grade (run r22)
 
    ==================================  ==================  ==================
    Figure                              1.25 GHz            1.125 GHz
