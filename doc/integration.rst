@@ -136,7 +136,8 @@ section 7.5). On the extracted wires of the final layout the SRAMs arrive
 The 6,784 registers of ``core_clk`` spread over 42.8 ps at SS, none more
 than 21.7 ps from the mean, and the registers at the data ports span
 38.7 ps. The 45 spare flops of ``core_clk`` lie from 11.4 ps before the
-mean to 21.3 ps after it, inside the registers' spread (``make
+mean to 21.3 ps after it, inside the registers' spread. At FF they lie up
+to 20.3 ps after the mean, 2.3 ps after the latest register (``make
 clock-report``, run r22).
 
 The minimum of the Liberty range of ``core_clk`` is therefore not that of a
@@ -611,7 +612,8 @@ The 49 spare flops join their clock before the clock tree is built,
 ``apb_pclk`` for the four flops of the two APB groups and ``core_clk`` for
 the other 45, and the tree builder balances them with the registers. A
 change that uses a spare flop then only connects its data pins, and its
-clock arrives inside the registers' spread. Spare cells are dont_touch,
+clock arrives within the registers' spread at SS and at most 2.3 ps after
+it at FF (section 2). Spare cells are dont_touch,
 stand on no scan chain, and are counted apart from the cell figures.
 
 Release 1.3 uses no spare cell, and every group is whole. The metal-change
