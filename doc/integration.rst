@@ -408,19 +408,19 @@ are listed in the following table.
    VSS    1.125 GHz  1.25% (8.7 mV)      1.75% (12.3 mV)
    =====  =========  ==================  =======================
 
-The SoC grid must therefore hold every point of every M9 strap within
-4.5 mV of its VDD supply and 11.3 mV of its VSS supply at 1.25 GHz, and
-within 5.8 mV and 12.3 mV at 1.125 GHz. Both grades leave the SoC less
-than release 1.2 did (12.6 mV on VDD and 13.8 mV on VSS, from a block drop
-of 1.20% and 1.03%), and on VDD far less. The grid is unchanged from release 1.2, and the block's
-drop over release 1.2's is a listed miss of release 1.3. In both grades
-the VDD drop is also over the 2% that the specification's grid plan keeps
-for the block (Mactra-FDXEC receive port: design specification, section
-7.4). The worst points lie at the west edge of the south band on VDD and
-at a clock buffer in the EC channel on VSS. The block's share was measured
-with the straps fed along their whole length. A grid that feeds them at a
-few points only adds drop along the straps themselves, which then counts
-against the SoC's share.
+The SoC grid must therefore hold every point of every M9 strap within 4.5
+mV of its VDD supply and 11.3 mV of its VSS supply at 1.25 GHz, and within
+5.8 mV and 12.3 mV at 1.125 GHz. Both grades leave the SoC less than
+release 1.2 did (12.6 mV on VDD and 13.8 mV on VSS, from a block drop of
+1.20% and 1.03%), and on VDD far less. The grid is unchanged from release
+1.2, and the block's drop over release 1.2's is a listed miss of release
+1.3. In both grades the VDD drop is also over the 2% that the
+specification's grid plan keeps for the block (Mactra-FDXEC receive port:
+design specification, section 7.4). The worst points lie at the west edge
+of the south band on VDD and at a clock buffer in the EC channel on VSS.
+The block's share was measured with the straps fed along their whole
+length. A grid that feeds them at a few points only adds drop along the
+straps themselves, which then counts against the SoC's share.
 
 8 Routing over the block
 ========================
