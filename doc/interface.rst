@@ -23,7 +23,7 @@ bit of every field.
    ====================  ===  =====  ====  ============================================
    Port                  Dir  Width  Edge  Use
    ====================  ===  =====  ====  ============================================
-   core_clk              in   1      S     core clock, 1.125 GHz
+   core_clk              in   1      S     core clock, 1.25 or 1.125 GHz (grade)
    core_rst_n            in   1      S     core reset, active low, asynchronous
    rx_valid              in   1      W     receive tone offered
    rx_ready              out  1      W     receive tone taken
