@@ -12,8 +12,9 @@ from the design files of commit 555b965 (those of the release), writes its
 views (``make views``, copied in by ``make views-update``) and runs the
 project's power and clock checks on it. Sign-off timing and drop were read
 on an earlier build of the same design files (builds a and b), whose
-placement ran at four threads; its ECO stage read the same slacks as the
-final build's. A grid trial (build G) fed the rails over M6 and M7.
+placement ran at four threads and the later stages at six; its final DEF
+has the same SHA-256 as the final build's. A grid trial (build G) fed the
+rails over M6 and M7.
 
 .. image:: images/r21_routed.png
 
@@ -82,14 +83,15 @@ given in the following table beside release 1.2's and the grid trial's.
    ========  ============================  ====================  ============================
    Rail      Release 1.2 (r16, 5 mW)       r21, build b          Build G, feeds on M6 and M7
    ========  ============================  ====================  ============================
-   VDD       1.20%, hold13770 (2.4, 27.3)  2.36%, (2.1, 22.4)    1.04%, (136.1, 38.1)
-   VSS       1.03%, (293.0, 211.1)         1.38%, (103.8, 193.3) 1.28%, (136.1, 38.3)
+   VDD       1.20%, hold13770 (2.4, 27.3)  2.36%, (2.3, 22.4)    1.04%, (136.1, 38.1)
+   VSS       1.03%, (293.0, 211.1)         1.38%, (104.0, 193.3) 1.28%, (136.1, 38.3)
    ========  ============================  ====================  ============================
 
-The worst VDD drop lies at the west end of the south band, where the rails
-run 18 um past the last VDD strap (x = 19.41 um) to the core edge with a
-feed at one end only, and a level-5 clock buffer (``clkbuf_5_2__f_core_clk``
-at x = 1.7 um) stands near that open end. The next ones are SRAM clock
+The worst VDD drop lies at a port buffer (``input290``) at the west end of
+the south band, where the rails run 18 um past the last VDD strap (x =
+19.41 um) to the core edge with a feed at one end only, and a level-5 clock
+buffer (``clkbuf_5_2__f_core_clk`` at x = 1.7 um) stands near that open
+end. The next ones are SRAM clock
 buffers at the ends of the channel rails (2.02% at ``sram_clock_buffer_8``)
 and the through-bus stages under the bus tracks, whose rails no stack can
 reach between the bus wires on M7. Build G fed those rails from narrow M7
@@ -108,8 +110,5 @@ stays within the 3% limit but over release 1.2's figures (pending list).
 5 Not checked here
 ==================
 
-Builds a and b are of the same design files as the final build but not
-byte-identical to it (their placement ran at four threads), so their
-sign-off figures stand for the final layout only through the ECO stage's
-equal readings; run r22 signs the final layout off. Build G was not signed
-off beyond power and drop.
+Run r22 signs the final layout off from a clean checkout. Build G was
+not signed off beyond power and drop.

@@ -90,7 +90,7 @@ release 1.2's (run r16, 1.125 GHz).
    ==================================  ===========  ===========  ===========
    Figure                              r16          r22, 1.125   r22, 1.25
    ==================================  ===========  ===========  ===========
-   Setup at SS (func)                  +15.4 ps     +102.4 ps    +13.3 ps
+   Setup at SS (func)                  +15.4 ps     +102.3 ps    +13.3 ps
    Hold at FF                          +2.0 ps      +3.5 ps      +3.5 ps
    Port skew at SS                     16.0 ps      21.6 ps      21.6 ps
    Clock skew (sign-off)               299.5 ps     42.8 ps      42.8 ps

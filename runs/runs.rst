@@ -73,5 +73,5 @@ of release 1.3, whose sign-off figures are those of an earlier build of
 the same design files (its record).
 Run r22 is release 1.3's layout built and signed off at both grades from
 a clean checkout; its row gives the 1.25 GHz grade, and at 1.125 GHz the
-same layout has +102.4 ps of setup and the same hold.
+same layout has +102.3 ps of setup and the same hold.
 
