@@ -60,7 +60,30 @@ SS::
 
 Sign-off's clock skew reads 42.8 ps, the registers' own spread, against
 299.5 ps in run r16. The SRAMs were clocked 20.9 to 69.0 ps before the
-register mean at the tree stage.
+register mean at the tree stage. The tree's figures are given in the
+following table beside release 1.2's base (run r15) and release 1.1 (run
+r13): the builder's own figures at the tree stage, and on the final
+layout those of ``make clock-report`` and of the idle-power check's
+clock group.
+
+.. table:: Clock tree of core_clk (run r21)
+
+   ======================================  ==============  ==============  ==============
+   Figure                                  r13             r15             r21
+   ======================================  ==============  ==============  ==============
+   Tree buffers, both clocks               718             896             731
+   Levels of the builder                   7 to 9          8 to 12         7 to 9
+   Builder's latency at SS                 --              319 to 345 ps   269 to 308 ps
+   Builder's tree wire                     27,358 um       31,930 um       19,868 um
+   Mean latency at the registers, SS, FF   --              300.4, 178.8    263.0, 158.4
+   Spread of the registers, SS, FF         --              43.3, 29.7      42.8, 31.5
+   Clock-group power, full load at SS      --              --              5.92 mW (800 ps),
+                                                                           5.33 mW (889 ps)
+   ======================================  ==============  ==============  ==============
+
+The mean latency and spread of r15 are those of its release, run r16,
+which kept its tree. r13's were read with the SRAMs among the registers
+and are left out.
 
 3 Power
 =======
