@@ -40,6 +40,7 @@ repair. The runs are listed in the following table.
    r20  3c7b225           analysis    19        +15.2          0          +2.3      0      --           44,691
    r21  555b965           layout      19        +13.3          0          +3.5      0      --           47,122
    r22  2aa6666           clean run   19        +13.3          0          +3.5      0      0            47,122
+   r23  2aa6666           release     19        +13.3          0          +3.5      0      0            47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -74,4 +75,5 @@ the same design files (its record).
 Run r22 is release 1.3's layout built and signed off at both grades from
 a clean checkout; its row gives the 1.25 GHz grade, and at 1.125 GHz the
 same layout has +102.3 ps of setup and the same hold.
+Run r23 is the release run of each grade on r22's build.
 

@@ -7,88 +7,191 @@ subtracts the echo of the node's own downstream symbol, equalizes with one
 complex tap, removes the symbol's common phase, slices, and sums block-LMS
 gradients that update both coefficient sets every eighth symbol. A 130-bit
 downstream bus crosses the block from south to north. It is a flat hard
-macro on ASAP7 at 1.125 GHz with ten 2048x39 SRAMs.
+macro on ASAP7 with ten 2048x39 SRAMs, signed off in two speed grades from
+one layout: 1.25 GHz and 1.125 GHz.
 
-![routed layout of release 1.2, run r16](runs/images/r16_routed.png)
+![routed layout of release 1.3, run r21](runs/images/r21_routed.png)
 
-**Status: signed off, release 1.2.** Release 1.2 is release 1.1's RTL laid
-out as a base with 940 spare cells (run r15), and one change made in the
-metal layers alone on that base: a master that abandons an APB transfer
-(interface specification, section 4.1) no longer leaves a stale answer for
-the next transfer. `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit d0b62cb, with an empty `build/`, rebuilt the base
-byte for byte, made the change, and ended in `SIGNOFF PASS` (30 checks
-passed, the frozen check against the base among them; not applicable:
-antenna, levels, faults, and record, which that run wrote), with the
-project's own checks of the release layout passing (run r16).
-`signoff run signoff/fdxec.toml --release` on that build ended in
-`SIGNOFF PASS` (run r17). The base alone passed its own sign-off
-(`signoff/fdxec_base.toml`, run r15). The two targets of release 1.1
-that were missed are still missed and stand in the pending list (below).
+**Status: release 1.3, one layout at two grades.** The RTL carries release 1.2's
+abandoned-transfer change, and the layout is closed at 1.25 GHz in
+release 1.2's slot. `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout of commit 2aa6666, with an empty `build/`, rebuilt run r21's
+layout byte for byte (run r22) and ended in `SIGNOFF PASS` at both grades, 30
+checks each (not applicable: antenna, levels, faults, and record, which
+the run wrote), the frozen check against release 1.2's final layout among
+them, with every own check of the final layout passing; the make counted
+its two sign-off steps as failed from a recipe that escaped the exit
+status twice, mended since. `signoff run signoff/fdxec_1250.toml
+--release` and `signoff run signoff/fdxec.toml --release` on that build
+ended in `SIGNOFF PASS`, 31 checks each (run r23). The targets that were
+missed stand in the pending list (below).
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
-utilization of the synthesized netlist. The block is one flat level, so its
-flat timing is its sign-off timing. The base's RTL and testbench are those
-of release 1.0; the release's RTL is the base's with the change of
-`eco/fdxec_apb.patch`, which make applies to a copy.
+utilization of the synthesized netlist. Release 1.3 keeps release 1.2's
+outline, pins and pin order, held by sign-off's frozen check against
+release 1.2's final layout, which `make previous-layout` rebuilds from
+release 1.2's commit. The block is one flat level, so its flat timing is
+its sign-off timing.
 
 ## Targets
 
 The following table holds the specification's targets against the measured
-results of release 1.0 (run r08, commit 14010f1), release 1.1 (run r13)
-and release 1.2 (run r16, with the base's figure of run r15 in brackets
-where it differs). Each figure names its run (`runs/`).
+results of release 1.0 (run r08, commit 14010f1), release 1.1 (run r13),
+release 1.2 (run r16) and release 1.3 in each grade (run r22, the
+clean-checkout sign-off, and the runs named). The limits are the
+specification's; where the 1.25 GHz grade's differ they follow in
+brackets. Each figure names its run (`runs/`).
 
-| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | Release 1.2, r16 (base r15) | State |
+| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | Release 1.2, r16 | Release 1.3 at 1.125 GHz | Release 1.3 at 1.25 GHz | State |
+|---|---|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (0.800 ns) | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | +15.4 ps (func), +397.6 ps (shift) | +102.3 ps (func), +360.2 ps (shift), r22 | +13.3 ps (func), +271.2 ps (shift), r22 | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | +2.0 ps at FF, +14.0 ps at SS | +3.5 ps at FF, +21.4 ps at SS, r22 | the same, r22 | met |
+| Port budgets, skew at port registers | specification's table (the same outside delays), 44.45 ps (40 ps) | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps; clock skew 299.5 ps, set by spare flops near the root | met; port skew 21.6 ps, clock skew 42.8 ps with the spare flops, r22 | the same, r22 | met |
+| Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | 14, r22 | 14, r22 | met |
+| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | 3,859, r22 | 3,859, r22 | met |
+| Size | about 50,000 cells (100,000 at most) | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | 44,742 synthesized, 52,043 routed and 940 spare cells | 47,122 synthesized, 54,380 routed and 942 spare cells, r21 | the same | -- |
+| Outline | near 4:3 from 54% (release 1.2's) | die_area_um2 75,537 | unchanged | unchanged | unchanged; pins and pin order frozen against release 1.2's layout, r22 | the same | frozen |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | the same, r22 | the same | met |
+| Static IR drop at 5 mW (5.6 mW) per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | VDD 2.36%, VSS 1.38%, r22 | met (over release 1.2's, pending) |
+| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares | 13.0% of 55,322 cells with the spares, r21 | the same | met |
+| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | 10.3% (3.41 over 33.00 mW) | 13.7% (4.64 over 33.88 mW), r21 | 13.4% (5.04 over 37.59 mW), r21 | met |
+| No exception on the stall or operands | none | none | none | none | none; crossing bound 850 ps from the period | none; crossing bound 761 ps from the period | met |
+| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | the same | the same | the same, r22 | the same, r22 | met |
+| Four-state reset | no output unknown | every output known after reset | the same | the same | every output known after reset, r22 | the same | met |
+| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | the same | the same | 100%, 99.2%; 30 of 30, 20 of 20, r22 | the same, r22 | met |
+
+The targets of release 1.1, and those of the 1.25 GHz grade that the
+specification's table does not hold, are measured in the following table.
+
+| Figure | Target | r13 | r16, release 1.2 | Release 1.3 | State |
 |---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | +15.4 ps (func), +397.6 ps (shift); the same in r15 | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | +2.0 ps at FF, +14.0 ps at SS; the same in r15 | met |
-| Port budgets, skew at port registers | specification's table, 44.45 ps | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps (func, 705 port registers), 25.6 ps (shift, limit 500 ps); sign-off clock skew 299.5 ps, set by spare flops near the root; registers without the spares spread over 43.3 ps at SS (make clock-report) | met |
-| Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | met |
-| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | met |
-| Size | about 50,000 cells | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | 44,742 synthesized (changed RTL 44,691), 52,043 routed and 940 spare cells, 7 of them used | -- |
-| Outline | near 4:3 from 54% | die_area_um2 75,537 | die_area_um2 75,537, unchanged | die_area_um2 75,537, unchanged, frozen against the base | frozen |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | met |
-| Static IR drop at 5 mW per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03%; the same in r15 | met |
-| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares (9.5% without them, r15) | met |
-| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | 10.3% (3.41 over 33.00 mW), the same in r15 | met |
-| No exception on the stall or operands | none | none | none | none | met |
-| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | 0 markers (sampled windows), LVS clean, 0 router markers | met |
-| Four-state reset | no output unknown | every output known after reset | every output known after reset | every output known after reset | met |
-| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20 | 100%, 99.2%; 30 of 30, 20 of 20, on the changed RTL with the new case | met |
-
-The targets of release 1.1 are measured against r08 in the following
-table, with release 1.1 (r13), the base of release 1.2 (r15) and release
-1.2 (r16).
-
-| Figure | r08 | Target of 1.1 | r13 | r15, base | r16, release 1.2 | State |
-|---|---|---|---|---|---|---|
-| HB delay cells in the routed netlist, port buffers aside | 5,363 | at most 1,000 | 500 | 658 | 658 | met |
-| Cells in the routed netlist | 56,524 | at most 52,000 | 52,340 | 52,043, and 940 spare cells | 52,043, and 940 spare cells, 7 of them used | missed, pending |
-| Cell power at full load at SS | 33.22 mW | at most 29.9 mW | 31.87 mW | 33.00 mW | 33.00 mW | missed, pending |
-| Idle-power ratio | 11.5% | at most 18% | 9.9% | 10.3% | 10.3% | met |
-| Static drop VDD, VSS at 5 mW per SRAM | 2.66%, 1.92% | at most 2.0% each | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 1.20%, VSS 1.03% | met |
-| SLVT share of the routed netlist | 21.3% | below 21.3% | 9.6% (5,046 cells) | 9.5% (4,920 cells) | 9.3% with the spares | met |
+| HB delay cells in the routed netlist, port buffers aside | at most 1,000 | 500 | 658 | 357, r21 | met |
+| Cells in the routed netlist | at most 52,000 | 52,340 | 52,043, and 940 spare cells | 54,380, and 942 spare cells, r21 | missed, pending |
+| Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 31.87 mW | 33.00 mW | 33.88 mW, r21 | missed, pending |
+| Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | -- | -- | 37.59 mW, r21 | met |
+| Static drop at 1.125 GHz, 5 mW per SRAM | at most 2.0% each | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | missed on VDD, pending |
+| Static drop at 1.25 GHz, 5.6 mW per SRAM | within release 1.2's 1.20% and 1.03% | -- | -- | VDD 2.36%, VSS 1.38%, r22 | missed, pending |
+| SLVT share of the routed netlist | below 21.3% | 9.6% | 9.3% with the spares | 13.0% with the spares, r21 | met |
+| Spare flops inside the registers' spread at SS | every one | -- | 272.2 ps before to 27.2 ps after the mean | 11.4 ps before to 21.3 ps after, spread 42.8 ps, r21 | met |
+| Clock-tree buffers | -- | 718 | 896 (r15) | 731, r21 | -- |
 
 Cells are counted in the hand-off netlist without fill, decap and tap
 cells or SRAMs, and without the spare cells, which `make spare-report`
 counts apart; power comes from the idle-power check's full-load window.
-The two misses, their best figures and what limits them:
+The misses, their best figures and what limits them:
 
-- **Cells, 52,043 against 52,000 (run r15; 52,340 in r13).** Timed at the
-  shift clock, scan_en no longer drives setup repair in the layout, and
-  the setup-repair buffers and inverters fell from 6,277 to 5,470. The
-  clock tree grew from 718 to 896 buffers and the hold cells from 495 to
-  647, so the count fell by 297 only. Denser placement (global-route
-  overflow at 0.55 and 0.60) and a repair that spends slack on area were
-  tried in run r12 (trials 7 and 8).
-- **Cell power, 33.00 mW against 29.9 mW (run r15; 31.87 mW in r13).**
-  The registers' clock pins (5.6 mW), the clock tree (5.7 mW) and the
-  datapath's logic (17.0 mW) are most of it. The tree that the tree
-  builder laid once scan_en lost its setup budget is about 27 ps later and
-  13% longer in wire, and draws about 0.9 mW more; why it grows is not
-  found (run r15, section 3). The spare cells draw 0.05 mW.
+- **Cells, 54,380 against 52,000 (run r21; 52,043 in r15).** At 800 ps
+  synthesis gives 47,122 cells (44,742 at 889 ps), setup repair adds 5,710
+  buffers and inverters, the clock-gate copies that close the enables of
+  port-driven gates 316, and the tree 731 buffers.
+- **Cell power at 1.125 GHz, 33.88 mW against 29.9 mW (run r21; 33.00 mW in
+  r15).** The layout is closed at 800 ps, and its repair, its threshold
+  choice (13.0% SLVT) and the clock-gate copies cost power at either
+  period. The 1.25 GHz grade's own limit of 40.0 mW is met.
+- **Drop, 2.36% (VDD) and 1.38% (VSS) at 1.25 GHz and 2.17% on VDD at
+  1.125 GHz (run r22).** The worst VDD drop lies at a port buffer
+  (``input290``) where the south band's rails run 18 um past the last VDD
+  strap to the west core edge, fed at one end, beside a level-5 clock
+  buffer; the worst VSS drop at a clock buffer by the SRAM clock buffers
+  at a channel rail's end (103.95, 193.32). Feeds on M6 and M7 brought VDD
+  to 1.04% but broke the rule that M1 to M7 carry signals, and M8 straps
+  reach the rails only through the M9 straps (run r21, grid trial). The
+  SoC keeps 0.64 points of the 3% on VDD at 1.25 GHz and 0.83 at
+  1.125 GHz, against the 1.80 points that release 1.2 left it (integration
+  notes, section 13).
+
+## Release 1.3
+
+Release 1.3 signs one layout off at 1.25 GHz (800 ps, `signoff/fdxec_1250.toml`)
+and at 1.125 GHz (889 ps, `signoff/fdxec.toml`), in release 1.2's slot. The
+changes, each from its run record (`runs/`):
+
+- **Clock gates beside their registers (run r18).** Behind the tree the
+  enables of clock gates from input ports missed 800 ps by up to 115 ps,
+  since a gate whose registers spread along an edge was clocked up to
+  160 ps ahead of them. Each gate is now cloned into one copy for each
+  40 um square that holds its registers, a port-driven gate into copies
+  of at most 16 registers in the SLVT cell, and in the RTL the through-bus
+  stages' enables take `n_ready` and `s_valid` one gate from the pins and
+  the sideband command queue loads by enable. No pipeline stage was added:
+  latency stays 14 cycles.
+- **The abandoned-transfer change in the RTL.** Release 1.2's change is
+  part of `rtl/fdxec_apb.sv`, so its register is an ordinary scan flop;
+  `eco/fdxec_apb.patch` stays as the record of the change, and the proof
+  and the failing case take release 1.1's unit by reversing it.
+- **Crossing and reset bounds from the period.** Both SDCs derive them from
+  the core period (761 ps at 800 ps, 850 ps at 889 ps); the 1.125 GHz
+  sign-off sets `FDXEC_CORE_PERIOD` to 889.
+- **The tree (runs r19, r21).** Release 1.2's tree growth came from wider
+  gated groups and from the SRAM clock step, not from scan_en's timing; the
+  SRAM clock buffer now stands beside the tree buffer that it taps past.
+  The tree has 731 buffers (896 in r15, 718 in r13).
+- **Spare flops on the tree builder (runs r19, r21).** The 49 spare flops
+  join their clock before the tree, so every one is clocked inside the
+  registers' spread and sign-off's clock skew reads 42.8 ps (299.5 ps in
+  r16). The two APB groups hold two flops each.
+- **The ECO stage times each corner as sign-off does (run r20).** Its
+  port-path hold read 6.7 ps above sign-off because the SDC was read
+  before the SPEF; it now agrees within 0.01 ps, and its hold margin is
+  1 ps.
+- **One cell classifier** serves every script that names spare cells, and
+  the field unit's assertions no longer fire from random initial values.
+- **Review rows** G1 to G3 and the faults found on the way (design review,
+  section 7).
+
+The views delivered are listed in the following table. `make views` builds
+all of them from the final layout, and the committed ones are held equal
+to the rebuilt ones by sign-off's `rebuilt` check.
+
+| View | Where | Committed |
+|---|---|---|
+| GDS, netlist, SPEF | `build/flow/views/` | no |
+| LEF, Liberty at SS and FF, each written with its corner alone | `views/` | yes |
+| SDC of each grade, mode and corner, port delays as numbers at the clock pin | `views/sdc/` | yes |
+| Pin order by neighbour, with the through-bus alignment checked | `doc/pin_order.rst` | yes |
+| Port arcs at SS and FF beside their budgets | `doc/port_arcs.rst` | yes |
+
+The following checks were not run, were sampled or rest on an estimate:
+
+- DRC is sampled by sign-off, on 154 of the die's 768 windows, so a marker
+  elsewhere is not excluded.
+- Antenna rules are not checked, because the kit has none.
+- The SRAM views are typical only, so every path to or from an SRAM, and
+  the SRAM share of the power and the drop, is an estimate.
+- The equivalence and RTL checks compare functional mode only (scan_en 0,
+  scan outputs left out). scan_en has no timing in the functional mode; the
+  shift mode times it. The RTL check proves all but 9 of 21,801 compare
+  points, which rest on 20,000 random cycles (`u_rotator.index_s3` bits,
+  run r22, as in release 1.2).
+- The abandoned-transfer case is sign-off's extra bench at both grades; it
+  counts for coverage and mutants but not at a release, so it also runs on
+  the final netlist in the project's own check (`make check-abandon-netlist`).
+- The spare cells are never exercised.
+- The levels and faults checks had nothing to judge.
+- The mutant that holds a rotator stage's clock gate open on bubbles
+  changes only the power. Sign-off sets it aside, and the project's
+  clock-gate check catches it.
+- The make steps of run r22's two sign-offs counted as failed after
+  `SIGNOFF PASS`, from a recipe that escaped the exit status twice; the
+  rule is mended (run r22).
+- No make target runs the testbench from random register values; the field
+  unit's assertions were checked so by hand (verification, section 4).
+- The scan stitcher searches eight cells deep because placement leaves four
+  cells between the core reset synchronizer's stages, which stand about
+  200 um apart (design review, row T6).
+
+The margins are small: hold at FF is +3.5 ps, at the through-bus's first
+stage whose data comes straight from its pins, since hold cells go only
+where hold misses, and setup at 1.25 GHz is +13.3 ps, since the threshold
+recovery gives setup slack to power. The known limitations of the block
+are listed in the integration notes, section 11.
+
+Release 1.3 is tagged `v1.3`. Its design files are those of commit 2aa6666,
+which run r22 built and signed off; the commits after it change records,
+documents, the pending list, sign-off's record of both grades, and the
+whole sign-off rule's exit status (run r22). Release 1.2 stays buildable
+from its tag `v1.2` (`make previous-layout` rebuilds its final layout).
 
 ## Release 1.2
 
@@ -100,13 +203,12 @@ metal layers alone, each from its own run record (`runs/`):
   their own), 1.8% of the cells, placed after the first global placement
   in both bands and along every channel, each register within 28.9 um of
   a group. They are fixed and dont_touch, off the scan chains, and counted
-  apart. Each spare flop joins a free-running net of its clock's tree after
-  the tree is built (design specification, section 7.9; integration
-  notes, section 12).
+  apart. Each spare flop joined a free-running net of its clock's tree
+  after the tree was built.
 - **scan_en at the shift clock (run r15).** The functional mode holds
   scan_en at 0 and the shift mode times it at 10 ns, as the test protocol
   uses it (design specification, section 7.5). It saved about 800
-  setup-repair cells but lengthened the clock tree (above).
+  setup-repair cells.
 - **The ECO stage judges on sign-off's extraction (run r15).** The router's
   own extraction read one long net 4 fF light, and the first base failed
   sign-off by 7.9 ps of setup where the stage read +13.0 ps.
@@ -124,54 +226,17 @@ metal layers alone, each from its own run record (`runs/`):
   6). One classifier of cells serves the cell counts, the cell growth and
   the clock gates (`flow/cell_classes.py`).
 
-The views delivered are listed in the following table. `make views` builds
-all of them from the release layout, and the committed ones are held equal
-to the rebuilt ones by sign-off's `rebuilt` check.
-
-| View | Where | Committed |
-|---|---|---|
-| GDS, netlist, SPEF | `build/flow/views/` | no |
-| LEF, Liberty at SS and FF, each written with its corner alone | `views/` | yes |
-| SDC of each mode and corner, port delays as numbers at the clock pin | `build/flow/views/` | no |
-| Pin order by neighbour, with the through-bus alignment checked | `doc/pin_order.rst` | yes |
-| Port arcs at SS and FF beside their budgets | `doc/port_arcs.rst` | yes |
-
-The pending list holds the two missed targets above. The following checks
-were not run, were sampled or rest on an estimate:
-
-- DRC is sampled by sign-off, on 154 of the die's 768 windows, so a marker
-  elsewhere is not excluded.
-- Antenna rules are not checked, because the kit has none.
-- The SRAM views are typical only, so every path to or from an SRAM, and
-  the SRAM share of the power, is an estimate.
-- The equivalence and RTL checks compare functional mode only (scan_en 0,
-  scan outputs left out). scan_en has no timing in the functional mode; the
-  shift mode times it.
-- Sign-off's gate-level runs take the design's own bench alone, so the
-  abandoned-transfer case runs on the release netlist in the project's own
-  check (`make check-abandon-netlist`), and counts for coverage and mutants
-  but not at a release.
-- The spare cells are never exercised, only the seven that the change
-  uses. Two spare flops hang near the root of core_clk, up to 272 ps ahead
-  of the register mean, and a change that uses one must mind its hold.
-- The levels and faults checks had nothing to judge.
-- The mutant that holds a rotator stage's clock gate open on bubbles
-  changes only the power. Sign-off sets it aside, and the project's
-  clock-gate check catches it.
-
-The margins are small: hold at FF is +2.0 ps on an input port, since hold
-cells go only where hold misses, and setup at SS +15.4 ps, since the
-threshold recovery gives setup slack to power. The VDD and VSS drops leave
-1.80 and 1.97 points of the 3% to the SoC. The known limitations of the
-block are listed in the integration notes, section 11.
+Release 1.2 was signed off at 1.125 GHz with setup +15.4 ps and hold
++2.0 ps, VDD and VSS drops of 1.20% and 1.03%, and two spare flops near the
+root of core_clk (run r16).
 
 Release 1.2 is tagged `v1.2`. Its design files are those of commit
 d0b62cb, which run r16 built; the commits after it change records,
 documents, the project's report and check scripts, the run that the
 generated port-arc and pin tables name, and the changed design's
 description, which make now writes from `design.json` with the same
-content. The base rebuilds with `make eco`
-and the release with `make change` from those files.
+content. From those files the base rebuilds with `make eco` and the
+release with `make change`.
 
 ## Release 1.1
 
@@ -212,17 +277,17 @@ and `make signoff` from a clean clone of that commit ended in
 | Folder | Contents |
 |---|---|
 | doc/ | specification (`spec.rst`), interface (`interface.rst`), review (`design_review.rst`), verification (`verification.rst`), integration notes (`integration.rst`) with the generated pin order (`pin_order.rst`) and port arcs (`port_arcs.rst`) |
-| rtl/ | SystemVerilog RTL of the base (release 1.1), one module per file |
-| eco/ | the change of release 1.2 as a patch on a copy of the RTL (`fdxec_apb.patch`), and the proof that the change keeps release 1.1's behaviour under APB's rule (`proof/`) |
+| rtl/ | SystemVerilog RTL, one module per file |
+| eco/ | the abandoned-transfer change of release 1.2 as a patch on release 1.1's APB unit (`fdxec_apb.patch`), and the proof that it keeps release 1.1's behaviour under APB's rule (`proof/`) |
 | model/ | bit-exact reference model, its unit tests, the phase-table generator |
 | tests/ | vector generator and the generated cases |
 | tb/ | top-level testbench, SRAM model, reset and scan benches, and the abandoned-transfer case (`fdxec_abandon_tb.sv`) |
 | constraints/ | SDC of the modes `func` and `shift`, and the layout's SDC, with scan_en switching |
-| flow/ | floorplan, pin, power-grid, scan, clock, spare-cell and repair scripts, the metal change (`eco_change.tcl`), flow settings, view generators |
-| views/ | committed LEF and Liberty views of the release layout, generated by `make views` |
+| flow/ | floorplan, pin, power-grid, scan, clock-gate, clock, spare-cell and repair scripts, flow settings, view generators, the rebuild of release 1.2's layout (`previous.mk`) |
+| views/ | committed LEF and Liberty views and hand-off SDCs (`sdc/`) of the final layout, generated by `make views` |
 | tools/ | everything that names a tool of the team's own set, with their versions (`tools/README.rst`) |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configurations of the release (`fdxec.toml`) and of the base (`fdxec_base.toml`), their shared part, locked limits and the pending list |
+| signoff/ | sign-off configurations of the 1.25 GHz grade (`fdxec_1250.toml`) and the 1.125 GHz grade (`fdxec.toml`), their shared parts, the locked limits of both and the pending list |
 | runs/ | run table and records |
 
 ## Tools
@@ -242,17 +307,16 @@ It runs the model's unit tests, checks the committed vectors against their
 generator, runs sign-off's lock, design, bench, coverage and mutant checks,
 synthesizes and places the block, checks the floorplan, proves the placed
 netlist equal to the RTL, runs the early sign-off and the project's own
-checks with their failing cases, the abandoned-transfer case on the
-changed RTL and its failing case on the released one, and the proof of
-the APB change. `make signoff` rebuilds the base and the release with its
-metal change to the GDS and the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF,
-SDC of each mode and corner and the pin order, in `build/flow/views/`), runs
-the whole sign-off, times the hand-off SDC, netlist and SPEF in plain sta
-against sign-off's slacks, and runs the project's own checks on the final
-layout. `make views-update` copies the LEF, the Liberty views and the
-generated tables into `views/` and `doc/`, where sign-off holds them equal
-to the rebuilt ones. `make eco` builds the base alone and `make
-signoff-base-run` signs it off; `make change` makes the metal change on it;
-`make spare-report` and `make spare-map` describe its spare cells. `make
-help` lists the other targets. `build/` is the
-work folder and is never committed.
+checks with their failing cases, the abandoned-transfer case and its
+failing case on release 1.1's APB unit, and the proof of the APB change.
+`make signoff` builds the block to the GDS and the hand-off views (GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, SDC of each grade, mode and
+corner and the pin order, in `build/flow/views/`), rebuilds release 1.2's
+final layout for the frozen check, runs the whole sign-off of each grade,
+times the hand-off SDC, netlist and SPEF in plain sta against each grade's
+sign-off, and runs the project's own checks on the final layout.
+`make views-update` copies the LEF, the Liberty views, the hand-off SDCs
+and the generated tables into `views/` and `doc/`, where sign-off holds
+them equal to the rebuilt ones. `make spare-report` and `make spare-map`
+describe the spare cells. `make help` lists the other targets. `build/` is
+the work folder and is never committed.
