@@ -70,10 +70,8 @@ into clock gates' enables before the changes of its record; its cell count
 was not kept. Run r19 routes the RTL and flow of r18's last change, with
 sign-off's timing groups alone. Run r20 runs the changed ECO stage on run
 r16's routed base and times its result by sign-off. Run r21 is the layout
-of release 1.3, whose sign-off figures are those of an earlier build of
-the same design files (its record).
-Run r22 is release 1.3's layout built and signed off at both grades from
+of release 1.3, whose sign-off timing was read on an earlier build of
+the same design files with the same final DEF (its record). Run r22 is release 1.3's layout built and signed off at both grades from
 a clean checkout; its row gives the 1.25 GHz grade, and at 1.125 GHz the
 same layout has +102.3 ps of setup and the same hold.
 Run r23 is the release run of each grade on r22's build.
-
