@@ -95,7 +95,25 @@ on the hand-off netlist and SPEF)::
     idle_power: PASS idle power is 13.4% of full-load power, within the limit of 18%
     idle_power: PASS cell power at full load is 37.59 mW, within the limit of 40 mW
 
-4 Drop, and the grid trial
+4 Cells
+=======
+
+``flow/cell_growth.py`` on the synthesized and final netlists counts the
+cells by kind, SRAMs aside and the 942 spare cells apart::
+
+    cell_growth: 47132 synthesized, 54390 routed instances (SRAMs included); spare cells apart, 0 synthesized, 942 routed
+      clock gates                    128         444         128         316           0          70
+      clock-tree buffers               0         741           0         741           0           0
+      port buffers                     0         531           0         531           0           2
+      hold cells                       0         344           0         344           0           0
+      setup-repair buffers             0        5710           0        5710           0        1208
+      total                        47132       54390       45462        8928        1670        7194
+
+The routed netlist holds 54,380 cells without the SRAMs, against 52,043 in
+run r15. Of its 643 HB delay cells, 286 are port buffers, so 357 serve
+hold elsewhere (658 in run r16).
+
+5 Drop, and the grid trial
 ==========================
 
 Sign-off's drop at 1.25 GHz on build b, with the grid of release 1.2, is
@@ -130,7 +148,7 @@ stays within the 3% limit but over release 1.2's figures (pending list).
 .. image:: images/r16_drop.png
 .. image:: images/r21_grid_trial_drop.png
 
-5 Not checked here
+6 Not checked here
 ==================
 
 Run r22 signs the final layout off from a clean checkout. Build G was
