@@ -54,8 +54,8 @@ brackets. Each figure names its run (`runs/`).
 | Outline | near 4:3 from 54% (release 1.2's) | die_area_um2 75,537 | unchanged | unchanged | unchanged; pins and pin order frozen against release 1.2's layout, r22 | the same | frozen |
 | Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | the same, r22 | the same | met |
 | Static IR drop at 5 mW (5.6 mW) per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | VDD 2.36%, VSS 1.38%, r22 | met (over release 1.2's, pending) |
-| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares | 13.0% of 55,322 cells with the spares, r21 | the same | met |
-| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | 10.3% (3.41 over 33.00 mW) | 13.7% (4.64 over 33.88 mW), r21 | 13.4% (5.04 over 37.59 mW), r21 | met |
+| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares | 13.0% of 55,322 cells with the spares, r22 | the same | met |
+| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | 10.3% (3.41 over 33.00 mW) | 13.7% (4.64 over 33.88 mW), r22 | 13.4% (5.04 over 37.59 mW), r22 | met |
 | No exception on the stall or operands | none | none | none | none | none; crossing bound 850 ps from the period | none; crossing bound 761 ps from the period | met |
 | DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | the same | the same | the same, r22 | the same, r22 | met |
 | Four-state reset | no output unknown | every output known after reset | the same | the same | every output known after reset, r22 | the same | met |
@@ -68,12 +68,12 @@ specification's table does not hold, are measured in the following table.
 |---|---|---|---|---|---|
 | HB delay cells in the routed netlist, port buffers aside | at most 1,000 | 500 | 658 | 357, r21 | met |
 | Cells in the routed netlist | at most 52,000 | 52,340 | 52,043, and 940 spare cells | 54,380, and 942 spare cells, r21 | missed, pending |
-| Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 31.87 mW | 33.00 mW | 33.88 mW, r21 | missed, pending |
-| Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | -- | -- | 37.59 mW, r21 | met |
+| Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 31.87 mW | 33.00 mW | 33.88 mW, r22 | missed, pending |
+| Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | -- | -- | 37.59 mW, r22 | met |
 | Static drop at 1.125 GHz, 5 mW per SRAM | at most 2.0% each | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | missed on VDD, pending |
 | Static drop at 1.25 GHz, 5.6 mW per SRAM | within release 1.2's 1.20% and 1.03% | -- | -- | VDD 2.36%, VSS 1.38%, r22 | missed, pending |
-| SLVT share of the routed netlist | below 21.3% | 9.6% | 9.3% with the spares | 13.0% with the spares, r21 | met |
-| Spare flops inside the registers' spread at SS | every one | -- | 272.2 ps before to 27.2 ps after the mean | 11.4 ps before to 21.3 ps after, spread 42.8 ps, r21 | met |
+| SLVT share of the routed netlist | below 21.3% | 9.6% | 9.3% with the spares | 13.0% with the spares, r22 | met |
+| Spare flops inside the registers' spread at SS | every one | -- | 272.2 ps before to 27.2 ps after the mean | 11.4 ps before to 21.3 ps after, spread 42.8 ps, r22 | met |
 | Clock-tree buffers | -- | 718 | 896 (r15) | 731, r21 | -- |
 
 Cells are counted in the hand-off netlist without fill, decap and tap
@@ -85,7 +85,7 @@ The misses, their best figures and what limits them:
   synthesis gives 47,122 cells (44,742 at 889 ps), setup repair adds 5,710
   buffers and inverters, the clock-gate copies that close the enables of
   port-driven gates 316, and the tree 731 buffers.
-- **Cell power at 1.125 GHz, 33.88 mW against 29.9 mW (run r21; 33.00 mW in
+- **Cell power at 1.125 GHz, 33.88 mW against 29.9 mW (run r22; 33.00 mW in
   r15).** The layout is closed at 800 ps, and its repair, its threshold
   choice (13.0% SLVT) and the clock-gate copies cost power at either
   period. The 1.25 GHz grade's own limit of 40.0 mW is met.
