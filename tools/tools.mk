@@ -14,6 +14,8 @@ EQCHECK  ?= eqcheck
 PNR_EXE  := $(shell command -v $(LAYPNR))
 # Pictures: laypnr draws none
 VIEW_EXE := $(shell command -v openroad)
+# Plain timing of the hand-off views
+STA_EXE  := $(shell command -v sta)
 
 # laypnr's own commands, called by the layout scripts
 export PNR_HOOKS := $(TOOLS_ROOT)/tools/pnr_hooks.tcl
