@@ -6,6 +6,7 @@
 # make -f tools/checks.mk checks          every check on the current build
 # make -f tools/checks.mk checks-fault    every check, each seen to fail on a bad input
 # make -f tools/checks.mk power-breakdown power by instance group and SRAM enable duty, after check-idle-power
+# make -f tools/checks.mk bench-random    the main testbench from random register values, with its failing case
 
 CHECKS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
@@ -44,7 +45,8 @@ endef
         check-reset-x check-reset-x-rtl check-reset-x-netlist check-reset-x-fault \
         check-scan check-scan-fault check-slvt check-slvt-fault \
         check-layers check-layers-placed check-layers-fault check-idle-power check-idle-power-fault \
-        check-gating check-gating-fault power-breakdown power-breakdown-fault
+        check-gating check-gating-fault power-breakdown power-breakdown-fault \
+        bench-random bench-random-runs bench-random-fault
 
 checks: check-reset-x check-scan check-slvt check-layers check-idle-power check-gating
 
@@ -493,3 +495,87 @@ check-gating-fault:
 	$(PYTHON) $(CHECKS_ROOT)/scripts/gating_check.py --log $(GATING_FAULT)/cut.log --status 0; test $$? -eq 1
 	$(PYTHON) $(CHECKS_ROOT)/scripts/gating_check.py --log $(GATING_FAULT)/no_such.log --status 0; test $$? -eq 2
 	@echo "check-gating-fault: the check failed on every bad input, as it must"
+
+# ------------------------------------------------------------------------------
+# Testbench from random register values
+# ------------------------------------------------------------------------------
+
+# Start seeds and runs of the main testbench. The workload and reset_core
+# runs take about two minutes each from a random start, so they are left to
+# BENCH_RANDOM_RUNS="$(BENCH_RANDOM_ALL)".
+BENCH_RANDOM_DIR   := $(CHECKS_BUILD)/bench_random
+BENCH_RANDOM_SEEDS ?= 1 2 3
+BENCH_RANDOM_RUNS  ?= eq_backpressure stall_read reset_apb sideband slips pe_hold saturation memory random
+BENCH_RANDOM_ALL   := workload reset_core eq_backpressure stall_read reset_apb sideband slips pe_hold saturation \
+                      memory random
+BENCH_RANDOM_JOBS  ?= $(CHECKS_THREADS)
+BENCH_RANDOM_LIMIT ?= 600
+BENCH_RANDOM_OUT   ?= $(BENCH_RANDOM_DIR)
+BENCH_RANDOM_LOGS   = $(foreach seed,$(BENCH_RANDOM_SEEDS),\
+                      $(patsubst %,$(BENCH_RANDOM_OUT)/%_start$(seed).log,$(BENCH_RANDOM_RUNS)))
+
+# Every register and memory below fdxec starts two-state from the seed's
+# random values, while the testbench stays four-state. One thread a run,
+# since the runs go side by side.
+$(BENCH_RANDOM_OUT)/%.log:
+	start=$$(date +%s); \
+	cd $(CHECKS_ROOT) && timeout $(BENCH_RANDOM_LIMIT) $(POPPY) sim --timescale 1ns/1ps --threads 1 --top fdxec_tb \
+	    -f $(BENCH_RANDOM_OUT)/files.f $(SIM_RTL) $(BENCH_TB) \
+	    --two-state=random:$(word 2,$(subst _start, ,$*)) --two-state-module fdxec \
+	    +test=$(word 1,$(subst _start, ,$*)) > $@.tmp 2>&1; \
+	echo "exit $$? after $$(( $$(date +%s) - start )) s" >> $@.tmp; mv $@.tmp $@
+
+bench-random-runs: $(BENCH_RANDOM_LOGS)
+
+# $(1) folder, $(2) runs. A run passes on exit 0 with BENCH PASS as its last
+# line and no ERROR line. A failed assertion still ends in BENCH PASS, with
+# exit 1, and the testbench's own errors print ERROR and leave exit 0.
+define bench_random_verdict
+status=0; passed=0; count=0; \
+	for log in $(foreach seed,$(BENCH_RANDOM_SEEDS),$(patsubst %,$(1)/%_start$(seed).log,$(2))); do \
+	    count=$$((count + 1)); name=$$(basename $$log .log); \
+	    if [ ! -r $$log ]; then echo "FAIL  $$name: no log"; status=1; continue; fi; \
+	    last=$$(grep -v '^exit ' $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+	    if tail -n 1 $$log | grep -q '^exit 0 ' && [ "$$last" = "BENCH PASS" ] \
+	        && ! grep -q -e '^ERROR' -e 'BENCH FAIL' $$log; then \
+	        echo "PASS  $$name: $$(tail -n 1 $$log)"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$name: $$(tail -n 1 $$log), last line: $$last"; grep -m 3 '^ERROR' $$log; status=1; \
+	    fi; \
+	done; \
+	echo "bench-random: $$passed of $$count runs passed"; exit $$status
+endef
+
+bench-random:
+	rm -rf $(BENCH_RANDOM_DIR) && mkdir -p $(BENCH_RANDOM_DIR)
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --out $(BENCH_RANDOM_DIR)/files.f
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk -j $(BENCH_RANDOM_JOBS) bench-random-runs \
+	    BENCH_RANDOM_OUT=$(BENCH_RANDOM_DIR) BENCH_RANDOM_SEEDS="$(BENCH_RANDOM_SEEDS)" \
+	    BENCH_RANDOM_RUNS="$(BENCH_RANDOM_RUNS)"
+	@$(call bench_random_verdict,$(BENCH_RANDOM_DIR),$(BENCH_RANDOM_RUNS))
+
+# A copy of the RTL whose two field unit checks read rst_n through disable
+# iff again, as before the fix of their first-edge failure, must fail from
+# start seed 1, and every error must be one of those checks.
+BENCH_RANDOM_FAULT     := $(CHECKS_BUILD)/bench_random_fault
+BENCH_RANDOM_FAULT_RUN := pe_hold
+
+bench-random-fault:
+	rm -rf $(BENCH_RANDOM_FAULT) && mkdir -p $(BENCH_RANDOM_FAULT)/rtl
+	cp $(CHECKS_ROOT)/rtl/*.sv $(BENCH_RANDOM_FAULT)/rtl/
+	sed -i -e 's/(rst_n && reset_seen && advance)/disable iff (!rst_n) advance/' \
+	    -e 's/(rst_n && reset_seen && acc_own && !stall)/disable iff (!rst_n) (acc_own \&\& !stall)/' \
+	    $(BENCH_RANDOM_FAULT)/rtl/fdxec_field.sv
+	test $$(grep -c 'assert property (@(posedge clk) disable iff (!rst_n)' $(BENCH_RANDOM_FAULT)/rtl/fdxec_field.sv) -eq 2
+	cd $(CHECKS_ROOT) && $(PYTHON) scripts/reset_x_check.py files --design design.json --root $(BENCH_RANDOM_FAULT) \
+	    --out $(BENCH_RANDOM_FAULT)/files.f
+	$(MAKE) --no-print-directory -f $(CHECKS_ROOT)/tools/checks.mk -j $(BENCH_RANDOM_JOBS) bench-random-runs \
+	    BENCH_RANDOM_OUT=$(BENCH_RANDOM_FAULT) BENCH_RANDOM_SEEDS="$(BENCH_RANDOM_SEEDS)" \
+	    BENCH_RANDOM_RUNS=$(BENCH_RANDOM_FAULT_RUN)
+	($(call bench_random_verdict,$(BENCH_RANDOM_FAULT),$(BENCH_RANDOM_FAULT_RUN))) > $(BENCH_RANDOM_FAULT)/verdict.txt; \
+	    status=$$?; cat $(BENCH_RANDOM_FAULT)/verdict.txt; test $$status -eq 1
+	grep -q "^FAIL  $(BENCH_RANDOM_FAULT_RUN)_start1: exit 1 " $(BENCH_RANDOM_FAULT)/verdict.txt
+	grep -h "^ERROR" $(BENCH_RANDOM_FAULT)/*.log > $(BENCH_RANDOM_FAULT)/errors.txt
+	grep -q "fdxec_field.sv:[0-9]*: \[ProcAssertFail\] concurrent assertion failed" $(BENCH_RANDOM_FAULT)/errors.txt
+	! grep -v "fdxec_field.sv:[0-9]*: \[ProcAssertFail\] concurrent assertion failed" $(BENCH_RANDOM_FAULT)/errors.txt
+	@echo "bench-random-fault: the runs failed on the old field unit checks alone, as they must"
