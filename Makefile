@@ -24,6 +24,7 @@ help:
 	@echo "make cases          write the test vectors from the reference model"
 	@echo "make model-test     unit tests of the reference model"
 	@echo "make bench-signoff  sign-off's lock, design and bench checks"
+	@echo "make bench-random   the testbench from random register values; bench-random-fault its failing case"
 	@echo "make place          synthesis, floorplan and placement, with checks"
 	@echo "make ci             everything that continuous integration runs"
 	@echo "make signoff        every level to GDS, then the whole sign-off"
@@ -60,7 +61,7 @@ CI_STEPS = model-test cases-check signoff-function place check-floorplan \
            check-scan check-layers-placed check-gating check-reset-x-fault check-scan-fault \
            check-slvt-fault check-layers-fault check-gating-fault clock-report-fault \
            spare-placed spare-placed-fault prove-apb-rule prove-apb-rule-fault \
-           check-abandon-rtl check-abandon-fault
+           check-abandon-rtl check-abandon-fault bench-random bench-random-fault
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
