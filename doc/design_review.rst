@@ -415,9 +415,9 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
    T4    major     Sign-off's frozen check reads a netlist     Release 1.2's final layout is rebuilt by    Sign-off's frozen check in
                    from its start DEF, and an outline and pin  make from its commit (``make                run r22
                    table alone holds no cell.                  previous-layout``).
-   T5    minor     The field unit's assertion fired at the     The checks wait for a first reset and       Runs from random starts
-                   first edge from random register values:     read rst_n with their other terms.          (doc/verification.rst)
-                   ``disable iff`` read the reset after the
+   T5    minor     The field unit's assertion fired at the     The checks wait for a first reset and       make bench-random-fault
+                   first edge from random register values:     read rst_n with their other terms.          on commit 7096370
+                   ``disable iff`` read the reset after the                                                (verification, section 2.7)
                    edge.
    T6    minor     The scan stitcher needs a search eight      None: the two stages stand about 200 um     Open
                    cells deep, since placement puts four       apart, pulled by the reset pin and by the

@@ -283,6 +283,46 @@ The next read then gets the abandoned read's data
 Since release 1.3 the RTL in ``rtl/`` carries the change, and sign-off
 runs the case as its ``[[extra_bench]]`` at both grades.
 
+2.7 Random start
+----------------
+
+Sign-off starts every register of the design at zero, and the project's
+four-state runs start them unknown. ``make bench-random`` runs the main
+testbench with every register and memory of the design starting from
+random values instead, drawn from start seeds 1, 2 and 3, while the
+testbench starts as usual and applies the power-on reset of each run. Nine
+runs of section 2 are made from each seed, with the testbench's own seed
+1: eq_backpressure, stall_read, reset_apb, sideband, slips, pe_hold,
+saturation, memory and random. The workload and reset_core runs take 100
+to 165 s each from a random start, so they are left out of continuous
+integration and added with ``BENCH_RANDOM_RUNS``. A run passes only with
+exit status 0, ``BENCH PASS`` as its last line and no error line, and a
+run that takes more than 600 s fails.
+
+``make bench-random-fault`` runs pe_hold from the same seeds on a copy of
+the RTL whose two field unit checks read ``rst_n`` through ``disable iff``
+again, as they did before the fix of row T5 (design review, section 7). It
+passes only if the run from seed 1 fails with exit status 1 and every error
+is one of those two checks. Seed 1 fails the access check in three fields
+and seed 2 the bank check in one, each at 445 ps, the first rising edge of
+``core_clk``. The start values of seed 3 meet both checks at that edge, and
+its run passes. The testbench's own comparison passes in all three runs.
+
+The results are given in the following table, measured on commit 7096370
+with four runs side by side.
+
+.. table:: Runs from random starts
+
+   ======================  ============================  ==============================  ======
+   Target                  RTL and runs                  Result                          Time
+   ======================  ============================  ==============================  ======
+   bench-random            ``rtl/``, nine runs           27 of 27 runs pass              102 s
+   bench-random with all   ``rtl/``, eleven runs         33 of 33 runs pass              340 s
+   runs
+   bench-random-fault      old field unit checks,        seeds 1 and 2 fail, seed 3      7 s
+                           pe_hold                       passes
+   ======================  ============================  ==============================  ======
+
 3 Figures
 =========
 
@@ -338,14 +378,19 @@ The following weaknesses are known.
   release, and its gate-level runs take the design's own bench alone, so
   the case runs on the final netlist in the project's own check
   (``make check-abandon-netlist``, run r22).
-- Sign-off starts the RTL from zeros, and no make target runs the
-  testbench from random start values. From such a start the reset
+- Sign-off starts the RTL from zeros. From a random start the reset
   synchronizer can raise ``rst_n`` on the first edge, before the port's
   reset reaches it, while every register still holds its start value. The
   checks of the SRAM field unit (``fdxec_field``) therefore wait for the
   first reset and sample ``rst_n`` with their other terms. Before that, one
   of them failed on the first edge in Verilator for some start seeds, in
   every run of the testbench and in the abandoned-transfer case.
+  ``make bench-random`` covers three start seeds in the simulator of the
+  team's tool set (section 2.7). Continuous integration leaves out the
+  workload and reset_core runs and the testbench's second random seed. No
+  make target runs Verilator from random starts, nor the
+  abandoned-transfer case or a netlist from random starts, apart from the
+  idle-power check's netlist run.
 - The abandoned-transfer case leaves out the following.
 
   - The specification does not say on which edge a held-off core write

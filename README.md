@@ -175,8 +175,10 @@ The following checks were not run, were sampled or rest on an estimate:
 - The make steps of run r22's two sign-offs counted as failed after
   `SIGNOFF PASS`, from a recipe that escaped the exit status twice; the
   rule is mended (run r22).
-- No make target runs the testbench from random register values; the field
-  unit's assertions were checked so by hand (verification, section 4).
+- Continuous integration runs nine of the testbench's runs from three
+  random starts (`make bench-random`). The workload and reset_core runs
+  from random starts are left to a longer run of the same target, and
+  Verilator is not run from random starts (verification, section 2.7).
 - The scan stitcher searches eight cells deep because placement leaves four
   cells between the core reset synchronizer's stages, which stand about
   200 um apart (design review, row T6).
@@ -308,7 +310,9 @@ generator, runs sign-off's lock, design, bench, coverage and mutant checks,
 synthesizes and places the block, checks the floorplan, proves the placed
 netlist equal to the RTL, runs the early sign-off and the project's own
 checks with their failing cases, the abandoned-transfer case and its
-failing case on release 1.1's APB unit, and the proof of the APB change.
+failing case on release 1.1's APB unit, the proof of the APB change, and
+the testbench from random register values with its failing case on the
+field unit's old checks.
 `make signoff` builds the block to the GDS and the hand-off views (GDS,
 LEF, Liberty at SS and FF, netlist, SPEF, SDC of each grade, mode and
 corner and the pin order, in `build/flow/views/`), rebuilds release 1.2's
