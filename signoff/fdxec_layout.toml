@@ -9,14 +9,14 @@ def   = "build/flow/fdxec_final.def"
 gds   = "build/flow/fdxec_final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.2's slot
+# Release 1.3's slot
 # ------------------------------------------------------------------------------
 
-# Release 1.2's final layout, rebuilt from its commit by make previous-layout
+# Release 1.3's final layout, rebuilt from its commit by make previous-layout
 [frozen]
-start  = "build/rel12/fdxec_final.def"
+start  = "build/rel13/fdxec_final.def"
 keep   = ["pins", "pin_order", "outline"]
-reason = "the block drops into release 1.2's slot with its outline, pins and pin order; its cells and wiring are laid out anew for the 1.25 GHz grade, so the base layers are not kept"
+reason = "the block drops into release 1.3's slot with its outline, signal pins and pin order; the supply grid gains straps at the core edges, and cells and wiring are laid out anew, so the base layers are not kept"
 
 # ------------------------------------------------------------------------------
 # Abandoned-transfer case
