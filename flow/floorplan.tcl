@@ -154,7 +154,36 @@ proc ::fdxec::straps {g} {
         lappend straps [list VSS [expr {$east - $inner}] $width]
         lappend straps [list VDD [expr {$east - $outer}] $width]
     }
-    lsort -real -index 1 $straps
+    set straps [lsort -real -index 1 $straps]
+    if {[env FDXEC_EDGE_STRAPS 1]} {
+        set straps [lsort -real -index 1 [concat $straps [edge_straps $g $straps]]]
+    }
+    return $straps
+}
+
+# Straps of the missing net at the core edges. The outer SRAMs carry only
+# VSS near the west edge and only VDD near the east edge, so the band rails
+# of the other net would run 18 um past their last stack to the core edge.
+# Each added strap keeps M9's 1 um spacing to the wide strap beside it, so
+# it stands mostly outside the core and meets the rails over its inner
+# 0.2 um. The straps of release 1.3 keep their places.
+proc ::fdxec::edge_straps {g straps} {
+    set width [env FDXEC_EDGE_STRAP_WIDTH 0.08]
+    set gap   [env FDXEC_EDGE_STRAP_GAP 1.08]
+    lassign [lindex $straps 0] west_net west_centre west_width
+    lassign [lindex $straps end] east_net east_centre east_width
+    set added {}
+    set net [dict get {VDD VSS VSS VDD} $west_net]
+    lappend added [list $net [expr {$west_centre - $west_width / 2.0 - $gap - $width / 2.0}] $width]
+    set net [dict get {VDD VSS VSS VDD} $east_net]
+    lappend added [list $net [expr {$east_centre + $east_width / 2.0 + $gap + $width / 2.0}] $width]
+    foreach strap $added {
+        lassign $strap net centre
+        if {$centre + $width / 2.0 <= [dict get $g core_lx] || $centre - $width / 2.0 >= [dict get $g core_ux]} {
+            error "edge strap of $net at $centre um misses the core"
+        }
+    }
+    return $added
 }
 
 # M7 tracks over the EQ pair for the through-bus: each of its two SRAMs
@@ -185,7 +214,12 @@ proc ::fdxec::bus_tracks {g} {
 # in none, is free; fencing whole units cost far more slack than it saved.
 #  - the through-bus first stage and skid register under the bus tracks,
 #    with the inverters that drive the bus, and its second stage over them,
-#    so that only the 130 bus nets cross the SRAMs, straight on M7
+#    so that only the 130 bus nets cross the SRAMs, straight on M7. The
+#    strip under the tracks is 12 um deep, since in 6 um its cells drew
+#    from rails fed only by stacks 18.7 um apart. Both regions stand over
+#    the two EQ SRAMs alone and leave the mouths of their channel free:
+#    12 um across the south mouth doubled the overflow of the first global
+#    routes, and with the north band closed as well one edge stayed over.
 #  - the APB flops and the APB reset synchronizer under the APB pins
 proc ::fdxec::regions {g} {
     set bus [lmap place [dict get $g places] {
@@ -194,16 +228,20 @@ proc ::fdxec::regions {g} {
         set x
     }]
     set clear [env FDXEC_BUS_CLEAR 3.2]
+    set sram_w [dict get $g sram_w]
     set bus_west [expr {[lindex $bus 0] + $clear}]
-    set bus_east [expr {[lindex $bus 1] + [dict get $g sram_w] - $clear}]
+    set bus_east [expr {[lindex $bus 1] + $sram_w - $clear}]
     set south_top    [expr {[dict get $g sram_y] - [dict get $g halo_y]}]
+    set strip        [env FDXEC_BUS_STRIP 12.0]
     set north_bottom [expr {[dict get $g sram_top] + [dict get $g halo_y]}]
     set lx    [dict get $g core_lx]
     set width [dict get $g width]
     list \
-        [list thru_south [list $bus_west [expr {$south_top - 6.0}] $bus_east $south_top] \
+        [list thru_south [list [list $bus_west [expr {$south_top - $strip}] [expr {[lindex $bus 0] + $sram_w}] $south_top] \
+                               [list [lindex $bus 1] [expr {$south_top - $strip}] $bus_east $south_top]] \
             {u_thru.first_* u_thru.s_ready* u_thru.skid_* u_thru.u_first_gate.* u_thru.u_skid_gate.* %bus}] \
-        [list thru_north [list $bus_west $north_bottom $bus_east [dict get $g core_uy]] \
+        [list thru_north [list [list $bus_west $north_bottom [expr {[lindex $bus 0] + $sram_w}] [dict get $g core_uy]] \
+                               [list [lindex $bus 1] $north_bottom $bus_east [dict get $g core_uy]]] \
             {u_thru.second_* u_thru.n_data* u_thru.u_second_gate.*}] \
         [list apb_north [list [expr {$lx + 0.12 * $width}] $north_bottom [expr {$lx + 0.38 * $width}] \
                              [dict get $g core_uy]] \
@@ -271,8 +309,11 @@ proc ::fdxec::make_regions {g} {
         lassign $entry name box patterns
         set region [odb::dbRegion_create $block $name]
         $region setRegionType INCLUSIVE
-        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set boxes [expr {[llength [lindex $box 0]] > 1 ? $box : [list $box]}]
+        foreach part $boxes {
+            lassign [lmap value $part { expr {round($value * $dbu)} }] x0 y0 x1 y1
+            odb::dbBox_create $region $x0 $y0 $x1 $y1
+        }
         set count 0
         set taken [dict create]
         if {"%bus" in $patterns} {
@@ -301,6 +342,8 @@ proc ::fdxec::make_regions {g} {
                 }
             }
         }
-        puts [format "Region %-14s %5d cells in %.2f %.2f %.2f %.2f" $name $count {*}$box]
+        foreach part $boxes {
+            puts [format "Region %-14s %5d cells in %.2f %.2f %.2f %.2f" $name $count {*}$part]
+        }
     }
 }

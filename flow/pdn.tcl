@@ -30,7 +30,7 @@ set fdxec_lx [dict get $fdxec_geometry core_lx]
 foreach strap [::fdxec::straps $fdxec_geometry] {
     lassign $strap net centre width
     # pdngen takes the offset to the centre of the strap
-    set offset [expr {$centre - $fdxec_lx}]
+    set offset [format %.3f [expr {$centre - $fdxec_lx}]]
     add_pdn_stripe -grid core -layer M9 -width $width -pitch 1000 \
         -offset $offset -number_of_straps 1 -nets $net
 }
