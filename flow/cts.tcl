@@ -8,10 +8,14 @@
 set ::clock_tree_built 1
 read_sdc $::env(FDXEC_SDC)
 set_propagated_clock [all_clocks]
+
+source [file join [file dirname [info script]] keepoff.tcl]
+::fdxec::keepoff_move tree
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] spare_clock.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
+::fdxec::keepoff_move "SRAM clock"
 estimate_parasitics -placement
 
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -34,4 +38,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Setup repair: $swapped_delay_cells delay cells made BUFx2"
 detailed_placement
+::fdxec::keepoff_move repair
 estimate_parasitics -placement

@@ -146,6 +146,11 @@ set vt_margin [expr {$setup_margin + 5}]
 source [file join [file dirname [info script]] vt_recovery.tcl]
 figures recovered $out/fdxec.spef
 
+# Clock and port drivers left on open rail ends, none expected: the repair
+# only adds and resizes data-path cells
+source [file join [file dirname [info script]] keepoff.tcl]
+puts "ECO: [llength [::fdxec::keepoff_list ECO]] clock or port drivers on open rail ends"
+
 # ------------------------------------------------------------------------------
 # Final files
 # ------------------------------------------------------------------------------

@@ -15,6 +15,9 @@ source $::env(PNR_HOOKS)
 # the cells of failing paths.
 fdxec_local_setup_repair
 
+source [file join [file dirname [info script]] keepoff.tcl]
+::fdxec::keepoff_move "setup repair"
+
 # The length bound, 15 um over the straight route from the south rows to the
 # north rows, has the router lay these nets first, so that no other net
 # takes a piece of their tracks over the SRAMs.
