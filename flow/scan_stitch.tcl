@@ -8,6 +8,9 @@
 # Each core_clk chain ends on a flop that the core reset forces, so that
 # scan_out is known after reset in functional mode.
 
+# Synchronizers stand together before the chains are ordered by place.
+source [file join [file dirname [info script]] sync_place.tcl]
+
 # Hooks are sourced inside a procedure, so the shared names are global.
 global block dbu flops clock_of first_stage scan_clock_memo scan_cone_memo chains
 
