@@ -15,6 +15,10 @@ include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/flow/spares.mk
 include $(ROOT)/flow/previous.mk
+include $(ROOT)/flow/supply.mk
+include $(ROOT)/flow/sync.mk
+include $(ROOT)/flow/drop.mk
+include $(ROOT)/flow/measure.mk
 include $(ROOT)/eco/proof/proof.mk
 include $(ROOT)/tools/abandon.mk
 

@@ -58,7 +58,7 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 
 .PHONY: signoff-1125-run synth floorplan place cts grt route eco views views-update views-readback views-readback-fault \
         pin-order-fault signoff-run signoff-quick timing \
-        clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
+        keepoff-report keepoff-report-fault clock-report clock-report-fault clock-gates clock-gates-fault sram-enable-report sram-enable-report-fault hold-cells hold-cells-fault \
         check-place check-floorplan check-floorplan-fault \
         check-bus early image clean-flow cell-growth cell-growth-fault spare-cells-fault signoff-ir ir-map ir-map-fault FORCE
 
@@ -69,13 +69,13 @@ PNR_RUN = env FLOW_HOME=$(FLOW_HOME) PNR_HOOKS=$(PNR_HOOKS) $(PNR_EXE) -threads 
 # A stage is redone when the content of its inputs changes, never for a date
 # alone: each depends on a stamp that is rewritten only on a new digest.
 place_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,floorplan.tcl pins.tcl macros.tcl pdn.tcl \
-                  scan_swap.tcl scan_stitch.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
+                  scan_swap.tcl scan_stitch.tcl sync_place.tcl scan_tree.tcl bus_place.tcl place_opt.tcl) \
                 $(FUNC_SDC) $(LAYOUT_SDC) $(FLOW_ROOT)/flow/spares.tcl $(PNR_HOOKS)
-cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl \
+cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/keepoff.tcl $(FLOW_ROOT)/flow/sram_clock.tcl $(FLOW_ROOT)/flow/spare_clock.tcl $(FLOW_ROOT)/flow/scan_order.tcl \
                 $(FLOW_ROOT)/flow/cell_classes.py $(PNR_HOOKS)
-route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl) \
+route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl keepoff.tcl) \
                 $(PNR_HOOKS)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/corner_timing.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/keepoff.tcl $(FLOW_ROOT)/flow/corner_timing.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
                 $(FLOW_ROOT)/flow/handoff_spef.tcl \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
@@ -448,10 +448,13 @@ GRADES        := 1250 1125
 
 views: $(VIEWS_DIR)/fdxec_pins.csv
 
+# Release 1.3's final layout, whose supply straps the pin table marks as kept
+VIEWS_PREVIOUS_DEF := $(FLOW_ROOT)/build/rel13/fdxec_final.def
+
 # Every view is rebuilt from the final layout in a fresh folder. Each Liberty
 # view and hand-off SDC is written in a session of its own with one corner
 # loaded. The pin table comes last, since its check can fail the target.
-$(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
+$(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp $(VIEWS_PREVIOUS_DEF)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	FDXEC_DEF=$(FINAL_DEF) FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef FLOW_HOME=$(FLOW_HOME) \
@@ -483,7 +486,7 @@ $(VIEWS_DIR)/fdxec_pins.csv: $(FINAL_ODB) $(FINAL_GDS) $(STAMPS)/views.stamp
 	python3 $(FLOW_ROOT)/flow/liberty_arcs.py --slow $(VIEWS_DIR)/fdxec_slow.lib --fast $(VIEWS_DIR)/fdxec_fast.lib \
 	    --sram $(VIEWS_DIR)/fdxec_slow_sram.txt --rst $(VIEWS_DIR)/port_arcs.rst --run $(VIEWS_RUN)
 	python3 $(FLOW_ROOT)/flow/pin_order.py $(FINAL_DEF) --csv $(VIEWS_DIR)/fdxec_pins.csv.tmp \
-	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN)
+	    --rst $(VIEWS_DIR)/pin_order.rst --run $(VIEWS_RUN) --previous $(VIEWS_PREVIOUS_DEF)
 	mv $(VIEWS_DIR)/fdxec_pins.csv.tmp $@
 	ls -l $(VIEWS_DIR)
 
@@ -557,6 +560,28 @@ views-readback-fault: $(READBACK_DIR)/lib/done
 	grep -E "^FAIL +func +FF +hold" $(READBACK_DIR)/no_insertion_compare.log
 
 # ------------------------------------------------------------------------------
+# Rail ends
+# ------------------------------------------------------------------------------
+
+KEEPOFF_DIR := $(FLOW_BUILD)/keepoff
+
+# Every clock-net driver and large port buffer must stand within reach of a
+# via stack of each of its rails.
+keepoff-report: $(FINAL_ODB)
+	mkdir -p $(KEEPOFF_DIR)
+	FDXEC_DB=$(FINAL_ODB) $(PNR_RUN) $(FLOW_ROOT)/flow/keepoff_report.tcl > $(KEEPOFF_DIR)/final.log 2>&1; \
+	    status=$$?; grep "^keepoff:" $(KEEPOFF_DIR)/final.log; test $$status -eq 0
+
+# The report must fail on release 1.3's final layout, whose tree put clock
+# buffers on the open west and east ends of the band rails.
+keepoff-report-fault: $(FLOW_ROOT)/build/rel13/fdxec_final.def
+	mkdir -p $(KEEPOFF_DIR)
+	FDXEC_DB=$(FLOW_ROOT)/build/rel13/src/build/flow/eco/fdxec_final.odb $(PNR_RUN) \
+	    $(FLOW_ROOT)/flow/keepoff_report.tcl > $(KEEPOFF_DIR)/release_1_3.log 2>&1; test $$? -eq 1
+	grep "^keepoff: FAIL [1-9][0-9]* drivers on open rail ends" $(KEEPOFF_DIR)/release_1_3.log
+	grep -q "^Keep-off report: clkbuf_" $(KEEPOFF_DIR)/release_1_3.log
+
+# ------------------------------------------------------------------------------
 # Pin order
 # ------------------------------------------------------------------------------
 
@@ -568,7 +593,8 @@ pin-order-fault: $(FINAL_DEF)
 	    $(FINAL_DEF) > $(VIEWS_DIR)/fault/fdxec_moved.def
 	! cmp -s $(FINAL_DEF) $(VIEWS_DIR)/fault/fdxec_moved.def
 	python3 $(FLOW_ROOT)/flow/pin_order.py $(VIEWS_DIR)/fault/fdxec_moved.def --csv $(VIEWS_DIR)/fault/pins.csv \
-	    --rst $(VIEWS_DIR)/fault/pin_order.rst > $(VIEWS_DIR)/fault/pin_order.log; test $$? -eq 1
+	    --rst $(VIEWS_DIR)/fault/pin_order.rst --previous $(VIEWS_PREVIOUS_DEF) > $(VIEWS_DIR)/fault/pin_order.log; \
+	    test $$? -eq 1
 	cat $(VIEWS_DIR)/fault/pin_order.log
 	grep "^pin_order: FAIL dsb_s_data\[5\] at .* dsb_n_data\[5\] at " $(VIEWS_DIR)/fault/pin_order.log
 	test ! -e $(VIEWS_DIR)/fault/pins.csv

@@ -5,13 +5,14 @@
 # ------------------------------------------------------------------------------
 """Pin table of the final DEF, grouped by neighbour, as CSV and as a document.
 
-Usage: pin_order.py FINAL.def --csv PINS.csv --rst PINS.rst [--run NAME]
+Usage: pin_order.py FINAL.def --csv PINS.csv --rst PINS.rst --previous OLD.def [--run NAME]
 
 Offsets are the pin centre's distance from the south-west corner along its
 edge: along y on the west and east edges, along x on the south and north
 edges. Every signal pin must lie on the edge and layer of its neighbour, and
-bit i of dsb_s_ and dsb_n_ at the same offset and layer. Nothing is written
-when a pin breaks either rule.
+bit i of dsb_s_ and dsb_n_ at the same offset and layer, and every supply
+strap of release 1.3's final DEF (OLD.def) must stand unchanged. Nothing is
+written when a pin breaks a rule.
 
 Exit status: 0 pass, 1 a pin out of place or an unparsed DEF, 2 missing input.
 """
@@ -157,6 +158,14 @@ def supply_straps(pins):
     return sorted(straps, key=lambda strap: strap[2])
 
 
+def mark_added(straps, previous):
+    """Each strap with whether the previous release had it, net, layer and box alike."""
+    old = {(name, layer, round(x0, 3), round(x1, 3), round(y0, 3), round(y1, 3))
+           for name, layer, x0, x1, y0, y1 in previous}
+    return [strap + ((strap[0], strap[1]) + tuple(round(value, 3) for value in strap[2:]) not in old,)
+            for strap in straps]
+
+
 def write_csv(rows, straps):
     out = io.StringIO()
     writer = csv.writer(out, lineterminator="\n")
@@ -164,7 +173,7 @@ def write_csv(rows, straps):
     for row in order(rows):
         writer.writerow([row["neighbour"], row["name"], row["direction"], row["edge"], row["layer"],
                          f"{row['offset']:.3f}"])
-    for name, layer, x0, x1, _, _ in straps:
+    for name, layer, x0, x1, _, _, _ in straps:
         writer.writerow(["Supply", name, "inout", "top", layer, f"{(x0 + x1) / 2:.3f}"])
     return out.getvalue()
 
@@ -225,10 +234,13 @@ def write_rst(rows, straps, die, source, run):
     title = f"{section} Supply"
     out += [title, "=" * len(title), "",
             "The supply pins are straps on the top layer, which run from the south to the",
-            "north of the core. Their x ranges are given in the following table.", "",
+            "north of the core. Their x ranges are given in the following table. Straps",
+            "marked added are new in this release; every other strap stands exactly where",
+            "it stood in release 1.3.", "",
             ".. table:: Supply straps", ""]
-    lines = [[name, layer, f"{x0:.3f}", f"{x1:.3f}", f"{y0:.3f}", f"{y1:.3f}"] for name, layer, x0, x1, y0, y1 in straps]
-    out += table(["Net", "Layer", "x from", "x to", "y from", "y to"], lines)
+    lines = [[name, layer, f"{x0:.3f}", f"{x1:.3f}", f"{y0:.3f}", f"{y1:.3f}", "added" if added else "kept"]
+             for name, layer, x0, x1, y0, y1, added in straps]
+    out += table(["Net", "Layer", "x from", "x to", "y from", "y to", "Status"], lines)
     return "\n".join(out) + "\n"
 
 
@@ -238,6 +250,7 @@ def main():
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--run", default="(unnamed)")
+    parser.add_argument("--previous", required=True, help="final DEF of release 1.3, for the supply straps")
     args = parser.parse_args()
 
     path = Path(args.def_file)
@@ -255,6 +268,20 @@ def main():
     straps = supply_straps(pins)
     if not straps:
         faults.append("no supply straps")
+    previous_path = Path(args.previous)
+    if not previous_path.is_file():
+        print(f"pin_order: missing input {previous_path}", file=sys.stderr)
+        return 2
+    try:
+        _, previous_pins = read_pins(previous_path)
+    except DefError as error:
+        print(f"pin_order: FAIL unparsed previous DEF: {error}")
+        return 1
+    previous = supply_straps(previous_pins)
+    straps = mark_added(straps, previous)
+    added = sum(1 for strap in straps if strap[6])
+    if len(straps) - added != len(previous):
+        faults.append(f"{len(previous) - len(straps) + added} supply straps of release 1.3 are gone or changed")
     for fault in faults:
         print(f"pin_order: FAIL {fault}")
     if faults:
