@@ -13,6 +13,13 @@ source $::env(PNR_HOOKS)
 # cell together, and took 9,418 cells to another threshold (SLVT from 22.7%
 # to 36.8% of the cells, over the specification's 35%). Here it changes only
 # the cells of failing paths.
+# Every stack to the rails puts a pad on an M6 track, which global routing
+# counts as blockage, so M6 keeps a third less of its tracks than the other
+# layers. Its reserve for detailed routing is 0.20 in place of the
+# platform's 0.25: with 0.25 one M6 edge stayed one track over, with free
+# tracks, in four placements of release 1.4.
+set_global_routing_layer_adjustment M6 0.20
+
 fdxec_local_setup_repair
 
 source [file join [file dirname [info script]] keepoff.tcl]
