@@ -19,10 +19,11 @@ include $(ROOT)/flow/supply.mk
 include $(ROOT)/flow/sync.mk
 include $(ROOT)/flow/drop.mk
 include $(ROOT)/flow/measure.mk
+include $(ROOT)/flow/strip.mk
 include $(ROOT)/eco/proof/proof.mk
 include $(ROOT)/tools/abandon.mk
 
-.PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final
+.PHONY: help cases cases-check model-test bench-signoff signoff-function ci signoff checks-final layouts
 
 help:
 	@echo "make cases          write the test vectors from the reference model"
@@ -84,8 +85,14 @@ signoff-function:
 # Every stage to GDS and the ECO, the views, the whole sign-off of each
 # grade, then the read-back of the views against the 1.25 GHz one and the
 # project's own checks on the final layout; each step is counted
-SIGNOFF_STEPS = route eco previous-layout views image signoff-run signoff-1125-run views-readback views-readback-fault \
-                pin-order-fault checks-final clock-report
+SIGNOFF_STEPS = layouts views image signoff-run signoff-1125-run views-readback views-readback-fault \
+                pin-order-fault checks-final clock-report keepoff-report keepoff-report-fault \
+                supply-pins supply-pins-fault sync-report sync-report-fault strip-report strip-report-fault \
+                measure measure-fault drop-spots drop-spots-fault
+
+# The new layout and release 1.3's, side by side at six threads each
+layouts:
+	$(MAKE) --no-print-directory -j 2 eco previous-layout
 
 signoff:
 	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
