@@ -9,7 +9,8 @@ SUPPLY_FAULT   := $(SUPPLY_DIR)/fault
 SUPPLY_RELEASE ?= v1.3
 SUPPLY_OLD_LEF ?= $(SUPPLY_DIR)/fdxec_$(SUPPLY_RELEASE).lef
 SUPPLY_NEW_LEF ?= $(SUPPLY_ROOT)/build/flow/views/fdxec.lef
-SUPPLY_EXPECT  ?=
+# One strap of the missing net at each core edge
+SUPPLY_EXPECT  ?= 2
 SUPPLY_CHECK   := python3 $(SUPPLY_ROOT)/scripts/supply_pins.py
 
 # One M9 pitch of the kit
