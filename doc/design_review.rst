@@ -398,7 +398,7 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
                    1.8 mW over release 1.2's energy scaled to  held by the idle-power check at 800 ps      POWER_GRADE=1250 in run r22
                    1.25 GHz.                                   (``--full-limit-mw 40.0``).
    T1    critical  Behind the tree, enables of clock gates     Gates are cloned beside their registers     Run r18, change C: -4.7 ps at
-                   from input ports missed by up to 115 ps:    before the tree, port-driven gates take    the tree stage; sign-off slack
+                   from input ports missed by up to 115 ps:    before the tree, port-driven gates take     the tree stage; sign-off slack
                    a gate whose registers spread along an      at most 16 registers a copy and the SLVT    of run r22
                    edge led them by 160 ps.                    cell, and two enables are shortened in the
                                                                RTL (section 7.5).
@@ -419,10 +419,14 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
                    first edge from random register values:     read rst_n with their other terms.          on commit 7096370
                    ``disable iff`` read the reset after the                                                (verification, section 2.7)
                    edge.
-   T6    minor     The scan stitcher needs a search eight      None: the two stages stand about 200 um     Open
-                   cells deep, since placement puts four       apart, pulled by the reset pin and by the
-                   cells between the core reset                APB unit's loads; the depth stays with its
-                   synchronizer's stages.                      reason.
+   T6    minor     The scan stitcher needs a search eight      Release 1.4 places every synchronizer as    make sync-report of run r25;
+                   cells deep, since placement puts four       one group (section 8, E8). The stitcher     the depth is kept
+                   cells between the core reset                still meets three cells between the core
+                   synchronizer's stages.                      reset synchronizer's stages, because the
+                                                               pair of inverters that bridged the old
+                                                               200 um is made before global placement
+                                                               and removed only by repair after it; the
+                                                               final layout has one. The depth stays.
    S6    major     Only two apb_pclk spare flops.              The two APB groups hold two flops each      make spare-report of run r21:
                                                                (specification, section 7.9).               49 spare flops, 4 on apb_pclk
    S7    minor     The abandoned-transfer register was made    The change is in the RTL, so the register   make check-scan of run r22
@@ -432,4 +436,55 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
    S10   major     Spare flops hung near the root, up to       The spare flops join their clock before     Run r19, build B: 49 of 49
                    272 ps before the register mean.            the tree, so the tree builder balances      inside the spread; sign-off's
                                                                them.                                       clock skew of run r22
+   ====  ========  ==========================================  ==========================================  ==============================
+
+8 Supply grid at the core edges
+===============================
+
+The plan of release 1.4 mends the supply grid where release 1.3's drop
+doubled, in the same slot and with the same RTL, and places every
+synchronizer as one group. Rows E1 to E4 are the faults found in the plan
+before work began; the rest were found on the way, in the runs named.
+
+.. table:: Supply-grid plan
+
+   ====  ========  ==========================================  ==========================================  ==============================
+   No.   Severity  Failing case                                Fix                                         Covered by
+   ====  ========  ==========================================  ==========================================  ==============================
+   E1    critical  Straps at the core edges and keep-off       The first-stage strip gets 12 um of rows    Sign-off's drop of runs r24
+                   alone leave the VSS spot under EQ bank 0's  in place of 6 (specification, section       and r25 at both grades
+                   bus tracks (1.28% in run r21's grid         7.2), and the targets are judged on a
+                   trial), fed from stacks 18.7 um apart.      trial of the whole change.
+   E2    major     The worst VSS cell is a leaf clock buffer   Every clock-net driver and port buffers of  make keepoff-report (none) and
+                   0.7 um from a channel rail end, which a     x4 and up are moved to within 1.5 um of a   keepoff-report-fault on release
+                   list of upper tree levels, SRAM clock       stack after the tree, the SRAM clock step,  1.3's layout (406 drivers);
+                   buffers and port buffers leaves in place.   repair and setup repair; the ECO stage      the ECO stage's listing of
+                                                               lists those left (flow/keepoff.tcl).        runs r24 and r25 (none)
+   E3    major     Both nets at the outer edge as on the EQ    Every release 1.3 strap keeps its place,    make supply-pins and
+                   SRAMs would move the west VSS pin and put   width and net; one strap of the missing     supply-pins-fault (a strap
+                   VDD over part of its old place, shorting    net is added at each core edge and listed   moved by one M9 pitch fails);
+                   an SoC via on it.                           as added in the pin order.                  the pin order of run r25
+   E4    minor     The edge straps alone leave an SRAM clock   The 2% bound holds for the landed layout    Sign-off's drop in the release
+                   buffer at a channel rail end at 2.02%.      at both grades; the measures land           run at both grades
+                                                               together.
+   E5    major     The grid tool left out an edge strap 1.0    The edge straps stand 1.08 um from the      make supply-pins of run r25
+                   to 1.04 um from a 1.6 um strap, without a   wide straps, 0.08 um wide and inside the    (every release 1.3 strap
+                   warning, and at the west edge dropped the   core, whose edge the tool holds its         kept)
+                   old VSS strap beside it and added a repair  straps to.
+                   strap 8 um away.
+   E6    major     A 12 um strip across the EQ channel's       Both through-bus regions stand over the     Global routes of run r24's
+                   mouth raised the overflow of the first      two EQ SRAMs alone; M6 keeps a 0.20         builds; overflow 0 in run r25
+                   global routes from 4,505 to 8,214 tracks,   reserve, since stack pads take a third of
+                   and one M6 edge stayed one track over,      its tracks.
+                   with free tracks, in every placement
+                   tried.
+   E7    major     The edge straps and keep-off brought VDD    Large clock drivers (x8 and up) keep one    Sign-off's drop of run r25
+                   to 1.34% and VSS to 1.32% at 1.25 GHz (run  to a rail span between stacks; the others
+                   r24), both mid-span: 138 uA of clock        move to the nearest row whose spans are
+                   buffers on one 14.7 um span under the       free.
+                   strip, and an SRAM clock buffer beside a
+                   leaf buffer 10 um from the VSS stacks.
+   E8    minor     The core reset synchronizer's stages stood  Each synchronizer moves with the cells      make sync-report of run r25:
+                   200 um apart (404 ps of slack at SS, 800    between its stages to the mean place of     every pair within 2 um
+                   ps), pulled by the pin and by its loads.    its second stages after global placement.
    ====  ========  ==========================================  ==========================================  ==============================
