@@ -90,9 +90,13 @@ SIGNOFF_STEPS = layouts views image signoff-run signoff-1125-run views-readback 
                 supply-pins supply-pins-fault sync-report sync-report-fault strip-report strip-report-fault \
                 measure measure-fault drop-spots drop-spots-fault
 
-# The new layout and release 1.3's, side by side at six threads each
+# The new layout and release 1.3's, side by side at six threads each. Two
+# separate make calls, since the stock flow's rules break under make -j.
 layouts:
-	$(MAKE) --no-print-directory -j 2 eco previous-layout
+	mkdir -p $(ROOT)/build
+	$(MAKE) --no-print-directory previous-layout > $(ROOT)/build/previous_layout.log 2>&1 & previous=$$!; \
+	    $(MAKE) --no-print-directory eco; status=$$?; \
+	    wait $$previous || { tail -30 $(ROOT)/build/previous_layout.log; status=1; }; exit $$status
 
 signoff:
 	STEPS_LABEL=signoff-steps scripts/ci.sh $(SIGNOFF_STEPS)
