@@ -422,11 +422,13 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
    T6    minor     The scan stitcher needs a search eight      Release 1.4 places every synchronizer as    make sync-report of run r25;
                    cells deep, since placement puts four       one group (section 8, E8). The stitcher     the depth is kept
                    cells between the core reset                still meets three cells between the core
-                   synchronizer's stages.                      reset synchronizer's stages, because the
+                   synchronizer's stages.                      reset synchronizer's stages, since the
                                                                pair of inverters that bridged the old
-                                                               200 um is made before global placement
-                                                               and removed only by repair after it; the
-                                                               final layout has one. The depth stays.
+                                                               200 um is made before global placement.
+                                                               The final layout has five there: the
+                                                               inverter and four buffers that repair put
+                                                               on the first stage's output, which also
+                                                               drives a scan link. The depth stays.
    S6    major     Only two apb_pclk spare flops.              The two APB groups hold two flops each      make spare-report of run r21:
                                                                (specification, section 7.9).               49 spare flops, 4 on apb_pclk
    S7    minor     The abandoned-transfer register was made    The change is in the RTL, so the register   make check-scan of run r22
