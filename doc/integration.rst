@@ -335,16 +335,41 @@ held equal to the committed ones.
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF of run r22, and the pins are
-those of release 1.2, which sign-off's ``frozen`` check holds to release
-1.2's final layout with its pin order and outline (run r22). Signal pins
-lie on M4 on the west and east edges and on M5 on the south and north
-edges, except the through-bus data on M7. Bit i of ``dsb_s_data`` lies at
-exactly the offset and layer of bit i of ``dsb_n_data``, and
-``dsb_s_valid`` and ``dsb_s_ready`` at those of ``dsb_n_valid`` and
-``dsb_n_ready``, so the framer's bus passes the macro straight. The
-generator fails when a bit is out of line (``make pin-order-fault`` shows
-it fail on a DEF with one north pin moved by one track).
+pin order. It is generated from the final DEF of run r25, and the signal
+pins are those of release 1.3, which sign-off's ``frozen`` check holds to
+release 1.3's final layout with its pin order and outline (run r26).
+Signal pins lie on M4 on the west and east edges and on M5 on the south
+and north edges, except the through-bus data on M7. Bit i of
+``dsb_s_data`` lies at exactly the offset and layer of bit i of
+``dsb_n_data``, and ``dsb_s_valid`` and ``dsb_s_ready`` at those of
+``dsb_n_valid`` and ``dsb_n_ready``, so the framer's bus passes the macro
+straight. The generator fails when a bit is out of line (``make
+pin-order-fault`` shows it fail on a DEF with one north pin moved by one
+track).
+
+Every supply strap of release 1.3 keeps its place, width and net, so an
+SoC via that met a release 1.3 supply pin still meets the same net.
+Release 1.4 adds two supply pins, which the pin order marks as added and
+which are listed in the following table.
+
+.. table:: Supply pins added in release 1.4
+
+   ====  =====  ===================  ========  ============================
+   Net   Layer  x (um)               Width     Place
+   ====  =====  ===================  ========  ============================
+   VDD   M9     1.120 to 1.200       0.08 um   west core edge, over XH
+                                               bank 0
+   VSS   M9     315.780 to 315.860   0.08 um   east core edge, over QG
+                                               bank 1
+   ====  =====  ===================  ========  ============================
+
+Both run the height of the core like the other straps (y 1.071 to 237.069
+um for VDD, 1.040 to 237.100 um for VSS). The block's drop was measured
+with every strap fed along its whole length, the added ones too, so the
+SoC grid must feed them as it feeds the others (section 7). ``make supply-pins`` compares release 1.3's LEF
+with the new one (every old shape kept on its net, two added, none
+touching the other net) and fails on a LEF with one strap moved by one
+M9 pitch (``make supply-pins-fault``).
 
 7 Power
 =======
@@ -526,34 +551,36 @@ serve both grades. The LEF is unchanged from release 1.2.
   delay. Each has its own file, and a session with several corners loaded
   must read each file for its own corner.
 * The hand-off SDC loses the clock reconvergence credit that the block's
-  own SDC gets on output paths from the common part of the tree. In run
-  r08 output slacks read lower than sign-off's, which uses the block's SDC,
-  by 42.9 ps on ``core_clk`` and 22.7 ps on ``apb_pclk`` at SS, and by up
-  to 25.9 ps and 11.4 ps at FF, and all stayed positive. Input paths
-  agreed within 1 ps. These differences were not measured again on later
-  runs. The sign-off of run r22 gives a worst output setup slack at SS of
-  69.7 ps at 1.25 GHz and 158.7 ps at 1.125 GHz, and a worst output hold
-  slack at FF of 53.2 ps in both grades.
+  own SDC gets on output paths from the common part of the tree. Timed in
+  plain sta on the same netlist and SPEF (``make measure-crpr``, run r26),
+  the worst output slack per clock reads lower with the hand-off SDC than
+  with the block's by 44.4 ps on ``core_clk`` and 22.3 ps on ``apb_pclk``
+  at SS, and by 23.5 ps and 11.3 ps at FF, in both grades, and all stay
+  positive (10.6 ps at SS at 1.25 GHz on ``sb_pe_valid``). Input paths
+  agree within 0.3 ps. Release 1.0 read 42.9, 22.7, 25.9 and 11.4 ps (run
+  r08).
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and it leaves the registers behind
   every gate untimed. From release 1.2 the shift mode no longer holds
-  ``scan_en`` at 1. On the views of release 1.2 (run r16), a shift session
-  at SS with the kit's own libraries gave the read-back's worst slacks and
-  left no endpoint unconstrained, while the same session with ``scan_en``
-  held at 1 left 11,875 endpoints unconstrained. That session was not run
-  again on the views of release 1.3. The read-back still uses run-time
-  copies of the kit's register libraries without that condition. An SoC
-  timing run that holds ``scan_en`` at 1 with the kit's own libraries
-  misses the gated registers.
-* The router's own extraction differs from sign-off's. In run r13 it gave
-  7.3% more wire capacitance in total (74.8 pF against 69.7 pF), and on a
-  trial base of run r15 it read one long net 4 fF light (12.2 against
-  16.3 fF) and a setup path 28 ps early. The hand-off SPEF is therefore
-  extracted as sign-off extracts it (section 10), and the ECO stage times
-  each corner on that extraction in a session of its own, as sign-off
-  does. Its final slacks matched those of sign-off at 1.25 GHz to
-  0.01 ps (run r22). The ECO stage's SPEF is not handed off.
+  ``scan_en`` at 1. On the views of release 1.4, a shift session at SS
+  with the kit's own libraries leaves no endpoint unconstrained with
+  ``scan_en`` switching, and 11,798 of 15,248 with ``scan_en`` held at 1
+  (``make measure-shift``, run r26; 11,875 on release 1.2's views, run
+  r16). OpenSTA's check for registers without a clock reports none in the
+  held case, so an SoC run's ``check_setup`` gives no warning. The
+  read-back uses run-time copies of the kit's register libraries without
+  that condition. An SoC timing run that holds ``scan_en`` at 1 with the
+  kit's own libraries misses the gated registers.
+* The router's own extraction differs from sign-off's. On the final layout
+  it gives 22.6% more wire capacitance in total (95.6 pF against 78.0 pF,
+  ``make measure-extraction``, run r26), 28 pF more to ground and 5.2 pF
+  less coupling, with the largest differences on the ``scan_en`` tree's
+  nets. In run r13 the difference was 7.3% (74.8 against 69.7 pF), and
+  why it grew was not found. The hand-off SPEF is therefore extracted as
+  sign-off extracts it (section 10), and the ECO stage times each corner
+  on that extraction in a session of its own, as sign-off does. The ECO
+  stage's SPEF is not handed off.
 * The LEF blocks every layer over the die, M8 included, although M8 holds
   only via-stack pads.
 * ``apb_pclk`` reaches its root buffer over about 68 um of wire, so its
