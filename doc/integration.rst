@@ -374,13 +374,14 @@ M9 pitch (``make supply-pins-fault``).
 7 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are 22 straps each on M9, running the
-full height of the core. Of each net's straps, 18 are 1.6 um wide and the
-four over the EQ SRAMs 0.8 um. Their x ranges are listed in the document
+The supply pins ``VDD`` and ``VSS`` are 23 straps each on M9, running the
+full height of the core. Of each net's straps, 18 are 1.6 um wide, the
+four over the EQ SRAMs 0.8 um, and the one that release 1.4 adds at a core
+edge 0.08 um (section 6). Their x ranges are listed in the document
 Mactra-FDXEC receive port: pin order, section 8, and their placement is
 given in the specification, section 7.4. Under them the block has no
-strap on M8, only the pads of its via stacks. The grid is that of release
-1.2.
+strap on M8, only the pads of its via stacks. The straps of release 1.3
+stand unchanged.
 
 Sign-off gives the mean power over the whole workload at TT (0.7 V), with
 the workload run at the grade's period. The project's own power check
