@@ -151,6 +151,11 @@ figures recovered $out/fdxec.spef
 source [file join [file dirname [info script]] keepoff.tcl]
 puts "ECO: [llength [::fdxec::keepoff_list ECO]] clock or port drivers on open rail ends"
 
+# M7 pads on the stacks of the narrow edge straps, which the grid tool
+# leaves without the kit's V7 enclosure; supply metal only
+source [file join [file dirname [info script]] grid_patch.tcl]
+puts "ECO: [::fdxec::patch_narrow_stacks] M7 pads added on narrow straps"
+
 # ------------------------------------------------------------------------------
 # Final files
 # ------------------------------------------------------------------------------

@@ -75,7 +75,7 @@ cts_INPUTS   := $(FLOW_ROOT)/flow/gate_clone.tcl $(FLOW_ROOT)/flow/cts.tcl $(FLO
                 $(FLOW_ROOT)/flow/cell_classes.py $(PNR_HOOKS)
 route_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,route_pre.tcl route_post.tcl check_bus.py final_rc.tcl floorplan.tcl keepoff.tcl) \
                 $(PNR_HOOKS)
-eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/keepoff.tcl $(FLOW_ROOT)/flow/corner_timing.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
+eco_INPUTS   := $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/keepoff.tcl $(FLOW_ROOT)/flow/grid_patch.tcl $(FLOW_ROOT)/flow/corner_timing.tcl $(FLOW_ROOT)/flow/vt_recovery.tcl $(FLOW_ROOT)/flow/corners.tcl $(FUNC_SDC) $(LAYOUT_SDC) \
                 $(FLOW_ROOT)/flow/handoff_spef.tcl \
                 $(FLOW_ROOT)/flow/stream.py $(PNR_HOOKS)
 views_INPUTS := $(addprefix $(FLOW_ROOT)/flow/,views.tcl handoff_spef.tcl handoff_sdc.tcl corners.tcl \
