@@ -11,9 +11,11 @@ Run r24 reads why the static drop of release 1.3 (run r22) doubled from
 release 1.2 (run r16), lays out the whole first change of release 1.4 with
 ``make eco`` at six threads, and reads sign-off's power and drop on it at
 both grades (``signoff run ... --only ir,power`` with its own ``--out``).
-The change is the design files of commit 149534f and its two successors:
-straps of the missing net at both core edges, clock and port drivers kept
-off open rail ends, the 12 um through-bus strip, and synchronizer groups.
+The change is that of commits 149534f to ccf6eae (straps of the missing
+net at both core edges, clock and port drivers kept off open rail ends,
+the 12 um through-bus strip and synchronizer groups), built before they
+were committed and with two differences: one through-bus region across
+the EQ channel's mouth, and no spread of large clock drivers.
 Several builds (A to G) then looked only at global routing.
 
 .. image:: images/r24_drop.png
