@@ -41,6 +41,11 @@ repair. The runs are listed in the following table.
    r21  555b965           layout      19        +13.3          0          +3.5      0      --           47,122
    r22  2aa6666           clean run   19        +13.3          0          +3.5      0      0            47,122
    r23  2aa6666           release     19        +13.3          0          +3.5      0      0            47,122
+   r24  ccf6eae + edits   grid trial  19        +13.1          0          +3.1      1      --           47,122
+   r25  ce81ee5           layout      19        +15.0          0          +1.0      0      --           47,122
+   r26  c4b074e           clean run   19        +15.0          0          +1.0      0      15           47,122
+   r27  c4b074e + edit    grid trial  19        +15.2          0          +1.6      6      --           47,122
+   r28  681855a           grid patch  19        +15.0          0          +1.0      0      0            47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -75,3 +80,16 @@ the same design files with the same final DEF (its record). Run r22 is release 1
 a clean checkout; its row gives the 1.25 GHz grade, and at 1.125 GHz the
 same layout has +102.3 ps of setup and the same hold.
 Run r23 is the release run of each grade on r22's build.
+
+Release 1.4 runs at 800 ps and is signed off at both grades; the rows give
+the 1.25 GHz grade. Runs r24 and r27 are trials of the drop, routed past
+one and six global-route edges over their adjusted capacity to read
+sign-off's drop, with the ECO stage's timing; r24 was built from the
+design files of commit ccf6eae with one through-bus region across the EQ
+channel's mouth and without the spread of large clock drivers, and r27 from those of commit c4b074e with the through-bus
+drivers over eight rows, which release 1.4 does not keep. Run r25 is the
+layout of release 1.4 with the ECO stage's timing, and r26 built it from a
+clean checkout and failed sign-off's DRC on the west edge strap's via
+stacks (15 markers), its timing being sign-off's. Run r28 adds the M7 pads
+of the ECO stage to run r25's layout and runs sign-off's DRC and routing
+checks with two draws.
