@@ -489,4 +489,9 @@ before work began; the rest were found on the way, in the runs named.
    E8    minor     The core reset synchronizer's stages stood  Each synchronizer moves with the cells      make sync-report of run r25:
                    200 um apart (404 ps of slack at SS, 800    between its stages to the mean place of     every pair within 2 um
                    ps), pulled by the pin and by its loads.    its second stages after global placement.
+   E9    critical  Sign-off's DRC failed V7.M7.EN.1 on the     The ECO stage adds an M7 pad, 11 nm longer  Run r28: no marker in either
+                   0.08 um edge strap's stacks (15 markers,    than the cut at each end, on every V7 cut   draw; run r29's sign-off
+                   run r26): the grid tool gives their V7      of a strap narrower than 0.2 um
+                   cuts no M7 enclosure and puts the V6 cut    (flow/grid_patch.tcl).
+                   30 nm off on its M6 track.
    ====  ========  ==========================================  ==========================================  ==============================
