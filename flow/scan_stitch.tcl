@@ -189,7 +189,27 @@ dict for {inst value} $forced {
         }
     }
 }
-if {[dict size $forced] < 7} { error "only [dict size $forced] core_clk flops have a reset value" }
+# A forced flop turns unknown again after the reset where its D cone reaches
+# an SRAM or a flop that holds no reset value, as a field unit's parity flop
+# did through the tone register that it shifts in (chain 2 of run r29, whose
+# scan_out stayed unknown). Such flops are dropped until every cone left
+# reaches only input ports, the core reset synchronizer and forced flops.
+set dropped 1
+while {$dropped} {
+    set dropped 0
+    dict for {inst value} $forced {
+        foreach start [scan_cone [[$inst findITerm D] getNet]] {
+            lassign $start kind what
+            if {$kind ne "cell" || $what eq $reset_flop} continue
+            if {[[$what getMaster] isBlock] || ![dict exists $forced $what]} {
+                dict unset forced $inst
+                set dropped 1
+                break
+            }
+        }
+    }
+}
+if {[dict size $forced] < 7} { error "only [dict size $forced] core_clk flops keep a reset value" }
 puts "Scan stitch: [dict size $forced] core_clk flops with a reset value, [$reset_flop getName] held in reset"
 
 # ------------------------------------------------------------------------------
