@@ -523,7 +523,8 @@ $(READBACK_DIR)/lib/done: | $(VIEWS_DIR)/fdxec_pins.csv
 	touch $@
 
 # Each mode and corner is timed in plain sta from the hand-off netlist, SPEF
-# and SDC alone, and its worst slacks are held to sign-off's within READBACK_PS.
+# and SDC alone, and its worst slacks are held to sign-off's within READBACK_PS,
+# those to output ports apart (readback_compare.py).
 READBACK = FDXEC_NETLIST=$(VIEWS_DIR)/fdxec.v FDXEC_SPEF=$(VIEWS_DIR)/fdxec.spef \
     FDXEC_SEQ_DIR=$(READBACK_DIR)/lib FLOW_HOME=$(FLOW_HOME) $(STA) -no_splash -threads $(FLOW_CORES) -exit \
     $(FLOW_ROOT)/flow/handoff_readback.tcl
@@ -547,7 +548,8 @@ views-readback: $(READBACK_DIR)/lib/done
 	done; exit $$status
 
 # The comparison must fail on an SDC whose input delays leave out the clock's
-# insertion delay, as one counted from the clock pin alone would.
+# insertion delay, as one counted from the clock pin alone would, and on one
+# that lost its output delays.
 views-readback-fault: $(READBACK_DIR)/lib/done
 	sed -E 's/^(set_input_delay) [-0-9.]+ (.* -min .*)$$/\1 0.0000 \2/' \
 	    $(VIEWS_DIR)/fdxec_1250_func_fast.sdc > $(READBACK_DIR)/no_insertion.sdc
@@ -557,7 +559,16 @@ views-readback-fault: $(READBACK_DIR)/lib/done
 	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
 	    $(READBACK_DIR)/no_insertion.txt > $(READBACK_DIR)/no_insertion_compare.log; test $$? -eq 1
 	cat $(READBACK_DIR)/no_insertion_compare.log
-	grep -E "^FAIL +func +FF +hold" $(READBACK_DIR)/no_insertion_compare.log
+	grep -E "^FAIL +func +FF +hold " $(READBACK_DIR)/no_insertion_compare.log
+	sed -E 's/^(set_output_delay) [-0-9.]+ (.* -max .*)$$/\1 0.0000 \2/' \
+	    $(VIEWS_DIR)/fdxec_1250_func_slow.sdc > $(READBACK_DIR)/no_output.sdc
+	! cmp -s $(VIEWS_DIR)/fdxec_1250_func_slow.sdc $(READBACK_DIR)/no_output.sdc
+	FDXEC_SDC=$(READBACK_DIR)/no_output.sdc FDXEC_MODE=func FDXEC_CORNER=slow \
+	    FDXEC_REPORT=$(READBACK_DIR)/no_output.txt $(READBACK) > $(READBACK_DIR)/no_output.log 2>&1
+	python3 $(FLOW_ROOT)/flow/readback_compare.py --signoff $(SIGNOFF_REPORT) --tolerance $(READBACK_PS) \
+	    $(READBACK_DIR)/no_output.txt > $(READBACK_DIR)/no_output_compare.log; test $$? -eq 1
+	cat $(READBACK_DIR)/no_output_compare.log
+	grep -E "^FAIL +func +SS +output_setup " $(READBACK_DIR)/no_output_compare.log
 
 # ------------------------------------------------------------------------------
 # Rail ends

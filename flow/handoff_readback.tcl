@@ -51,19 +51,38 @@ set sta_gated_clock_checks_enabled 1
 # Figures
 # ------------------------------------------------------------------------------
 
-proc worst {delay} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
-    if {![llength $paths]} { error "no $delay path" }
+# Sign-off gives the paths to output ports figures of their own, so the
+# worst path to a register or macro pin and the worst path to an output are
+# taken apart. A path to an output loses the reconvergence credit of the
+# reference register's clock in the hand-off SDC.
+set outputs [dict create]
+foreach port [all_outputs] { dict set outputs [get_full_name $port] 1 }
+
+proc worst_inner {delay} {
+    global outputs
+    set paths [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
+    foreach path $paths {
+        set name [get_full_name [get_property $path endpoint]]
+        if {![dict exists $outputs $name]} { return [list [get_property $path slack] $name] }
+    }
+    error "no $delay path to a register or macro among [llength $paths]"
+}
+
+proc worst_output {delay} {
+    set paths [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { error "no $delay path to an output" }
     set path [lindex $paths 0]
     list [get_property $path slack] [get_full_name [get_property $path endpoint]]
 }
 
-lassign [worst max] setup setup_end
-lassign [worst min] hold hold_end
 set report [open $::env(FDXEC_REPORT) w]
-puts $report [format "%s %s setup %.3f %s" $mode $kind $setup $setup_end]
-puts $report [format "%s %s hold %.3f %s" $mode $kind $hold $hold_end]
+foreach {check delay kind_of} {setup max inner hold min inner output_setup max output output_hold min output} {
+    lassign [worst_$kind_of $delay] slack endpoint
+    puts $report [format "%s %s %s %.3f %s" $mode $kind $check $slack $endpoint]
+    set figure($check) $slack
+}
 close $report
 report_checks -path_delay min_max -group_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts [format "handoff_readback: %s %s setup %.3f ps, hold %.3f ps" $mode $kind $setup $hold]
+puts [format "handoff_readback: %s %s setup %.3f ps, hold %.3f ps, output setup %.3f ps, output hold %.3f ps" \
+    $mode $kind $figure(setup) $figure(hold) $figure(output_setup) $figure(output_hold)]
