@@ -189,28 +189,41 @@ dict for {inst value} $forced {
         }
     }
 }
-# A forced flop turns unknown again after the reset where its D cone reaches
-# an SRAM or a flop that holds no reset value, as a field unit's parity flop
-# did through the tone register that it shifts in (chain 2 of run r29, whose
-# scan_out stayed unknown). Such flops are dropped until every cone left
-# reaches only input ports, the core reset synchronizer and forced flops.
+# A forced flop can turn unknown again once the reset is released, as a
+# field unit's parity flop did through the tone register that it shifts in
+# (chain 2 of run r29, whose scan_out stayed unknown). A chain therefore ends
+# only on a flop that holds its reset value while every interface is idle
+# (valids, APB select and scan_en low, readys high, data free). With the
+# reset released and the flops still kept at their reset values, a flop is
+# dropped where its D is not that value; this repeats until none drops, so
+# by induction the flops left never leave their reset values.
+set idle_inputs {rx_valid 0 ref_valid 0 dsb_s_valid 0 sb_cmd_valid 0 apb_psel 0 apb_penable 0
+                 scan_en 0 eq_ready 1 sb_pe_ready 1 dsb_n_ready 1}
 set dropped 1
 while {$dropped} {
     set dropped 0
+    set held_pins {}
+    foreach {port value} $idle_inputs {
+        set_case_analysis $value [get_ports $port]
+        lappend held_pins [get_ports $port]
+    }
+    set_case_analysis 0 $reset_pin
+    lappend held_pins $reset_pin
     dict for {inst value} $forced {
-        foreach start [scan_cone [[$inst findITerm D] getNet]] {
-            lassign $start kind what
-            if {$kind ne "cell" || $what eq $reset_flop} continue
-            if {[[$what getMaster] isBlock] || ![dict exists $forced $what]} {
-                dict unset forced $inst
-                set dropped 1
-                break
-            }
+        set pin [get_pins "[$inst getName]/QN"]
+        set_case_analysis [expr {1 - $value}] $pin
+        lappend held_pins $pin
+    }
+    dict for {inst value} $forced {
+        if {[scan_d_value $inst] ne $value} {
+            dict unset forced $inst
+            set dropped 1
         }
     }
+    foreach pin $held_pins { unset_case_analysis $pin }
 }
 if {[dict size $forced] < 7} { error "only [dict size $forced] core_clk flops keep a reset value" }
-puts "Scan stitch: [dict size $forced] core_clk flops with a reset value, [$reset_flop getName] held in reset"
+puts "Scan stitch: [dict size $forced] core_clk flops hold their reset value when idle, [$reset_flop getName] the core reset"
 
 # ------------------------------------------------------------------------------
 # Chain order
