@@ -25,6 +25,12 @@ fdxec_local_setup_repair
 source [file join [file dirname [info script]] keepoff.tcl]
 ::fdxec::keepoff_move "setup repair"
 
+# The repair after global routing legalizes its cells, and in run r30's first
+# build that moved a leaf clock buffer onto a rail end, where the ECO stage
+# found it. The drivers placed off the rail ends are held there from now on.
+foreach inst [::fdxec::keepoff_drivers] { $inst setPlacementStatus FIRM }
+puts "Keep-off: [llength [::fdxec::keepoff_drivers]] clock and port drivers held in place"
+
 # The length bound, 15 um over the straight route from the south rows to the
 # north rows, has the router lay these nets first, so that no other net
 # takes a piece of their tracks over the SRAMs.
