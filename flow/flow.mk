@@ -436,7 +436,7 @@ spare-cells-fault: $(FINAL_ODB)
 # ------------------------------------------------------------------------------
 
 VIEWS_DIR     := $(FLOW_BUILD)/views
-VIEWS_RUN     ?= r25
+VIEWS_RUN     ?= r30
 OPENROAD      ?= openroad
 STA           ?= sta
 HANDOFF_MODES := func shift
