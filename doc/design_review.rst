@@ -494,4 +494,21 @@ before work began; the rest were found on the way, in the runs named.
                    run r26): the grid tool gives their V7      of a strap narrower than 0.2 um
                    cuts no M7 enclosure and puts the V6 cut    (flow/grid_patch.tcl).
                    30 nm off on its M6 track.
+   E10   major     Chain 2 ended on a field unit's parity      A chain ends only on a flop that keeps its  make check-reset-x of run r30;
+                   flop, which the reset forces but which      reset value while every interface is idle,  the netlist of run r29 fails it
+                   shifts in an unreset tone bit after it:     by constant propagation with the reset
+                   scan_out[2] stayed unknown after reset in   released (specification, section 7.5).
+                   the netlist (run r29).
+   E11   major     The post-route repair's legalization moved  The clock and port drivers placed off the   The ECO stage's listing of run
+                   a leaf clock buffer onto a rail end after   rail ends are held in place from the last   r30 (none); make keepoff-report
+                   the last keep-off move, where the ECO       move before global routing on.
+                   stage found it (run r30, first build).
+   E12   minor     The views' read-back held paths to outputs  Paths to registers and macros are held to   make views-readback and
+                   to sign-off's setup figure, which counts    sign-off's setup and hold within 3 ps, and  views-readback-fault (an SDC
+                   registers and macros alone; the hand-off    output paths to its output slacks, lower    that lost its output delays
+                   SDC reads them up to 43.3 ps lower (run     by at most 50 ps and never higher.          fails)
+                   r29).
+   E13   minor     The supply-pin check read release 1.3's     It reads the LEF from release 1.3's commit  make supply-pins of run r30
+                   LEF from the tag v1.3, which a clone does   hash.
+                   not hold (run r29).
    ====  ========  ==========================================  ==========================================  ==============================
