@@ -46,6 +46,11 @@ repair. The runs are listed in the following table.
    r26  c4b074e           clean run   19        +15.0          0          +1.0      0      15           47,122
    r27  c4b074e + edit    grid trial  19        +15.2          0          +1.6      6      --           47,122
    r28  681855a           grid patch  19        +15.0          0          +1.0      0      0            47,122
+   r29  585a296           clean run   19        +15.0          0          +1.0      0      0            47,122
+   r30  d52fb0c           layout      19        +15.1          0          +1.6      0      --           47,122
+   r31  585a296 + edits   grid trial  19        --             --         not run   1      --           47,122
+   r32  d52fb0c           clean run   19        +15.1          0          +1.6      0      0            47,122
+   r33  d52fb0c           DRC draw    19        --             --         --        --     0            47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -92,4 +97,12 @@ layout of release 1.4 with the ECO stage's timing, and r26 built it from a
 clean checkout and failed sign-off's DRC on the west edge strap's via
 stacks (15 markers), its timing being sign-off's. Run r28 adds the M7 pads
 of the ECO stage to run r25's layout and runs sign-off's DRC and routing
-checks with two draws.
+checks with two draws. Run r29 rebuilt run r28's layout from a clean checkout and
+signed it off at both grades, but three of the project's own checks
+failed, among them the four-state reset check on a scan chain's end, so it
+is not the release. Run r30 is the layout of release 1.4 with the new chain
+ends and the drivers held off the rail ends, with the ECO stage's timing,
+and r32 built it from a clean checkout and signed it off; its row gives
+sign-off's timing. Run r31 is a fourth trial of the drop, stopped at
+global routing with one edge over. Run r33 is sign-off's DRC in a second
+draw of windows on run r32's GDS.
