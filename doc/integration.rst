@@ -55,10 +55,13 @@ The 22.5 us upstream symbol lasts 28,125 core cycles at 1.25 GHz and
 25,312.5 at 1.125 GHz, so a burst takes 13.7% or 15.2% of the symbol
 period.
 
-Every figure below names the layout run that produced it. Unless a figure
-names another run, it is from run r22, which built the final layout of
-release 1.3 from a clean clone of commit 2aa6666 and signed it off in both
-grades. Release 1.3's RTL carries the abandoned-transfer change of release
+Every figure below names the layout run that produced it. Release 1.4's
+layout is run r30's, which run r32 rebuilt from a clean clone of commit
+d52fb0c and signed off in both grades; its RTL, outline and signal pins are
+release 1.3's. Sections 6, 7, 11 and 13 give release 1.4's figures. Unless
+a figure names another run, it is from run r22, which built the final
+layout of release 1.3 from a clean clone of commit 2aa6666 and signed it
+off in both grades, and it was not measured again on release 1.4's layout. Release 1.3's RTL carries the abandoned-transfer change of release
 1.2 as ordinary logic, and the whole block is laid out anew from it
 (section 12). Run r21 had built the same layout from the same design files,
 and r22 rebuilt it byte for byte. The final DEFs of the two runs have the
@@ -335,9 +338,9 @@ held equal to the committed ones.
 
 The pin order for the neighbours, with each pin's edge, layer and offset,
 grouped by neighbour, is given in the document Mactra-FDXEC receive port:
-pin order. It is generated from the final DEF of run r25, and the signal
+pin order. It is generated from the final DEF of run r30, and the signal
 pins are those of release 1.3, which sign-off's ``frozen`` check holds to
-release 1.3's final layout with its pin order and outline (run r26).
+release 1.3's final layout with its pin order and outline (run r32).
 Signal pins lie on M4 on the west and east edges and on M5 on the south
 and north edges, except the through-bus data on M7. Bit i of
 ``dsb_s_data`` lies at exactly the offset and layer of bit i of
@@ -391,17 +394,17 @@ and one between bursts with ``eq_ready`` held low, so that the stall is
 held. The through-bus carries the same traffic in both windows. The
 figures are listed in the following table.
 
-.. table:: Power (run r22)
+.. table:: Power (run r32)
 
    =========================  =========  ======  ========  ========  ========
    Condition                  Grade      Corner  Cells     SRAMs     Total
    =========================  =========  ======  ========  ========  ========
-   Workload mean (sign-off)   1.25 GHz   TT      31.9 mW   91.3 mW   123.3 mW
-   Workload mean (sign-off)   1.125 GHz  TT      29.3 mW   81.9 mW   111.2 mW
-   Full load                  1.25 GHz   SS      37.6 mW   35.1 mW   72.7 mW
-   Full load                  1.125 GHz  SS      33.9 mW   31.7 mW   65.6 mW
-   Stall held                 1.25 GHz   SS      5.04 mW   34.9 mW   40.0 mW
-   Stall held                 1.125 GHz  SS      4.64 mW   31.5 mW   36.2 mW
+   Workload mean (sign-off)   1.25 GHz   TT      32.6 mW   91.3 mW   124.0 mW
+   Workload mean (sign-off)   1.125 GHz  TT      29.9 mW   81.9 mW   111.8 mW
+   Full load                  1.25 GHz   SS      38.4 mW   35.1 mW   73.4 mW
+   Full load                  1.125 GHz  SS      34.6 mW   31.7 mW   66.3 mW
+   Stall held                 1.25 GHz   SS      5.23 mW   34.9 mW   40.1 mW
+   Stall held                 1.125 GHz  SS      4.81 mW   31.5 mW   36.4 mW
    =========================  =========  ======  ========  ========  ========
 
 The workload means are those of each grade's sign-off, and the two windows
@@ -410,8 +413,8 @@ estimates, because the kit's SRAM is an abstract model whose power is only
 what its Liberty view states. Sign-off adds to that view the power that the
 project's limits set for each SRAM, as its report notes, 5.6 mW at 1.25 GHz
 and 5 mW at 1.125 GHz, so 56 mW and 50 mW of its SRAM figures are that
-addition. With the stall held, the cells draw 13.4% of their full-load
-power at 1.25 GHz and 13.7% at 1.125 GHz, within the specification's limit
+addition. With the stall held, the cells draw 13.6% of their full-load
+power at 1.25 GHz and 13.9% at 1.125 GHz, within the specification's limit
 of 18% for this ratio, which leaves the SRAMs out. At 1.25 GHz the power
 check also holds the cells at full load to 40.0 mW.
 
@@ -423,30 +426,33 @@ with the workload's mean power at TT given above. Because that power is an
 estimate, so is the drop. The results and the share that is left to the SoC
 are listed in the following table.
 
-.. table:: Static IR drop (run r22)
+.. table:: Static IR drop (run r32)
 
    =====  =========  ==================  =======================
    Net    Grade      Drop in the block   Left to the SoC grid
    =====  =========  ==================  =======================
-   VDD    1.25 GHz   2.36% (16.5 mV)     0.64% (4.5 mV)
-   VSS    1.25 GHz   1.38% (9.7 mV)      1.62% (11.3 mV)
-   VDD    1.125 GHz  2.17% (15.2 mV)     0.83% (5.8 mV)
-   VSS    1.125 GHz  1.25% (8.7 mV)      1.75% (12.3 mV)
+   VDD    1.25 GHz   1.197% (8.38 mV)    1.80% (12.6 mV)
+   VSS    1.25 GHz   1.041% (7.29 mV)    1.96% (13.7 mV)
+   VDD    1.125 GHz  1.078% (7.54 mV)    1.92% (13.5 mV)
+   VSS    1.125 GHz  0.938% (6.56 mV)    2.06% (14.4 mV)
    =====  =========  ==================  =======================
 
-The SoC grid must therefore hold every point of every M9 strap within 4.5
-mV of its VDD supply and 11.3 mV of its VSS supply at 1.25 GHz, and within
-5.8 mV and 12.3 mV at 1.125 GHz. Both grades leave the SoC less than
-release 1.2 did (12.6 mV on VDD and 13.8 mV on VSS, from a block drop of
-1.20% and 1.03%), and on VDD far less. The grid is unchanged from release
-1.2, and the block's drop over release 1.2's is a listed miss of release
-1.3. In both grades the VDD drop is also over the 2% that the
-specification's grid plan keeps for the block (Mactra-FDXEC receive port:
-design specification, section 7.4). The worst points lie at the west edge
-of the south band on VDD and at a clock buffer in the EC channel on VSS.
-The block's share was measured with the straps fed along their whole
-length. A grid that feeds them at a few points only adds drop along the
-straps themselves, which then counts against the SoC's share.
+The SoC grid must therefore hold every point of every M9 strap within
+12.6 mV of its VDD supply and 13.7 mV of its VSS supply at 1.25 GHz, and
+within 13.5 mV and 14.4 mV at 1.125 GHz. Release 1.2 left the SoC
+12.6 mV on VDD and 13.8 mV on VSS, from a block drop of 1.20% and 1.03%,
+and release 1.3 4.5 mV and 11.3 mV at 1.25 GHz (run r22). Release 1.4's
+edge straps, driver keep-off and wider through-bus strip (specification,
+section 7.4) hold the block's drop within the 2% of the specification's
+grid plan at both grades, and at 1.125 GHz within release 1.2's figures.
+At 1.25 GHz VDD meets release 1.2's figure and VSS stays 0.011 points
+above it (1.03%), a listed miss of release 1.4 whose best figures and
+attempts the pending list gives. The worst points lie among the through-bus drivers
+in the two rows under the EQ SRAMs, on rail spans fed from stacks 14.7 um
+(VDD) and 18.7 um (VSS) apart. The block's share was measured with the
+straps fed along their whole length. A grid that feeds them at a few
+points only adds drop along the straps themselves, which then counts
+against the SoC's share.
 
 8 Routing over the block
 ========================
@@ -543,8 +549,8 @@ serve both grades. The LEF is unchanged from release 1.2.
 11 Known limitations
 ====================
 
-* The static drop leaves the SoC 0.64% of the supply on VDD at 1.25 GHz
-  and 0.83% at 1.125 GHz, against 1.80% in release 1.2 (section 7).
+* The static drop leaves the SoC 1.80% of the supply on VDD and 1.96% on VSS at
+  1.25 GHz, against 1.80% and 1.97% in release 1.2 (section 7, run r32).
 * The SRAM has only a typical timing view. Its arcs are derated by 10% at
   every corner, and the slacks of paths that start or end at an SRAM are
   estimates (section 5). No port arc passes an SRAM.
@@ -553,13 +559,16 @@ serve both grades. The LEF is unchanged from release 1.2.
   must read each file for its own corner.
 * The hand-off SDC loses the clock reconvergence credit that the block's
   own SDC gets on output paths from the common part of the tree. Timed in
-  plain sta on the same netlist and SPEF (``make measure-crpr``, run r26),
+  plain sta on the same netlist and SPEF (``make measure-crpr``, run r32),
   the worst output slack per clock reads lower with the hand-off SDC than
-  with the block's by 44.4 ps on ``core_clk`` and 22.3 ps on ``apb_pclk``
-  at SS, and by 23.5 ps and 11.3 ps at FF, in both grades, and all stay
-  positive (10.6 ps at SS at 1.25 GHz on ``sb_pe_valid``). Input paths
-  agree within 0.3 ps. Release 1.0 read 42.9, 22.7, 25.9 and 11.4 ps (run
-  r08).
+  with the block's by 45.4 ps on ``core_clk`` and 21.8 ps on ``apb_pclk``
+  at SS, and by 24.8 ps and 10.4 ps at FF, in both grades, and all stay
+  positive (13.9 ps at SS at 1.25 GHz on ``dsb_n_data[126]``). Input paths
+  agree within 0.5 ps. The views' read-back holds each output path to
+  sign-off's output slack, lower by at most 50 ps (``make
+  views-readback``), which leaves 4.6 ps above the loss of this layout.
+  Release 1.0 read 42.9, 22.7, 25.9 and 11.4 ps (run r08), and release
+  1.4's first layout 44.4, 22.3, 23.5 and 11.3 ps (run r26).
 * OpenSTA passes no rising edge through the kit's clock gate (``ICGx*``)
   when ``scan_en`` is held at 1, because the gate's clock arc carries a
   condition on ``ENA`` and ``SE``, and it leaves the registers behind
@@ -567,15 +576,15 @@ serve both grades. The LEF is unchanged from release 1.2.
   ``scan_en`` at 1. On the views of release 1.4, a shift session at SS
   with the kit's own libraries leaves no endpoint unconstrained with
   ``scan_en`` switching, and 11,798 of 15,248 with ``scan_en`` held at 1
-  (``make measure-shift``, run r26; 11,875 on release 1.2's views, run
+  (``make measure-shift``, run r32; 11,875 on release 1.2's views, run
   r16). OpenSTA's check for registers without a clock reports none in the
   held case, so an SoC run's ``check_setup`` gives no warning. The
   read-back uses run-time copies of the kit's register libraries without
   that condition. An SoC timing run that holds ``scan_en`` at 1 with the
   kit's own libraries misses the gated registers.
 * The router's own extraction differs from sign-off's. On the final layout
-  it gives 22.6% more wire capacitance in total (95.6 pF against 78.0 pF,
-  ``make measure-extraction``, run r26), 28 pF more to ground and 5.2 pF
+  it gives 23.9% more wire capacitance in total (91.8 pF against 74.1 pF,
+  ``make measure-extraction``, run r32), 27.9 pF more to ground and 5.1 pF
   less coupling, with the largest differences on the ``scan_en`` tree's
   nets. In run r13 the difference was 7.3% (74.8 against 69.7 pF), and
   why it grew was not found. The hand-off SPEF is therefore extracted as
@@ -587,18 +596,18 @@ serve both grades. The LEF is unchanged from release 1.2.
 * ``apb_pclk`` reaches its root buffer over about 68 um of wire, so its
   insertion delay depends on the SoC's driver far more than that of
   ``core_clk``, whose root buffer stands at its pin (section 2).
-* Hold at FF has only a few ps of slack. Sign-off's worst is 3.5 ps in
-  both grades, on the path from the input port ``dsb_s_data[128]`` to the
-  through-bus first stage, which rests on the minimum input delay of
-  section 4 (run r22), and the hand-off SDC reads it 1.4 ps higher
-  (section 4). The ECO stage repairs hold to a margin of 1 ps on
+* Hold at FF has only a few ps of slack. Sign-off's worst is 1.6 ps in
+  both grades, on the path from the input port ``dsb_s_data[72]`` to the through-bus skid register ``u_thru.skid_data[72]``,
+  which rests on the minimum input delay of section 4 (run r32), and the
+  hand-off SDC reads it 0.4 ps higher (``make views-readback``). The ECO stage repairs hold to a margin of 1 ps on
   sign-off's extraction. A timing run of the SoC that flattens the block's
   netlist with other extraction or derates can therefore show small hold
   misses inside it.
-* Sign-off's DRC is sampled. In run r22 its deck ran on 154 of the die's
-  768 windows and found no marker in the rules that it judges. It left
-  63,423 markers in 13 rules that stock blocks break too, which it does
-  not judge.
+* Sign-off's DRC is sampled. In run r32 its deck ran on 154 of the die's
+  768 windows and found no marker in the rules that it judges, and in a
+  second draw of 154 windows (run r33) none either. It left 65,513 and 66,034
+  markers in 15 rules that stock blocks break too, which it does not
+  judge. Neither draw is a check of the whole die.
 
 12 Spare cells
 ==============
@@ -651,11 +660,11 @@ flow of release 1.2 is retired, and release 1.2 rebuilds from its tag
 13 Speed grades
 ===============
 
-The one layout of release 1.3 is signed off in the two grades given in the
+The one layout of release 1.4 is signed off in the two grades given in the
 following table, each with a configuration of its own. The hand-off SDC of
 each grade carries its period and its bounds (section 4).
 
-.. table:: Speed grades (run r22)
+.. table:: Speed grades (run r32)
 
    ==========================  ==================  ==================
    Figure                      1.25 GHz            1.125 GHz
@@ -666,8 +675,8 @@ each grade carries its period and its bounds (section 4).
    Port register skew limit    40 ps               44.45 ps
    Hand-off SDC                ``fdxec_1250_*``    ``fdxec_1125_*``
    Sign-off                    SIGNOFF PASS        SIGNOFF PASS
-   Worst setup slack at SS     13.3 ps             102.3 ps
-   Worst hold slack at FF      3.5 ps              3.5 ps
+   Worst setup slack at SS     15.1 ps             104.1 ps
+   Worst hold slack at FF      1.6 ps              1.6 ps
    ==========================  ==================  ==================
 
 Each sign-off passed 30 checks, with antenna, levels, faults and record not
@@ -690,18 +699,18 @@ the following table.
 
 The SoC's share of the 3% static drop on each rail and the power of the
 block at each grade are given in the following table (section 7). At
-1.25 GHz the SoC keeps about a third of the VDD share that release 1.2's
-notes gave it (1.80%).
+1.25 GHz the SoC keeps 1.80% on VDD and 1.96% on VSS, against the 1.80% and 1.97%
+that release 1.2's notes gave it and the 0.64% and 1.62% of release 1.3.
 
-.. table:: Drop and power by grade (run r22)
+.. table:: Drop and power by grade (run r32)
 
    ==================================  ==================  ==================
    Figure                              1.25 GHz            1.125 GHz
    ==================================  ==================  ==================
-   SoC's share of the drop, VDD        0.64% (4.5 mV)      0.83% (5.8 mV)
-   SoC's share of the drop, VSS        1.62% (11.3 mV)     1.75% (12.3 mV)
-   Cells, workload mean at TT          31.9 mW             29.3 mW
-   Total, workload mean at TT          123.3 mW            111.2 mW
-   Cells, full load at SS              37.6 mW             33.9 mW
-   Total, full load at SS              72.7 mW             65.6 mW
+   SoC's share of the drop, VDD        1.80% (12.6 mV)     1.92% (13.5 mV)
+   SoC's share of the drop, VSS        1.96% (13.7 mV)     2.06% (14.4 mV)
+   Cells, workload mean at TT          32.6 mW             29.9 mW
+   Total, workload mean at TT          124.0 mW            111.8 mW
+   Cells, full load at SS              38.4 mW             34.6 mW
+   Total, full load at SS              73.4 mW             66.3 mW
    ==================================  ==================  ==================

@@ -10,96 +10,220 @@ downstream bus crosses the block from south to north. It is a flat hard
 macro on ASAP7 with ten 2048x39 SRAMs, signed off in two speed grades from
 one layout: 1.25 GHz and 1.125 GHz.
 
-![routed layout of release 1.3, run r21](runs/images/r21_routed.png)
+![routed layout of release 1.4, run r32](runs/images/r32_routed.png)
 
-**Status: release 1.3, one layout at two grades.** The RTL carries release 1.2's
-abandoned-transfer change, and the layout is closed at 1.25 GHz in
-release 1.2's slot. `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of commit 2aa6666, with an empty `build/`, rebuilt run r21's
-layout byte for byte (run r22) and ended in `SIGNOFF PASS` at both grades, 30
-checks each (not applicable: antenna, levels, faults, and record, which
-the run wrote), the frozen check against release 1.2's final layout among
-them, with every own check of the final layout passing; the make counted
-its two sign-off steps as failed from a recipe that escaped the exit
-status twice, mended since. `signoff run signoff/fdxec_1250.toml
+**Status: release 1.4, one layout at two grades, signed off from a clean checkout; release runs under way.** The RTL is release
+1.3's, unchanged, and the layout keeps release 1.3's slot, outline and
+pins, with its supply grid mended at the core edges, the rail ends and the
+through-bus strip, and every synchronizer placed as one group.
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
+d52fb0c, with an empty `build/`, rebuilt run r30's layout and release
+1.3's final layout (run r32) and ended in `SIGNOFF PASS` at both grades,
+30 checks each (not applicable: antenna, levels, faults, and record,
+which the run wrote), the frozen check against release 1.3's final layout
+among them, with every step of the make and every own check of the final
+layout passing. The release runs, `signoff run signoff/fdxec_1250.toml
 --release` and `signoff run signoff/fdxec.toml --release` on that build
-ended in `SIGNOFF PASS`, 31 checks each (run r23). The targets that were
-missed stand in the pending list (below).
+(run r34), have not ended yet, so release 1.4 is not yet stated or
+tagged. The targets that were missed stand in the pending list (below).
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
-utilization of the synthesized netlist. Release 1.3 keeps release 1.2's
-outline, pins and pin order, held by sign-off's frozen check against
-release 1.2's final layout, which `make previous-layout` rebuilds from
-release 1.2's commit. The block is one flat level, so its flat timing is
+utilization of the synthesized netlist. Release 1.4 keeps release 1.3's
+outline, signal pins and pin order, held by sign-off's frozen check against
+release 1.3's final layout, which `make previous-layout` rebuilds from
+release 1.3's commit. The block is one flat level, so its flat timing is
 its sign-off timing.
 
 ## Targets
 
 The following table holds the specification's targets against the measured
-results of release 1.0 (run r08, commit 14010f1), release 1.1 (run r13),
-release 1.2 (run r16) and release 1.3 in each grade (run r22, the
-clean-checkout sign-off, and the runs named). The limits are the
-specification's; where the 1.25 GHz grade's differ they follow in
-brackets. Each figure names its run (`runs/`).
+results of release 1.0 (run r08, commit 14010f1), release 1.3 in each grade
+(run r22) and release 1.4 in each grade (run r32, the clean-checkout
+sign-off, and the runs named). Releases 1.1 and 1.2 are in the release
+history (`runs/history.rst`). The limits are the specification's; where
+the 1.25 GHz grade's differ they follow in brackets. Each figure names its
+run (`runs/`).
 
-| Target | Limit | Release 1.0, r08 | Release 1.1, r13 | Release 1.2, r16 | Release 1.3 at 1.125 GHz | Release 1.3 at 1.25 GHz | State |
+| Target | Limit | Release 1.0, r08 | Release 1.3 at 1.125 GHz, r22 | Release 1.3 at 1.25 GHz, r22 | Release 1.4 at 1.125 GHz | Release 1.4 at 1.25 GHz | State |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (0.800 ns) | +26.4 ps (func), +364.4 ps (shift) | +9.4 ps (func), +379.9 ps (shift) | +15.4 ps (func), +397.6 ps (shift) | +102.3 ps (func), +360.2 ps (shift), r22 | +13.3 ps (func), +271.2 ps (shift), r22 | met |
-| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +2.6 ps at FF, +25.4 ps at SS | +2.0 ps at FF, +14.0 ps at SS | +3.5 ps at FF, +21.4 ps at SS, r22 | the same, r22 | met |
-| Port budgets, skew at port registers | specification's table (the same outside delays), 44.45 ps (40 ps) | met; port skew 20.2 ps | met; port skew 22.9 ps, clock skew 41.0 ps | met; port skew 16.0 ps; clock skew 299.5 ps, set by spare flops near the root | met; port skew 21.6 ps, clock skew 42.8 ps with the spare flops, r22 | the same, r22 | met |
-| Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | 14, r22 | 14, r22 | met |
-| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | 3,859, r22 | 3,859, r22 | met |
-| Size | about 50,000 cells (100,000 at most) | 44,742 synthesized, 56,524 routed | 44,742 synthesized, 52,340 routed | 44,742 synthesized, 52,043 routed and 940 spare cells | 47,122 synthesized, 54,380 routed and 942 spare cells, r21 | the same | -- |
-| Outline | near 4:3 from 54% (release 1.2's) | die_area_um2 75,537 | unchanged | unchanged | unchanged; pins and pin order frozen against release 1.2's layout, r22 | the same | frozen |
-| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | the same, r22 | the same | met |
-| Static IR drop at 5 mW (5.6 mW) per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | VDD 2.36%, VSS 1.38%, r22 | met (over release 1.2's, pending) |
-| SLVT share | 35% of cells | 21.3% | 9.6% (5,046 cells) | 9.3% of 52,983 cells with the spares | 13.0% of 55,322 cells with the spares, r22 | the same | met |
-| Idle-power ratio, stall held | 18% | 11.5% | 9.9% (3.14 over 31.87 mW) | 10.3% (3.41 over 33.00 mW) | 13.7% (4.64 over 33.88 mW), r22 | 13.4% (5.04 over 37.59 mW), r22 | met |
-| No exception on the stall or operands | none | none | none | none | none; crossing bound 850 ps from the period | none; crossing bound 761 ps from the period | met |
-| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | the same | the same | the same, r22 | the same, r22 | met |
-| Four-state reset | no output unknown | every output known after reset | the same | the same | every output known after reset, r22 | the same | met |
-| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | the same | the same | 100%, 99.2%; 30 of 30, 20 of 20, r22 | the same, r22 | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 0.889 ns (0.800 ns) | +26.4 ps (func), +364.4 ps (shift) | +102.3 ps (func), +360.2 ps (shift) | +13.3 ps (func), +271.2 ps (shift) | +104.1 ps (func), +236.8 ps (shift), r32 | +15.1 ps (func), +147.8 ps (shift), r32 | met |
+| Hold at SS and FF, 8 ps uncertainty | 0 ps | +15.1 ps at FF, +44.8 ps at SS | +3.5 ps at FF, +21.4 ps at SS | the same | +1.6 ps at FF, +23.4 ps at SS, r32 | +1.6 ps at FF, +23.4 ps at SS, r32 | met |
+| Port budgets, skew at port registers | specification's table (the same outside delays), 44.45 ps (40 ps) | met; port skew 20.2 ps | met; port skew 21.6 ps, clock skew 42.8 ps | the same | met; port skew 20.2 ps, clock skew 39.4 ps, r32 | met; port skew 20.2 ps, clock skew 39.4 ps, r32 | met |
+| Tone in to tone out, no stall | 17 cycles | 14 | 14 | 14 | 14, r32 | 14, r32 | met |
+| Cycles per 3,840-tone symbol, with update symbols and slips | 4,300 | 3,859 | 3,859 | 3,859 | 3,859, r32 | 3,859, r32 | met |
+| Size | about 50,000 cells (100,000 at most) | 44,742 synthesized, 56,524 routed | 47,122 synthesized, 54,380 routed and 942 spare cells (r21) | the same | 47,122 synthesized, 55,719 routed and 942 spare cells, r30 | the same | -- |
+| Outline | near 4:3 from 54% (release 1.2's) | die_area_um2 75,537 | unchanged; pins frozen against release 1.2's layout | the same | unchanged; signal pins and pin order frozen against release 1.3's layout, r32 | the same | frozen |
+| Layers | signals M1-M7, power M8-M9 | signals M2-M7, straps and pins on M9 | the same | the same | signals M2-M7, straps and pins on M9, M8 for stack pads only, r32 | the same | met |
+| Static IR drop at 5 mW (5.6 mW) per SRAM | 3% per rail | VDD 2.66%, VSS 1.92% | VDD 2.17%, VSS 1.25% | VDD 2.36%, VSS 1.38% | VDD 1.078%, VSS 0.938%, r32 | VDD 1.197%, VSS 1.041%, r32 | met (1.25 GHz VSS over release 1.2's, pending) |
+| SLVT share | 35% of cells | 21.3% | 13.0% of 55,322 cells with the spares | the same | 13.0% with the spares, r32 | the same | met |
+| Idle-power ratio, stall held | 18% | 11.5% | 13.7% (4.64 over 33.88 mW) | 13.4% (5.04 over 37.59 mW) | 13.9% (4.81 over 34.58 mW), r32 | 13.6% (5.23 over 38.36 mW), r32 | met |
+| No exception on the stall or operands | none | none | none; crossing bound 850 ps | none; crossing bound 761 ps | none; crossing bound 850 ps, r32 | none; crossing bound 761 ps, r32 | met |
+| DRC, LVS, routing | clean | 0 markers (sampled windows), LVS clean, 0 router markers | the same | the same | the same, r32 | the same, r32; DRC also with a second draw, r33 | met |
+| Four-state reset | no output unknown | every output known after reset | the same | the same | the same, r32 | the same, r32 | met |
+| Coverage and mutants | 90% lines and branches, 85% and 70% mutants | 100%, 99.2%; 30 of 30, 20 of 20 | the same | the same | 100%, 99.2%; 30 of 30, 20 of 20, r32 | the same, r32 | met |
 
-The targets of release 1.1, and those of the 1.25 GHz grade that the
-specification's table does not hold, are measured in the following table.
+The targets of release 1.1, those of the 1.25 GHz grade that the
+specification's table does not hold, and those of release 1.4 are
+measured in the following table.
 
-| Figure | Target | r13 | r16, release 1.2 | Release 1.3 | State |
-|---|---|---|---|---|---|
-| HB delay cells in the routed netlist, port buffers aside | at most 1,000 | 500 | 658 | 357, r21 | met |
-| Cells in the routed netlist | at most 52,000 | 52,340 | 52,043, and 940 spare cells | 54,380, and 942 spare cells, r21 | missed, pending |
-| Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 31.87 mW | 33.00 mW | 33.88 mW, r22 | missed, pending |
-| Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | -- | -- | 37.59 mW, r22 | met |
-| Static drop at 1.125 GHz, 5 mW per SRAM | at most 2.0% each | VDD 1.10%, VSS 0.97% | VDD 1.20%, VSS 1.03% | VDD 2.17%, VSS 1.25%, r22 | missed on VDD, pending |
-| Static drop at 1.25 GHz, 5.6 mW per SRAM | within release 1.2's 1.20% and 1.03% | -- | -- | VDD 2.36%, VSS 1.38%, r22 | missed, pending |
-| SLVT share of the routed netlist | below 21.3% | 9.6% | 9.3% with the spares | 13.0% with the spares, r22 | met |
-| Spare flops inside the registers' spread at SS | every one | -- | 272.2 ps before to 27.2 ps after the mean | 11.4 ps before to 21.3 ps after, spread 42.8 ps, r22 | met |
-| Clock-tree buffers | -- | 718 | 896 (r15) | 731, r21 | -- |
+| Figure | Target | Release 1.3 | Release 1.4 | State |
+|---|---|---|---|---|
+| Static drop at 1.25 GHz, 5.6 mW per SRAM | within release 1.2's 1.20% and 1.03% | VDD 2.36%, VSS 1.38%, r22 | VDD 1.197%, VSS 1.041%, r32 | met on VDD, missed on VSS, pending |
+| Static drop at 1.125 GHz, 5 mW per SRAM | at most the 1.25 GHz figures and 2.0% each | VDD 2.17%, VSS 1.25%, r22 | VDD 1.078%, VSS 0.938%, r32 | met |
+| Block's own drop plan | at most 2% on each rail at both grades | VDD over at both grades, r22 | every rail under 1.3%, r32 | met |
+| Supply pins of release 1.3 | every shape kept with its net | -- | 44 kept, 2 added at the core edges, r32 | met |
+| Synchronizer stages | one group each | core reset stages about 200 um apart, r22 | every pair within 2.3 um, r32 | met |
+| HB delay cells in the routed netlist, port buffers aside | at most 1,000 | 357, r21 | 431, r30 | met |
+| Cells in the routed netlist | at most 52,000 | 54,380, and 942 spare cells, r21 | 55,719, and 942 spare cells, r30 | missed, pending |
+| Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 33.88 mW, r22 | 34.58 mW, r32 | missed, pending |
+| Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | 37.59 mW, r22 | 38.36 mW, r32 | met |
+| SLVT share of the routed netlist | below 21.3% | 13.0% with the spares, r22 | 13.0% with the spares, r32 | met |
+| Spare flops inside the registers' spread at SS | every one | spread 42.8 ps, r22 | clock skew 39.4 ps with the spare flops, r32 | met |
+| Clock-tree buffers | -- | 731, r21 | 737, r30 | -- |
 
 Cells are counted in the hand-off netlist without fill, decap and tap
 cells or SRAMs, and without the spare cells, which `make spare-report`
 counts apart; power comes from the idle-power check's full-load window.
 The misses, their best figures and what limits them:
 
-- **Cells, 54,380 against 52,000 (run r21; 52,043 in r15).** At 800 ps
-  synthesis gives 47,122 cells (44,742 at 889 ps), setup repair adds 5,710
-  buffers and inverters, the clock-gate copies that close the enables of
-  port-driven gates 316, and the tree 731 buffers.
-- **Cell power at 1.125 GHz, 33.88 mW against 29.9 mW (run r22; 33.00 mW in
-  r15).** The layout is closed at 800 ps, and its repair, its threshold
-  choice (13.0% SLVT) and the clock-gate copies cost power at either
-  period. The 1.25 GHz grade's own limit of 40.0 mW is met.
-- **Drop, 2.36% (VDD) and 1.38% (VSS) at 1.25 GHz and 2.17% on VDD at
-  1.125 GHz (run r22).** The worst VDD drop lies at a port buffer
-  (``input290``) where the south band's rails run 18 um past the last VDD
-  strap to the west core edge, fed at one end, beside a level-5 clock
-  buffer; the worst VSS drop at a clock buffer by the SRAM clock buffers
-  at a channel rail's end (103.95, 193.32). Feeds on M6 and M7 brought VDD
-  to 1.04% but broke the rule that M1 to M7 carry signals, and M8 straps
-  reach the rails only through the M9 straps (run r21, grid trial). The
-  SoC keeps 0.64 points of the 3% on VDD at 1.25 GHz and 0.83 at
-  1.125 GHz, against the 1.80 points that release 1.2 left it (integration
-  notes, section 13).
+- **Drop at 1.25 GHz on VSS, 1.041% against release 1.2's 1.03% (run
+  r32).** VDD meets its 1.20% (1.197%). Three attempts were made: edge
+  straps, driver keep-off at rail ends and the 12 um strip (run r24, 1.34%
+  and 1.32%), large clock drivers one to a rail span (run r25, 1.23% and
+  1.06%), and the through-bus drivers staggered over eight rows (run r27,
+  0.91% and 0.98%, every drop target met, but one M7 column six tracks
+  over in global routing, so not landed); a fourth, with the EQ channel's
+  M7 freed in global routing, still left one M6 edge over and was not
+  routed (run r31). The worst VSS point lies among the through-bus drivers
+  in the two rows under the EQ SRAMs (``u_thru._0668_`` at 136.54,
+  43.74 um), on a rail span fed from stacks 18.7 um apart. Both rails hold
+  the block's 2% plan and the specification's 3%, and the SoC keeps 1.80%
+  on VDD and 1.96% on VSS (integration notes, section 13).
+- **Cells, 55,719 against 52,000 (run r30).** Synthesis gives 47,122 cells
+  at 800 ps, and setup repair adds 6,967 buffers, the clock-gate copies
+  304, the tree 737 buffers and hold repair 416 cells.
+- **Cell power at 1.125 GHz, 34.58 mW against 29.9 mW (run r32).** The
+  layout is closed at 800 ps, and its repair, its threshold choice (13.0%
+  SLVT) and the clock-gate copies cost power at either period. The
+  1.25 GHz grade's own limit of 40.0 mW is met (38.36 mW).
+
+## Release 1.4
+
+Release 1.4 keeps release 1.3's RTL, slot, outline and signal pins, and
+signs one layout off at 1.25 GHz (800 ps, `signoff/fdxec_1250.toml`) and
+at 1.125 GHz (889 ps, `signoff/fdxec.toml`). The changes, each from its run
+record (`runs/`):
+
+- **The drop's causes (run r24).** Release 1.3's drop doubled at the west
+  core edge, where the south band's VDD rails ran 18.3 um past their last
+  stack beside a level-5 tree buffer, at a leaf buffer on a channel rail's
+  end, and under EQ bank 0's bus tracks, where the first-stage strip drew
+  its current from six rows.
+- **Edge straps (runs r24, r25).** A 0.08 um strap of the missing net at
+  each core edge (VDD at the west, VSS at the east), 1.08 um from the wide
+  strap beside it, with an M7 pad on each of its V7 cuts (run r28). Every
+  strap of release 1.3 keeps its place, width and net, and the two added
+  straps are listed as added supply pins (`make supply-pins`).
+- **Driver keep-off and spread (runs r24, r25).** Clock-net drivers and
+  port buffers of x4 and up are moved off the last 1.5 um of a rail past
+  its last stack after the tree, the SRAM clock step, repair and setup
+  repair, and clock buffers of x8 and up keep one to a rail span; after
+  the ECO stage none is left on an open rail end (`make keepoff-report`).
+- **The through-bus strip (runs r24, r25).** The first stage's strip has
+  12 um of rows in place of 6, split over the two EQ SRAMs so that the EQ
+  channel's mouth stays free, with an M6 reserve of 0.20 in global routing.
+  The first stage's setup and hold before and after are given by
+  `make strip-report` (specification, section 7.2).
+- **Synchronizers as groups (run r25).** Each synchronizer's stages move
+  together to the mean place of its second stages after global placement;
+  every pair stands within 2.3 um (`make sync-report`).
+- **Findings of release 1.3's review.** The release run's make counts
+  every step (run r32); `make bench-random` runs the testbench from random
+  register values in continuous integration and fails on the field unit's
+  old assertion; the CRPR, the shift session with scan_en held and the
+  extraction totals are measured on the new layout (`make measure`, run
+  r32; integration notes, section 11); DRC ran with a second draw on the
+  final GDS (run r33); review rows E1 to E13 (design review, section 8).
+- **Faults found by the first clean run (runs r29, r30).** A scan chain
+  ended on a flop that the reset forces but that loads data after it, so
+  `scan_out[2]` was unknown after reset in the netlist; chains now end on
+  flops that hold their reset value while the interfaces are idle. The
+  repair after global routing moved a leaf clock buffer onto a rail end;
+  the drivers are now held in place after the last keep-off move. The
+  views' read-back compared output paths, whose hand-off SDC loses the
+  reconvergence credit, with sign-off's register figure, and the
+  supply-pin check needed a tag that a clone lacks; both are mended.
+
+The drop at both grades is given in the following table, from each grade's
+sign-off.
+
+| Grade | Net | Release 1.3, r22 | Release 1.4, r32 | Target |
+|---|---|---|---|---|
+| 1.25 GHz | VDD | 2.36% | 1.197% | 1.20% |
+| 1.25 GHz | VSS | 1.38% | 1.041% | 1.03% |
+| 1.125 GHz | VDD | 2.17% | 1.078% | the 1.25 GHz figure, 2.0% |
+| 1.125 GHz | VSS | 1.25% | 0.938% | the 1.25 GHz figure, 2.0% |
+
+The views delivered are listed in the following table. `make views` builds
+all of them from the final layout, and the committed ones are held equal
+to the rebuilt ones by sign-off's `rebuilt` check.
+
+| View | Where | Committed |
+|---|---|---|
+| GDS, netlist, SPEF | `build/flow/views/` | no |
+| LEF with the added supply pins, Liberty at SS and FF, each written with its corner alone | `views/` | yes |
+| SDC of each grade, mode and corner, port delays as numbers at the clock pin | `views/sdc/` | yes |
+| Pin order by neighbour, with the through-bus alignment and the supply pins kept and added | `doc/pin_order.rst` | yes |
+| Port arcs at SS and FF beside their budgets | `doc/port_arcs.rst` | yes |
+
+The following checks were not run, were sampled or rest on an estimate:
+
+- DRC is sampled by sign-off, on 154 of the die's 768 windows. The release
+  run's draw and a second draw (`--seed 2`, run r33) passed, but neither
+  is a check of the whole die, so a marker elsewhere is not excluded.
+- Antenna rules are not checked, because the kit has none.
+- The SRAM views are typical only, so every path to or from an SRAM, and
+  the SRAM share of the power and the drop, is an estimate.
+- The equivalence and RTL checks compare functional mode only (scan_en 0,
+  scan outputs left out). scan_en has no timing in the functional mode; the
+  shift mode times it. The RTL check proves all but 9 of 21,801 compare
+  points, which rest on 20,000 random cycles (`u_rotator.index_s3` bits).
+- The abandoned-transfer case is sign-off's extra bench at both grades; it
+  counts for coverage and mutants but not at a release, so it also runs on
+  the final netlist in the project's own check (`make check-abandon-netlist`).
+- The spare cells are never exercised.
+- The levels and faults checks had nothing to judge.
+- The mutant that holds a rotator stage's clock gate open on bubbles
+  changes only the power. Sign-off sets it aside, and the project's
+  clock-gate check catches it.
+- Continuous integration runs nine of the testbench's runs from three
+  random starts (`make bench-random`). The workload and reset_core runs
+  from random starts are left to a longer run of the same target, and
+  Verilator is not run from random starts (verification, section 2.7).
+- The scan stitcher keeps its search depth of eight cells: with the core
+  reset synchronizer's stages together, the final layout still has five
+  cells between them, an inverter and four buffers that repair put on the
+  first stage's output, which also drives a scan link (design review,
+  row T6).
+- The router's extraction of the final layout totals 23.9% more
+  capacitance than sign-off's (run r32); the cause was not found, and the
+  ECO stage judges on sign-off's extraction.
+- The specification's sections on the clocks, power and spare cells
+  (7.5, 7.7 and 7.9) still give release 1.3's figures (runs r21, r22).
+
+The margins are small: hold at FF is +1.6 ps, at the through-bus's
+first stage whose data comes straight from its pins, since hold cells go
+only where hold misses, and setup at 1.25 GHz is +15.1 ps, since the
+threshold recovery gives setup slack to power. The shift mode's worst
+setup is now the raw reset into the core reset synchronizer's first stage,
+which stands with its second stage away from the pin. The known
+limitations of the block are listed in the integration notes, section 11.
+
+Release 1.4 will be tagged `v1.4` once both release runs pass. Its design files are those of commit d52fb0c,
+which run r32 built and signed off; the commits after it change records,
+documents and the pending list. Release 1.3 stays buildable from its tag
+`v1.3` (`make previous-layout` rebuilds its final layout).
 
 ## Release 1.3
 
@@ -139,55 +263,6 @@ changes, each from its run record (`runs/`):
   the field unit's assertions no longer fire from random initial values.
 - **Review rows** G1 to G3 and the faults found on the way (design review,
   section 7).
-
-The views delivered are listed in the following table. `make views` builds
-all of them from the final layout, and the committed ones are held equal
-to the rebuilt ones by sign-off's `rebuilt` check.
-
-| View | Where | Committed |
-|---|---|---|
-| GDS, netlist, SPEF | `build/flow/views/` | no |
-| LEF, Liberty at SS and FF, each written with its corner alone | `views/` | yes |
-| SDC of each grade, mode and corner, port delays as numbers at the clock pin | `views/sdc/` | yes |
-| Pin order by neighbour, with the through-bus alignment checked | `doc/pin_order.rst` | yes |
-| Port arcs at SS and FF beside their budgets | `doc/port_arcs.rst` | yes |
-
-The following checks were not run, were sampled or rest on an estimate:
-
-- DRC is sampled by sign-off, on 154 of the die's 768 windows, so a marker
-  elsewhere is not excluded.
-- Antenna rules are not checked, because the kit has none.
-- The SRAM views are typical only, so every path to or from an SRAM, and
-  the SRAM share of the power and the drop, is an estimate.
-- The equivalence and RTL checks compare functional mode only (scan_en 0,
-  scan outputs left out). scan_en has no timing in the functional mode; the
-  shift mode times it. The RTL check proves all but 9 of 21,801 compare
-  points, which rest on 20,000 random cycles (`u_rotator.index_s3` bits,
-  run r22, as in release 1.2).
-- The abandoned-transfer case is sign-off's extra bench at both grades; it
-  counts for coverage and mutants but not at a release, so it also runs on
-  the final netlist in the project's own check (`make check-abandon-netlist`).
-- The spare cells are never exercised.
-- The levels and faults checks had nothing to judge.
-- The mutant that holds a rotator stage's clock gate open on bubbles
-  changes only the power. Sign-off sets it aside, and the project's
-  clock-gate check catches it.
-- The make steps of run r22's two sign-offs counted as failed after
-  `SIGNOFF PASS`, from a recipe that escaped the exit status twice; the
-  rule is mended (run r22).
-- Continuous integration runs nine of the testbench's runs from three
-  random starts (`make bench-random`). The workload and reset_core runs
-  from random starts are left to a longer run of the same target, and
-  Verilator is not run from random starts (verification, section 2.7).
-- The scan stitcher searches eight cells deep because placement leaves four
-  cells between the core reset synchronizer's stages, which stand about
-  200 um apart (design review, row T6).
-
-The margins are small: hold at FF is +3.5 ps, at the through-bus's first
-stage whose data comes straight from its pins, since hold cells go only
-where hold misses, and setup at 1.25 GHz is +13.3 ps, since the threshold
-recovery gives setup slack to power. The known limitations of the block
-are listed in the integration notes, section 11.
 
 Release 1.3 is tagged `v1.3`. Its design files are those of commit 2aa6666,
 which run r22 built and signed off; the commits after it change records,
@@ -285,7 +360,7 @@ and `make signoff` from a clean clone of that commit ended in
 | tests/ | vector generator and the generated cases |
 | tb/ | top-level testbench, SRAM model, reset and scan benches, and the abandoned-transfer case (`fdxec_abandon_tb.sv`) |
 | constraints/ | SDC of the modes `func` and `shift`, and the layout's SDC, with scan_en switching |
-| flow/ | floorplan, pin, power-grid, scan, clock-gate, clock, spare-cell and repair scripts, flow settings, view generators, the rebuild of release 1.2's layout (`previous.mk`) |
+| flow/ | floorplan, pin, power-grid, scan, clock-gate, clock, spare-cell, driver keep-off and repair scripts, flow settings, view generators, reports of the synchronizers, the through-bus strip, the drop spots and the hand-off measurements, the rebuild of release 1.3's layout (`previous.mk`) |
 | views/ | committed LEF and Liberty views and hand-off SDCs (`sdc/`) of the final layout, generated by `make views` |
 | tools/ | everything that names a tool of the team's own set, with their versions (`tools/README.rst`) |
 | scripts/ | the project's own checks |
@@ -315,10 +390,13 @@ the testbench from random register values with its failing case on the
 field unit's old checks.
 `make signoff` builds the block to the GDS and the hand-off views (GDS,
 LEF, Liberty at SS and FF, netlist, SPEF, SDC of each grade, mode and
-corner and the pin order, in `build/flow/views/`), rebuilds release 1.2's
-final layout for the frozen check, runs the whole sign-off of each grade,
-times the hand-off SDC, netlist and SPEF in plain sta against each grade's
-sign-off, and runs the project's own checks on the final layout.
+corner and the pin order, in `build/flow/views/`), rebuilds release 1.3's
+final layout beside it for the frozen check, runs the whole sign-off of
+each grade, times the hand-off SDC, netlist and SPEF in plain sta against
+each grade's sign-off, and runs the project's own checks and reports on
+the final layout (keep-off of clock and port drivers, supply pins against
+release 1.3's LEF, synchronizers, the through-bus strip, the hand-off
+measurements and the drop spots), each with its failing case.
 `make views-update` copies the LEF, the Liberty views, the hand-off SDCs
 and the generated tables into `views/` and `doc/`, where sign-off holds
 them equal to the rebuilt ones. `make spare-report` and `make spare-map`
