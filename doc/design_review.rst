@@ -419,7 +419,7 @@ of the spare-cell plan that release 1.3 answers are repeated at the end.
                    first edge from random register values:     read rst_n with their other terms.          on commit 7096370
                    ``disable iff`` read the reset after the                                                (verification, section 2.7)
                    edge.
-   T6    minor     The scan stitcher needs a search eight      Release 1.4 places every synchronizer as    make sync-report of run r25;
+   T6    minor     The scan stitcher needs a search eight      Release 1.4 places every synchronizer as    make sync-report of run r32;
                    cells deep, since placement puts four       one group (section 8, E8). The stitcher     the depth is kept
                    cells between the core reset                still meets three cells between the core
                    synchronizer's stages.                      reset synchronizer's stages, since the
@@ -486,11 +486,11 @@ before work began; the rest were found on the way, in the runs named.
                    buffers on one 14.7 um span under the       free.
                    strip, and an SRAM clock buffer beside a
                    leaf buffer 10 um from the VSS stacks.
-   E8    minor     The core reset synchronizer's stages stood  Each synchronizer moves with the cells      make sync-report of run r25:
-                   200 um apart (404 ps of slack at SS, 800    between its stages to the mean place of     every pair within 2 um
+   E8    minor     The core reset synchronizer's stages stood  Each synchronizer moves with the cells      make sync-report of run r32:
+                   200 um apart (404 ps of slack at SS, 800    between its stages to the mean place of     every pair within 2.3 um
                    ps), pulled by the pin and by its loads.    its second stages after global placement.
    E9    critical  Sign-off's DRC failed V7.M7.EN.1 on the     The ECO stage adds an M7 pad, 11 nm longer  Run r28: no marker in either
-                   0.08 um edge strap's stacks (15 markers,    than the cut at each end, on every V7 cut   draw; run r29's sign-off
+                   0.08 um edge strap's stacks (15 markers,    than the cut at each end, on every V7 cut   draw; runs r32 and r33     
                    run r26): the grid tool gives their V7      of a strap narrower than 0.2 um
                    cuts no M7 enclosure and puts the V6 cut    (flow/grid_patch.tcl).
                    30 nm off on its M6 track.
