@@ -51,6 +51,7 @@ repair. The runs are listed in the following table.
    r31  585a296 + edits   grid trial  19        --             --         not run   1      --           47,122
    r32  d52fb0c           clean run   19        +15.1          0          +1.6      0      0            47,122
    r33  d52fb0c           DRC draw    19        --             --         --        --     0            47,122
+   r34  d52fb0c           release     19        +15.1          0          +1.6      0      0            47,122
    ===  ================  ==========  ========  =============  =========  ========  =====  ===========  ===========
 
 GR is the global-route overflow and DRC the count of sign-off's DRC deck,
@@ -105,4 +106,5 @@ ends and the drivers held off the rail ends, with the ECO stage's timing,
 and r32 built it from a clean checkout and signed it off; its row gives
 sign-off's timing. Run r31 is a fourth trial of the drop, stopped at
 global routing with one edge over. Run r33 is sign-off's DRC in a second
-draw of windows on run r32's GDS.
+draw of windows on run r32's GDS, and r34 the release run of each grade
+on run r32's build.

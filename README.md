@@ -12,7 +12,7 @@ one layout: 1.25 GHz and 1.125 GHz.
 
 ![routed layout of release 1.4, run r32](runs/images/r32_routed.png)
 
-**Status: release 1.4, one layout at two grades, signed off from a clean checkout; release runs under way.** The RTL is release
+**Status: release 1.4, one layout at two grades.** The RTL is release
 1.3's, unchanged, and the layout keeps release 1.3's slot, outline and
 pins, with its supply grid mended at the core edges, the rail ends and the
 through-bus strip, and every synchronizer placed as one group.
@@ -22,10 +22,11 @@ d52fb0c, with an empty `build/`, rebuilt run r30's layout and release
 30 checks each (not applicable: antenna, levels, faults, and record,
 which the run wrote), the frozen check against release 1.3's final layout
 among them, with every step of the make and every own check of the final
-layout passing. The release runs, `signoff run signoff/fdxec_1250.toml
---release` and `signoff run signoff/fdxec.toml --release` on that build
-(run r34), have not ended yet, so release 1.4 is not yet stated or
-tagged. The targets that were missed stand in the pending list (below).
+layout passing. `signoff run signoff/fdxec_1250.toml --release` and
+`signoff run signoff/fdxec.toml --release` on that build ended in
+`SIGNOFF PASS`, 31 checks each (run r34). Release 1.4 is stated at commit
+d52fb0c and tagged `v1.4`. The targets that were missed stand in the
+pending list (below).
 
 The outline was frozen with the RTL at commit 2999e0c: die 316.997 x
 238.288 um (die_area_um2 75,536.6), core 314.82 x 235.98 um, from 54%
@@ -220,7 +221,7 @@ setup is now the raw reset into the core reset synchronizer's first stage,
 which stands with its second stage away from the pin. The known
 limitations of the block are listed in the integration notes, section 11.
 
-Release 1.4 will be tagged `v1.4` once both release runs pass. Its design files are those of commit d52fb0c,
+Release 1.4 is tagged `v1.4`. Its design files are those of commit d52fb0c,
 which run r32 built and signed off; the commits after it change records,
 documents and the pending list. Release 1.3 stays buildable from its tag
 `v1.3` (`make previous-layout` rebuilds its final layout).
