@@ -120,6 +120,31 @@ given in the following table.
 The read-back's outputs lose 45.4 ps of reconvergence credit at SS, so the
 check's bound of 50 ps leaves 4.6 ps on this layout.
 
+The synchronizer report of the released layout is given in the following
+table beside release 1.3's (run r22, as run r25's record gives them),
+with distances between the stages' cell centres (Manhattan) and
+the setup slack from the first stage to the second at SS.
+
+.. table:: Synchronizers of runs r22 and r32
+
+   ==========================  ===  ========  ========  ========  ===================  ===================
+   Synchronizer                Bit  Clock     r22       r32       Slack at 800 ps      Slack at 889 ps
+                                                                  (r22, r32)           (r22, r32)
+   ==========================  ===  ========  ========  ========  ===================  ===================
+   ``u_core_reset_sync``            core_clk  233.5 um  2.3 um    404.0, 520.1 ps      493.0, 609.1 ps
+   ``u_apb_reset_sync``             apb_pclk  5.9 um    1.5 um    9821.7, 9831.5 ps    the same
+   ``u_apb.u_request_sync``         core_clk  3.4 um    1.6 um    552.9, 629.4 ps      641.9, 718.4 ps
+   ``u_apb.u_status_sync``     0    apb_pclk  2.6 um    1.2 um    9816.5, 9817.4 ps    the same
+   ``u_apb.u_status_sync``     1    apb_pclk  1.7 um    1.5 um    9820.3, 9823.7 ps    the same
+   ``u_apb.u_status_sync``     2    apb_pclk  5.0 um    1.6 um    9816.1, 9821.4 ps    the same
+   ==========================  ===  ========  ========  ========  ===================  ===================
+
+The core reset synchronizer still has five cells between its stages, the
+inverter and four buffers that repair put on the first stage's output,
+which also drives a scan link, so the stitcher's search depth of eight
+stays (design review, row T6).
+
+
 3 Not checked
 =============
 
