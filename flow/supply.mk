@@ -6,8 +6,8 @@
 SUPPLY_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SUPPLY_DIR     := $(SUPPLY_ROOT)/build/flow/supply
 SUPPLY_FAULT   := $(SUPPLY_DIR)/fault
-# Release 1.3's commit (tag v1.3) by its hash, since a clone need not hold the tags
-SUPPLY_RELEASE ?= a4cc00bb178e4a7a1467c0dccf3562d1e5012fcf
+# Release 1.3's commit as previous.mk names it, since a clone need not hold the tags
+SUPPLY_RELEASE ?= $(PREVIOUS_COMMIT)
 SUPPLY_OLD_LEF ?= $(SUPPLY_DIR)/fdxec_release_1_3.lef
 SUPPLY_NEW_LEF ?= $(SUPPLY_ROOT)/build/flow/views/fdxec.lef
 # One strap of the missing net at each core edge
@@ -23,6 +23,7 @@ SUPPLY_WEST    := 5.080 1.071 6.680 237.069
 .PHONY: supply-release supply-pins supply-pins-release supply-pins-fault
 
 supply-release:
+	test -n "$(SUPPLY_RELEASE)"
 	mkdir -p $(SUPPLY_DIR)
 	git -C $(SUPPLY_ROOT) show $(SUPPLY_RELEASE):views/fdxec.lef > $(SUPPLY_DIR)/release.tmp
 	mv $(SUPPLY_DIR)/release.tmp $(SUPPLY_OLD_LEF)
