@@ -508,7 +508,7 @@ before work began; the rest were found on the way, in the runs named.
                    registers and macros alone; the hand-off    output paths to its output slacks, lower    that lost its output delays
                    SDC reads them up to 43.3 ps lower (run     by at most 50 ps and never higher.          fails)
                    r29).
-   E13   minor     The supply-pin check read release 1.3's     It reads the LEF from release 1.3's commit  make supply-pins of run r30
+   E13   minor     The supply-pin check read release 1.3's     It reads the LEF from release 1.3's commit  make supply-pins of run r32
                    LEF from the tag v1.3, which a clone does   hash.
                    not hold (run r29).
    ====  ========  ==========================================  ==========================================  ==============================

@@ -81,6 +81,27 @@ in ps, each corner timed in a session of its own on sign-off's extraction.
 
 Global routing ended with no overflow (6,593 tracks over in the first
 routes, 6,823 in run r25). The routed netlist holds 55,719 cells and 942
-spare cells (55,498 in run r25), 13.2% of them SLVT. ``make views`` wrote
-new Liberty views, hand-off SDCs and port arcs; the LEF is unchanged. The
-sign-off of this layout is run r32's, from a clean checkout.
+spare cells (55,498 in run r25; ``flow/count_cells.py`` on the hand-off
+netlist), 13.2% of the cells without the spares SLVT and 13.0% with them
+(the SLVT check of run r32). ``flow/cell_growth.py`` against the
+synthesized netlist counts what the layout added, as the following table
+gives.
+
+.. table:: Cells added by the layout of run r30
+
+   ======================================  =======
+   Kind                                    Cells
+   ======================================  =======
+   Setup-repair buffers                    6,967
+   Clock-tree buffers                      737
+   Port buffers                            530
+   Hold cells                              416
+   Clock-gate copies                       304
+   Scan buffers                            219
+   HB delay cells, port buffers aside      431
+   ======================================  =======
+
+The HB delay cells are 771 in all, 340 of them HB1xp67 port buffers.
+``make views`` wrote new Liberty views, hand-off SDCs and port arcs; the
+LEF is unchanged. The sign-off of this layout is run r32's, from a clean
+checkout.

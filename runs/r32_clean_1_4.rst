@@ -139,6 +139,13 @@ the setup slack from the first stage to the second at SS.
    ``u_apb.u_status_sync``     2    apb_pclk  5.0 um    1.6 um    9816.1, 9821.4 ps    the same
    ==========================  ===  ========  ========  ========  ===================  ===================
 
+The clock report (``make clock-report``) places every spare flop inside the
+registers' spread of clock arrival at SS, 16.5 ps before to 11.5 ps after
+the mean, against 23.9 ps before to 15.4 ps after for the registers::
+
+    slow   registers         6784     262.8     286.7     302.1      39.3        23.9
+    slow   spare flops         45     -16.5      -2.3     +11.5   (from the register mean)
+
 The core reset synchronizer still has five cells between its stages, the
 inverter and four buffers that repair put on the first stage's output,
 which also drives a scan link, so the stitcher's search depth of eight

@@ -80,7 +80,7 @@ measured in the following table.
 | Cell power at full load at SS, 1.125 GHz | at most 29.9 mW | 33.88 mW, r22 | 34.58 mW, r32 | missed, pending |
 | Cell power at full load at SS, 1.25 GHz | at most 40.0 mW | 37.59 mW, r22 | 38.36 mW, r32 | met |
 | SLVT share of the routed netlist | below 21.3% | 13.0% with the spares, r22 | 13.0% with the spares, r32 | met |
-| Spare flops inside the registers' spread at SS | every one | spread 42.8 ps, r22 | clock skew 39.4 ps with the spare flops, r32 | met |
+| Spare flops inside the registers' spread at SS | every one | 11.4 ps before to 21.3 ps after the mean, r22 | 16.5 ps before to 11.5 ps after, within the registers' 23.9 before to 15.4 after, r32 | met |
 | Clock-tree buffers | -- | 731, r21 | 737, r30 | -- |
 
 Cells are counted in the hand-off netlist without fill, decap and tap
@@ -128,17 +128,18 @@ record (`runs/`):
   straps are listed as added supply pins (`make supply-pins`).
 - **Driver keep-off and spread (runs r24, r25).** Clock-net drivers and
   port buffers of x4 and up are moved off the last 1.5 um of a rail past
-  its last stack after the tree, the SRAM clock step, repair and setup
-  repair, and clock buffers of x8 and up keep one to a rail span; after
-  the ECO stage none is left on an open rail end (`make keepoff-report`).
+  its last stack after the tree, the SRAM clock step, repair and before
+  global routing, and are held in place from then on (run r30); clock
+  buffers of x8 and up keep one to a rail span. After the ECO stage none
+  is left on an open rail end (`make keepoff-report`, run r32).
 - **The through-bus strip (runs r24, r25).** The first stage's strip has
   12 um of rows in place of 6, split over the two EQ SRAMs so that the EQ
   channel's mouth stays free, with an M6 reserve of 0.20 in global routing.
   The first stage's setup and hold before and after are given by
   `make strip-report` (specification, section 7.2).
-- **Synchronizers as groups (run r25).** Each synchronizer's stages move
-  together to the mean place of its second stages after global placement;
-  every pair stands within 2.3 um (`make sync-report`).
+- **Synchronizers as groups (runs r25, r32).** Each synchronizer's stages
+  move together to the mean place of its second stages after global
+  placement; every pair stands within 2.3 um (`make sync-report`, run r32).
 - **Findings of release 1.3's review.** The release run's make counts
   every step (run r32); `make bench-random` runs the testbench from random
   register values in continuous integration and fails on the field unit's
