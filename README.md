@@ -224,7 +224,8 @@ limitations of the block are listed in the integration notes, section 11.
 
 Release 1.4 is tagged `v1.4`. Its design files are those of commit d52fb0c,
 which run r32 built and signed off; the commits after it change records,
-documents and the pending list. Release 1.3 stays buildable from its tag
+documents, the pending list and the make rule of the supply-pin check,
+which now takes release 1.3's commit from `previous.mk`. Release 1.3 stays buildable from its tag
 `v1.3` (`make previous-layout` rebuilds its final layout).
 
 ## Release 1.3
