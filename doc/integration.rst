@@ -194,11 +194,10 @@ and what software must then do are listed in the following table
                                                                            is never answered.
    ===============  ==============================  =====================  ===============================
 
-After a core reset the port drops tones until both streams show a symbol
-start, and drops one or two symbols, as the interface specification
-(section 3.1) describes. Power-up counts as a core reset, so the first
-symbol after it is dropped, and its sideband command must arrive before its
-first tone.
+After a core reset, power-up included, the port drops tones until both
+streams show a symbol start, and drops one or two symbols. The interface
+specification (section 3.1) describes this and the latest cycle at which
+the first symbol's sideband command may arrive.
 
 4 Port budgets and the hand-off SDC
 ===================================

@@ -83,7 +83,7 @@ they differ, the head that lacks the first flag is taken and dropped, so the
 two streams realign at the next symbol start. Tones of one symbol carry
 increasing tone indices, from 0 to 3,839 in normal operation, with the first
 flag on the first and the last flag on the last. Symbols hold at least 32
-tones.
+tones. A receive symbol and its reference symbol carry the same tones.
 
 2.2 Sideband commands
 ---------------------
@@ -96,8 +96,9 @@ queue when the first tone enters the pipeline. A command must arrive after
 the previous symbol's first tone has been taken at ``rx_``. A missing command
 therefore holds the port until it arrives.
 
-A command with a nonzero slip raises the slip stall, and the symbol's first
-tone is held until the rotator has loaded the new phase step (two cycles).
+A command with a nonzero slip holds the symbol's first tone four cycles at
+the head: two while the rotator forms the new phase step, then the two
+cycles of the slip stall that this raises.
 
 2.3 Pilot phase-error sum
 -------------------------
@@ -115,7 +116,9 @@ high.
 Equalized tones leave in the order in which their tones were joined. With
 ``eq_ready`` low, the output skid buffer takes the tones still in the
 pipeline and the port stalls. No tone is lost or repeated for any pattern of
-``eq_ready``.
+``eq_ready``. When ``eq_ready`` rises again after the buffer has filled,
+the three buffered tones leave on consecutive edges, and one cycle without
+a tone follows before the next.
 
 2.5 Through-bus
 ---------------
@@ -150,16 +153,18 @@ After a core reset the port resynchronizes with the FFT, the reference and
 the sample-clock loop as follows. Each tone port takes and drops tones until
 it takes one with the first flag, and counts the tones that it dropped. Every
 command accepted up to and including the cycle in which ``rx_`` takes its
-first flag is dropped.
+first flag is dropped. The command of that symbol must therefore arrive no
+later than that cycle, after every core reset as at power-up.
 
 The two counts show whether both streams found the same symbol start. When
 they differ by more than 16 tones (half the shortest symbol), the stream that
 dropped fewer tones found a symbol one earlier than the other, and that
-stream's symbol is dropped at the join as well. Otherwise the symbol that the
-two first tones start is dropped in full at the join. The next symbol is
-processed normally with the next command accepted, so pairing of receive and
-reference symbols and of symbols and commands is restored whatever the phase
-of the two streams at the reset.
+symbol is dropped at the join. If that stream is the reference, the next
+symbol, which both streams then start, is dropped in full as well. Otherwise
+the symbol that the two first tones start is dropped in full at the join. The
+next symbol is processed normally with the next command accepted, so pairing
+of receive and reference symbols and of symbols and commands is restored
+whatever the phase of the two streams at the reset.
 
 Counted from the receive stream, the outcome is the same in every case. If
 the reset lands after ``rx_`` has taken tone 0 of symbol ``n``, symbols
@@ -170,7 +175,7 @@ previous symbol's first tone has been taken (section 2.2). The symbol
 counter of the update block starts again at 0.
 
 Power-up is a core reset like any other, so the first symbol after it is
-dropped, and its command must arrive before its first tone.
+dropped.
 
 A pending APB access that the core had not completed ends with
 ``apb_pslverr`` high. The core carries out a request only once it has seen
@@ -201,10 +206,12 @@ order and spacing of the two resets.
 4 Registers
 ===========
 
-Registers are 32 bits wide at word addresses. Unmapped addresses read as
-zero and end with ``apb_pslverr`` high. Writes to read-only registers end
-with ``apb_pslverr`` high and change nothing. The register map is given in
-the following table.
+Registers are 32 bits wide at word addresses. Bits not listed read as zero
+and are ignored when written. An address that is not an offset of the table,
+an unaligned one included, is unmapped. Unmapped addresses read as zero and
+end with ``apb_pslverr`` high. Writes to read-only registers end with
+``apb_pslverr`` high and change nothing. The register map is given in the
+following table.
 
 .. table:: Register map
 
@@ -214,13 +221,16 @@ the following table.
    0x000   ID            RO    0x46445843
    0x004   CONFIG        RW    [3:0] mu_e, [7:4] mu_w, [9:8] ref_delay; reset 0
    0x008   SLIP_STEP     RW    [15:0] phase step per sample of slip; reset 0
-   0x00C   STATUS        RO    [0] core_in_reset, [1] last access aborted,
-                               [2] cfg_lost
+   0x00C   STATUS        RO    [0] core_in_reset, [1] last access aborted: the
+                               abort flag of the last access carried to the
+                               core, 0 after an APB reset; [2] cfg_lost, kept
+                               by an APB reset
    0x010   MEM_ADDR      RW    [11:0] tone, [18:16] field (0 XH, 1 EC, 2 EQ,
                                3 EG, 4 QG); reset 0
    0x014   MEM_WDATA0    RW    word bits [31:0]; reset 0
    0x018   MEM_WDATA1    RW    [6:0] word bits [38:32]; reset 0
-   0x01C   MEM_CMD       WO    [2:0] 1 read, 2 write, 3 fill, 4 type write
+   0x01C   MEM_CMD       WO    [2:0] 1 read, 2 write, 3 fill, 4 type write;
+                               reads as zero
    0x020   MEM_RDATA0    RO    word bits [31:0] of the last read
    0x024   MEM_RDATA1    RO    [6:0] word bits [38:32] of the last read
    ======  ============  ====  ====================================================
@@ -285,15 +295,13 @@ address of both banks of the field and stalls the port for 2,048 cycles. It
 is meant for initialization.
 
 A type write sets the type bits of one tone's XH word and keeps its history.
-The choice is made when the request reaches the core. When no tone is
-between its read and its write-back, the type write is done at once as a
-read and a merged write under a two-cycle stall. Otherwise it is held
-pending and merged into the tone's next XH write-back, even if the pipeline
-drains in the meantime, and the access completes then. A type write issued
-during traffic therefore waits until its tone passes, and software must not
-stop the tone streams while one is pending. The new type is taken from word
-bits [38:36] (``MEM_WDATA1[6:4]``) and acts on XH whatever field
-``MEM_ADDR`` names.
+When no tone is in the first five pipeline stages, from the head to the XH
+write-back, the type write is done at once as a read and a merged write
+under a two-cycle stall. Otherwise it waits, and is merged into the tone's
+next XH write-back or done at once as soon as those stages hold no tone,
+whichever comes first. The access completes then. The new type is taken
+from word bits [38:36] (``MEM_WDATA1[6:4]``) and acts on XH whatever field
+from 0 to 4 ``MEM_ADDR`` names.
 
 Accesses and the pipeline can meet on one word. The outcomes are listed in
 the following table.
