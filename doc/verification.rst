@@ -407,9 +407,10 @@ The following weaknesses are known.
     reset cuts an abandoned fill: no abandoned write is seen in the core's
     first cycle after a reset.
   - The case does not predict ``STATUS[1]`` after a ``MEM_CMD`` that ends
-    with ``apb_pslverr``, which the interface specification (section 4)
-    says keeps it. Nor does it predict ``CONFIG`` and ``SLIP_STEP`` after
-    the core reset.
+    with ``apb_pslverr``. Such a command does nothing, so the bit keeps the
+    flag of the last access carried to the core (interface specification,
+    section 4). Nor does it predict ``CONFIG`` and ``SLIP_STEP`` after the
+    core reset.
   - The case runs on RTL and on the synthesized netlist, not on the routed
     one. No mutants of the APB block were run against it.
 - The stale acknowledge sweep relies on the same prediction of the crossing
